@@ -738,7 +738,8 @@ package lmu_ref_model;
   endfunction
 
   // An entry is free again once its answer has gone to the ack queue, which we only see when the
-  // answer reaches the adapter, up to an ack flit's wait later. At least these are still in use:
+  // answer reaches the adapter, up to an ack flit's wait later. A bad install may hold one only
+  // briefly, and one that came near the full mark may have found none. At least these are in use:
   function automatic int landings_surely_in_use();
     int count;
     count = 0;
@@ -746,8 +747,8 @@ package lmu_ref_model;
       if (landings[i].beat0_cycle >= 0 && !landings[i].dropped && landings[i].answers == 0
           && landings[i].duplicate_of < 0 && !(expires(i) && now > landings[i].beat0_cycle + BEAT1_LIMIT)
           && !(landings[i].committed && now > landings[i].commit_cycle + 2)
-          && !((landings[i].bad_content || landings[i].malformed) && landings[i].beat1_cycle >= 0)
-          && landings[i].fullness_min < LANDING_DEPTH) begin
+          && !landings[i].bad_content && !landings[i].malformed
+          && landings[i].fullness < LANDING_DEPTH - 2) begin
         count++;
       end
     end

@@ -316,6 +316,9 @@ module lmu_remote_die
   endtask
 
   // due answers for one die, oldest first, at most four
+  // the order within a flit is free, so it turns from flit to flit and every lane meets every slot
+  int slot_turn = 0;
+
   function automatic void take_answers(input int die, output logic [ACK_TAG_W-1:0] slots[$]);
     answer_t keep[$];
     slots.delete();
@@ -328,6 +331,12 @@ module lmu_remote_die
       end
     end
     answers = keep;
+    if (slots.size() > 1) begin
+      for (int k = 0; k < slot_turn % slots.size(); k++) begin
+        slots.push_back(slots.pop_front());
+      end
+      slot_turn++;
+    end
   endfunction
 
   function automatic int oldest_due_die(output longint due);

@@ -321,7 +321,8 @@ module lmu_tb;
     while (lmu_ref_model::now < watchdog_cycles) begin
       @(posedge core_clk);
     end
-    lmu_ref_model::fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+    lmu_ref_model::fail($sformatf("watchdog: test %s still running after %0d cycles (adapter: %0d receive credits, %0d installs and %0d answers waiting, %s)",
+      test, watchdog_cycles, remote.rx_credits, remote.installs.size(), remote.answers.size(), remote.sending ? "sending" : "idle"));
     $finish;
   end
 
@@ -579,8 +580,10 @@ module lmu_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // the count crosses into the ring domain after the reset, so it is read a while later
   task automatic check_busy_count(input string what);
     logic [31:0] value;
+    cycles(100);
     reg_read(REG_CORE_RESETS_BUSY, value);
     if (int'(value) < lmu_ref_model::core_resets_busy_min || int'(value) > lmu_ref_model::core_resets_busy_max) begin
       lmu_ref_model::fail($sformatf("CORE_RESETS_BUSY reads %0d after a reset with %s, expected %0d to %0d", value, what,
@@ -964,6 +967,7 @@ module lmu_tb;
     logic [31:0] values[$];
     logic [31:0] expected[$];
     logic [1:0] expected_status[$];
+    ring.out_stall_pct = 30;
     power_on();
     ring.post_write(REG_ID, 32'h0);
     ring.post_write(REG_CORRECTED, 32'h55);
@@ -1146,10 +1150,10 @@ module lmu_tb;
       wait_idle(300);
     end
 
-    // A full landing buffer: slice 3 takes no command while lines arrive for it. An entry first
-    // takes a bad install, which is nacked, then a good one, which stays, and a copy of that, which
-    // takes no entry and gets a second ack. Each good line gets a read that its entry holds. The
-    // last two lines find no entry and are nacked.
+    // A full landing buffer: slice 3 takes no command while lines arrive for it. Each line comes
+    // after a bad install, which takes an entry and is nacked, and is followed by a copy of itself,
+    // which takes no entry and gets a second ack. Each good line gets a read that its entry holds.
+    // The last two lines find no entry and are nacked.
     settle();
     slice_block(3, 1'b1, 1'b0, 1'b0);
     begin
@@ -1187,11 +1191,21 @@ module lmu_tb;
         end
         @(posedge core_clk);
       end
+      cycles(60);
+      settle();
+      slice_block(3, 1'b0, 1'b0, 1'b0);
+      wait_idle(3000);
+
+      // new lines with the source tags of the last landings, whose entries are free again
+      for (int i = LANDING_DEPTH - 12; i < LANDING_DEPTH; i++) begin
+        o = remote.make_install(good[i].source_die, fresh_addr(), i % 4);
+        o.lane = good[i].lane;
+        o.entry = good[i].entry;
+        o.epoch = good[i].epoch;
+        remote.send(o);
+      end
+      wait_idle(500);
     end
-    cycles(60);
-    settle();
-    slice_block(3, 1'b0, 1'b0, 1'b0);
-    wait_idle(3000);
 
     // installs that reuse the source tags of landings long finished are new lines, not copies
     remote.next_identity[FAR_DIE] = 0;
@@ -1603,6 +1617,11 @@ module lmu_tb;
         @(posedge core_clk);
       end
     end
+
+    // a second command for a line in the tracker completes with BUSY
+    for (int n = 0; n < 4; n++) begin
+      dir.migrate(n, lines[n], FAR_DIE, n, 0);
+    end
     cycles(12);
     settle();
     for (int n = 0; n < 4; n++) begin
@@ -1629,16 +1648,21 @@ module lmu_tb;
       slice_hold_cmd(n, 1'b0);
     end
 
-    // while the releases stream out, requests for other lines still get their answer at t+3
+    // While the releases stream out, requests for other lines still get their answer at t+3. In
+    // the second round the slices stall the responses instead.
     cycles(8);
     for (int n = 0; n < 4; n++) begin
       addr_t other;
       other = new_line(n);
+      slice_stalls(n, 0, 0, swap ? 30 : 0);
       for (int k = 0; k < 12; k++) begin
         slice_issue(n, int'(REQ_READ), other, k);
       end
     end
     drain(800);
+    for (int n = 0; n < 4; n++) begin
+      slice_stalls(n, 0, 0, 0);
+    end
     slice_retry(2);
   endtask
 
@@ -1872,6 +1896,23 @@ module lmu_tb;
       drain(1000);
     end
     slice_stalls(1, 0, 0, 0);
+
+    // reads, invalidations and writes queue up at every slice while it takes no command
+    settle();
+    for (int n = 0; n < 4; n++) begin
+      slice_hold_cmd(n, 1'b1);
+      for (int i = 0; i < 5; i++) begin
+        void'(migrate_new(n, FAR_DIE, i % 4, 0));
+      end
+      remote.send(remote.make_install(FAR_DIE, fresh_addr(), n));
+    end
+    cycles(40);
+    settle();
+    for (int n = 0; n < 4; n++) begin
+      slice_hold_cmd(n, 1'b0);
+    end
+    drain(600);
+
     sweep_double_holds();
   endtask
 

@@ -184,8 +184,8 @@ module lmu_top_response
       decisions_queued = decisions_queued + COUNT_W'(shifted_valid[i] && shifted_kind[i] != RSP_RELEASE);
     end
     decision_slot = decisions_queued;
-    if (!pop && entry_valid[0] && decisions_queued == '0) begin
-      decision_slot = COUNT_W'(1);
+    if (!pop && entry_valid[0] && entry_kind[0] == RSP_RELEASE) begin
+      decision_slot = decisions_queued + COUNT_W'(1);
     end
     for (int i = 0; i < DEPTH; i++) begin
       valid_next[i] = shifted_valid[i];
