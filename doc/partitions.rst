@@ -53,6 +53,16 @@ never refuses a request. Releases leave on ``slc_rel_*`` and ``rel_*``, one a
 cycle each, under ready. The top keeps, per slice and tag, which partitions
 hold the request, and sends one release after the last of them.
 
+A release can wait many cycles behind others in its partition, so the order
+in which the two releases of a request held by both arrive says nothing about
+which holder ended last. Each partition therefore also reports its ends
+without delay: in the cycle after an entry ends, ``slc_rel_end`` (lane) and
+``rel_end`` (inbound, 64 bits per slice) carry a mask of the tags that
+received their outcome in that cycle. The top keeps, per tag, which side
+reported last and gives the single release that side's outcome. Ends reported
+in the same cycle count as the inbound side's, as the interface
+specification requires.
+
 .. _partitions-commands:
 
 Lane commands to the slice

@@ -20,6 +20,7 @@ package lmu_pkg;
   localparam int LANE_W = 2;
   localparam int EPOCH_W = 2;
   localparam int REQ_TAG_W = 6;
+  localparam int REQ_TAGS = 1 << REQ_TAG_W;
   localparam int CMD_TAG_W = 14;
   localparam int ACK_TAG_W = 10;
   localparam int ACK_SLOTS = 4;

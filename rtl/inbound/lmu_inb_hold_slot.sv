@@ -2,7 +2,8 @@
 // one cycle from the request flop: a 40-bit compare against every matchable
 // landing entry, ORed into the hold flop. Holds are kept per request tag with
 // the landing entry that caused them and released one a cycle once that
-// entry has been marked.
+// entry has been marked. The slots that get their outcome are also reported
+// in the cycle after as a mask.
 module lmu_inb_hold_slot
   import lmu_pkg::*;
 (
@@ -30,7 +31,8 @@ module lmu_inb_hold_slot
   output logic                                 rel_valid,
   input  logic                                 rel_ready,
   output logic [REQ_TAG_W-1:0]                 rel_tag,
-  output logic                                 rel_outcome
+  output logic                                 rel_outcome,
+  output logic [REQ_TAGS-1:0]                  rel_end
 );
 
   localparam int TAGS = 1 << REQ_TAG_W;
@@ -231,6 +233,28 @@ module lmu_inb_hold_slot
       if (write_valid && write_tag == REQ_TAG_W'(t)) begin
         held_entry[t] <= write_entry;
       end
+    end
+  end
+
+  // Slots that get their outcome in a cycle are reported in the next as a
+  // mask, so the top can order these ends against the lane's.
+  logic [TAGS-1:0] ending;
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (write_valid && write_tag == REQ_TAG_W'(t)) begin
+        ending[t] = write_release | write_marked;
+      end else begin
+        ending[t] = marked[t];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_end <= '0;
+    end else begin
+      rel_end <= ending;
     end
   end
 

@@ -64,7 +64,8 @@ module lmu_inbound
   output logic [LANES-1:0]           rel_valid,
   input  logic [LANES-1:0]           rel_ready,
   output logic [LANES*REQ_TAG_W-1:0] rel_tag,
-  output logic [LANES-1:0]           rel_outcome
+  output logic [LANES-1:0]           rel_outcome,
+  output logic [LANES*REQ_TAGS-1:0]  rel_end
 );
 
   // The reset pin drives one flop, and that flop the rest of the partition,
@@ -273,7 +274,8 @@ module lmu_inbound
       .rel_valid(rel_valid[n]),
       .rel_ready(rel_ready[n]),
       .rel_tag(rel_tag[n*REQ_TAG_W +: REQ_TAG_W]),
-      .rel_outcome(rel_outcome[n])
+      .rel_outcome(rel_outcome[n]),
+      .rel_end(rel_end[n*REQ_TAGS +: REQ_TAGS])
     );
   end
 

@@ -1,6 +1,7 @@
 // Held requests, one slot per request tag. When an entry ends, every slot
 // that names it is marked with the outcome, and marked slots leave as
-// releases one a cycle.
+// releases one a cycle. The marked slots are also reported in the cycle after
+// the end as a mask.
 module lmu_lane_hold_table
   import lmu_pkg::*;
 (
@@ -18,7 +19,8 @@ module lmu_lane_hold_table
   output logic                 slc_rel_valid,
   input  logic                 slc_rel_ready,
   output logic [REQ_TAG_W-1:0] slc_rel_tag,
-  output logic                 slc_rel_outcome
+  output logic                 slc_rel_outcome,
+  output logic [REQ_TAGS-1:0]  slc_rel_end
 );
 
   localparam int SLOTS = 1 << REQ_TAG_W;
@@ -92,6 +94,16 @@ module lmu_lane_hold_table
       if (marking[s]) begin
         outcome_q[s] <= mark_outcome;
       end
+    end
+  end
+
+  // The slots marked in a cycle leave at once as a mask, so the top can order
+  // this lane's ends against the inbound side's for requests both hold.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      slc_rel_end <= '0;
+    end else begin
+      slc_rel_end <= marking;
     end
   end
 

@@ -75,7 +75,8 @@ module lmu_out_lane
   output logic                     slc_rel_valid,
   input  logic                     slc_rel_ready,
   output logic [REQ_TAG_W-1:0]     slc_rel_tag,
-  output logic                     slc_rel_outcome
+  output logic                     slc_rel_outcome,
+  output logic [REQ_TAGS-1:0]      slc_rel_end
 );
 
   // The reset pin drives one flop, and that flop the rest of the lane, so
@@ -257,7 +258,8 @@ module lmu_out_lane
     .slc_rel_valid(slc_rel_valid),
     .slc_rel_ready(slc_rel_ready),
     .slc_rel_tag(slc_rel_tag),
-    .slc_rel_outcome(slc_rel_outcome)
+    .slc_rel_outcome(slc_rel_outcome),
+    .slc_rel_end(slc_rel_end)
   );
 
   // acks and nacks

@@ -344,6 +344,7 @@ module lmu_top
   logic [LANES-1:0]      lane_rel_ready;
   logic [REQ_TAG_W-1:0]  lane_rel_tag [LANES];
   logic [LANES-1:0]      lane_rel_outcome;
+  logic [REQ_TAGS-1:0]   lane_rel_end [LANES];
   logic [LANE_CHAINS-1:0] lane_scan_out [LANES];
 
   // read beats go straight to the lane's capture flops at the slice edge
@@ -406,7 +407,8 @@ module lmu_top
     .slc_rel_valid(lane_rel_valid[0]),
     .slc_rel_ready(lane_rel_ready[0]),
     .slc_rel_tag(lane_rel_tag[0]),
-    .slc_rel_outcome(lane_rel_outcome[0])
+    .slc_rel_outcome(lane_rel_outcome[0]),
+    .slc_rel_end(lane_rel_end[0])
   );
 
   lmu_out_lane u_lane1 (
@@ -464,7 +466,8 @@ module lmu_top
     .slc_rel_valid(lane_rel_valid[1]),
     .slc_rel_ready(lane_rel_ready[1]),
     .slc_rel_tag(lane_rel_tag[1]),
-    .slc_rel_outcome(lane_rel_outcome[1])
+    .slc_rel_outcome(lane_rel_outcome[1]),
+    .slc_rel_end(lane_rel_end[1])
   );
 
   lmu_out_lane u_lane2 (
@@ -522,7 +525,8 @@ module lmu_top
     .slc_rel_valid(lane_rel_valid[2]),
     .slc_rel_ready(lane_rel_ready[2]),
     .slc_rel_tag(lane_rel_tag[2]),
-    .slc_rel_outcome(lane_rel_outcome[2])
+    .slc_rel_outcome(lane_rel_outcome[2]),
+    .slc_rel_end(lane_rel_end[2])
   );
 
   lmu_out_lane u_lane3 (
@@ -580,7 +584,8 @@ module lmu_top
     .slc_rel_valid(lane_rel_valid[3]),
     .slc_rel_ready(lane_rel_ready[3]),
     .slc_rel_tag(lane_rel_tag[3]),
-    .slc_rel_outcome(lane_rel_outcome[3])
+    .slc_rel_outcome(lane_rel_outcome[3]),
+    .slc_rel_end(lane_rel_end[3])
   );
 
   // inbound pins
@@ -622,6 +627,7 @@ module lmu_top
   logic [LANES-1:0]           inbound_rel_ready;
   logic [LANES*REQ_TAG_W-1:0] inbound_rel_tag;
   logic [LANES-1:0]           inbound_rel_outcome;
+  logic [LANES*REQ_TAGS-1:0]  inbound_rel_end;
   logic [INB_CHAINS-1:0]      inbound_scan_out;
 
   lmu_inbound u_inbound (
@@ -672,7 +678,8 @@ module lmu_top
     .rel_valid(inbound_rel_valid),
     .rel_ready(inbound_rel_ready),
     .rel_tag(inbound_rel_tag),
-    .rel_outcome(inbound_rel_outcome)
+    .rel_outcome(inbound_rel_outcome),
+    .rel_end(inbound_rel_end)
   );
 
   // scan: the partitions' chains come first, the top's own are stitched later
@@ -714,6 +721,8 @@ module lmu_top
       .inbound_rel_ready(inbound_rel_ready[n]),
       .inbound_rel_tag(inbound_rel_tag[n*REQ_TAG_W +: REQ_TAG_W]),
       .inbound_rel_outcome(inbound_rel_outcome[n]),
+      .lane_rel_end(lane_rel_end[n]),
+      .inbound_rel_end(inbound_rel_end[n*REQ_TAGS +: REQ_TAGS]),
       .rsp_valid(slice_rsp_valid[n]),
       .rsp_ready(slice_rsp_ready[n]),
       .rsp_kind(slice_rsp_kind[n]),

@@ -2,7 +2,9 @@
 // for a request arrive two cycles after it and are joined into one pass or hold
 // in the response queue, whose head drives the slice's response port. We keep
 // per tag whether both hold the request and queue a single release once the
-// last of them lets go; both letting go in one cycle take the inbound outcome.
+// last of them lets go, with the outcome of the side that ended last. The
+// sides report their ends as masks a cycle after them, ahead of their
+// releases; ends in one cycle take the inbound outcome.
 module lmu_top_response
   import lmu_pkg::*;
 #(
@@ -29,6 +31,8 @@ module lmu_top_response
   output logic                  inbound_rel_ready,
   input  logic [REQ_TAG_W-1:0]  inbound_rel_tag,
   input  logic                  inbound_rel_outcome,
+  input  logic [REQ_TAGS-1:0]   lane_rel_end,
+  input  logic [REQ_TAGS-1:0]   inbound_rel_end,
 
   // slice response port
   output logic                  rsp_valid,
@@ -96,6 +100,61 @@ module lmu_top_response
     end
   end
 
+  // Order of the two ends. Both ends of a request held by both arrive before
+  // its second release, so the bit is written before it is read.
+  logic [TAGS-1:0] inbound_ended_last;
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (inbound_rel_end[t]) begin
+        inbound_ended_last[t] <= 1'b1;
+      end else if (lane_rel_end[t]) begin
+        inbound_ended_last[t] <= 1'b0;
+      end
+    end
+  end
+
+  // first of two releases
+  logic [TAGS-1:0] first_seen;
+  logic [TAGS-1:0] first_outcome;
+  logic            lane_first;
+  logic            inbound_first;
+
+  assign lane_first = lane_fire & !same_tag & held_by_both[lane_rel_tag];
+  assign inbound_first = inbound_fire & !same_tag & held_by_both[inbound_rel_tag];
+
+  always_ff @(posedge clk) begin
+    if (stage2_valid) begin
+      first_seen[stage2_tag] <= 1'b0;
+    end
+    if (lane_first) begin
+      first_seen[lane_rel_tag] <= 1'b1;
+      first_outcome[lane_rel_tag] <= lane_rel_outcome;
+    end
+    if (inbound_first) begin
+      first_seen[inbound_rel_tag] <= 1'b1;
+      first_outcome[inbound_rel_tag] <= inbound_rel_outcome;
+    end
+  end
+
+  // outcome of the side that ended last
+  logic lane_outcome;
+  logic inbound_outcome;
+
+  always_comb begin
+    lane_outcome = lane_rel_outcome;
+    if (first_seen[lane_rel_tag] && inbound_ended_last[lane_rel_tag]) begin
+      lane_outcome = first_outcome[lane_rel_tag];
+    end
+    inbound_outcome = inbound_rel_outcome;
+    if (same_tag && !inbound_ended_last[inbound_rel_tag]) begin
+      inbound_outcome = lane_rel_outcome;
+    end
+    if (first_seen[inbound_rel_tag] && !inbound_ended_last[inbound_rel_tag]) begin
+      inbound_outcome = first_outcome[inbound_rel_tag];
+    end
+  end
+
   // one release a cycle into the queue, a second one waits in the spare
   logic                  spare_valid;
   logic [REQ_TAG_W-1:0]  spare_tag;
@@ -114,11 +173,11 @@ module lmu_top_response
       spare_next = 1'b0;
     end else if (inbound_last) begin
       release_tag = inbound_rel_tag;
-      release_outcome = inbound_rel_outcome;
+      release_outcome = inbound_outcome;
       spare_next = lane_last;
     end else if (lane_last) begin
       release_tag = lane_rel_tag;
-      release_outcome = lane_rel_outcome;
+      release_outcome = lane_outcome;
     end else begin
       release_push = 1'b0;
     end
@@ -126,7 +185,7 @@ module lmu_top_response
 
   always_ff @(posedge clk) begin
     spare_tag <= lane_rel_tag;
-    spare_outcome <= lane_rel_outcome;
+    spare_outcome <= lane_outcome;
     if (reset) begin
       spare_valid <= 1'b0;
     end else begin
