@@ -199,19 +199,6 @@ module lmu_top_response
   logic                  entry_outcome [DEPTH];
   logic [REQ_TAG_W-1:0]  entry_tag [DEPTH];
   logic [COUNT_W-1:0]    count;
-
-  logic [DEPTH-1:0]      valid_next;
-  logic [1:0]            kind_next [DEPTH];
-  logic                  outcome_next [DEPTH];
-  logic [REQ_TAG_W-1:0]  tag_next [DEPTH];
-  logic [COUNT_W-1:0]    count_next;
-  logic [DEPTH-1:0]      shifted_valid;
-  logic [1:0]            shifted_kind [DEPTH];
-  logic                  shifted_outcome [DEPTH];
-  logic [REQ_TAG_W-1:0]  shifted_tag [DEPTH];
-  logic [COUNT_W-1:0]    decisions_queued;
-  logic [COUNT_W-1:0]    decision_slot;
-  logic [COUNT_W-1:0]    release_slot;
   logic                  pop;
 
   assign rsp_valid = entry_valid[0] & !reset;
@@ -221,73 +208,106 @@ module lmu_top_response
   assign pop = rsp_valid & rsp_ready;
   assign pass_accepted = pop & (entry_kind[0] == RSP_PASS);
 
+  // The next state is built twice, for a head that stays and for a head that
+  // the slice takes, and rsp_ready selects one last, because it arrives late
+  // in the cycle.
+  logic [DEPTH-1:0]      next_valid [2];
+  logic [1:0]            next_kind [2][DEPTH];
+  logic                  next_outcome [2][DEPTH];
+  logic [REQ_TAG_W-1:0]  next_tag [2][DEPTH];
+  logic [COUNT_W-1:0]    next_count [2];
+  logic [COUNT_W+1:0]    next_promised [2];
+
   // Decisions go ahead of every queued release, so a pass or hold reaches the
   // port three cycles after its request even while releases wait. A release
   // already on the port and not taken keeps its place, as valid/ready needs.
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (pop && i < DEPTH - 1) begin
-        shifted_valid[i] = entry_valid[i + 1];
-        shifted_kind[i] = entry_kind[i + 1];
-        shifted_outcome[i] = entry_outcome[i + 1];
-        shifted_tag[i] = entry_tag[i + 1];
-      end else begin
-        shifted_valid[i] = entry_valid[i] & !pop;
-        shifted_kind[i] = entry_kind[i];
-        shifted_outcome[i] = entry_outcome[i];
-        shifted_tag[i] = entry_tag[i];
+  for (genvar taken = 0; taken < 2; taken++) begin : g_next
+    logic [DEPTH-1:0]      shifted_valid;
+    logic [1:0]            shifted_kind [DEPTH];
+    logic                  shifted_outcome [DEPTH];
+    logic [REQ_TAG_W-1:0]  shifted_tag [DEPTH];
+    logic [DEPTH-1:0]      valid_next;
+    logic [1:0]            kind_next [DEPTH];
+    logic                  outcome_next [DEPTH];
+    logic [REQ_TAG_W-1:0]  tag_next [DEPTH];
+    logic [COUNT_W-1:0]    decisions_queued;
+    logic [COUNT_W-1:0]    decision_slot;
+    logic [COUNT_W-1:0]    release_slot;
+    logic [COUNT_W-1:0]    count_next;
+
+    always_comb begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (taken == 1 && i < DEPTH - 1) begin
+          shifted_valid[i] = entry_valid[i + 1];
+          shifted_kind[i] = entry_kind[i + 1];
+          shifted_outcome[i] = entry_outcome[i + 1];
+          shifted_tag[i] = entry_tag[i + 1];
+        end else begin
+          shifted_valid[i] = entry_valid[i] & (taken == 0);
+          shifted_kind[i] = entry_kind[i];
+          shifted_outcome[i] = entry_outcome[i];
+          shifted_tag[i] = entry_tag[i];
+        end
       end
-    end
-    decisions_queued = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      decisions_queued = decisions_queued + COUNT_W'(shifted_valid[i] && shifted_kind[i] != RSP_RELEASE);
-    end
-    decision_slot = decisions_queued;
-    if (!pop && entry_valid[0] && entry_kind[0] == RSP_RELEASE) begin
-      decision_slot = decisions_queued + COUNT_W'(1);
-    end
-    for (int i = 0; i < DEPTH; i++) begin
-      valid_next[i] = shifted_valid[i];
-      kind_next[i] = shifted_kind[i];
-      outcome_next[i] = shifted_outcome[i];
-      tag_next[i] = shifted_tag[i];
-      if (stage2_valid && COUNT_W'(i) > decision_slot) begin
-        valid_next[i] = shifted_valid[i - 1];
-        kind_next[i] = shifted_kind[i - 1];
-        outcome_next[i] = shifted_outcome[i - 1];
-        tag_next[i] = shifted_tag[i - 1];
+      decisions_queued = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        decisions_queued = decisions_queued + COUNT_W'(shifted_valid[i] && shifted_kind[i] != RSP_RELEASE);
       end
-      if (stage2_valid && decision_slot == COUNT_W'(i)) begin
-        valid_next[i] = 1'b1;
-        kind_next[i] = decision_hold ? RSP_HOLD : RSP_PASS;
-        outcome_next[i] = OUTCOME_STAY;
-        tag_next[i] = stage2_tag;
+      decision_slot = decisions_queued;
+      if (taken == 0 && entry_valid[0] && entry_kind[0] == RSP_RELEASE) begin
+        decision_slot = decisions_queued + COUNT_W'(1);
       end
-    end
-    release_slot = count - COUNT_W'(pop) + COUNT_W'(stage2_valid);
-    for (int i = 0; i < DEPTH; i++) begin
-      if (release_push && release_slot == COUNT_W'(i)) begin
-        valid_next[i] = 1'b1;
-        kind_next[i] = RSP_RELEASE;
-        outcome_next[i] = release_outcome;
-        tag_next[i] = release_tag;
+      for (int i = 0; i < DEPTH; i++) begin
+        valid_next[i] = shifted_valid[i];
+        kind_next[i] = shifted_kind[i];
+        outcome_next[i] = shifted_outcome[i];
+        tag_next[i] = shifted_tag[i];
+        if (stage2_valid && COUNT_W'(i) > decision_slot) begin
+          valid_next[i] = shifted_valid[i - 1];
+          kind_next[i] = shifted_kind[i - 1];
+          outcome_next[i] = shifted_outcome[i - 1];
+          tag_next[i] = shifted_tag[i - 1];
+        end
+        if (stage2_valid && decision_slot == COUNT_W'(i)) begin
+          valid_next[i] = 1'b1;
+          kind_next[i] = decision_hold ? RSP_HOLD : RSP_PASS;
+          outcome_next[i] = OUTCOME_STAY;
+          tag_next[i] = stage2_tag;
+        end
       end
+      release_slot = count - COUNT_W'(taken) + COUNT_W'(stage2_valid);
+      for (int i = 0; i < DEPTH; i++) begin
+        if (release_push && release_slot == COUNT_W'(i)) begin
+          valid_next[i] = 1'b1;
+          kind_next[i] = RSP_RELEASE;
+          outcome_next[i] = release_outcome;
+          tag_next[i] = release_tag;
+        end
+      end
+      count_next = release_slot + COUNT_W'(release_push);
     end
-    count_next = release_slot + COUNT_W'(release_push);
+
+    assign next_valid[taken] = valid_next;
+    assign next_kind[taken] = kind_next;
+    assign next_outcome[taken] = outcome_next;
+    assign next_tag[taken] = tag_next;
+    assign next_count[taken] = count_next;
+    assign next_promised[taken] = (COUNT_W + 2)'(count_next) + (COUNT_W + 2)'(req_fire)
+                                + (COUNT_W + 2)'(stage1_valid) + (COUNT_W + 2)'(spare_next);
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      entry_kind[i] <= kind_next[i];
-      entry_outcome[i] <= outcome_next[i];
-      entry_tag[i] <= tag_next[i];
+      entry_kind[i] <= next_kind[pop][i];
+      entry_outcome[i] <= next_outcome[pop][i];
+      entry_tag[i] <= next_tag[pop][i];
     end
     if (reset) begin
       entry_valid <= '0;
       count <= '0;
     end else begin
-      entry_valid <= valid_next;
-      count <= count_next;
+      entry_valid <= next_valid[pop];
+      count <= next_count[pop];
     end
   end
 
@@ -310,8 +330,7 @@ module lmu_top_response
   logic [COUNT_W+1:0] promised_next;
   logic               req_ready_q;
 
-  assign promised_next = (COUNT_W + 2)'(count_next) + (COUNT_W + 2)'(req_fire)
-                       + (COUNT_W + 2)'(stage1_valid) + (COUNT_W + 2)'(spare_next);
+  assign promised_next = next_promised[pop];
 
   always_ff @(posedge clk) begin
     if (reset) begin
