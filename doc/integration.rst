@@ -37,7 +37,7 @@ in the first cycle after it (:ref:`interface-resets`). A core reset of the
 LMU must also reset two things outside it: the slices' LMU interfaces and the
 adapter's credit state toward the LMU. Both are described below.
 
-The 39 scan chains enter on ``scan_in`` and leave on ``scan_out``. One of
+The 40 scan chains enter on ``scan_in`` and leave on ``scan_out``. One of
 them is clocked by ``ring_clk``, so the tester drives both clocks at 100 MHz
 in shift.
 

@@ -34,6 +34,22 @@ estimate_parasitics -placement
 # Setup repair: sizing, threshold flavor and buffering of the failing paths
 repair_timing -setup -repair_tns 100
 
+# B0 race flop beside the hold flop
+# The B0 change ORs the race term into the hold decision with a spare gate
+# next to the hold flop, so the race flop's cone must end there too. Its
+# output pin is on the far edge, which the placer would otherwise follow.
+if {$level eq "lmu_out_lane"} {
+  set hold_flop [[ord::get_db_block] findInst slc_dec_hold_reg]
+  set race_flop [[ord::get_db_block] findInst stat_race_sent_write_reg]
+  if {$hold_flop eq "NULL" || $race_flop eq "NULL"} {
+    error "place: hold or race flop not found"
+  }
+  lassign [$hold_flop getLocation] hold_x hold_y
+  $race_flop setLocation [expr {$hold_x + [[$hold_flop getMaster] getWidth]}] $hold_y
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100
+}
+
 # Legalization
 detailed_placement
 optimize_mirroring
