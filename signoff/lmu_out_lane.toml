@@ -10,6 +10,14 @@ gds = "build/lmu_out_lane/6_final.gds"
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# Scan chains are stitched after placement. The RTL declares the scan ports
+# and ties scan_out low, so the netlist is compared with scan_en held at 0.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lmu_out_lane.func.sdc"]
