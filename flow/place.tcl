@@ -39,8 +39,8 @@ repair_timing -setup -repair_tns 100
 # next to the hold flop, so the race flop's cone must end there too. Its
 # output pin is on the far edge, which the placer would otherwise follow.
 if {$level eq "lmu_out_lane"} {
-  set hold_flop [[ord::get_db_block] findInst slc_dec_hold_reg]
-  set race_flop [[ord::get_db_block] findInst stat_race_sent_write_reg]
+  set hold_flop [[ord::get_db_block] findInst u_match/slc_dec_hold_reg]
+  set race_flop [[ord::get_db_block] findInst u_match/stat_race_sent_write_reg]
   if {$hold_flop eq "NULL" || $race_flop eq "NULL"} {
     error "place: hold or race flop not found"
   }
