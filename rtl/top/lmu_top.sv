@@ -700,7 +700,7 @@ module lmu_top
 
   // per slice: response merge, ordered commands, write buffer
   for (genvar n = 0; n < LANES; n++) begin : gen_slice
-    logic [3:0]         passes_pending_next;
+    logic [3:0]         passes_queued;
     logic               pass_accepted;
     logic               write_taken;
     logic [ENTRY_W-1:0] write_taken_entry;
@@ -728,7 +728,7 @@ module lmu_top
       .rsp_kind(slice_rsp_kind[n]),
       .rsp_outcome(slice_rsp_outcome[n]),
       .rsp_tag(slice_rsp_tag[n]),
-      .passes_pending_next(passes_pending_next),
+      .passes_queued(passes_queued),
       .pass_accepted(pass_accepted)
     );
 
@@ -749,7 +749,7 @@ module lmu_top
       .write_room(write_room[n]),
       .write_taken(write_taken),
       .write_taken_entry(write_taken_entry),
-      .passes_pending_next(passes_pending_next),
+      .passes_queued(passes_queued),
       .pass_accepted(pass_accepted),
       .cmd_valid(slice_cmd_valid[n]),
       .cmd_ready(slice_cmd_ready[n]),

@@ -46,7 +46,9 @@ module lmu_top_ack_queue
   logic                             push;
 
   assign push = push_valid & push_ready;
-  assign push_ready = room & !reset;
+  // The inbound side leaves reset a cycle after us, so room stays low for
+  // that cycle and the ready path does not start at the reset tree.
+  assign push_ready = room;
 
   always_comb begin
     due_die = '0;
@@ -118,7 +120,7 @@ module lmu_top_ack_queue
         age[d] <= 5'd0;
       end
       due_flag <= '0;
-      room <= 1'b1;
+      room <= 1'b0;
     end else begin
       for (int d = 0; d < DIES; d++) begin
         count[d] <= count_next[d];

@@ -30,7 +30,7 @@ module lmu_top_command
   output logic [ENTRY_W-1:0]  write_taken_entry,
 
   // pass accounting from the response merge
-  input  logic [3:0]          passes_pending_next,
+  input  logic [3:0]          passes_queued,
   input  logic                pass_accepted,
 
   // slice command port
@@ -86,9 +86,6 @@ module lmu_top_command
         owner_next[i] = entry_owner[i];
         ahead_next[i] = entry_ahead[i];
       end
-      if (pass_accepted && ahead_next[i] != 4'd0) begin
-        ahead_next[i] = ahead_next[i] - 4'd1;
-      end
     end
     lane_slot = count - COUNT_W'(pop);
     write_slot = lane_slot + COUNT_W'(lane_fire);
@@ -99,7 +96,7 @@ module lmu_top_command
         op_next[i] = lane_op;
         addr_next[i] = lane_addr;
         owner_next[i] = lane_entry;
-        ahead_next[i] = passes_pending_next;
+        ahead_next[i] = passes_queued;
       end
       if (write_valid && write_slot == COUNT_W'(i)) begin
         valid_next[i] = 1'b1;
@@ -112,11 +109,27 @@ module lmu_top_command
     count_next = write_slot + COUNT_W'(write_valid);
   end
 
+  // A pass taken at the slice counts down every waiting read. It arrives late
+  // in the cycle, so both counts are ready and pass_accepted selects one.
+  logic [3:0] ahead_taken [DEPTH];
+  logic [3:0] ahead_kept [DEPTH];
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      ahead_kept[i] = ahead_next[i];
+      ahead_taken[i] = ahead_next[i];
+      if (ahead_next[i] != 4'd0) begin
+        ahead_taken[i] = ahead_next[i] - 4'd1;
+      end
+    end
+  end
+
   // Both sources may enter next cycle, so each is ready only while two
   // entries are free.
   logic offer_next;
 
-  assign offer_next = valid_next[0] & ((op_next[0] != SLC_READ) | (ahead_next[0] == 4'd0));
+  assign offer_next = valid_next[0] & ((op_next[0] != SLC_READ)
+                    | (pass_accepted ? ahead_taken[0] == 4'd0 : ahead_kept[0] == 4'd0));
 
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     logic entry_clk;
@@ -145,7 +158,7 @@ module lmu_top_command
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      entry_ahead[i] <= ahead_next[i];
+      entry_ahead[i] <= pass_accepted ? ahead_taken[i] : ahead_kept[i];
     end
     inv_entry <= entry_owner[0];
     if (reset) begin

@@ -42,7 +42,7 @@ module lmu_top_response
   output logic [REQ_TAG_W-1:0]  rsp_tag,
 
   // pass accounting for the read-after-pass rule
-  output logic [3:0]            passes_pending_next,
+  output logic [3:0]            passes_queued,
   output logic                  pass_accepted
 );
 
@@ -314,13 +314,15 @@ module lmu_top_response
   // passes queued and not yet accepted
   logic [3:0] passes_pending;
 
-  assign passes_pending_next = passes_pending + 4'(stage2_valid & !decision_hold) - 4'(pass_accepted);
+  assign passes_queued = passes_pending + 4'(stage2_valid & !decision_hold);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       passes_pending <= '0;
+    end else if (pass_accepted) begin
+      passes_pending <= passes_queued - 4'd1;
     end else begin
-      passes_pending <= passes_pending_next;
+      passes_pending <= passes_queued;
     end
   end
 
