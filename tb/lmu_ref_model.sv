@@ -395,6 +395,10 @@ package lmu_ref_model;
     return 1'b0;
   endfunction
 
+  // A completion may wait behind others at the directory port, so a timeout is judged by when the
+  // port first offered it, unless it came straight after the one before.
+  longint last_done_cycle = -100;
+
   function automatic void note_done(input logic [DIR_DONE_W-1:0] data, input longint offered);
     int index;
     int status;
@@ -454,12 +458,13 @@ package lmu_ref_model;
         expected = int'(ST_TIMEOUT);
         deadline = migrations[index].tx1_cycle[$] + migrations[index].timeout_cycles;
         trace($sformatf("command %0d timed out %0d cycles after its beat 1", index, offered - migrations[index].tx1_cycle[$]));
-        if (offered < deadline - 2 || offered > deadline + 24) begin
+        if (offered < deadline - 2 || (offered > deadline + 24 && offered > last_done_cycle + 1)) begin
           fail($sformatf("tag %0d timed out %0d cycles after its install, the timeout is %0d",
             migrations[index].tag, offered - migrations[index].tx1_cycle[$], migrations[index].timeout_cycles));
         end
       end
     end
+    last_done_cycle = now;
     if (status != expected) begin
       fail($sformatf("tag %0d line %h completed %s, expected %s", migrations[index].tag,
         migrations[index].addr, status_name(status), expected < 0 ? "no completion yet" : status_name(expected)));
@@ -1104,6 +1109,10 @@ package lmu_ref_model;
       int latest_outcome;
       longint moved_after;
       longint stay_after;
+      bit all_exact;
+      int holders;
+      longint last_finish;
+      int last_outcome;
       string where;
       must_hold = 1'b0;
       may_hold = 1'b0;
@@ -1116,6 +1125,10 @@ package lmu_ref_model;
       latest_outcome = -1;
       moved_after = NEVER;
       stay_after = NEVER;
+      all_exact = 1'b1;
+      holders = 0;
+      last_finish = -1;
+      last_outcome = -1;
       where = $sformatf("slice %0d tag %0d %s of line %h accepted in cycle %0d", requests[ri].slice,
         requests[ri].tag, requests[ri].op == 0 ? "read" : (requests[ri].op == 1 ? "write" : "upgrade"),
         requests[ri].addr, requests[ri].accept_cycle);
@@ -1139,6 +1152,13 @@ package lmu_ref_model;
             latest_outcome = outcome;
           end else if (finish > latest_other) begin
             latest_other = finish;
+          end
+          holders++;
+          if (!must || migrations[mi].status != int'(ST_MOVED) || migrations[mi].dropped) begin
+            all_exact = 1'b0;
+          end else if (finish > last_finish) begin
+            last_finish = finish;
+            last_outcome = outcome;
           end
         end
         if (must) begin
@@ -1170,6 +1190,14 @@ package lmu_ref_model;
             latest_outcome = outcome;
           end else if (finish > latest_other) begin
             latest_other = finish;
+          end
+          holders++;
+          if (!must || !landings[li].committed || landings[li].dropped || landings[li].duplicate_of >= 0
+              || expires(li)) begin
+            all_exact = 1'b0;
+          end else if (finish >= last_finish) begin
+            last_finish = finish;
+            last_outcome = outcome;
           end
         end
         if (must) begin
@@ -1209,6 +1237,13 @@ package lmu_ref_model;
           && requests[ri].outcome != latest_outcome) begin
         fail($sformatf("%s released with %s, the later holder ends with %s", where,
           requests[ri].outcome ? "moved" : "stay", latest_outcome ? "moved" : "stay"));
+      end
+      // Invalidations and commits are port events, so when every holder surely held the request and
+      // ends at one of them, the order is known to the cycle. A landing that ends in the same cycle
+      // as a lane entry counts as the later one.
+      if (all_exact && holders > 1 && requests[ri].outcome != last_outcome) begin
+        fail($sformatf("%s released with %s, the holder that ended last, in cycle %0d, ends with %s", where,
+          requests[ri].outcome ? "moved" : "stay", last_finish, last_outcome ? "moved" : "stay"));
       end
       if (requests[ri].outcome == int'(OUTCOME_MOVED) && !stay_ok && moved_after != NEVER
           && requests[ri].release_cycle <= moved_after && !landing_moved_possible(ri)) begin

@@ -1136,7 +1136,8 @@ module lmu_tb;
     wait_idle(2000);
 
     // a copy of an install that arrives after the write but before the ack: a request that its
-    // beat 0 alone holds at any slice is released at once with stay, and the copy gets a second ack
+    // beat 0 alone holds at any slice is released at once with stay, and the copy gets a second ack.
+    // Every slice asks in each of the cycles around the copy's beat 0.
     for (int n = 0; n < 4; n++) begin
       o = remote.make_install(FAR_DIE, fresh_addr(), n);
       remote.send(o);
@@ -1144,11 +1145,15 @@ module lmu_tb;
         @(posedge core_clk);
       end
       remote.send(o);
-      for (int k = 0; k < 6; k++) begin
-        slice_issue((n + k) % 4, int'(REQ_READ), o.addr, k / 4);
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int k = 0; k < 8; k++) begin
+          slice_issue(slice, int'(REQ_READ), o.addr, k);
+        end
       end
       wait_idle(300);
     end
+
+    deep_landings();
 
     // A full landing buffer: slice 3 takes no command while lines arrive for it. Each line comes
     // after a bad install, which takes an entry and is nacked, and is followed by a copy of itself,
@@ -1218,6 +1223,94 @@ module lmu_tb;
       if (lmu_ref_model::landings[i].answer_status == 1) index++;
     end
     $display("FIGURE error_nacks %0d", index);
+  endtask
+
+  task automatic check_counter(input logic [11:0] addr, input int expected);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (int'(value) != expected) begin
+      lmu_ref_model::fail($sformatf("counter %h reads %0d in mid-run, expected %0d", addr, value, expected));
+    end
+  endtask
+
+  // Landing entries deep in the buffer. Slices 0 to 2 take no command and slice 3 no beat, so
+  // every good line stays. In turn come a line nacked for poison and sent again with its source
+  // tag, a line for slice 3 with a request held on it, an install whose beat 1 never comes with a
+  // request held on it, a bad beat 1, lines sent twice, and lines that find no entry. Malformed
+  // installs are nacked from the queue while the entries commit and ack. Slice 3 takes its beats
+  // last, so its line waits with the write command taken.
+  task automatic deep_landings();
+    remote_install_t o;
+    settle();
+    for (int n = 0; n < 3; n++) begin
+      slice_block(n, 1'b1, 1'b0, 1'b0);
+    end
+    slice_block(3, 1'b0, 1'b1, 1'b0);
+    for (int i = 0; i < 20; i++) begin
+      remote.send(remote.make_install(i % 2 ? FAR_DIE : OTHER_DIE, fresh_addr(), i % 3));
+    end
+
+    o = remote.make_install(FAR_DIE, fresh_addr(), 1);
+    o.poison1 = 1'b1;
+    remote.send(o);
+    while (landing_of(o.addr) < 0 || lmu_ref_model::landings[landing_of(o.addr)].answers == 0) begin
+      @(posedge core_clk);
+    end
+    o.poison1 = 1'b0;
+    remote.send(o);
+
+    o = remote.make_install(FAR_DIE, fresh_addr(), 3);
+    remote.send(o);
+    while (landing_of(o.addr) < 0) begin
+      @(posedge core_clk);
+    end
+    slice_issue(2, int'(REQ_READ), o.addr, 4);
+    for (int i = 0; i < 5; i++) begin
+      remote.send(remote.make_install(OTHER_DIE, fresh_addr(), i % 3));
+    end
+
+    o = remote.make_install(7, fresh_addr(), 0);
+    o.gap = -1;
+    remote.send(o);
+    while (landing_of(o.addr) < 0) begin
+      @(posedge core_clk);
+    end
+    slice_issue(1, int'(REQ_READ), o.addr, 4);
+
+    o = remote.make_install(FAR_DIE, fresh_addr(), 1);
+    o.error_flips = 2;
+    o.error_beat = 1;
+    o.error_word = 3;
+    o.error_bit = 40;
+    remote.send(o);
+    for (int i = 0; i < 3; i++) begin
+      o = remote.make_install(OTHER_DIE, fresh_addr(), i);
+      remote.send(o);
+      remote.send(o);
+    end
+    for (int i = 0; i < 3; i++) begin
+      remote.send(remote.make_install(FAR_DIE, fresh_addr(), i));
+    end
+    while (!remote.idle()) begin
+      @(posedge core_clk);
+    end
+    cycles(20);
+
+    settle();
+    for (int n = 0; n < 3; n++) begin
+      slice_block(n, 1'b0, 1'b0, 1'b0);
+    end
+    for (int i = 0; i < 6; i++) begin
+      o = remote.make_install(i % 2 ? FAR_DIE : OTHER_DIE, fresh_addr(), i % 4);
+      o.malformed = 1'b1;
+      remote.send(o);
+    end
+    cycles(80);
+    settle();
+    slice_block(3, 1'b0, 1'b0, 1'b0);
+    wait_idle(1500);
+    check_counter(REG_LANDED, lmu_ref_model::count_landed);
+    check_counter(REG_NACKS_SENT, lmu_ref_model::count_nacks_sent);
   endtask
 
   // a remote that nacks every install, ack timeouts and a late ack, a duplicate install
@@ -1318,10 +1411,14 @@ module lmu_tb;
     slice_block(2, 1'b0, 1'b0, 1'b0);
     wait_idle(2000);
 
-    // beat1_limit_expires_before_beat1_leaves, as the receiver: the open install is dropped at the
-    // limit without a nack and its hold released with moved, then its late beat 1 alone is nacked
-    expiring = remote.make_install(FAR_DIE, fresh_addr(), 1);
-    expiring.gap = BEAT1_LIMIT + 44;
+    // beat1_limit_expires_before_beat1_leaves, as the receiver: a beat 1 that comes exactly at the
+    // limit lands. One a cycle later finds its open install dropped without a nack and its hold
+    // released with moved, and is nacked alone.
+    o = remote.make_install(FAR_DIE, fresh_addr(), 2);
+    o.gap = BEAT1_LIMIT;
+    remote.send(o);
+    expiring = remote.make_install(7, fresh_addr(), 1);
+    expiring.gap = BEAT1_LIMIT + 1;
     remote.send(expiring);
     while (landing_of(expiring.addr) < 0) begin
       @(posedge core_clk);
@@ -1361,6 +1458,59 @@ module lmu_tb;
     o = remote.make_install(FAR_DIE, expiring.addr, 1);
     remote.send(o);
     wait_idle(500);
+
+    // A timed-out entry is not reused before its late answer. Lane 0 keeps entry 0 busy with a
+    // line nacked twice, times out the next one, and gets a third line after the TIMEOUT
+    // completion, so the late ack arrives while that line waits for its own.
+    begin
+      addr_t blocker;
+      addr_t dropped;
+      blocker = new_line(0);
+      plan = plan_trip(24);
+      plan.nacks = 2;
+      lmu_ref_model::plans[blocker] = plan;
+      dir.migrate(0, blocker, FAR_DIE, 2, 0);
+      plan = lmu_ref_model::plan_of('0);
+      plan.drop = 1'b1;
+      plan.late = 40;
+      dropped = new_line(0);
+      lmu_ref_model::plans[dropped] = plan;
+      dir.migrate(0, dropped, FAR_DIE, 3, 2);
+      wait_done(dropped, 300);
+      addr = new_line(0);
+      lmu_ref_model::plans[addr] = plan_trip(24);
+      dir.migrate(0, addr, FAR_DIE, 0, 0);
+      wait_idle(500);
+    end
+
+    // The late ack arrives while the TIMEOUT completion still waits in the lane: the directory
+    // takes no completion, and bad commands queued behind the migration fill the way out.
+    dir.done_stall_pct = 100;
+    plan = lmu_ref_model::plan_of('0);
+    plan.drop = 1'b1;
+    plan.late = 24;
+    addr = new_line(3);
+    lmu_ref_model::plans[addr] = plan;
+    dir.migrate(3, addr, FAR_DIE, 1, 0);
+    for (int i = 0; i < 6; i++) begin
+      dir.raw(0, 3, new_line(3), FAR_DIE, 0, 0);
+    end
+    while (migration_of(addr) < 0 || !lmu_ref_model::migrations[migration_of(addr)].late_acked) begin
+      @(posedge core_clk);
+    end
+    cycles(4);
+    dir.done_stall_pct = 0;
+    wait_idle(500);
+
+    // ACK_TIMEOUT 0 counts as 256: an ack after a few ticks still moves the line
+    configure(2, 0);
+    addr = new_line(1);
+    lmu_ref_model::plans[addr] = plan_trip(60);
+    dir.migrate(1, addr, FAR_DIE, 0, 0);
+    wait_done(addr, 300);
+    if (lmu_ref_model::migrations[migration_of(addr)].status != int'(ST_MOVED)) begin
+      lmu_ref_model::fail($sformatf("line %h with ACK_TIMEOUT 0 and a 60-cycle round trip did not move", addr));
+    end
   endtask
 
   // the remote holds its credit return low while installs and inbound lines flow
@@ -1520,7 +1670,7 @@ module lmu_tb;
     end
     retire_with_full_lane();
 
-    // the commit cycle of a landing entry
+    // the commit cycle of a landing entry, with a request at every slice in each cycle around it
     for (int base = -6; base <= -2; base += 4) begin
       settle();
       for (int n = 0; n < 4; n++) begin
@@ -1535,8 +1685,10 @@ module lmu_tb;
       end
       cycles(12);
       settle();
-      for (int n = 0; n < 4; n++) begin
-        slice_issue((n + base + 8) % 4, int'(REQ_WRITE), o[n].addr, 4 + base + n);
+      for (int k = 0; k < 8; k++) begin
+        for (int n = 0; n < 4; n++) begin
+          slice_issue((n + k) % 4, k % 2 ? int'(REQ_READ) : int'(REQ_WRITE), o[n].addr, 6 + base + k);
+        end
       end
       cycles(3);
       settle();
@@ -1701,6 +1853,71 @@ module lmu_tb;
     end
     drain(800);
     slice_retry(2);
+  endtask
+
+  // A request held by a lane entry and by a landing of the same line to the next slice. Each
+  // slice takes no command and no beat until its own start cycle, so lane n ends at slice n's
+  // start. The landed lines are written one after the other in the order they came, each once
+  // its slice opens. On slice 0 the lane ends about ten cycles after the landing in the first
+  // round and in the same cycle in the second, and the landing ends last on the other slices. The third
+  // round sends the landings in reverse order, so the lane ends last on slices 1 to 3. Tags with
+  // bit 4 set, and the last request, wait on a second landing only, so the inbound side releases
+  // some shared tags after the lane although it ended first.
+  task automatic sweep_end_orders();
+    int starts[3][4] = '{'{20, 8, 4, 0}, '{3, 2, 1, 0}, '{0, 24, 16, 8}};
+    for (int round = 0; round < 3; round++) begin
+      addr_t lines[4];
+      remote_install_t copies[4];
+      remote_install_t others[4];
+      longint start;
+      for (int n = 0; n < 4; n++) begin
+        lines[n] = new_line(n);
+        dir.migrate(n, lines[n], FAR_DIE, n, 0);
+      end
+      for (int n = 0; n < 4; n++) begin
+        while (migration_of(lines[n]) < 0 || lmu_ref_model::migrations[migration_of(lines[n])].read_cycle < 0) begin
+          @(posedge core_clk);
+        end
+      end
+      settle();
+      for (int i = 0; i < 4; i++) begin
+        int n;
+        n = (round == 2) ? 3 - i : i;
+        slice_block(n, 1'b1, 1'b1, 1'b0);
+        copies[n] = remote.make_install(OTHER_DIE, lines[n], (n + 1) % 4);
+        remote.send(copies[n]);
+        others[n] = remote.make_install(OTHER_DIE, fresh_addr(), (n + 1) % 4);
+        remote.send(others[n]);
+      end
+      for (int n = 0; n < 4; n++) begin
+        while (landing_of(others[n].addr) < 0 || lmu_ref_model::landings[landing_of(others[n].addr)].beat1_cycle < 0
+            || !lmu_ref_model::migrations[migration_of(lines[n])].acked) begin
+          @(posedge core_clk);
+        end
+      end
+      for (int n = 0; n < 4; n++) begin
+        int first;
+        first = next_tag(n);
+        for (int k = 0; k < 64; k++) begin
+          logic [5:0] tag;
+          tag = 6'(first + k);
+          slice_issue(n, int'(REQ_READ), (k == 63 || tag[4]) ? others[n].addr : lines[n], k);
+        end
+      end
+      cycles(70);
+      start = lmu_ref_model::now + 2;
+      for (int n = 0; n < 4; n++) begin
+        fork
+          automatic int slice = n;
+          automatic longint at = start + starts[round][n];
+          begin
+            at_cycle(at);
+            slice_block(slice, 1'b0, 1'b0, 1'b0);
+          end
+        join_none
+      end
+      drain(800);
+    end
   endtask
 
   // hold_in_retire_cycle with every other entry of lane 0 busy, so that the next command takes
@@ -1914,6 +2131,7 @@ module lmu_tb;
     drain(600);
 
     sweep_double_holds();
+    sweep_end_orders();
   endtask
 
   // a random mix of everything
