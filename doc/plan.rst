@@ -642,7 +642,25 @@ the strip's edges, so a pitch of 20 um keeps every cell within 10 + 20 = 30 um.
 
 For B0 a further cluster of an OR2, an AND2 and an AO21 sits within 10 um of
 each lane's ``hold_q`` and ``race_sent_write`` flops, and one within 10 um of
-the top's install grant.
+the top's install grant. The race flop is placed beside the hold flop,
+because the B0 OR joins the race term to the hold decision there.
+
+Stage ``4_dft`` (``flow/dft.tcl``) builds the clusters after placement. With
+the tie cell and the x1 sizes a cluster is 1.47 um2, and the stage aims at
+2.7% so that the share stays above 2% once the tree and repair have added
+cells. It measured, at run a0-pass1:
+
+========  ============  ========  ===========  ==================  ================
+level     spare share   clusters  grid pitch   farthest cell       chains (flops)
+========  ============  ========  ===========  ==================  ================
+lane      2.79%         85        10.5 um      12.5 um             6 x 872 to 873
+inbound   2.67%         111       10.1 um      14.3 um             7 x 984
+top       2.67%         127       15.3 um      25.5 um             8 x 1,063 to
+                                                                   1,064, ring 201
+========  ============  ========  ===========  ==================  ================
+
+The top's core chains are 6% over the 1,000 flops of a 10 us load, which the
+shift time allows.
 
 .. _plan-b0:
 

@@ -519,6 +519,25 @@ if {[llength $scan_inputs] != $chain_total} {
   error "dft: $level has [llength $scan_inputs] free scan port pairs for $chain_total chains"
 }
 
+# The flop whose D a net reaches, through buffers and inverters that repair
+# may have put in between
+proc second_stage {net depth} {
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match SDF* $name] && [[$term getMTerm] getName] eq "D"} {
+      return $inst
+    }
+    if {$depth > 0 && [regexp {^(BUF|INV)} $name] && [[$term getMTerm] getName] eq "A"} {
+      set found [second_stage [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+      if {$found ne {}} {
+        return $found
+      }
+    }
+  }
+  return {}
+}
+
 # Units of the chain order
 # A synchronizer's first stage goes with the flop behind it, so no chain
 # ends on it and its output reaches no other flop in shift.
@@ -526,21 +545,7 @@ set flops [concat $flops $spare_flops]
 set stage_two [dict create]
 foreach flop $flops {
   if {[regexp {sync[./]meta(\[[0-9]+\])?_reg(\[[0-9]+\])?$} [plain [$flop getName]]]} {
-    set net [[$flop findITerm QN] getNet]
-    set next {}
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      set name [[$inst getMaster] getName]
-      if {[string match SDF* $name] && [[$term getMTerm] getName] eq "D"} {
-        set next $inst
-      } elseif {[regexp {^(BUF|INV)} $name] && [[$term getMTerm] getName] eq "A"} {
-        foreach load [[[$inst findITerm Y] getNet] getITerms] {
-          if {[string match SDF* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
-            set next [$load getInst]
-          }
-        }
-      }
-    }
+    set next [second_stage [[$flop findITerm QN] getNet] 4]
     if {$next eq {}} {
       error "dft: no second stage behind [$flop getName]"
     }
