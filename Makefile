@@ -7,7 +7,7 @@ LEVELS := lmu_out_lane lmu_inbound lmu_top
 PARTITIONS := lmu_out_lane lmu_inbound
 JOBS ?= 4
 
-.PHONY: help ci bench early model place-all top signoff
+.PHONY: help ci bench early model place-all top signoff own-checks
 
 help:
 	@echo "make ci                 the checks that CI runs (about 30 minutes)"
@@ -15,7 +15,8 @@ help:
 	@echo "make model              the Murphi protocol models (rumur, outside CI)"
 	@echo "make -f flow/flow.mk LEVEL=lmu_out_lane place   one partition through placement"
 	@echo "make top                both partitions, their abstracts and the top through placement"
-	@echo "make signoff            every level from a clean checkout, then signoff on each"
+	@echo "make signoff            every level to GDS, signoff on each, then the project's own checks"
+	@echo "make own-checks         the project's own checks on the built levels"
 
 ci:
 	bash scripts/ci.sh
@@ -40,6 +41,29 @@ early: place-all top
 	done
 	signoff run signoff/lmu_top.toml --early build/lmu_top/3_place.odb -j $(JOBS) --out build/signoff/lmu_top.early
 
-signoff: early
-	@echo "Routing, views and the whole sign-off run are not in the flow yet; see the README's open items."
-	@exit 1
+# Every level to GDS, the partitions' views into the top, then sign-off on
+# each level and the project's own checks. OPEN verdicts leave the listed
+# misses in signoff/pending; any own check that fails stops the target.
+signoff:
+	for level in $(PARTITIONS); do $(MAKE) -f flow/flow.mk LEVEL=$$level gds views || exit 1; done
+	$(MAKE) -f flow/top.mk top-final
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || exit 1; \
+	done
+	$(MAKE) own-checks
+
+own-checks:
+	status=0; \
+	for level in $(LEVELS); do \
+	  LEVEL=$$level ODB=build/$$level/6_final.odb openroad -exit -no_init -threads 2 scripts/slvt_share.tcl || status=1; \
+	  LEVEL=$$level ODB=build/$$level/4_dft.odb openroad -exit -no_init -threads 2 scripts/spares.tcl || status=1; \
+	  scripts/scan_flush.sh $$level 6_final || status=1; \
+	done; \
+	for level in lmu_out_lane lmu_top; do \
+	  LEVEL=$$level ODB=build/$$level/6_final.odb openroad -exit -no_init -threads 2 scripts/timing_reserve.tcl || status=1; \
+	done; \
+	openroad -exit -no_init -threads 2 scripts/floorplan_figures.tcl || status=1; \
+	sta -no_init -exit scripts/flat_sta.tcl || status=1; \
+	scripts/ir_sum.py || status=1; \
+	scripts/xprop_sim.sh || status=1; \
+	exit $$status
