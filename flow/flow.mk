@@ -9,8 +9,11 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-FLOW_BUILD := build/$(LEVEL)
+FLOW_ROOT ?= build
+FLOW_BUILD ?= $(FLOW_ROOT)/$(LEVEL)
 FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_THREADS ?= 4
+export FLOW_BUILD FLOW_THREADS
 
 FLOORPLAN_TCL_lmu_out_lane := flow/floorplan_lane.tcl
 FLOORPLAN_TCL_lmu_inbound := flow/floorplan_inbound.tcl
@@ -18,10 +21,15 @@ FLOORPLAN_TCL ?= $(FLOORPLAN_TCL_$(LEVEL))
 PDN_TCL ?= flow/pdn_partition.tcl
 EXTRA_LEFS ?=
 EXTRA_LIBS ?=
-export LEVEL FLOORPLAN_TCL PDN_TCL EXTRA_LEFS EXTRA_LIBS
+EXTRA_GDS ?=
+export LEVEL FLOORPLAN_TCL PDN_TCL EXTRA_LEFS EXTRA_LIBS EXTRA_GDS
 
-FLOW_RTL := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/inbound/*.sv rtl/top/*.sv rtl/models/*.sv))
-FLOW_SDC := $(sort $(wildcard constraints/$(LEVEL).*sdc))
+# A partition's synthesis reads only its own folder besides the common one.
+FLOW_UNITS_lmu_out_lane := lane
+FLOW_UNITS_lmu_inbound := inbound
+FLOW_UNITS_lmu_top := lane inbound top
+FLOW_RTL := $(sort $(wildcard rtl/common/*.sv rtl/models/*.sv $(foreach unit,$(FLOW_UNITS_$(LEVEL)),rtl/$(unit)/*.sv)))
+FLOW_SDC_FILES := $(sort $(wildcard constraints/$(LEVEL).*sdc))
 FLOW_COMMON := flow/platform.tcl flow/settings.tcl
 
 # A stamp's sum covers its files, the tool's version and the level's settings.
@@ -41,7 +49,8 @@ define flow_broken_case
 	@grep -E "FAIL" $(FLOW_LOGS)/check_case.log
 endef
 
-.PHONY: synth floorplan gpl place gpl-check gpl-check-case check check-case flow_level flow_force
+.PHONY: synth floorplan gpl place dft cts grt route final gds views gpl-check gpl-check-case check check-case \
+  flow_level flow_force
 
 flow_level:
 	@test -n "$(LEVEL)" || { echo "LEVEL is not set (lmu_out_lane, lmu_inbound or lmu_top)"; exit 1; }
@@ -52,6 +61,13 @@ synth: flow_level $(FLOW_BUILD)/1_synth.v
 floorplan: flow_level $(FLOW_BUILD)/2_floorplan.odb
 gpl: flow_level $(FLOW_BUILD)/3_gpl.odb
 place: flow_level $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/place.png
+dft: flow_level $(FLOW_BUILD)/4_dft.odb
+cts: flow_level $(FLOW_BUILD)/5_cts.odb
+grt: flow_level $(FLOW_BUILD)/5_grt.odb
+route: flow_level $(FLOW_BUILD)/5_route.odb
+final: flow_level $(FLOW_BUILD)/6_final.odb
+gds: flow_level $(FLOW_BUILD)/6_final.gds
+views: flow_level $(FLOW_BUILD)/views/$(LEVEL).lef
 gpl-check: flow_level $(FLOW_BUILD)/3_gpl.check
 check: flow_level $(FLOW_BUILD)/3_place.check
 
@@ -74,7 +90,7 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.sha
 
 # Global placement, after the checks of constraints, macros and supplies
 $(FLOW_BUILD)/3_gpl.sha: $(FLOW_BUILD)/2_floorplan.odb flow_force
-	$(call flow_stamp,$@,$< $(FLOW_COMMON) flow/gpl.tcl $(FLOW_SDC) $(EXTRA_LIBS),$(OPENROAD) -version)
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) flow/gpl.tcl $(FLOW_SDC_FILES) $(EXTRA_LIBS),$(OPENROAD) -version)
 
 $(FLOW_BUILD)/3_gpl.odb: $(FLOW_BUILD)/3_gpl.sha
 	@mkdir -p $(FLOW_LOGS)
@@ -82,7 +98,7 @@ $(FLOW_BUILD)/3_gpl.odb: $(FLOW_BUILD)/3_gpl.sha
 
 # Repair, legalization and timing
 $(FLOW_BUILD)/3_place.sha: $(FLOW_BUILD)/3_gpl.odb flow_force
-	$(call flow_stamp,$@,$< $(FLOW_COMMON) flow/place.tcl $(FLOW_SDC) $(EXTRA_LIBS),$(OPENROAD) -version)
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) flow/place.tcl $(FLOW_SDC_FILES) $(EXTRA_LIBS),$(OPENROAD) -version)
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.sha
 	@mkdir -p $(FLOW_LOGS)
@@ -92,6 +108,85 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.sha
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/3_place.odb flow/picture.py
 	$(OPENROAD) -no_init -exit flow/write_def.tcl > $(FLOW_LOGS)/3_place_def.log 2>&1
 	$(PYTHON) flow/picture.py $(FLOW_BUILD)/3_place.def $@
+
+# Scan stitching and spare cells
+ifneq ($(wildcard flow/dft.tcl),)
+$(FLOW_BUILD)/4_dft.sha: $(FLOW_BUILD)/3_place.odb flow_force
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) flow/dft.tcl,$(OPENROAD) -version)
+
+$(FLOW_BUILD)/4_dft.odb: $(FLOW_BUILD)/4_dft.sha
+	@mkdir -p $(FLOW_LOGS)
+	$(OPENROAD) -no_init -exit flow/dft.tcl > $(FLOW_LOGS)/4_dft.log 2>&1 || { tail -20 $(FLOW_LOGS)/4_dft.log; exit 1; }
+else
+# Stand-in while the level has no scan and spare stage: the placement as it is
+$(FLOW_BUILD)/4_dft.odb: $(FLOW_BUILD)/3_place.odb
+	cp $< $@
+endif
+
+# The stages after placement load the slow and fast corners
+FLOW_LATE := $(FLOW_COMMON) flow/corners.tcl flow/top_libs.tcl $(FLOW_SDC_FILES) $(EXTRA_LIBS)
+
+# Clock tree, hold and setup repair
+$(FLOW_BUILD)/5_cts.sha: $(FLOW_BUILD)/4_dft.odb flow_force
+	$(call flow_stamp,$@,$< $(FLOW_LATE) flow/cts.tcl,$(OPENROAD) -version)
+
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.sha
+	@mkdir -p $(FLOW_LOGS)
+	$(OPENROAD) -no_init -exit flow/cts.tcl > $(FLOW_LOGS)/5_cts.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_cts.log; exit 1; }
+	@grep -E "^(slow|fast) " $(FLOW_LOGS)/5_cts.log
+
+# Global route and repair on its parasitics; overflow stops the flow here
+$(FLOW_BUILD)/5_grt.sha: $(FLOW_BUILD)/5_cts.odb flow_force
+	$(call flow_stamp,$@,$< $(FLOW_LATE) flow/grt.tcl,$(OPENROAD) -version)
+
+$(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/5_grt.sha
+	@mkdir -p $(FLOW_LOGS)
+	$(OPENROAD) -no_init -exit flow/grt.tcl > $(FLOW_LOGS)/5_grt.log 2>&1 || { grep -A14 "congestion report" $(FLOW_LOGS)/5_grt.log; tail -20 $(FLOW_LOGS)/5_grt.log; exit 1; }
+	@grep -A14 "Final congestion report" $(FLOW_LOGS)/5_grt.log | tail -15
+	@head -4 $(FLOW_BUILD)/5_grt.rpt
+
+# Detailed route
+$(FLOW_BUILD)/5_route.sha: $(FLOW_BUILD)/5_grt.odb flow_force
+	$(call flow_stamp,$@,$< flow/route.tcl,$(OPENROAD) -version)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.sha
+	@mkdir -p $(FLOW_LOGS)
+	$(OPENROAD) -no_init -exit flow/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_route.log; exit 1; }
+	@grep -E "Total wire length =|Total number of vias =|Number of violations =" $(FLOW_LOGS)/5_route.log | tail -3
+
+# Filler, final database, netlist, parasitics and timing
+$(FLOW_BUILD)/6_final.sha: $(FLOW_BUILD)/5_route.odb flow_force
+	$(call flow_stamp,$@,$< $(FLOW_LATE) flow/final.tcl,$(OPENROAD) -version)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.sha
+	@mkdir -p $(FLOW_LOGS)
+	$(OPENROAD) -no_init -exit flow/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final.log; exit 1; }
+	@head -6 $(FLOW_BUILD)/6_final.rpt
+
+# GDS: the DEF's wires with the kit's cells and the partitions' own GDS. The
+# register file has no layout in the kit and stays an empty cell.
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_GDS_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef $(EXTRA_LEFS)
+FLOW_CELL_GDS := $(foreach flavor,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/gds.py $(EXTRA_GDS)
+	klayout -zz -r flow/gds.py -rd design=$(LEVEL) -rd def_file=$(FLOW_BUILD)/6_final.def \
+	  -rd tech_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(FLOW_GDS_LEFS)" \
+	  -rd cell_gds="$(FLOW_CELL_GDS)" -rd block_gds="$(EXTRA_GDS)" -rd allow_empty="fakeregfile_.*" \
+	  -rd out_file=$@ > $(FLOW_LOGS)/6_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_gds.log; exit 1; }
+
+# Hand-off views: one timing view per corner, each in a session of its own,
+# with LEF, netlist and GDS from the slow session
+FLOW_VIEW_CORNERS := SS TT FF
+
+$(FLOW_BUILD)/views/$(LEVEL).lef: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds flow/views.tcl flow/top_libs.tcl $(FLOW_SDC_FILES)
+	@mkdir -p $(FLOW_BUILD)/views $(FLOW_LOGS)
+	for corner in $(FLOW_VIEW_CORNERS); do \
+	  CORNER=$$corner $(OPENROAD) -threads 2 -no_init -exit flow/views.tcl > $(FLOW_LOGS)/7_views_$$corner.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/7_views_$$corner.log; exit 1; }; \
+	done
 
 # Floorplan and scan targets, at global placement and once placed
 $(FLOW_BUILD)/%.check: $(FLOW_BUILD)/%.odb scripts/check_floorplan.tcl

@@ -1,27 +1,33 @@
-# Top level: partition abstracts, floorplan with grid, placement and its report.
+# Top level: partition abstracts, floorplan with grid, placement, then the
+# stages of the partition flow from scan to GDS.
 # Included by the root Makefile, or run alone: make -f flow/top.mk top
 
 OPENROAD ?= openroad
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-TOP_BUILD := build/lmu_top
-TOP_ABSTRACTS := build/abstracts
+FLOW_ROOT ?= build
+export FLOW_ROOT
+TOP_BUILD := $(FLOW_ROOT)/lmu_top
+TOP_ABSTRACTS := $(FLOW_ROOT)/abstracts
 TOP_PARTITIONS := lmu_out_lane lmu_inbound
 TOP_CORNERS := SS TT FF
 
-# Stage of the partitions that the abstracts are written from. With
-# 2_floorplan the top can start before the partitions are placed.
-TOP_PARTITION_STAGE ?= 3_place
-TOP_PARTITION_TARGET := $(if $(filter 2_floorplan,$(TOP_PARTITION_STAGE)),floorplan,place)
+# Stage of the partitions that the abstracts come from. With views they are
+# the routed partitions' own hand-off views. With 3_place or 2_floorplan
+# they are written here from that checkpoint, so that the top can start
+# before the partitions are routed, with no clock latency in them.
+TOP_PARTITION_STAGE ?= views
+TOP_PARTITION_TARGET := $(if $(filter 2_floorplan,$(TOP_PARTITION_STAGE)),floorplan,$(if $(filter 3_place,$(TOP_PARTITION_STAGE)),place,views))
 
 TOP_LEFS := $(TOP_PARTITIONS:%=$(TOP_ABSTRACTS)/%.lef)
 TOP_SLOW_LIBS := $(TOP_PARTITIONS:%=$(TOP_ABSTRACTS)/%_SS.lib)
+TOP_GDS := $(if $(filter views,$(TOP_PARTITION_STAGE)),$(TOP_PARTITIONS:%=$(TOP_ABSTRACTS)/%.gds))
 TOP_ENV := LEVEL=lmu_top FLOORPLAN_TCL=flow/top_floorplan.tcl PDN_TCL=flow/top_pdn.tcl \
-  EXTRA_LEFS="$(TOP_LEFS)" EXTRA_LIBS="$(TOP_SLOW_LIBS)"
+  EXTRA_LEFS="$(TOP_LEFS)" EXTRA_LIBS="$(TOP_SLOW_LIBS)" EXTRA_GDS="$(TOP_GDS)"
 
-.PHONY: top top-partitions top-abstracts top-floorplan top-place top-report
+.PHONY: top top-partitions top-abstracts top-floorplan top-place top-report top-final
 
-top: top-report
+top: top-report top-final
 
 # Partition checkpoints, by the partition flow
 top-partitions:
@@ -33,7 +39,12 @@ top-partitions:
 top-abstracts: top-partitions
 	$(MAKE) -f flow/top.mk $(TOP_LEFS)
 
-$(TOP_ABSTRACTS)/%.lef: build/%/$(TOP_PARTITION_STAGE).odb flow/top_abstract.tcl flow/top_libs.tcl
+ifeq ($(TOP_PARTITION_STAGE),views)
+$(TOP_ABSTRACTS)/%.lef: $(FLOW_ROOT)/%/views/%.lef
+	@mkdir -p $(TOP_ABSTRACTS)
+	cp $(foreach view,.lef .gds .v $(TOP_CORNERS:%=_%.lib),$(FLOW_ROOT)/$*/views/$*$(view)) $(TOP_ABSTRACTS)/
+else
+$(TOP_ABSTRACTS)/%.lef: $(FLOW_ROOT)/%/$(TOP_PARTITION_STAGE).odb flow/top_abstract.tcl flow/top_libs.tcl
 	@mkdir -p $(TOP_ABSTRACTS)
 	for corner in $(TOP_CORNERS); do \
 	  PARTITION=$* CORNER=$$corner ABSTRACT_DIR=$(TOP_ABSTRACTS) PARTITION_ODB=$< \
@@ -41,6 +52,7 @@ $(TOP_ABSTRACTS)/%.lef: build/%/$(TOP_PARTITION_STAGE).odb flow/top_abstract.tcl
 	  $(OPENROAD) -threads 2 -no_init -exit flow/top_abstract.tcl > $(TOP_ABSTRACTS)/$*_$$corner.log 2>&1 \
 	  || { tail -20 $(TOP_ABSTRACTS)/$*_$$corner.log; exit 1; }; \
 	done
+endif
 
 # Synthesis, floorplan, taps and grid, by the partition flow with the top's scripts.
 # Partition instances take no parameters, but the netlist writer can give
@@ -75,3 +87,8 @@ $(TOP_BUILD)/3_place.congestion.rpt: $(TOP_BUILD)/3_place.odb flow/top_report.tc
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/3_place.odb flow/picture.py
 	LEVEL=lmu_top $(OPENROAD) -no_init -exit flow/write_def.tcl > $(TOP_BUILD)/logs/3_place_def.log 2>&1
 	EXTRA_LEFS="$(abspath $(TOP_LEFS))" $(PYTHON) flow/picture.py $(TOP_BUILD)/3_place.def $@
+
+# Scan, clock tree, routing, final database and GDS, by the partition flow.
+# The top's placement is its own rule above, so that flow leaves it as it is.
+top-final: top-place
+	$(MAKE) -f flow/flow.mk $(TOP_ENV) -o $(TOP_BUILD)/3_place.odb gds

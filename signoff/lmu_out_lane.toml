@@ -1,10 +1,14 @@
 include = "signoff/lmu_out_lane.limits.toml"
 design = "designs/lmu_out_lane.json"
 
+# The build folder, which -D flow=... moves for a trial run
+[vars]
+flow = "build"
+
 [files]
-synth = "build/lmu_out_lane/1_synth.v"
-odb = "build/lmu_out_lane/6_final.odb"
-gds = "build/lmu_out_lane/6_final.gds"
+synth = "$flow/lmu_out_lane/1_synth.v"
+odb = "$flow/lmu_out_lane/6_final.odb"
+gds = "$flow/lmu_out_lane/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -1,10 +1,14 @@
 include = ["signoff/lmu_top.limits.toml", "signoff/lmu_top.bumps.toml"]
 design = "designs/lmu_top.json"
 
+# The build folder, which -D flow=... moves for a trial run
+[vars]
+flow = "build"
+
 [files]
-synth = "build/lmu_top/1_synth.v"
-odb = "build/lmu_top/6_final.odb"
-gds = "build/lmu_top/6_final.gds"
+synth = "$flow/lmu_top/1_synth.v"
+odb = "$flow/lmu_top/6_final.odb"
+gds = "$flow/lmu_top/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

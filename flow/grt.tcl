@@ -1,0 +1,54 @@
+# Global route stage: route, repair at SS and FF on routed wires, antennas, overflow
+
+source flow/corners.tcl
+read_db $build/5_cts.odb
+source flow/settings.tcl
+set_thread_count $threads
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Routing resources
+# M1 is left to pin access, and M2 carries the follow-pins, so both keep
+# more headroom than the layers above.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-$top_layer 0.25
+global_route -congestion_iterations 50 -congestion_report_file $build/5_grt.congestion.rpt -verbose
+
+# Repair on the global route's parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_grt.repair.congestion.rpt
+
+# Antennas
+# The kit's technology LEF has no antenna rules, so this normally finds nothing.
+if {[check_antennas -report_file $build/5_grt.antenna.rpt]} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_placement -verbose
+  check_antennas -report_file $build/5_grt.antenna.rpt
+}
+
+# Reports
+estimate_parasitics -global_routing
+set report $build/5_grt.rpt
+set channel [open $report w]
+foreach scene {slow fast} {
+  foreach delay {max min} {
+    set slack [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $delay]}]
+    set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $delay]}]
+    set line [format "%s %s: worst slack %.1f ps, tns %.1f ps" $scene $delay $slack $tns]
+    puts $line
+    puts $channel $line
+  }
+}
+close $channel
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $report
+
+write_db $build/5_grt.odb
