@@ -875,7 +875,7 @@ module lmu_top
   );
 
   logic                            ack_due;
-  logic                            ack_due_soon;
+  logic [(1 << DIE_W)-1:0]         ack_due_unless_read;
   logic                            ack_busy;
   logic [DIE_W-1:0]                ack_die;
   logic [2:0]                      ack_count;
@@ -894,7 +894,7 @@ module lmu_top
     .push_tag(ack_tx_tag),
     .due(ack_due),
     .due_die(ack_die),
-    .due_soon(ack_due_soon),
+    .due_unless_read(ack_due_unless_read),
     .busy(ack_busy),
     .read_die(ack_read_die),
     .read_count(ack_count),
@@ -915,7 +915,7 @@ module lmu_top
     .pair_pop(pair_pop),
     .beat1_go(beat1_go),
     .ack_due(ack_due),
-    .ack_due_soon(ack_due_soon),
+    .ack_due_unless_read(ack_due_unless_read),
     .ack_die(ack_die),
     .ack_read_die(ack_read_die),
     .ack_count(ack_count),

@@ -17,7 +17,7 @@ module lmu_top_ack_queue
   // lowest die with an ack flit due, and whether one is due next cycle
   output logic                            due,
   output logic [DIE_W-1:0]                due_die,
-  output logic                            due_soon,
+  output logic [(1 << DIE_W)-1:0]         due_unless_read,
   output logic                            busy,
 
   // the queue that the next flit carries
@@ -60,7 +60,6 @@ module lmu_top_ack_queue
   end
 
   assign due = |due_flag;
-  assign due_soon = |due_next;
   always_comb begin
     busy = 1'b0;
     for (int d = 0; d < DIES; d++) begin
@@ -86,6 +85,17 @@ module lmu_top_ack_queue
       end
       full_next[d] = count_next[d] == 3'(ACK_SLOTS);
       due_next[d] = full_next[d] | (age_next[d] == AGE_LIMIT);
+    end
+  end
+
+  // A die's queue is due next cycle unless it is read now, since a read
+  // empties it and at most one ack follows in the same cycle. The arbiter
+  // applies its own read late, from this.
+  always_comb begin
+    for (int d = 0; d < DIES; d++) begin
+      logic [2:0] kept_count;
+      kept_count = count[d] + 3'(pushed[d]);
+      due_unless_read[d] = (kept_count == 3'(ACK_SLOTS)) | ((count[d] != 3'd0) & (age[d] + 5'(age[d] != AGE_LIMIT) == AGE_LIMIT));
     end
   end
 

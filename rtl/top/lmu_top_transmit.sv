@@ -23,7 +23,7 @@ module lmu_top_transmit
 
   // ack queues
   input  logic                    ack_due,
-  input  logic                    ack_due_soon,
+  input  logic [(1 << DIE_W)-1:0] ack_due_unless_read,
   input  logic [DIE_W-1:0]        ack_die,
   output logic [DIE_W-1:0]        ack_read_die,
   input  logic [2:0]              ack_count,
@@ -38,6 +38,8 @@ module lmu_top_transmit
 
   output logic                    credit_low
 );
+
+  localparam int DIES = 1 << DIE_W;
 
   // flit fields
   logic                 beat;
@@ -157,8 +159,33 @@ module lmu_top_transmit
 
   assign credits_next = credits + 6'(credit_in) - 6'(send);
 
-  // In B0 this also needs two credits, a second gate beside the grant's.
-  assign beat1_go = (credits_next != 6'd0) & !ack_due_soon;
+  // Beat 1 may leave its lane when a credit is left after this cycle and no
+  // ack becomes due. Both depend on this cycle's grant, which comes late, so
+  // each case is ready from flops and the grant selects one. In B0 the
+  // credit term also needs two credits, a second gate beside the grant's.
+  logic credit_kept_idle;
+  logic credit_kept_sent;
+  logic due_after_none;
+  logic due_after_ack;
+  logic due_after_beat1;
+
+  assign credit_kept_idle = credits_ge1 | credit_in;
+  assign credit_kept_sent = credits_ge2 | (credits_ge1 & credit_in);
+  assign due_after_none = |ack_due_unless_read;
+  assign due_after_ack = |(ack_due_unless_read & ~(DIES'(1) << ack_die));
+  assign due_after_beat1 = |(ack_due_unless_read & ~(DIES'(1) << new_die));
+
+  always_comb begin
+    if (ack_grant) begin
+      beat1_go = credit_kept_sent & !due_after_ack;
+    end else if (install_grant && beat) begin
+      beat1_go = credit_kept_sent & !due_after_beat1;
+    end else if (install_grant) begin
+      beat1_go = credit_kept_sent & !due_after_none;
+    end else begin
+      beat1_go = credit_kept_idle & !due_after_none;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
