@@ -2,12 +2,11 @@ Runs
 ====
 
 One row per run of the flow that decided something, failed ones included.
-Setup WNS and TNS are at SS with the flow SDC, 5% derates, 28 ps
-uncertainty, scan flops swapped in and ideal clocks; hold is the same
-analysis with ideal clocks, before any tree or hold repair. No run has built
-a clock tree or routed yet, so overflow (global route) and DRC are "not
-run", except the top's global route estimate where stated. Utilization is
-cells, taps and macros over the core.
+Setup WNS and TNS are at SS with the flow SDC, 5% derates and 28 ps
+uncertainty. Up to placement the clocks are ideal and hold is read before
+any tree or hold repair; from the clock tree on they are propagated, and
+after routing the parasitics are extracted. Utilization is cells, taps and
+macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +144,79 @@ cells, taps and macros over the core.
      - not run
      - 60.3% of the L
      - this table
+
+   * - a0-pass1
+     - 3987750
+     - lmu_out_lane
+     - placement
+     - 28,464
+     - +1.7
+     - 0.0
+     - -7.4
+     - not run
+     - not run
+     - 52.6%
+     - this table
+   * - a0-pass1
+     - 3987750
+     - lmu_inbound
+     - placement
+     - 40,043
+     - +0.5
+     - 0.0
+     - -7.4
+     - not run
+     - not run
+     - 53.1%
+     - this table
+   * - a0-pass1
+     - 3987750
+     - lmu_inbound
+     - clock tree, global route
+     - see the lane
+     - -72.3
+     - -546.7
+     - +21.8 (FF -1.8)
+     - 0
+     - not run
+     - n/a
+     - this table
+   * - top-2
+     - da89704
+     - lmu_top
+     - placement
+     - 44,323
+     - -63.6
+     - -8,938.4
+     - -7.5
+     - not read
+     - not run
+     - 61.5% of the L
+     - :doc:`top-ports`
+   * - top-3
+     - 4a95881
+     - lmu_top
+     - placement
+     - 44,518
+     - -62.9
+     - -182.4
+     - -7.5
+     - not read
+     - not run
+     - 61.5% of the L
+     - :doc:`top-ports`
+   * - top-4
+     - 5a76963
+     - lmu_top
+     - placement
+     - 44,932
+     - -8.0
+     - -12.0
+     - -7.5
+     - not read
+     - not run
+     - 61.5% of the L
+     - :doc:`top-ports`
 
 The a0-trial rows are the figures the README quotes; the top's last row
 (after the response-merge change) supersedes the one above it, whose global

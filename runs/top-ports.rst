@@ -28,22 +28,26 @@ lane 1), which make up the whole TNS. A lane's ``tx_ready``
 tells the lane that its beat will be sent in the next cycle, so it depends on
 whether an ack will take the credit first, which the ack queue decides from
 this cycle's send. Lane 0 is the farthest from the transmit bank. This is the
-coupling that the A0 beat-1 rule brought in, and it is open: either the ack
-queue predicts its next due flag from flops alone, at the cost of an
-occasional idle cycle for a beat, or the lane's ``tx_ready`` budget moves and
-the lane closes its own side sooner. Hold before the tree reads -7.5 ps at
-the adapter's and the ring's input flops.
+coupling that the A0 beat-1 rule brought in. Beat 1 may go when a credit is
+left after this cycle and no ack becomes due, and both depend on this cycle's
+grant. The ack queue now gives, per die, whether its queue becomes due unless
+it is read now, and the arbiter works out the three grant cases (an ack, a
+beat 1, anything else) from flops and lets the grant select one at the end.
+That closed the path (run top-4, -8.0 ps left, from the core reset into two
+ready flops of the slice 1 response merge). Hold before the tree reads -7.5
+ps at the adapter's and the ring's input flops.
 
-=============================  ==========  ==========
-figure                         top-2       top-3
-=============================  ==========  ==========
-RTL                            da89704     4a95881
-placed setup WNS (ps)          -63.6       -62.9
-placed setup TNS (ps)          -8,938.4    -182.4
-failing setup endpoints        285         4
-cells (own)                    44,323      44,518
-SLVT share                     3.0%        0.4%
-=============================  ==========  ==========
+=============================  ==========  ==========  ==========
+figure                         top-2       top-3       top-4
+=============================  ==========  ==========  ==========
+RTL                            da89704     4a95881     5a76963
+placed setup WNS (ps)          -63.6       -62.9       -8.0
+placed setup TNS (ps)          -8,938.4    -182.4      -12.0
+failing setup endpoints        285         4           3
+cells (own)                    44,323      44,518      44,932
+SLVT share                     3.0%        0.4%        0.1%
+install grant slack (ps)       599.5       not read    520.1
+=============================  ==========  ==========  ==========
 
 Both runs used the partitions' placed views (no clock latency) and ideal
 clocks; the top's hold was not repaired at this stage.
