@@ -20,15 +20,16 @@ design review table.
 
 ## Status
 
-This is the trial netlist of A0: the specification, the protocol models,
-the whole RTL at full size with all 25 macros, the bench, and every level
-synthesized, constrained in both modes and placed at 943 ps on its designed
-floorplan. The figures below come from run a0-trial: the partitions at
-commit fcdac81 and the top at 66200cd (their RTL is the same as at the
-landing commit); `runs/runs.rst` lists every run. Nothing has a
-clock tree, routing or GDS yet, so **the design is not signed off**: no
-level has had a whole `signoff` run, and `signoff/pending` lists what the
-checks that do run still miss.
+A0 is in its first full pass to GDS. The specification, the protocol
+models, the whole RTL at full size with all 25 macros and the bench are
+done, and every level is synthesized, constrained in both modes and placed
+at 943 ps on its designed floorplan within 5% of the period. The partitions
+have been carried through scan stitching, spare cells, the clock tree and
+global routing, and the out-lane through detailed routing and GDS (run
+a0-pass1, see the table). The top has been placed but has no clock tree or
+routing yet, and no level has passed a whole `signoff` run, so **the design
+is not signed off**. `signoff/pending` lists every known miss; `runs/runs.rst`
+lists every run. RTL freeze has not been declared.
 
 Closed:
 - Interface specification, plan, partition pins, integration notes and the
@@ -40,15 +41,39 @@ Closed:
 - RTL of `lmu_out_lane`, `lmu_inbound` and `lmu_top`, with `TRACKER_DEPTH`
   set to 16 after the first synthesis, and the B0 provisions in A0
   (`race_sent_write` beside `hold_q`, holds recorded from the raw match,
-  `credits_ge2`, acks between install beats).
-- Self-checking top-level bench with a reference model, eleven runs, which
-  also tests each partition where it stands.
+  `credits_ge2`, acks between install beats). A request held by both a lane
+  entry and a landing entry is released with the outcome of the holder that
+  ended last, ordered by the partitions' end masks.
+- Self-checking top-level bench with a reference model, eleven runs (33 s
+  together), which also tests each partition where it stands. Every run
+  passes. Mutants: the top (27 of 30, 18 of 20) and the inbound partition
+  (28 of 30, 20 of 20) pass both bars; coverage of lines and branches is
+  97.8/97.6% (lane), 99.5/99.3% (inbound) and 98.9/98.4% (top).
 - Synthesis, SDC for `func`, `shift` and the flow at every level; every
-  level placed on its floorplan with placed WNS within 5% of the period.
+  level placed on its floorplan with placed setup WNS within 5% of the
+  period (lane +1.7 ps, inbound +0.5 ps, top -8.0 ps).
+- Scan chains stitched by location per clock domain (40 chains), spare
+  cells at 2.7 to 2.8% with B0 clusters beside the lane's hold and race
+  flops and the top's install grant, and the project's scan shift
+  simulation through every chain (`scripts/scan_flush.sh`).
+- Back-end stages to GDS and hand-off views (`flow/cts.tcl` to
+  `flow/views.tcl`), and the project's own checks for flat timing, the clock
+  tree record and the floorplan figures, each seen to fail on a bad input.
 
 Open:
-- Clock trees, scan stitching, spare cells, routing, GDS, hand-off views
-  and the whole sign-off run of every level, then the B0 ECO.
+- The top's clock tree, routing, GDS and views; the inbound's detailed
+  route; a whole sign-off run at every level, flat timing across the
+  hierarchy and the IR sum; then RTL freeze and the B0 ECO.
+- Setup after global route misses at both partitions: input ports budgeted
+  at 60% of the cycle drive clock-gate enables and the register files'
+  read enables, whose clocks run 80 to 170 ps ahead of the flops (lane
+  -24.4 ps, inbound -72.3 ps). The RTL or the port budgets must change.
+- Ports without a buffer: sign-off wants a buffer at every digital port,
+  and the flow inserts none yet.
+- Lane mutants: 25 of 30 over all modules against 26. Four survivors sit
+  in the migration buffer's read check, which acts only on an upset inside
+  the register file that no port can cause; the fifth moves the free
+  round-robin order of invalidations. Listed in `signoff/pending`.
 - Sizes: every level is over the plan's estimate (table below). The lane is
   at the smallest accepted tracker depth; the inbound's four one-cycle
   request matches against 32 landing entries are most of its cells.
@@ -56,19 +81,8 @@ Open:
   lane alone streams at one line every two cycles only while the remote
   round trip is at most 9 - R cycles (R, the slice's read latency; 4
   cycles in the bench). Four lanes together still fill the adapter.
-- Mutants: the bench does not yet reach sign-off's bars (26 of 30, and 14 of
-  20 in control logic). The last scores measured, on the bench as it stood
-  just before commit 37760c4, were 24 and 13 for the lane and 25 and 13 for
-  the inbound partition; the top's draw had not been scored. The rows stand
-  in `signoff/pending`; CI prints the current score on every landing.
-- Two bench runs fail and stay in as listed misses (`signoff/pending`):
-  `move_back`, where a request held by both a lane entry and a landing entry
-  is released with the outcome of the last release message rather than of
-  the holder that ended last, and `core_reset`, where the bench reads
-  `CORE_RESETS_BUSY` before the count has crossed into the ring domain.
-- The top's global route estimate overflows (2,281 at a0-trial) in the strip
-  around the merge banks; flat timing across the hierarchy, IR drop, the
-  shift-mode hold run and coverage have not been run.
+- The top's core scan chains hold 1,063 to 1,064 flops, 6% over the plan's
+  1,000.
 - Yosys 0.69 crashes (a log assertion in a worker thread of `opt_clean`)
   when sign-off's mutant check reads the flattened top; CI sets
   `YOSYS_MAX_THREADS=1`, with which it reads it.
@@ -77,26 +91,29 @@ Open:
 
 ## Targets and results
 
-Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 28 ps uncertainty,
-ideal clocks, after placement; the register file has a typical-only view,
-so every figure through it is an estimate.
+Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 28 ps uncertainty;
+placement figures use ideal clocks, later ones a built tree. The register
+file has a typical-only view, so every figure through it is an estimate.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
-| core clock, placed setup WNS | 943 ps, within 5% (-47 ps) at placement | +0.7 ps | +3.6 ps | -0.9 ps (TNS -2.7 ps) | a0-trial |
-| cells after synthesis | estimate 22,000 / 18,000 / 12,000 | 27,268 | 39,092 | 33,945 (own) | a0-trial |
-| partition utilization | 54% | 52.7% | 53.1% | 60.3% of the L | a0-trial |
-| SLVT share | at most 25% | 0.3% | 0.2% | 0.3% | a0-trial |
-| B0 slack reserve (hold and race cones, install grant) | at least 120 ps | 241.5 / 242.8 ps | n/a | 320.0 ps | a0-trial, `scripts/timing_reserve.tcl` |
+| core clock, placed setup WNS | 943 ps, within 5% (-47 ps) at placement | +1.7 ps | +0.5 ps | -8.0 ps (TNS -12.0 ps) | a0-pass1, top-4 |
+| setup WNS after global route | sign-off: not negative | -24.4 ps | -72.3 ps | not run | a0-pass1 |
+| cells after synthesis | estimate 22,000 / 18,000 / 12,000 | 27,346 | 40,167 | 40,549 (own) | a0-pass1, top-4 |
+| partition utilization | 54% | 52.6% placed | 53.1% placed | 61.5% of the L | a0-pass1, top-4 |
+| SLVT share | at most 25% | 0.4% placed | 0.0% placed | 0.1% placed | a0-pass1, top-4 |
+| B0 slack reserve (hold and race cones, install grant) | at least 120 ps | not read at a0-pass1 | n/a | 520.1 ps | top-4, `flow/top_place.tcl` |
 | plain channels | at most 12 um | n/a | n/a | 11.61 um | top-1 |
-| outbound, one line every | 2.0 cycles | | | 2.0 | bench `workload`, at 4c767ec |
-| inbound, one line every | 2.0 cycles | | | 2.0 | bench `workload`, at 4c767ec |
-| one lane at the edge of its window | 2.0 cycles | | | 2.0 at a 4-cycle round trip | bench `lane_window`, at 4c767ec |
-| mixed destinations | 2.29 cycles (specification) | | | 2.257 | bench `mixed`, at 4c767ec |
+| spare cells | 2 to 3%, every cell within 30 um | 2.79%, 12.5 um | 2.67%, 14.3 um | 2.67%, 25.5 um | a0-pass1, stage `4_dft` |
+| scan chains | at most about 1,000 flops | 6 x 873 | 7 x 984 | 8 x 1,064, ring 201 | a0-pass1, stage `4_dft` |
+| outbound, one line every | 2.0 cycles | | | 2.0 | bench `workload` |
+| inbound, one line every | 2.0 cycles | | | 2.0 | bench `workload` |
+| one lane at the edge of its window | 2.0 cycles | | | 2.0 at a 4-cycle round trip | bench `lane_window` |
+| mixed destinations | 2.29 cycles (specification) | | | 2.257 | bench `mixed` |
 | static IR drop | 3% per rail (0.75% + 2.25%) | not run | not run | not run | |
-| spare cells | 2 to 3%, within 30 um | none yet | none yet | none yet | |
-| hold, clock skew, DRC, LVS, antennas | sign-off | not run | not run | not run | |
+| hold, clock skew, DRC, LVS | sign-off | see below | not run | not run | |
 
+The bench figures come from commit 5a76963 and did not move this pass.
 
 ## Building and testing
 
@@ -118,8 +135,10 @@ Other targets:
 | `make model` | the Murphi protocol models with rumur (about 9 minutes, outside CI) |
 | `make bench` | sign-off's design and bench checks at every level |
 | `make -f flow/flow.mk LEVEL=lmu_out_lane place` | one partition through placement; stages are redone when their inputs' content changes |
-| `make top` | both partitions, their abstracts, the top through placement |
-| `make signoff` | every level to GDS and the whole sign-off run; not in the flow yet (see Status) |
+| `make top` | both partitions to their views, the top through placement and its back end |
+| `make -f flow/flow.mk LEVEL=lmu_out_lane gds views` | one partition to GDS and its hand-off views (LEF, Liberty per corner, netlist, GDS) |
+| `make signoff` | every level to GDS, a whole sign-off run per level, then `make own-checks` (hours, outside CI) |
+| `make own-checks` | the project's own checks on the built levels (`scripts/README.rst`) |
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off; only `SIGNOFF PASS` is signed off),
@@ -136,7 +155,7 @@ under `$FLOW_HOME/platforms/asap7`, and rumur from Debian for `make model`.
 | `tb/` | self-checking top-level bench and its reference model |
 | `model/` | Murphi models of the protocol and the tracker pipeline |
 | `constraints/` | SDC per level: shared body, `func` and `shift` sign-off modes, and the flow mode |
-| `flow/` | synthesis, floorplan, grid, scan swap, placement and top-level scripts, and their make rules |
+| `flow/` | one script per stage from synthesis to GDS and views, the top's scripts, and their make rules |
 | `scripts/` | the project's own checks and the CI script |
 | `signoff/` | sign-off configuration per level, the locked limits, and the pending list |
 | `designs/` | design descriptions for sign-off |
