@@ -56,7 +56,10 @@ name. A run marked *not yet run* has no result so far.
        OR. Holds are recorded from the raw address match. The hold and race
        cones and the top's install grant close at A0 with 120 ps of slack at
        SS, each with a spare cluster within 10 um.
-     - timing reserve script at A0 sign-off (*not yet run*), ``races`` built
+     - timing reserve script at A0 sign-off (*not yet run* on a routed
+       layout; the top's install grant reads 520.1 ps placed, run top-4),
+       spare clusters within 1.5 um of the hold and race flops and 1.9 um of
+       the grant (stage ``4_dft``, ``scripts/spares.tcl``), ``races`` built
        for B0, and B0 sign-off (*not yet run*)
    * - DR-4
      - Keeping two credits per install line still lets both beats take the
@@ -195,12 +198,14 @@ name. A run marked *not yet run* has no result so far.
      - Shift-mode hold at scan flops behind clock gates is not timed while
        ``test_mode`` is held at 1, so a miss there escapes every timing run.
      - minor
-     - Open until layout. Hold in shift is timed on the extracted netlist with
-       ``scan_en`` at 1 and ``test_mode`` free, at SS and FF.
-     - shift hold timing run (*not yet run*)
+     - The flow's SDC leaves ``test_mode`` and ``scan_en`` free, so the tree
+       stage repairs hold on the shift hops too; sign-off then times the
+       extracted layout in shift with both held at 1, at SS and FF.
+     - sign-off's slack check in ``shift`` on the routed out-lane: every hold
+       and shift item passed on the trial layout (run lane-trial-route); the
+       inbound's and the top's are *not yet run*
 
-The bench runs passed at commit 37760c4 on the RTL of fcdac81, and
-``make model`` gave the expected result on all 13 model runs
-(:doc:`protocol_models`). The floorplan check script has run on both
-partitions; the top's global route estimate overflows (run a0-trial in the
-runs table). Runs marked *not yet run* have not been run.
+The bench runs passed at commit 5a76963, and ``make model`` gave the
+expected result on all 13 model runs (:doc:`protocol_models`). The floorplan
+check script has run on both partitions. Runs marked *not yet run* have not
+been run.
