@@ -217,6 +217,18 @@ macros over the core.
      - not run
      - 61.5% of the L
      - :doc:`top-ports`
+   * - lane-trial-route
+     - fcdac81
+     - lmu_out_lane
+     - GDS, sign-off layout and timing checks
+     - 32,258
+     - -31.4
+     - -332
+     - +23.9 (FF +1.4)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 56.7%
+     - :doc:`lane-trial-route`
 
 The a0-trial rows are the figures the README quotes; the top's last row
 (after the response-merge change) supersedes the one above it, whose global
