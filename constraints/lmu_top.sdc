@@ -78,19 +78,21 @@ set_output_delay {*}$core_outside -min 0 $outputs
 # Scan and test, 40% of the period
 # The chains are numbered lanes, inbound, top core, then the ring domain's
 # own, so only the last chain runs on ring_clk.
-set ring_scan [get_ports {scan_in[38] scan_out[38]}]
+set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set ring_scan_in [get_ports "scan_in\[$ring_chain\]"]
+set ring_scan_out [get_ports "scan_out\[$ring_chain\]"]
 set test_budget [expr {0.40 * $core_period}]
-set inputs [delete_from_list [get_ports {scan_in[*] test_mode scan_en}] $ring_scan]
-set outputs [delete_from_list [get_ports {scan_out[*]}] $ring_scan]
+set inputs [delete_from_list [get_ports {scan_in[*] test_mode scan_en}] $ring_scan_in]
+set outputs [delete_from_list [get_ports {scan_out[*]}] $ring_scan_out]
 set_input_delay {*}$core_outside -max $test_budget $inputs
 set_input_delay {*}$core_outside -min 0 $inputs
 set_output_delay {*}$core_outside -max $test_budget $outputs
 set_output_delay {*}$core_outside -min 0 $outputs
 set ring_test_budget [expr {0.40 * $ring_period}]
-set_input_delay {*}$ring_outside -max $ring_test_budget [get_ports {scan_in[38]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[38]}]
-set_output_delay {*}$ring_outside -max $ring_test_budget [get_ports {scan_out[38]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[38]}]
+set_input_delay {*}$ring_outside -max $ring_test_budget $ring_scan_in
+set_input_delay {*}$ring_outside -min 0 $ring_scan_in
+set_output_delay {*}$ring_outside -max $ring_test_budget $ring_scan_out
+set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 
 # Register ring
 set inputs [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]

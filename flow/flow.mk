@@ -123,44 +123,49 @@ $(FLOW_BUILD)/4_dft.odb: $(FLOW_BUILD)/3_place.odb
 	cp $< $@
 endif
 
-# The stages after placement load the slow and fast corners
+# The stages after placement load the slow and fast corners. A level can
+# bring its own script for a stage, as the top does.
+CTS_TCL ?= flow/cts.tcl
+GRT_TCL ?= flow/grt.tcl
+ROUTE_TCL ?= flow/route.tcl
+FINAL_TCL ?= flow/final.tcl
 FLOW_LATE := $(FLOW_COMMON) flow/corners.tcl flow/top_libs.tcl $(FLOW_SDC_FILES) $(EXTRA_LIBS)
 
 # Clock tree, hold and setup repair
 $(FLOW_BUILD)/5_cts.sha: $(FLOW_BUILD)/4_dft.odb flow_force
-	$(call flow_stamp,$@,$< $(FLOW_LATE) flow/cts.tcl,$(OPENROAD) -version)
+	$(call flow_stamp,$@,$< $(FLOW_LATE) $(CTS_TCL),$(OPENROAD) -version)
 
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.sha
 	@mkdir -p $(FLOW_LOGS)
-	$(OPENROAD) -no_init -exit flow/cts.tcl > $(FLOW_LOGS)/5_cts.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_cts.log; exit 1; }
+	$(OPENROAD) -no_init -exit $(CTS_TCL) > $(FLOW_LOGS)/5_cts.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_cts.log; exit 1; }
 	@grep -E "^(slow|fast) " $(FLOW_LOGS)/5_cts.log
 
 # Global route and repair on its parasitics; overflow stops the flow here
 $(FLOW_BUILD)/5_grt.sha: $(FLOW_BUILD)/5_cts.odb flow_force
-	$(call flow_stamp,$@,$< $(FLOW_LATE) flow/grt.tcl,$(OPENROAD) -version)
+	$(call flow_stamp,$@,$< $(FLOW_LATE) $(GRT_TCL),$(OPENROAD) -version)
 
 $(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/5_grt.sha
 	@mkdir -p $(FLOW_LOGS)
-	$(OPENROAD) -no_init -exit flow/grt.tcl > $(FLOW_LOGS)/5_grt.log 2>&1 || { grep -A14 "congestion report" $(FLOW_LOGS)/5_grt.log; tail -20 $(FLOW_LOGS)/5_grt.log; exit 1; }
+	$(OPENROAD) -no_init -exit $(GRT_TCL) > $(FLOW_LOGS)/5_grt.log 2>&1 || { grep -A14 "congestion report" $(FLOW_LOGS)/5_grt.log; tail -20 $(FLOW_LOGS)/5_grt.log; exit 1; }
 	@grep -A14 "Final congestion report" $(FLOW_LOGS)/5_grt.log | tail -15
 	@head -4 $(FLOW_BUILD)/5_grt.rpt
 
 # Detailed route
 $(FLOW_BUILD)/5_route.sha: $(FLOW_BUILD)/5_grt.odb flow_force
-	$(call flow_stamp,$@,$< flow/route.tcl,$(OPENROAD) -version)
+	$(call flow_stamp,$@,$< $(ROUTE_TCL),$(OPENROAD) -version)
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.sha
 	@mkdir -p $(FLOW_LOGS)
-	$(OPENROAD) -no_init -exit flow/route.tcl > $(FLOW_LOGS)/5_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_route.log; exit 1; }
+	$(OPENROAD) -no_init -exit $(ROUTE_TCL) > $(FLOW_LOGS)/5_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_route.log; exit 1; }
 	@grep -E "Total wire length =|Total number of vias =|Number of violations =" $(FLOW_LOGS)/5_route.log | tail -3
 
 # Filler, final database, netlist, parasitics and timing
 $(FLOW_BUILD)/6_final.sha: $(FLOW_BUILD)/5_route.odb flow_force
-	$(call flow_stamp,$@,$< $(FLOW_LATE) flow/final.tcl,$(OPENROAD) -version)
+	$(call flow_stamp,$@,$< $(FLOW_LATE) $(FINAL_TCL),$(OPENROAD) -version)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.sha
 	@mkdir -p $(FLOW_LOGS)
-	$(OPENROAD) -no_init -exit flow/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final.log; exit 1; }
+	$(OPENROAD) -no_init -exit $(FINAL_TCL) > $(FLOW_LOGS)/6_final.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final.log; exit 1; }
 	@head -6 $(FLOW_BUILD)/6_final.rpt
 
 # GDS: the DEF's wires with the kit's cells and the partitions' own GDS. The

@@ -15,9 +15,12 @@ TOP_CORNERS := SS TT FF
 # Stage of the partitions that the abstracts come from. With views they are
 # the routed partitions' own hand-off views. With 3_place or 2_floorplan
 # they are written here from that checkpoint, so that the top can start
-# before the partitions are routed, with no clock latency in them.
+# before the partitions are routed, with no clock latency in them. With
+# 5_grt they are the hand-off views written from the global-routed
+# partitions, with their clock trees, but without a GDS.
 TOP_PARTITION_STAGE ?= views
-TOP_PARTITION_TARGET := $(if $(filter 2_floorplan,$(TOP_PARTITION_STAGE)),floorplan,$(if $(filter 3_place,$(TOP_PARTITION_STAGE)),place,views))
+TOP_PARTITION_TARGET := $(or $(if $(filter 2_floorplan,$(TOP_PARTITION_STAGE)),floorplan), \
+  $(if $(filter 3_place,$(TOP_PARTITION_STAGE)),place),$(if $(filter 5_grt,$(TOP_PARTITION_STAGE)),grt),views)
 
 TOP_LEFS := $(TOP_PARTITIONS:%=$(TOP_ABSTRACTS)/%.lef)
 TOP_SLOW_LIBS := $(TOP_PARTITIONS:%=$(TOP_ABSTRACTS)/%_SS.lib)
@@ -43,6 +46,15 @@ ifeq ($(TOP_PARTITION_STAGE),views)
 $(TOP_ABSTRACTS)/%.lef: $(FLOW_ROOT)/%/views/%.lef
 	@mkdir -p $(TOP_ABSTRACTS)
 	cp $(foreach view,.lef .gds .v $(TOP_CORNERS:%=_%.lib),$(FLOW_ROOT)/$*/views/$*$(view)) $(TOP_ABSTRACTS)/
+else ifeq ($(TOP_PARTITION_STAGE),5_grt)
+$(TOP_ABSTRACTS)/%.lef: $(FLOW_ROOT)/%/5_grt.odb flow/top_early_views.tcl flow/views.tcl flow/top_libs.tcl
+	@mkdir -p $(TOP_ABSTRACTS)/$*
+	for corner in $(TOP_CORNERS); do \
+	  LEVEL=$* CORNER=$$corner FLOW_BUILD=$(TOP_ABSTRACTS)/$* PARTITION_ODB=$< \
+	  $(OPENROAD) -threads 2 -no_init -exit flow/top_early_views.tcl > $(TOP_ABSTRACTS)/$*_$$corner.log 2>&1 \
+	  || { tail -20 $(TOP_ABSTRACTS)/$*_$$corner.log; exit 1; }; \
+	done
+	cp $(foreach view,.lef .v $(TOP_CORNERS:%=_%.lib),$(TOP_ABSTRACTS)/$*/views/$*$(view)) $(TOP_ABSTRACTS)/
 else
 $(TOP_ABSTRACTS)/%.lef: $(FLOW_ROOT)/%/$(TOP_PARTITION_STAGE).odb flow/top_abstract.tcl flow/top_libs.tcl
 	@mkdir -p $(TOP_ABSTRACTS)
@@ -88,7 +100,10 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/3_place.odb flow/picture.py
 	LEVEL=lmu_top $(OPENROAD) -no_init -exit flow/write_def.tcl > $(TOP_BUILD)/logs/3_place_def.log 2>&1
 	EXTRA_LEFS="$(abspath $(TOP_LEFS))" $(PYTHON) flow/picture.py $(TOP_BUILD)/3_place.def $@
 
-# Scan, clock tree, routing, final database and GDS, by the partition flow.
-# The top's placement is its own rule above, so that flow leaves it as it is.
+# Scan, clock tree, routing, final database and GDS, by the partition flow
+# with the top's own clock tree and global route. The top's placement is its
+# own rule above, so that flow leaves it as it is.
+TOP_STAGES := CTS_TCL=flow/top_cts.tcl GRT_TCL=flow/top_grt.tcl
+
 top-final: top-place
-	$(MAKE) -f flow/flow.mk $(TOP_ENV) -o $(TOP_BUILD)/3_place.odb gds
+	$(MAKE) -f flow/flow.mk $(TOP_ENV) $(TOP_STAGES) -o $(TOP_BUILD)/3_place.odb gds

@@ -1,0 +1,72 @@
+# Top global route: the strip's horizontal layers opened up, then the partition flow's repair and reports
+
+source flow/corners.tcl
+read_db $build/5_cts.odb
+source flow/settings.tcl
+set_thread_count $threads
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set units [[$block getTech] getDbUnitsPerMicron]
+
+# Routing resources
+# M1 is left to pin access, and M2 carries the follow-pins, so both keep
+# more headroom than the layers above, as in the partitions.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-$top_layer 0.25
+
+# Strip between the lanes and the inbound partition
+# Every east-west net of the top crosses the strip on M2, M4 or M6, since
+# the partitions own M1 to M6 and M7 runs north-south. The strip's cells
+# reach their pins from M2 and M3, so M4 and M6 there are kept for long
+# wires with less headroom.
+set lane_top [[[$block findInst u_lane0] getBBox] yMax]
+set inbound_bottom [[[$block findInst u_inbound] getBBox] yMin]
+set die [$block getDieArea]
+set strip_adjustment 0.10
+foreach layer {M4 M6} {
+  set_global_routing_region_adjustment \
+    [list [expr {[$die xMin] / double($units)}] [expr {$lane_top / double($units)}] \
+      [expr {[$die xMax] / double($units)}] [expr {$inbound_bottom / double($units)}]] \
+    -layer $layer -adjustment $strip_adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $build/5_grt.congestion.rpt -verbose
+
+# Repair on the global route's parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_grt.repair.congestion.rpt
+
+# Antennas
+# The kit's technology LEF has no antenna rules, so this normally finds nothing.
+if {[check_antennas -report_file $build/5_grt.antenna.rpt]} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_placement -verbose
+  check_antennas -report_file $build/5_grt.antenna.rpt
+}
+
+# Reports
+estimate_parasitics -global_routing
+set report $build/5_grt.rpt
+set channel [open $report w]
+foreach scene {slow fast} {
+  foreach delay {max min} {
+    set slack [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $delay]}]
+    set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $delay]}]
+    set line [format "%s %s: worst slack %.1f ps, tns %.1f ps" $scene $delay $slack $tns]
+    puts $line
+    puts $channel $line
+  }
+}
+close $channel
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $report
+
+write_db $build/5_grt.odb
