@@ -6,6 +6,11 @@ source flow/settings.tcl
 set_thread_count $threads
 set block [ord::get_db_block]
 
+# Supplies of every cell, spares, fill and repair buffers included
+# The connection rules of the floorplan session are not kept in the
+# database, so cells added by later stages would stay off the grid.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
 # Port names

@@ -22,6 +22,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
 
+# The slice command port carries the inbound side's writes too, so its op and
+# entry fields are sized for them. A lane issues only reads and invalidations
+# (op 0 and 1) from its 16 entries, so those two bits are always 0.
+[[allow]]
+what = "constant_output"
+names = ["slc_cmd_op[1]", "slc_cmd_entry[4]"]
+reason = "field widths shared with the inbound side's writes and its 32 landing entries"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lmu_out_lane.func.sdc"]
