@@ -9,9 +9,21 @@ set block [ord::get_db_block]
 # Supplies of every cell, spares, fill and repair buffers included
 # The connection rules of the floorplan session are not kept in the
 # database, so cells added by later stages would stay off the grid.
+# global_connect also passes over dont_touch instances (the spares), so
+# their flag is lifted around it.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+set untouchable {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend untouchable $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
 
 # Port names
 # Repair can leave a port on a renamed net while an inner net keeps the
