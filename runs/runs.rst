@@ -229,6 +229,18 @@ macros over the core.
      - 0 (router), DRC and LVS pass
      - 56.7%
      - :doc:`lane-trial-route`
+   * - a0-pass1
+     - 3987750
+     - lmu_out_lane
+     - GDS, whole sign-off run
+     - 35,703
+     - -42.5
+     - -1,337
+     - -0.4 (FF)
+     - 0
+     - 0 (router), LVS pass
+     - 59.6%
+     - :doc:`a0-pass1`
 
 The a0-trial rows are the figures the README quotes; the top's last row
 (after the response-merge change) supersedes the one above it, whose global

@@ -25,10 +25,12 @@ models, the whole RTL at full size with all 25 macros and the bench are
 done, and every level is synthesized, constrained in both modes and placed
 at 943 ps on its designed floorplan within 5% of the period. The partitions
 have been carried through scan stitching, spare cells, the clock tree and
-global routing, and the out-lane through detailed routing and GDS (run
-a0-pass1, see the table). The top has been placed but has no clock tree or
-routing yet, and no level has passed a whole `signoff` run, so **the design
-is not signed off**. `signoff/pending` lists every known miss; `runs/runs.rst`
+global routing, and the out-lane through detailed routing, GDS and a whole
+`signoff` run (run a0-pass1, `runs/a0-pass1.rst`; picture in
+`doc/images/lmu_out_lane_route.png`), which failed on setup, one hold hop,
+one slew and the port buffers. The top has been placed and its clock tree
+tried, but it has no routing yet, and no level has passed a whole `signoff`
+run, so **the design is not signed off**. `signoff/pending` lists every known miss; `runs/runs.rst`
 lists every run. RTL freeze has not been declared.
 
 Closed:
@@ -64,12 +66,19 @@ Open:
 - The top's clock tree, routing, GDS and views; the inbound's detailed
   route; a whole sign-off run at every level, flat timing across the
   hierarchy and the IR sum; then RTL freeze and the B0 ECO.
-- Setup after global route misses at both partitions: input ports budgeted
-  at 60% of the cycle drive clock-gate enables and the register files'
+- Setup misses at both partitions: input ports budgeted at 60% of the
+  cycle drive the send queue, clock-gate enables and the register files'
   read enables, whose clocks run 80 to 170 ps ahead of the flops (lane
-  -24.4 ps, inbound -72.3 ps). The RTL or the port budgets must change.
-- Ports without a buffer: sign-off wants a buffer at every digital port,
-  and the flow inserts none yet.
+  -42.5 ps signed off, inbound -72.3 ps at global route). The RTL must
+  register those enables or the port budgets must move.
+- Ports without a buffer (16 at the lane): sign-off wants a buffer at every
+  digital port, and the flow inserts none yet. One lane hold hop
+  (-0.4 ps at FF) and one slew (331 ps against 320 ps) are left for the
+  ECO stage, which does not exist yet.
+- The top's size: 40,549 own cells after synthesis against a sign-off bar
+  of 36,000 (1.5 times 24,000); the end masks and the precomputed queue
+  states added about 6,600 cells. Not judged yet, since the top had no
+  whole run.
 - Lane mutants: 25 of 30 over all modules against 26. Four survivors sit
   in the migration buffer's read check, which acts only on an upset inside
   the register file that no port can cause; the fifth moves the free
@@ -99,6 +108,9 @@ file has a typical-only view, so every figure through it is an estimate.
 |---|---|---|---|---|---|
 | core clock, placed setup WNS | 943 ps, within 5% (-47 ps) at placement | +1.7 ps | +0.5 ps | -8.0 ps (TNS -12.0 ps) | a0-pass1, top-4 |
 | setup WNS after global route | sign-off: not negative | -24.4 ps | -72.3 ps | not run | a0-pass1 |
+| setup WNS, sign-off (extracted, SS) | not negative | -42.5 ps (151 endpoints) | not run | not run | a0-pass1 |
+| hold WNS, sign-off (FF, both modes) | not negative | -0.4 ps (one scan hop) | not run | not run | a0-pass1 |
+| DRC, LVS, routing | sign-off | router 0, LVS pass, DRC see run | not run | not run | a0-pass1 |
 | cells after synthesis | estimate 22,000 / 18,000 / 12,000 | 27,346 | 40,167 | 40,549 (own) | a0-pass1, top-4 |
 | partition utilization | 54% | 52.6% placed | 53.1% placed | 61.5% of the L | a0-pass1, top-4 |
 | SLVT share | at most 25% | 0.4% placed | 0.0% placed | 0.1% placed | a0-pass1, top-4 |
@@ -111,7 +123,6 @@ file has a typical-only view, so every figure through it is an estimate.
 | one lane at the edge of its window | 2.0 cycles | | | 2.0 at a 4-cycle round trip | bench `lane_window` |
 | mixed destinations | 2.29 cycles (specification) | | | 2.257 | bench `mixed` |
 | static IR drop | 3% per rail (0.75% + 2.25%) | not run | not run | not run | |
-| hold, clock skew, DRC, LVS | sign-off | see below | not run | not run | |
 
 The bench figures come from commit 5a76963 and did not move this pass.
 
