@@ -30,8 +30,10 @@ global routing, and the out-lane through detailed routing, GDS and a whole
 `doc/images/lmu_out_lane_route.png`), which failed on setup, one hold hop,
 one slew and the port buffers. The top has been placed and its clock tree
 tried, but it has no routing yet, and no level has passed a whole `signoff`
-run, so **the design is not signed off**. `signoff/pending` lists every known miss; `runs/runs.rst`
-lists every run. RTL freeze has not been declared.
+run, so **the design is not signed off**. The figures below come from runs
+a0-pass1 (partitions at commit 3987750, whose partition RTL is current) and
+top-4 (commit 5a76963, the last RTL change). `signoff/pending` lists every
+known miss and `runs/runs.rst` every run. RTL freeze has not been declared.
 
 Closed:
 - Interface specification, plan, partition pins, integration notes and the
