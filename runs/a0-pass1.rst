@@ -23,9 +23,14 @@ cells                          n/a            35,703         35,703
 utilization                    n/a            59.6%          n/a
 =============================  =============  =============  =============
 
-Sign-off passed placement, size, structure, design, macros, parasitics,
-corners, crossings, LVS and equivalence (scan_en held at 0). It failed
-these, each now a row in the pending list::
+The whole run ended ``SIGNOFF FAIL lmu_out_lane: 21 passed; failed: rtl,
+grid, ir, slack, electrical; open: mutants``. It passed placement, size,
+structure, design, bench, gatesim, coverage, macros, routing, DRC, LVS,
+equivalence (scan_en held at 0), parasitics, corners, crossings, clocks
+(latency 257 ps, skew 53 ps, port registers within 22 ps of the mean), sdc,
+constrained, exceptions and power (45.0 mW on the workload). Its figures are
+in ``runs/signoff.csv``. It failed these, each now a row in the pending
+list::
 
   FAIL  slack        33 of 36 items passed
         fail setup/func/SS: -0.042466 ns (at least 0), tx_ready to
@@ -37,6 +42,10 @@ these, each now a row in the pending list::
         fail port_buffers: 16 ports meet logic with no buffer or pad between
   FAIL  grid         6 of 7 items passed
         fail pins: 1676 supply pins are on no net of their kind
+  FAIL  rtl          4 of 6 items passed
+        fail registers: 713 of 5049 registers' next states differ from the RTL
+        fail macros: 55 of 720 macro inputs differ from the RTL
+  ERROR ir           the current of spare_b0_hold_tie ... cannot be counted
 
 The grid miss came from the flow: ``global_connect`` passes over dont_touch
 instances, so the spares' supply pins stayed unconnected. The final stage
@@ -45,3 +54,11 @@ a0-pass1b) passes the grid check. The setup misses start at ports budgeted
 at 60% of the cycle (``tx_ready`` into the send queue, ``slc_cmd_ready``
 into the capture clock gates) and end at flops or clock-gate enables whose
 clocks arrive early. They are the first item of timing closure.
+
+Two more misses are not understood yet. The ``rtl`` check found 713 of
+5,049 registers (hold-table entries among them) and 55 inputs of the fifth
+buffer macro whose next values differ from the RTL, while ``equiv`` proved
+the final netlist equal to the synthesized one, so the difference lies
+between the RTL as sign-off reads it and our synthesis. ``ir`` could not
+count the spares' current for the same reason as the grid miss and has not
+been run on the re-finished database.

@@ -27,8 +27,11 @@ at 943 ps on its designed floorplan within 5% of the period. The partitions
 have been carried through scan stitching, spare cells, the clock tree and
 global routing, and the out-lane through detailed routing, GDS and a whole
 `signoff` run (run a0-pass1, `runs/a0-pass1.rst`; picture in
-`doc/images/lmu_out_lane_route.png`), which failed on setup, one hold hop,
-one slew and the port buffers. The top has been placed and its clock tree
+`doc/images/lmu_out_lane_route.png`). It passed 21 checks, DRC, LVS,
+clocks and power among them, and failed on setup, one hold hop, one slew,
+the port buffers, the spares' supplies (fixed since, see the record), IR
+(not counted for the same reason) and the RTL comparison, which is not yet
+understood. The top has been placed and its clock tree
 tried, but it has no routing yet, and no level has passed a whole `signoff`
 run, so **the design is not signed off**. The figures below come from runs
 a0-pass1 (partitions at commit 3987750, whose partition RTL is current) and
@@ -112,7 +115,9 @@ file has a typical-only view, so every figure through it is an estimate.
 | setup WNS after global route | sign-off: not negative | -24.4 ps | -72.3 ps | not run | a0-pass1 |
 | setup WNS, sign-off (extracted, SS) | not negative | -42.5 ps (151 endpoints) | not run | not run | a0-pass1 |
 | hold WNS, sign-off (FF, both modes) | not negative | -0.4 ps (one scan hop) | not run | not run | a0-pass1 |
-| DRC, LVS, routing | sign-off | router 0, LVS pass, DRC see run | not run | not run | a0-pass1 |
+| DRC, LVS, routing | sign-off | pass | not run | not run | a0-pass1 |
+| power on the workload | (estimate for IR) | 45.0 mW | not run | not run | a0-pass1 |
+| clock latency / skew / port registers | sign-off clocks | 257 / 53 / 22 ps, pass | not run | not run | a0-pass1 |
 | cells after synthesis | estimate 22,000 / 18,000 / 12,000 | 27,346 | 40,167 | 40,549 (own) | a0-pass1, top-4 |
 | partition utilization | 54% | 52.6% placed | 53.1% placed | 61.5% of the L | a0-pass1, top-4 |
 | SLVT share | at most 25% | 0.4% placed | 0.0% placed | 0.1% placed | a0-pass1, top-4 |
