@@ -101,7 +101,8 @@ Landing
 The top decodes each received install beat into ``rx_*`` of the inbound
 partition one cycle after it arrives, and never stalls it. ``rx_stall``
 asks the top to hold back receive credits. Acks and nacks leave the inbound
-partition on ``ack_tx_*`` to the top's per-die ack queues.
+partition on ``ack_tx_*`` to the top's per-die ack queues, through a
+two-slot register stage whose ready comes from a flop.
 
 A landed line goes to slice N as two beats on ``wr_*`` (beat 0 carries the
 command). The top accepts beat 0 only when slice N's queue and write buffer

@@ -261,6 +261,8 @@ lane install beat to ``d2d_tx``                2         pair merge flop, final 
                                                          notch's south edge
 ``d2d_rx`` install beat to the inbound         1         RX flop against the notch's west edge
 ``d2d_rx`` ack slot to its lane                2         RX flop, flop over the lane pair
+inbound ack or nack into its die's ack queue   1         two-slot register stage at the queue's
+                                                         input
 receive credit returned                        2         after the flit arrives, later while the
                                                          inbound holds credits back (``rx_stall``)
 inbound write beat to ``sliceN_wr``            1         distribution flop over lane N

@@ -1,6 +1,7 @@
 // Acks and nacks owed to each die, up to four per die. A queue is emptied
 // either into the next install beat 1 to its die or into an ack flit, which is
-// due once four are waiting or the oldest has waited 16 cycles.
+// due once four are waiting or the oldest has waited 16 cycles. Acks from the
+// inbound partition pass a two-slot register stage before they are queued.
 module lmu_top_ack_queue
   import lmu_pkg::*;
 (
@@ -45,10 +46,48 @@ module lmu_top_ack_queue
   logic [2:0]                       fill [DIES];
   logic                             push;
 
-  assign push = push_valid & push_ready;
+  // push stage
+  // The inbound's ack pins sit at the west end of its south edge, far from
+  // the transmit arbiter that reads the queue's due flags in the same cycle,
+  // so acks are registered before they are counted. The second slot takes an
+  // ack while the first waits for room, which keeps ready on a flop.
+  logic                    stage_valid;
+  logic [DIE_W-1:0]        stage_die;
+  logic [ACK_TAG_W-1:0]    stage_tag;
+  logic                    skid_valid;
+  logic [DIE_W-1:0]        skid_die;
+  logic [ACK_TAG_W-1:0]    skid_tag;
+  logic                    stage_load;
+
+  assign push_ready = !skid_valid;
+  assign stage_load = !stage_valid | room;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (stage_load) begin
+      stage_valid <= skid_valid | push_valid;
+      skid_valid <= 1'b0;
+    end else if (push_valid) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      stage_die <= skid_valid ? skid_die : push_die;
+      stage_tag <= skid_valid ? skid_tag : push_tag;
+    end
+    if (!stage_load & !skid_valid) begin
+      skid_die <= push_die;
+      skid_tag <= push_tag;
+    end
+  end
+
   // The inbound side leaves reset a cycle after us, so room stays low for
-  // that cycle and the ready path does not start at the reset tree.
-  assign push_ready = room;
+  // that cycle and the stage's output waits.
+  assign push = stage_valid & room;
 
   always_comb begin
     due_die = '0;
@@ -61,7 +100,7 @@ module lmu_top_ack_queue
 
   assign due = |due_flag;
   always_comb begin
-    busy = 1'b0;
+    busy = stage_valid | skid_valid;
     for (int d = 0; d < DIES; d++) begin
       busy = busy | (count[d] != 3'd0);
     end
@@ -73,7 +112,7 @@ module lmu_top_ack_queue
   always_comb begin
     for (int d = 0; d < DIES; d++) begin
       emptied[d] = read_pop && read_die == DIE_W'(d);
-      pushed[d] = push && push_die == DIE_W'(d);
+      pushed[d] = push && stage_die == DIE_W'(d);
       fill[d] = emptied[d] ? 3'd0 : count[d];
       count_next[d] = fill[d] + 3'(pushed[d]);
       if (fill[d] == 3'd0) begin
@@ -115,7 +154,7 @@ module lmu_top_ack_queue
     always_ff @(posedge slots_clk) begin
       for (int k = 0; k < ACK_SLOTS; k++) begin
         if (fill[d] == 3'(k)) begin
-          slots_q[k*ACK_TAG_W +: ACK_TAG_W] <= push_tag;
+          slots_q[k*ACK_TAG_W +: ACK_TAG_W] <= stage_tag;
         end
       end
     end

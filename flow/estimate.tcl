@@ -1,0 +1,24 @@
+# Netlist and estimated parasitics of a level from a database before routing,
+# for flat timing while that level has no extracted parasitics
+
+source flow/corners.tcl
+set stage $::env(ESTIMATE_STAGE)
+read_db $build/$stage.odb
+source flow/settings.tcl
+set_thread_count $threads
+read_sdc $sdc
+
+# Global route parasitics where the stage has them
+set out $build/estimate
+file mkdir $out
+write_verilog $out/$stage.v
+if {[grt::have_routes]} {
+  set source -global_routing
+} else {
+  set source -placement
+}
+# One file a corner, named after the scene
+estimate_parasitics $source -spef_file $out/$stage.spef
+file rename -force $out/${stage}_slow.spef $out/$stage.SS.spef
+file rename -force $out/${stage}_fast.spef $out/$stage.FF.spef
+puts "estimate: $stage with $source parasitics in $out"
