@@ -288,9 +288,11 @@ module lmu_top_response
     end
 
     assign next_valid[taken] = valid_next;
-    assign next_kind[taken] = kind_next;
-    assign next_outcome[taken] = outcome_next;
-    assign next_tag[taken] = tag_next;
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      assign next_kind[taken][i] = kind_next[i];
+      assign next_outcome[taken][i] = outcome_next[i];
+      assign next_tag[taken][i] = tag_next[i];
+    end
     assign next_count[taken] = count_next;
     assign next_promised[taken] = (COUNT_W + 2)'(count_next) + (COUNT_W + 2)'(req_fire)
                                 + (COUNT_W + 2)'(stage1_valid) + (COUNT_W + 2)'(spare_next);
