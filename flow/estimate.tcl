@@ -11,7 +11,8 @@ read_sdc $sdc
 # Global route parasitics where the stage has them
 set out $build/estimate
 file mkdir $out
-write_verilog $out/$stage.v
+# Taps have no timing view, so the netlist leaves them out.
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $out/$stage.v
 if {[grt::have_routes]} {
   set source -global_routing
 } else {

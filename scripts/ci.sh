@@ -36,9 +36,26 @@ verdict() {
 
 step lock signoff lock
 
-# function group: design, bench and mutants
+# function group: design, bench, coverage and mutants
+# The RTL is frozen, so coverage is held at every landing. The three levels
+# run side by side, four cores each, and their logs are shown in turn.
+finish() {
+  local pid=$1 log=$2
+  local status=0
+  wait "$pid" || status=$?
+  cat "$log"
+  return $status
+}
+
+mkdir -p build/ci
+declare -A function_pid
 for level in lmu_out_lane lmu_inbound lmu_top; do
-  step "function $level" verdict signoff/$level.toml --only lock,design,bench,mutants --out build/ci/$level.function
+  verdict signoff/$level.toml --only lock,design,bench,coverage,mutants --out build/ci/$level.function \
+    > build/ci/$level.function.log 2>&1 &
+  function_pid[$level]=$!
+done
+for level in lmu_out_lane lmu_inbound lmu_top; do
+  step "function $level" finish "${function_pid[$level]}" build/ci/$level.function.log
 done
 
 # flow of the out-lane through global placement, then its floorplan and scan targets

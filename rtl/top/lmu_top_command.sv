@@ -90,7 +90,8 @@ module lmu_top_command
     lane_slot = count - COUNT_W'(pop);
     write_slot = lane_slot + COUNT_W'(lane_fire);
     for (int i = 0; i < DEPTH; i++) begin
-      entry_load[i] = pop | (lane_fire && lane_slot == COUNT_W'(i)) | (write_valid && write_slot == COUNT_W'(i));
+      entry_load[i] = cmd_valid | (lane_fire && count == COUNT_W'(i))
+                    | (write_valid && count + COUNT_W'(lane_fire) == COUNT_W'(i));
       if (lane_fire && lane_slot == COUNT_W'(i)) begin
         valid_next[i] = 1'b1;
         op_next[i] = lane_op;
@@ -131,6 +132,9 @@ module lmu_top_command
   assign offer_next = valid_next[0] & ((op_next[0] != SLC_READ)
                     | (pass_accepted ? ahead_taken[0] == 4'd0 : ahead_kept[0] == 4'd0));
 
+  // The slice's cmd_ready arrives late, so an entry's clock gate opens on an
+  // offered command whether or not it is taken, and the entry then loads its
+  // own next state, which may be its present one.
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     logic entry_clk;
 
