@@ -1,6 +1,8 @@
 // Acks and nacks to the top. Answers of landing entries (acks at commit,
 // nacks at discard) and the nack queue of installs that never got an entry
-// share the output register, taking turns when both wait.
+// share the output register, taking turns when both wait. A skid register
+// beside the output register lets every choice here be made from flops, since
+// ack_tx_ready arrives late in the cycle.
 module lmu_inb_answer
   import lmu_pkg::*;
 (
@@ -122,17 +124,35 @@ module lmu_inb_answer
     end
   end
 
-  // output register
-  logic load;
-  logic use_queue;
-  logic queue_turn;
-  logic ack_first;
+  // output register and skid register
+  logic                 room;
+  logic                 take;
+  logic                 use_queue;
+  logic                 queue_turn;
+  logic                 output_free;
+  logic                 ack_first;
+  logic [DIE_W-1:0]     answer_die;
+  logic [ACK_TAG_W-1:0] answer_tag;
+  logic                 answer_first;
+  logic                 skid_full;
+  logic [DIE_W-1:0]     skid_die;
+  logic [ACK_TAG_W-1:0] skid_tag;
+  logic                 skid_first;
 
-  assign load = ~ack_tx_valid | ack_tx_ready;
+  // An answer is taken whenever the skid register is empty. It goes to the
+  // output register if that one moves on, and to the skid register if not.
+  assign room = ~skid_full;
   assign use_queue = queue_found & (~pick_valid | queue_turn);
-  assign pop = load & use_queue;
-  assign send_valid = load & pick_valid & ~use_queue;
+  assign pop = room & use_queue;
+  assign send_valid = room & pick_valid & ~use_queue;
   assign send_select = pick_grant & {LANDING_DEPTH{send_valid}};
+  assign take = room & (queue_found | pick_valid);
+
+  assign answer_die = use_queue ? queue_die[head] : pick_die;
+  assign answer_tag = use_queue ? queue_tag[head] : pick_tag;
+  assign answer_first = ~use_queue & pick_first;
+
+  assign output_free = ~ack_tx_valid | ack_tx_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,6 +160,7 @@ module lmu_inb_answer
       pick_grant <= '0;
       ack_tx_valid <= 1'b0;
       ack_first <= 1'b0;
+      skid_full <= 1'b0;
       queue_turn <= 1'b0;
       stat_nack <= 1'b0;
       stat_landed <= 1'b0;
@@ -148,30 +169,37 @@ module lmu_inb_answer
         pick_valid <= candidate_found;
         pick_grant <= candidate_grant;
       end
-      if (load) begin
-        ack_tx_valid <= queue_found | pick_valid;
-        ack_first <= ~use_queue & pick_first;
-        if (queue_found && pick_valid) begin
-          queue_turn <= ~use_queue;
-        end
+      if (room && queue_found && pick_valid) begin
+        queue_turn <= ~use_queue;
+      end
+      if (output_free) begin
+        ack_tx_valid <= skid_full | take;
+        ack_first <= skid_full ? skid_first : answer_first;
+      end
+      if (skid_full) begin
+        skid_full <= ~output_free;
+      end else begin
+        skid_full <= take & ~output_free;
       end
       stat_nack <= ack_tx_valid & ack_tx_ready & ack_tx_tag[ACK_TAG_W-1];
       stat_landed <= ack_tx_valid & ack_tx_ready & ack_first;
     end
   end
 
+  // The skid register loads on every take, also when the answer goes straight
+  // to the output register, so only its flag depends on ack_tx_ready.
   always_ff @(posedge clk) begin
-    if (load && (queue_found || pick_valid)) begin
-      if (use_queue) begin
-        ack_tx_die <= queue_die[head];
-        ack_tx_tag <= queue_tag[head];
-      end else begin
-        ack_tx_die <= pick_die;
-        ack_tx_tag <= pick_tag;
-      end
+    if (take) begin
+      skid_die <= answer_die;
+      skid_tag <= answer_tag;
+      skid_first <= answer_first;
+    end
+    if (output_free && (skid_full || take)) begin
+      ack_tx_die <= skid_full ? skid_die : answer_die;
+      ack_tx_tag <= skid_full ? skid_tag : answer_tag;
     end
   end
 
-  assign answer_busy = queue_found | ack_tx_valid;
+  assign answer_busy = queue_found | skid_full | ack_tx_valid;
 
 endmodule

@@ -165,16 +165,21 @@ module lmu_inb_hold_slot
     assign marked[t] = mark_valid & (slot_state[t] == SLOT_HELD) & (held_entry[t] == mark_entry);
   end
 
-  // Releases are picked a cycle ahead into a pick register, so rel_ready only
-  // selects between registered sources. The next pick leaves out the slot
-  // being picked now.
+  // Releases are picked a cycle ahead into a pick register. A pick moves on
+  // whenever the skid register beside the output register is empty, so the
+  // hold table never waits for rel_ready, which arrives late. The next pick
+  // leaves out the slot being picked now.
   logic                 pick_valid;
   logic [REQ_TAG_W-1:0] pick_index;
   logic [TAGS-1:0]      pick_select;
   logic                 candidate_found;
   logic [REQ_TAG_W-1:0] candidate_index;
-  logic                 release_load;
   logic                 release_move;
+  logic                 release_free;
+  logic                 pick_outcome;
+  logic                 skid_full;
+  logic [REQ_TAG_W-1:0] skid_tag;
+  logic                 skid_outcome;
 
   for (genvar t = 0; t < TAGS; t++) begin : g_pick
     assign pick_select[t] = pick_valid & (pick_index == REQ_TAG_W'(t));
@@ -189,8 +194,9 @@ module lmu_inb_hold_slot
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign release_load = ~rel_valid | rel_ready;
-  assign release_move = release_load & pick_valid;
+  assign release_move = pick_valid & ~skid_full;
+  assign release_free = ~rel_valid | rel_ready;
+  assign pick_outcome = |(pick_select & outcome);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -258,19 +264,31 @@ module lmu_inb_hold_slot
     end
   end
 
-  // release output
+  // release output and skid register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_valid <= 1'b0;
-    end else if (release_load) begin
-      rel_valid <= pick_valid;
+      skid_full <= 1'b0;
+    end else begin
+      if (release_free) begin
+        rel_valid <= skid_full | release_move;
+      end
+      if (skid_full) begin
+        skid_full <= ~release_free;
+      end else begin
+        skid_full <= release_move & ~release_free;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (release_move) begin
-      rel_tag <= pick_index;
-      rel_outcome <= |(pick_select & outcome);
+      skid_tag <= pick_index;
+      skid_outcome <= pick_outcome;
+    end
+    if (release_free && (skid_full || release_move)) begin
+      rel_tag <= skid_full ? skid_tag : pick_index;
+      rel_outcome <= skid_full ? skid_outcome : pick_outcome;
     end
   end
 

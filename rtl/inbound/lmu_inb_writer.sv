@@ -1,8 +1,9 @@
 // Slice writes of checked lines, one line at a time, beat 0 then beat 1. The
 // landing buffer's read output keeps its word until the next read, so it is
-// the stage before the output register: a beat moves on when the output is
-// free, and the next read is issued in the same cycle. The low 32 address
-// bits come from the check word of beat 0, the rest from the entry.
+// the stage before the output register. A skid register behind it lets the
+// buffer be read from registered state alone, because wr_ready arrives too
+// late to decide a macro read. The low 32 address bits come from the check
+// word of beat 0, the rest from the entry.
 module lmu_inb_writer
   import lmu_pkg::*;
 (
@@ -78,7 +79,18 @@ module lmu_inb_writer
   logic [SLICE_W-1:0] macro_slice;
   logic [HIGH_W-1:0]  macro_high;
 
+  // beat parked while the output register waits
+  logic               skid_full;
+  logic [BEAT_W-1:0]  skid_data;
+  logic [31:0]        skid_info;
+  logic [ENTRY_W-1:0] skid_index;
+  logic               skid_beat;
+  logic [SLICE_W-1:0] skid_slice;
+  logic [HIGH_W-1:0]  skid_high;
+
   logic output_free;
+  logic output_load;
+  logic source_beat;
   logic macro_move;
   logic issue;
   logic finish;
@@ -86,13 +98,18 @@ module lmu_inb_writer
   logic next_load;
   logic write_take;
 
-  // wr_ready reaches the buffer's read enable through two gates. That is the
-  // price of streaming one beat a cycle without a skid register of 288 bits.
-  assign output_free = ~wr_valid | wr_ready;
-  assign macro_move = macro_full & output_free;
-  assign issue = current_valid & (~macro_full | output_free);
+  // The buffer output moves on whenever the skid register is empty, into the
+  // output register or, if that one stalls, into the skid register. So the
+  // read enable and address come from flops only, and wr_ready decides just
+  // the output and skid registers.
+  assign macro_move = macro_full & ~skid_full;
+  assign issue = current_valid & ~(macro_full & skid_full);
   assign finish = issue & current_beat;
   assign promote = next_valid & (~current_valid | finish);
+
+  assign output_free = ~wr_valid | wr_ready;
+  assign output_load = output_free & (skid_full | macro_full);
+  assign source_beat = skid_full ? skid_beat : macro_beat;
 
   // Refilling only an empty next register keeps wr_ready out of the entry
   // states. The refill takes one cycle and a line takes two, so no beat is
@@ -112,6 +129,7 @@ module lmu_inb_writer
       next_fresh <= 1'b0;
       current_valid <= 1'b0;
       macro_full <= 1'b0;
+      skid_full <= 1'b0;
       wr_valid <= 1'b0;
     end else begin
       next_fresh <= write_take;
@@ -122,8 +140,13 @@ module lmu_inb_writer
       end
       current_valid <= promote | (current_valid & ~finish);
       macro_full <= issue | (macro_full & ~macro_move);
+      if (skid_full) begin
+        skid_full <= ~output_free;
+      end else begin
+        skid_full <= macro_move & ~output_free;
+      end
       if (output_free) begin
-        wr_valid <= macro_full;
+        wr_valid <= skid_full | macro_full;
       end
     end
   end
@@ -149,6 +172,26 @@ module lmu_inb_writer
     end
   end
 
+  // The skid register loads on every move of the buffer output, also when
+  // the beat goes straight on, so its clock gate needs no wr_ready.
+  logic skid_clk;
+
+  lmu_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(macro_move),
+    .test_enable(test_mode),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= read_data;
+    skid_info <= read_info;
+    skid_index <= macro_index;
+    skid_beat <= macro_beat;
+    skid_slice <= macro_slice;
+    skid_high <= macro_high;
+  end
+
   // output register, gated because it is wide and loads only on a move
   logic              beat_clk;
   logic              address_clk;
@@ -157,32 +200,45 @@ module lmu_inb_writer
 
   lmu_clock_gate u_beat_gate (
     .clk(clk),
-    .enable(macro_move),
+    .enable(output_load),
     .test_enable(test_mode),
     .gated_clk(beat_clk)
   );
 
+  // The address gate opens for every beat 0 that waits to move, and wr_ready
+  // holds the register on the D side instead. The gate's clock is early, so
+  // wr_ready at its enable would leave almost no slack.
   lmu_clock_gate u_address_gate (
     .clk(clk),
-    .enable(macro_move & ~macro_beat),
+    .enable((skid_full | macro_full) & ~source_beat),
     .test_enable(test_mode),
     .gated_clk(address_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    wr_data <= read_data;
-    wr_beat <= macro_beat;
-    wr_entry <= macro_index;
-    wr_slice <= macro_slice;
-    wr_high <= macro_high;
+    if (skid_full) begin
+      wr_data <= skid_data;
+      wr_beat <= skid_beat;
+      wr_entry <= skid_index;
+      wr_slice <= skid_slice;
+      wr_high <= skid_high;
+    end else begin
+      wr_data <= read_data;
+      wr_beat <= macro_beat;
+      wr_entry <= macro_index;
+      wr_slice <= macro_slice;
+      wr_high <= macro_high;
+    end
   end
 
   always_ff @(posedge address_clk) begin
-    wr_low <= read_info;
+    if (output_free) begin
+      wr_low <= skid_full ? skid_info : read_info;
+    end
   end
 
   assign wr_addr = {wr_high, wr_low};
 
-  assign write_busy = next_valid | current_valid | macro_full | wr_valid;
+  assign write_busy = next_valid | current_valid | macro_full | skid_full | wr_valid;
 
 endmodule

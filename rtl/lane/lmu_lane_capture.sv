@@ -10,6 +10,7 @@ module lmu_lane_capture
   input  logic                       rst_n,
   input  logic                       test_mode,
 
+  input  logic                       read_offer,
   input  logic                       read_issue,
   input  logic [ENTRY_W-1:0]         read_entry,
   input  logic [ADDR_W-1:0]          read_address,
@@ -79,6 +80,9 @@ module lmu_lane_capture
     end
   end
 
+  // The slot under the write pointer is free whenever a read is offered, so
+  // it loads the offered read whether or not the slice takes the command.
+  // This keeps the late slc_cmd_ready off the gate enables.
   for (genvar r = 0; r < READS; r++) begin : g_pending
     logic               gated_clk;
     logic [ENTRY_W-1:0] entry_q;
@@ -86,7 +90,7 @@ module lmu_lane_capture
 
     lmu_clock_gate u_gate (
       .clk(core_clk),
-      .enable(read_issue && (pending_write_q == READ_W'(r))),
+      .enable(read_offer && (pending_write_q == READ_W'(r))),
       .test_enable(test_mode),
       .gated_clk(gated_clk)
     );

@@ -8,6 +8,7 @@ module lmu_lane_fifo #(
   input  logic               rst_n,
   input  logic               test_mode,
   input  logic               push,
+  input  logic               push_offer,
   input  logic [WIDTH-1:0]   push_data,
   output logic               out_valid,
   input  logic               out_ready,
@@ -34,20 +35,29 @@ module lmu_lane_fifo #(
     end
   end
 
-  // a slot takes its successor on a pop, or the pushed word at the tail
+  // A slot takes its successor on a pop, or the pushed word at the tail.
+  // Which of the two it takes follows from the count alone, and out_ready,
+  // which arrives late, steers only the gate enables and not the wide data
+  // muxes. The gates open on push_offer, which holds whenever push does and
+  // is known earlier. A word loaded without a push lands in a slot beyond
+  // the count and is never read.
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
     logic             gated_clk;
-    logic             shift;
+    logic             from_next;
+    logic             load_on_pop;
+    logic             load_on_stay;
     logic             load;
     logic [WIDTH-1:0] slot_q;
 
     if (i < DEPTH - 1) begin : g_shift
-      assign shift = pop && (count_q > COUNT_W'(i + 1));
+      assign from_next = (count_q > COUNT_W'(i + 1));
     end else begin : g_tail
-      assign shift = 1'b0;
+      assign from_next = 1'b0;
     end
 
-    assign load = shift || (push && (count_q == (pop ? COUNT_W'(i + 1) : COUNT_W'(i))));
+    assign load_on_pop = from_next || (push_offer && (count_q == COUNT_W'(i + 1)));
+    assign load_on_stay = push_offer && (count_q == COUNT_W'(i));
+    assign load = pop ? load_on_pop : load_on_stay;
 
     lmu_clock_gate u_gate (
       .clk(clk),
@@ -57,7 +67,7 @@ module lmu_lane_fifo #(
     );
 
     always_ff @(posedge gated_clk) begin
-      slot_q <= shift ? slot[(i + 1) % DEPTH] : push_data;
+      slot_q <= from_next ? slot[(i + 1) % DEPTH] : push_data;
     end
 
     assign slot[i] = slot_q;

@@ -149,6 +149,7 @@ module lmu_lane_send
     .rst_n(rst_n),
     .test_mode(test_mode),
     .push(push),
+    .push_offer(push),
     .push_data(push_flit),
     .out_valid(queue_valid),
     .out_ready(tx_ready),

@@ -22,6 +22,7 @@ module lmu_lane_tracker
 
   input  logic                                 done_space,
   output logic                                 done_push,
+  output logic                                 done_offer,
   output logic [DONE_W-1:0]                    done_data,
 
   output logic [TRACKER_DEPTH-1:0][ADDR_W-1:0] entry_address,
@@ -46,6 +47,7 @@ module lmu_lane_tracker
   input  logic [ENTRY_W-1:0]                   slc_inv_entry,
 
   input  logic                                 read_space,
+  output logic                                 read_offer,
   output logic                                 read_issue,
   output logic [ENTRY_W-1:0]                   read_entry,
   output logic [ADDR_W-1:0]                    read_address,
@@ -110,6 +112,7 @@ module lmu_lane_tracker
   logic [DEPTH-1:0]      head_match;
 
   logic                  any_free;
+  logic [DEPTH-1:0]      first_free;
   logic [DEPTH-1:0]      alloc_grant;
   logic [ENTRY_W-1:0]    alloc_index;
   logic                  alloc;
@@ -129,6 +132,8 @@ module lmu_lane_tracker
   logic [DEPTH-1:0]      read_grant;
   logic [INDEX_W-1:0]    read_index;
   logic                  read_take;
+  logic                  read_ready;
+  logic [DEPTH-1:0]      command_grant;
   logic [INDEX_W-1:0]    command_index;
   logic [ADDR_W-1:0]     command_address;
   logic                  command_valid_q;
@@ -178,7 +183,8 @@ module lmu_lane_tracker
   assign head_busy = |head_match;
 
   assign any_free = |free_q;
-  assign alloc_grant = (head_valid && any_free && !head_bad && !head_busy) ? (free_q & (~free_q + 1'b1)) : '0;
+  assign first_free = free_q & (~free_q + 1'b1);
+  assign alloc_grant = (head_valid && any_free && !head_bad && !head_busy) ? first_free : '0;
   assign alloc = |alloc_grant;
 
   always_comb begin
@@ -220,11 +226,21 @@ module lmu_lane_tracker
     end
   end
 
+  // The choice is made without slc_cmd_ready, which arrives late and only
+  // decides at the end whether the chosen command is taken.
   assign command_load = !command_valid_q || slc_cmd_ready;
+  assign read_ready = !invalidate_found && read_found && read_space;
   assign invalidate_take = command_load && invalidate_found;
-  assign read_take = command_load && !invalidate_found && read_found && read_space;
+  assign read_take = command_load && read_ready;
+  assign command_grant = invalidate_found ? invalidate_grant : (read_ready ? read_grant : '0);
   assign command_index = invalidate_found ? invalidate_index : read_index;
-  assign command_address = address[command_index];
+
+  always_comb begin
+    command_address = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      command_address = command_address | (command_grant[i] ? address[i] : '0);
+    end
+  end
 
   lmu_lane_pick #(
     .WIDTH(DEPTH),
@@ -274,6 +290,7 @@ module lmu_lane_tracker
   assign slc_cmd_entry = command_entry_q;
 
   // a read leaves only when no invalidation waits, so it shares the command's entry
+  assign read_offer = read_ready;
   assign read_issue = read_take;
   assign read_entry = ENTRY_W'(command_index);
   assign read_address = command_address;
@@ -340,14 +357,18 @@ module lmu_lane_tracker
 
   // completions
   assign done_push = end_take || refuse;
+  assign done_offer = done_space && (end_found || (head_valid && any_free));
+
+  logic [DONE_W-1:0] end_data;
 
   always_comb begin
-    if (end_found) begin
-      done_data = {tag[end_index], end_status[end_index], address[end_index]};
-    end else begin
-      done_data = {head_tag, head_bad ? ST_BAD_COMMAND : ST_BUSY, head_address};
+    end_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      end_data = end_data | (end_grant[i] ? {tag[i], end_status[i], address[i]} : '0);
     end
   end
+
+  assign done_data = end_found ? end_data : {head_tag, head_bad ? ST_BAD_COMMAND : ST_BUSY, head_address};
 
   // a tick every 16 cycles, and a count of ticks
   always_ff @(posedge core_clk) begin
@@ -390,10 +411,13 @@ module lmu_lane_tracker
     logic                 buffer_error_q;
     logic                 buffer_error_d;
 
-    // address, tag and new home load only at allocation
+    // Address, tag and new home load at allocation. The gate opens for the
+    // first free entry whenever a command waits, before the command is known
+    // to be good and new, to keep the tracker-wide address compare off the
+    // enable. A free entry's fields are never read.
     lmu_clock_gate u_gate (
       .clk(core_clk),
-      .enable(alloc_grant[i]),
+      .enable(head_valid && first_free[i]),
       .test_enable(test_mode),
       .gated_clk(gated_clk)
     );
@@ -415,9 +439,6 @@ module lmu_lane_tracker
 
       if (delay_valid_q[2] && (delay_entry_q[2] == ENTRY_W'(i))) begin
         command_wait_d = 1'b1;
-      end
-      if ((invalidate_take && invalidate_grant[i]) || (read_take && read_grant[i])) begin
-        command_wait_d = 1'b0;
       end
       if (end_take && end_grant[i]) begin
         end_wait_d = 1'b0;
@@ -532,7 +553,7 @@ module lmu_lane_tracker
         sent_q[i] <= (state_d == SENT);
         quarantined_q[i] <= (state_d == QUARANTINED);
         checked_q[i] <= (state_d != FREE) && (state_d != ENDED) && (state_d != QUARANTINED);
-        command_wait_q[i] <= command_wait_d;
+        command_wait_q[i] <= command_wait_d && !(command_load && command_grant[i]);
         end_wait_q[i] <= end_wait_d;
       end
     end

@@ -125,6 +125,7 @@ module lmu_out_lane
 
   // completions
   logic              done_push;
+  logic              done_offer;
   logic [DONE_W-1:0] done_push_data;
   logic [1:0]        done_count;
 
@@ -136,6 +137,7 @@ module lmu_out_lane
     .rst_n(lane_rst_n),
     .test_mode(test_mode),
     .push(done_push),
+    .push_offer(done_offer),
     .push_data(done_push_data),
     .out_valid(done_valid),
     .out_ready(done_ready),
@@ -155,6 +157,7 @@ module lmu_out_lane
   logic [TRACKER_DEPTH-1:0]             nack_apply;
   logic [TRACKER_DEPTH-1:0]             late_apply;
   logic                                 read_space;
+  logic                                 read_offer;
   logic                                 read_issue;
   logic [ENTRY_W-1:0]                   read_entry;
   logic [ADDR_W-1:0]                    read_address;
@@ -183,6 +186,7 @@ module lmu_out_lane
     .head_take(head_take),
     .done_space(done_count < 2'd2),
     .done_push(done_push),
+    .done_offer(done_offer),
     .done_data(done_push_data),
     .entry_address(entry_address),
     .entry_matchable(entry_matchable),
@@ -202,6 +206,7 @@ module lmu_out_lane
     .slc_inv_done(slc_inv_done),
     .slc_inv_entry(slc_inv_entry),
     .read_space(read_space),
+    .read_offer(read_offer),
     .read_issue(read_issue),
     .read_entry(read_entry),
     .read_address(read_address),
@@ -292,6 +297,7 @@ module lmu_out_lane
     .core_clk(core_clk),
     .rst_n(lane_rst_n),
     .test_mode(test_mode),
+    .read_offer(read_offer),
     .read_issue(read_issue),
     .read_entry(read_entry),
     .read_address(read_address),
