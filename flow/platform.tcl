@@ -3,6 +3,9 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(LEVEL)
 set build build/$level
+if {[info exists ::env(FLOW_BUILD)] && $::env(FLOW_BUILD) ne ""} {
+  set build $::env(FLOW_BUILD)
+}
 
 # Physical views, only for a stage that starts from a netlist
 if {[info exists read_physical] && $read_physical} {

@@ -4,6 +4,9 @@ yosys -import
 
 set level $::env(LEVEL)
 set build build/$level
+if {[info exists ::env(FLOW_BUILD)] && $::env(FLOW_BUILD) ne ""} {
+  set build $::env(FLOW_BUILD)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $build/lib
 

@@ -1,4 +1,4 @@
-# Top global route: the strip's horizontal layers opened up, then the partition flow's repair and reports
+# Top global route with its own layer settings, then the partition flow's repair and reports
 
 source flow/corners.tcl
 read_db $build/5_cts.odb
@@ -13,25 +13,16 @@ set units [[$block getTech] getDbUnitsPerMicron]
 
 # Routing resources
 # M1 is left to pin access, and M2 carries the follow-pins, so both keep
-# more headroom than the layers above, as in the partitions.
+# more headroom, as in the partitions. Above M3 the top's wires are long
+# and pass over few pins, so those layers keep less. Every east-west net
+# crosses the strip between the lanes and the inbound partition on M2, M4
+# or M6, since the partitions own M1 to M6 over their area. A region
+# adjustment over the strip alone underflowed (GRT-0113) in the gcells at
+# the partitions' edges, where those layers have no capacity, and gave
+# them 65,530 tracks, so the setting is per layer.
 set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3-$top_layer 0.25
-
-# Strip between the lanes and the inbound partition
-# Every east-west net of the top crosses the strip on M2, M4 or M6, since
-# the partitions own M1 to M6 and M7 runs north-south. The strip's cells
-# reach their pins from M2 and M3, so M4 and M6 there are kept for long
-# wires with less headroom.
-set lane_top [[[$block findInst u_lane0] getBBox] yMax]
-set inbound_bottom [[[$block findInst u_inbound] getBBox] yMin]
-set die [$block getDieArea]
-set strip_adjustment 0.10
-foreach layer {M4 M6} {
-  set_global_routing_region_adjustment \
-    [list [expr {[$die xMin] / double($units)}] [expr {$lane_top / double($units)}] \
-      [expr {[$die xMax] / double($units)}] [expr {$inbound_bottom / double($units)}]] \
-    -layer $layer -adjustment $strip_adjustment
-}
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-$top_layer 0.10
 global_route -congestion_iterations 50 -congestion_report_file $build/5_grt.congestion.rpt -verbose
 
 # Repair on the global route's parasitics

@@ -167,10 +167,20 @@ foreach {instance level} $partitions {
 }
 
 # Parasitics: the top's, then each partition copy's under its instance
+# The netlists are flat, with "/" inside escaped names, and the reader finds
+# those nets only when the file's divider is "/". A file written with another
+# divider is read from a copy with its divider line changed.
 proc read_parasitics {file args} {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+  if {$divider ne "/"} {
+    set copy [file join $::work "[string map {{ } .} $::label].[string map {/ _} [file normalize $file]]"]
+    if {![info exists ::copied($copy)]} {
+      exec sed "0,/^\\*DIVIDER .*/s//*DIVIDER \\//" $file > $copy
+      set ::copied($copy) 1
+    }
+    set file $copy
+  }
   read_spef {*}$args $file
-  sta::set_path_divider /
 }
 read_parasitics [spef lmu_top $corner]
 foreach {instance level} $partitions {
