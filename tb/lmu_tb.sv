@@ -1067,6 +1067,17 @@ module lmu_tb;
     end
     wait_idle(2000);
 
+    // a single data error in every word of both beats, each corrected at capture
+    for (int w = 0; w < WORDS; w++) begin
+      for (int b = 0; b < 2; b++) begin
+        addr_t addr;
+        addr = new_line(3);
+        slice_inject(3, addr, b, w, 1, (7 + 13 * w + 29 * b) % 64);
+        dir.migrate(3, addr, FAR_DIE, 1, 0);
+      end
+    end
+    wait_idle(2000);
+
     // received installs with a single error in a check bit, and with a double error, in each word
     for (int w = 0; w < WORDS; w++) begin
       o = remote.make_install(FAR_DIE, fresh_addr(), w);
@@ -1501,6 +1512,17 @@ module lmu_tb;
     cycles(4);
     dir.done_stall_pct = 0;
     wait_idle(500);
+
+    // two completions wait in every lane's done queue while the directory stalls
+    dir.done_stall_pct = 100;
+    for (int n = 0; n < LANES; n++) begin
+      for (int k = 0; k < 2; k++) begin
+        dir.migrate(n, new_line(n), FAR_DIE, k, 0);
+      end
+    end
+    cycles(600);
+    dir.done_stall_pct = 0;
+    wait_idle(1000);
 
     // ACK_TIMEOUT 0 counts as 256: an ack after a few ticks still moves the line
     configure(2, 0);
