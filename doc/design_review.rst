@@ -56,11 +56,12 @@ name. A run marked *not yet run* has no result so far.
        OR. Holds are recorded from the raw address match. The hold and race
        cones and the top's install grant close at A0 with 120 ps of slack at
        SS, each with a spare cluster within 10 um.
-     - timing reserve script at A0 sign-off (*not yet run* on a routed
-       layout; the top's install grant reads 520.1 ps placed, run top-4),
-       spare clusters within 1.5 um of the hold and race flops and 1.9 um of
-       the grant (stage ``4_dft``, ``scripts/spares.tcl``), ``races`` built
-       for B0, and B0 sign-off (*not yet run*)
+     - timing reserve script on the routed out-lane (hold cone 279.9 ps,
+       race cone 144.9 ps, run a0-pass2) and the placed top (install grant
+       519.4 ps, run top-6; *not yet run* on a routed top), spare clusters
+       within 1.5 um of the hold and race flops and of the grant (stage
+       ``4_dft``, ``scripts/spares.tcl``), ``races`` built for B0, and B0
+       sign-off (*not yet run*)
    * - DR-4
      - Keeping two credits per install line still lets both beats take the
        last two credits ahead of a waiting ack. Gating per beat instead can
@@ -96,8 +97,13 @@ name. A run marked *not yet run* has no result so far.
      - minor
      - The flow's constraints leave ``test_mode`` and ``scan_en`` free, and
        only the sign-off modes hold them.
-     - shift-mode hold at FF in every level's sign-off (*not yet run*), and
-       the scan shift simulation (*not yet run*)
+     - shift-mode hold at FF in sign-off: the routed out-lane misses by
+       0.4 ps on one scan hop between two gated slots of the send queue (run
+       a0-pass2), so the flow did repair that hop and extraction took the
+       last 0.4 ps; the routed inbound misses by 1.1 ps on
+       six scan hops (run a0-pass2), and
+       the top's is *not yet run*. The scan shift simulation passes on the
+       routed out-lane and on the top's scan stage (``scripts/scan_flush.sh``)
    * - DR-7
      - When this die sends installs to one die and lands installs from
        another, every ack owed needs a flit of its own. The transmit side
@@ -138,8 +144,9 @@ name. A run marked *not yet run* has no result so far.
        and the limit is split 2.25% at the top and 0.75% per partition. The
        first power estimate per level checks the split
        (:ref:`plan-sizes`).
-     - sign-off IR at every level with the feed points (*not yet run*), and
-       the IR sum script (*not yet run*)
+     - sign-off IR on the routed out-lane, 0.70% against its 0.75%
+       (run a0-pass2); the routed inbound's 0.68% (run a0-pass2); the top's
+       and the IR sum script are *not yet run*
    * - DR-11
      - The inbound's ``rx_`` pins facing the notch's edge leave no room for the
        top's RX flops and about 353 RX nets, because the top's only extra
@@ -147,8 +154,10 @@ name. A run marked *not yet run* has no result so far.
      - minor
      - The inbound partition stands 12 um west of the notch's edge, with the
        top's RX flops and decoder in the gap.
-     - floorplan check script (*not yet run*), and the top's global-route
-       overflow (*not yet run*)
+     - floorplan check script, and a global-route probe of the top (run
+       top-5): the gap beside the notch holds 45 gcells' worth of overflow
+       against over 13,000 in the strip, so the RX nets fit, while the
+       strip itself does not yet (run record top-tree)
    * - DR-12
      - A pass response stuck in the response queue while ``sliceN_rsp_ready``
        is low lets the slice read of the same line overtake the write it
@@ -202,10 +211,11 @@ name. A run marked *not yet run* has no result so far.
        stage repairs hold on the shift hops too; sign-off then times the
        extracted layout in shift with both held at 1, at SS and FF.
      - sign-off's slack check in ``shift`` on the routed out-lane: every hold
-       and shift item passed on the trial layout (run lane-trial-route); the
-       inbound's and the top's are *not yet run*
+       and shift item passed on the trial layout (run lane-trial-route), and
+       one scan hop missed by 0.4 ps at FF in runs a0-pass1 and a0-pass2; the
+       inbound's missed by 1.1 ps at FF on six scan hops in run a0-pass2; the top's is *not yet run*
 
-The bench runs passed at commit 5a76963, and ``make model`` gave the
-expected result on all 13 model runs (:doc:`protocol_models`). The floorplan
-check script has run on both partitions. Runs marked *not yet run* have not
-been run.
+The bench runs passed at the RTL freeze (commit 32bd1a9), and ``make
+model`` gave the expected result on all 13 model runs
+(:doc:`protocol_models`). The floorplan check script has run on both
+partitions. Runs marked *not yet run* have not been run.

@@ -241,10 +241,95 @@ macros over the core.
      - 0 (router), LVS pass
      - 59.6%
      - :doc:`a0-pass1`
+   * - a0-pass2
+     - 3987750
+     - lmu_out_lane
+     - GDS, whole sign-off run (final stage again)
+     - 35,703
+     - -42.5
+     - -1,337
+     - -0.4 (FF)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 59.6%
+     - :doc:`a0-pass2`
+   * - a0-pass2
+     - 3987750
+     - lmu_inbound
+     - GDS, whole sign-off run
+     - 47,265
+     - -24.3
+     - -87.3
+     - -1.1 (FF)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 58.7%
+     - :doc:`a0-pass2`
+   * - top-5a
+     - 5a76963
+     - lmu_top
+     - clock tree on the partitions' early views
+     - 44,932 placed
+     - -229.3
+     - -4,109
+     - -9.8 (FF)
+     - not run
+     - not run
+     - 61.5% of the L
+     - :doc:`top-tree`
+   * - top-5
+     - a0239c2
+     - lmu_top
+     - clock tree; global-route probe
+     - 45,070 placed
+     - -50.5
+     - -625
+     - -9.7 (FF)
+     - 13,451 H, 13,587 V (probe, two rounds)
+     - not run
+     - 61.6% of the L
+     - :doc:`top-tree`
+   * - top-6
+     - 821a934
+     - lmu_top
+     - clock tree
+     - 45,308 placed
+     - -17.3
+     - -1,929
+     - -12.6 (FF)
+     - not run
+     - not run
+     - 61.6% of the L
+     - :doc:`top-tree`
+   * - lane-freeze-trial
+     - 32bd1a9 (lane RTL)
+     - lmu_out_lane
+     - clock tree and global route
+     - n/a
+     - +0.4 (tree), -14.8 (global route)
+     - 0 (tree), -303.7 (global route)
+     - +7.9 (FF, tree)
+     - not read
+     - not run
+     - not read
+     - :doc:`a0-pass2`
+   * - inbound-freeze-trial
+     - 32bd1a9 (inbound RTL)
+     - lmu_inbound
+     - clock tree
+     - 41,556 synthesized
+     - +0.5
+     - 0
+     - +0.9 (FF)
+     - not run
+     - not run
+     - not read
+     - :doc:`a0-pass2`
 
-The a0-trial rows are the figures the README quotes; the top's last row
-(after the response-merge change) supersedes the one above it, whose global
-route estimate is the latest one read. The top's global route
-estimate comes from ``flow/top_report.tcl`` after placement, with the
-partitions as abstracts; detailed routing has not started, as the flow's
-rule is to start it only with no overflow.
+The a0-pass2 rows are the routed partitions that the README quotes, built
+from the RTL before the freeze; the freeze-trial rows took the frozen RTL of
+one partition through the clock tree (and the lane's through global route)
+in a build folder of their own. The top's rows use the partitions' views
+written from their global-routed databases. Its global route has not
+finished without congestion allowed, so detailed routing has not started,
+as the flow's rule is to start it only with no overflow.

@@ -22,6 +22,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
 
+# Every request to a landing line is held, whatever its op, so the slices'
+# request ops reach the partition with its other request pins but are not read.
+[[allow]]
+what = "unread_input"
+names = ["req_op"]
+reason = "a landing entry holds every request to its line, whatever the op (interface specification, Requests and responses)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lmu_inbound.func.sdc"]

@@ -20,23 +20,30 @@ design review table.
 
 ## Status
 
-A0 is in its first full pass to GDS. The specification, the protocol
-models, the whole RTL at full size with all 25 macros and the bench are
-done, and every level is synthesized, constrained in both modes and placed
-at 943 ps on its designed floorplan within 5% of the period. The partitions
-have been carried through scan stitching, spare cells, the clock tree and
-global routing, and the out-lane through detailed routing, GDS and a whole
-`signoff` run (run a0-pass1, `runs/a0-pass1.rst`; picture in
-`doc/images/lmu_out_lane_route.png`). It passed 21 checks, DRC, LVS,
-clocks and power among them, and failed on setup, one hold hop, one slew,
-the port buffers, the spares' supplies (fixed since, see the record), IR
-(not counted for the same reason) and the RTL comparison, which is not yet
-understood. The top has been placed and its clock tree
-tried, but it has no routing yet, and no level has passed a whole `signoff`
-run, so **the design is not signed off**. The figures below come from runs
-a0-pass1 (partitions at commit 3987750, whose partition RTL is current) and
-top-4 (commit 5a76963, the last RTL change). `signoff/pending` lists every
-known miss and `runs/runs.rst` every run. RTL freeze has not been declared.
+A0 is in its first full pass. Both partitions went to GDS and through a
+whole `signoff` run each (run a0-pass2, `runs/a0-pass2.rst`). Each run ended
+SIGNOFF FAIL on one item that has since been settled in the configuration
+(the lane's recorded bench figure, the inbound's unread request ops); every
+other miss is a row of `signoff/pending`. The top has been placed and its
+clock tree built on the partitions' views (`runs/top-tree.rst`), but its
+global route overflows in the strip between the lanes and the inbound
+partition, so it has no detailed route, GDS or whole sign-off run yet, and
+**the design is not signed off**. Flat timing across the hierarchy and the
+project's own checks ran on what exists. The figures below come from runs
+a0-pass2 (partitions at 3987750), top-6 (commit 821a934), the freeze trials
+(commit 32bd1a9) and a CI run of commit e65f0af, as the table names them;
+`runs/runs.rst` lists every run.
+
+**RTL freeze is declared at commit 32bd1a9.** The last changes before it
+came from this pass's timing runs: late partition inputs no longer reach
+clock-gate enables, register-file enables or wide data muxes, and the top
+registers the inbound's acks. The routed partitions of a0-pass2 were built
+from the RTL before those changes (partitions at 3987750, top runs at the
+commits the records name), so the next pass rebuilds every level from the
+freeze. From the freeze on, CI also holds coverage, and any RTL change must
+cite the report, review finding or failing test that requires it. Flat
+timing of this pass already calls for one such change, a top flop on the
+slice requests to the inbound partition (below).
 
 Closed:
 - Interface specification, plan, partition pins, integration notes and the
@@ -45,49 +52,63 @@ Closed:
 - Murphi models of the migration protocol and the tracker pipeline
   (`make model`): the B0 rules pass; each A0 erratum (the credit deadlock,
   the write passed to a sent entry) fails as expected.
-- RTL of `lmu_out_lane`, `lmu_inbound` and `lmu_top`, with `TRACKER_DEPTH`
-  set to 16 after the first synthesis, and the B0 provisions in A0
+- RTL of the three levels, frozen at 32bd1a9, with the B0 provisions in A0
   (`race_sent_write` beside `hold_q`, holds recorded from the raw match,
-  `credits_ge2`, acks between install beats). A request held by both a lane
-  entry and a landing entry is released with the outcome of the holder that
-  ended last, ordered by the partitions' end masks.
-- Self-checking top-level bench with a reference model, eleven runs (33 s
-  together), which also tests each partition where it stands. Every run
-  passes. Mutants: the top (27 of 30, 18 of 20) and the inbound partition
-  (28 of 30, 20 of 20) pass both bars; coverage of lines and branches is
-  97.8/97.6% (lane), 99.5/99.3% (inbound) and 98.9/98.4% (top).
-- Synthesis, SDC for `func`, `shift` and the flow at every level; every
-  level placed on its floorplan with placed setup WNS within 5% of the
-  period (lane +1.7 ps, inbound +0.5 ps, top -8.0 ps).
-- Scan chains stitched by location per clock domain (40 chains), spare
-  cells at 2.7 to 2.8% with B0 clusters beside the lane's hold and race
-  flops and the top's install grant, and the project's scan shift
-  simulation through every chain (`scripts/scan_flush.sh`).
-- Back-end stages to GDS and hand-off views (`flow/cts.tcl` to
-  `flow/views.tcl`), and the project's own checks for flat timing, the clock
-  tree record and the floorplan figures, each seen to fail on a bad input.
+  `credits_ge2`, acks between install beats).
+- Self-checking top-level bench with a reference model, eleven runs, which
+  also tests each partition where it stands. Every run passes on the frozen
+  RTL. Mutants and coverage on the frozen RTL are in the table below.
+- Synthesis, SDC for `func`, `shift` and the flow at every level, scan
+  chains stitched by location (40 chains), spare cells with B0 clusters, and
+  the scan shift simulation through every chain.
+- Back-end stages to GDS and hand-off views, with the top's own tree and
+  global-route stages, and the project's own checks, each seen to fail on a
+  bad input.
+- Both partitions routed with no router violation and judged by a whole
+  `signoff` run: DRC, LVS, routing, clocks, power, IR, gatesim, coverage,
+  equivalence and crossings pass.
 
 Open:
-- The top's clock tree, routing, GDS and views; the inbound's detailed
-  route; a whole sign-off run at every level, flat timing across the
-  hierarchy and the IR sum; then RTL freeze and the B0 ECO.
-- Setup misses at both partitions: input ports budgeted at 60% of the
-  cycle drive the send queue, clock-gate enables and the register files'
-  read enables, whose clocks run 80 to 170 ps ahead of the flops (lane
-  -42.5 ps signed off, inbound -72.3 ps at global route). The RTL must
-  register those enables or the port budgets must move.
-- Ports without a buffer (16 at the lane): sign-off wants a buffer at every
-  digital port, and the flow inserts none yet. One lane hold hop
-  (-0.4 ps at FF) and one slew (331 ps against 320 ps) are left for the
-  ECO stage, which does not exist yet.
-- The top's size: 40,549 own cells after synthesis against a sign-off bar
-  of 36,000 (1.5 times 24,000); the end masks and the precomputed queue
-  states added about 6,600 cells. Not judged yet, since the top had no
-  whole run.
-- Lane mutants: 25 of 30 over all modules against 26. Four survivors sit
-  in the migration buffer's read check, which acts only on an upset inside
-  the register file that no port can cause; the fifth moves the free
+- The top's routing. Global route overflows (13,451 horizontal and 13,587
+  vertical, summed over gcells, in a probe with two congestion rounds):
+  1,941 nets cross the centre line of the strip against the plan's 950,
+  about 800 of them repair buffers' and 269 from slice 2's response merge,
+  and 6,100 to 7,700 hold buffers land in the strip. The floorplan and the
+  placement of the slice logic must change before detailed routing
+  (`runs/top-tree.rst`).
+- Setup at the partitions' inputs: the routed partitions miss by -42.5 ps
+  (lane) and -24.3 ps (inbound) at SS. The frozen RTL closes both at the
+  clock tree on trial builds (+0.4 ps and +0.5 ps, runs lane-freeze-trial
+  and inbound-freeze-trial), not yet routed.
+- The top's setup after its tree on the frozen top RTL: -17.3 ps, from a
+  slice's `cmd_ready` through the command queue's shift select.
+- Hold at FF: the lane's one scan hop (-0.4 ps) and six of the inbound's
+  (-1.1 ps), and slew on one lane net and nine inbound pins (331 and 341 ps
+  against 320 ps); the flow has no ECO stage yet for such last misses.
+- Port buffers: sign-off wants a buffer at every digital port, and the flow
+  inserts none (16 lane ports, 24 inbound ports).
+- The `rtl` check of the lane (713 registers and 55 macro inputs differ from
+  the RTL while equivalence with synthesis passes; 78 RTL registers have no
+  partner). Not diagnosed.
+- Partition utilization after the tree and routing is 59.6% (lane) and
+  58.7% (inbound) against 54% within 3 points.
+- The top's size: 40,498 own cells after synthesis against a sign-off bar of
+  36,000 (1.5 times 24,000). Not judged by a whole run yet.
+- Lane mutants: 24 of 30 over all modules against 26. Five survivors sit in
+  the migration buffer's read check, which acts only on an upset inside the
+  register file that no port can cause; the sixth moves the free
   round-robin order of invalidations. Listed in `signoff/pending`.
+- Flat timing (both partitions extracted, the top estimated from its
+  tree): -166.3 ps from slice 3's request address into the inbound's hold
+  slots. The plan takes a request from the slice port to the partitions'
+  input flops in the cycle it is accepted, which does not hold over the
+  200 um from the south edge to the inbound partition, so the request path
+  needs a top flop and the response moves to t+4, a specification change
+  for the next pass. Also -86.9 ps from the lanes' releases into the
+  response merge, hold -23.4 ps inside the top and -13.0 ps from the slice
+  read data into a lane's capture flops at FF (`runs/a0-pass2.rst`).
+- IR: the sum of the top's and the partitions' drops (DR-10) needs the top's
+  own run and has not been made.
 - Sizes: every level is over the plan's estimate (table below). The lane is
   at the smallest accepted tracker depth; the inbound's four one-cycle
   request matches against 32 landing entries are most of its cells.
@@ -95,43 +116,50 @@ Open:
   lane alone streams at one line every two cycles only while the remote
   round trip is at most 9 - R cycles (R, the slice's read latency; 4
   cycles in the bench). Four lanes together still fill the adapter.
-- The top's core scan chains hold 1,063 to 1,064 flops, 6% over the plan's
+- The top's core scan chains hold 1,068 to 1,069 flops, 7% over the plan's
   1,000.
-- Yosys 0.69 crashes (a log assertion in a worker thread of `opt_clean`)
+- Yosys 0.69 crashes (a log assertion or a double free in a worker thread)
   when sign-off's mutant check reads the flattened top; CI sets
   `YOSYS_MAX_THREADS=1`, with which it reads it.
 - A BUFFER_ERROR abort cannot be provoked from the ports, so the bench does
-  not test it.
+  not test it. The inbound writer's skid holds beat 0 only when the top
+  stalls beat 1, which the top never does, so those lines are not covered.
 
 ## Targets and results
 
 Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 28 ps uncertainty;
 placement figures use ideal clocks, later ones a built tree. The register
 file has a typical-only view, so every figure through it is an estimate.
+Columns give the routed partitions of a0-pass2 (RTL before the freeze) and,
+where named, trial builds of the frozen RTL.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
-| core clock, placed setup WNS | 943 ps, within 5% (-47 ps) at placement | +1.7 ps | +0.5 ps | -8.0 ps (TNS -12.0 ps) | a0-pass1, top-4 |
-| setup WNS after global route | sign-off: not negative | -24.4 ps | -72.3 ps | not run | a0-pass1 |
-| setup WNS, sign-off (extracted, SS) | not negative | -42.5 ps (151 endpoints) | not run | not run | a0-pass1 |
-| hold WNS, sign-off (FF, both modes) | not negative | -0.4 ps (one scan hop) | not run | not run | a0-pass1 |
-| DRC, LVS, routing | sign-off | pass | not run | not run | a0-pass1 |
-| power on the workload | (estimate for IR) | 45.0 mW | not run | not run | a0-pass1 |
-| clock latency / skew / port registers | sign-off clocks | 257 / 53 / 22 ps, pass | not run | not run | a0-pass1 |
-| cells after synthesis | estimate 22,000 / 18,000 / 12,000 | 27,346 | 40,167 | 40,549 (own) | a0-pass1, top-4 |
-| partition utilization | 54% | 52.6% placed | 53.1% placed | 61.5% of the L | a0-pass1, top-4 |
-| SLVT share | at most 25% | 0.4% placed | 0.0% placed | 0.1% placed | a0-pass1, top-4 |
-| B0 slack reserve (hold and race cones, install grant) | at least 120 ps | not read at a0-pass1 | n/a | 520.1 ps | top-4, `flow/top_place.tcl` |
-| plain channels | at most 12 um | n/a | n/a | 11.61 um | top-1 |
-| spare cells | 2 to 3%, every cell within 30 um | 2.79%, 12.5 um | 2.67%, 14.3 um | 2.67%, 25.5 um | a0-pass1, stage `4_dft` |
-| scan chains | at most about 1,000 flops | 6 x 873 | 7 x 984 | 8 x 1,064, ring 201 | a0-pass1, stage `4_dft` |
+| setup WNS after the tree, frozen RTL | not negative at sign-off | +0.4 ps | +0.5 ps | -17.3 ps (TNS -1,929) | lane-freeze-trial, inbound-freeze-trial, top-6 |
+| setup WNS after global route | not negative at sign-off | -24.4 ps (frozen RTL -14.8) | -72.3 ps | not run (overflow) | a0-pass1, a0-pass2, lane-freeze-trial |
+| setup WNS, sign-off (extracted, SS) | not negative | -42.5 ps (151 endpoints) | -24.3 ps (6 endpoints) | not run | a0-pass2 |
+| hold WNS, sign-off (FF, both modes) | not negative | -0.4 ps (one scan hop) | -1.1 ps (six scan hops) | not run | a0-pass2 |
+| DRC, LVS, routing | sign-off | pass | pass | not run | a0-pass2 |
+| power on the workload | (estimate for IR) | 45.0 mW | 54.1 mW | not run | a0-pass2 |
+| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.70% | 0.68% | not run | a0-pass2 |
+| clock latency / skew / port registers | sign-off clocks | 257 / 53 / 22 ps, pass | 241 / 50 / 30 ps, pass | not run | a0-pass2 |
+| cells after synthesis | estimate 22,000 / 18,000 / 12,000 | 27,346 | 40,167 (frozen RTL 41,556) | 40,498 (own) | a0-pass2, top-6 |
+| partition utilization | 54% within 3 points | 59.6% routed | 58.7% routed | 61.6% of the L | a0-pass2, top-6 |
+| SLVT share | at most 25% | 2.7% routed | 1.5% routed | 0.1% placed | a0-pass2, top-6 |
+| B0 slack reserve (hold and race cones, install grant) | at least 120 ps | 279.9 / 144.9 ps routed | n/a | 519.4 ps placed | a0-pass2, top-6 |
+| plain channels | at most 12 um | n/a | n/a | 11.99 um | top-6 |
+| spare cells | 2 to 3%, every cell within 30 um | 2.79%, 12.5 um | 2.67%, 14.3 um | 2.78%, 24.6 um | stage `4_dft`, top-6 |
+| scan chains | at most about 1,000 flops | 6 x 873 | 7 x 984 | 8 x 1,069, ring 199 | stage `4_dft`, top-6 |
+| scan shift simulation | no miscompare | pass (routed) | pass (routed) | pass (stage `4_dft`) | a0-pass2, top-6 |
+| four-state simulation | no unknown control output after reset | | | pass (RTL) | frozen RTL |
+| line coverage / branch coverage | 90% | 97.8 / 97.7% | 99.6 / 98.3% | 99.0 / 98.2% | frozen RTL, CI dry run |
+| mutants, all / control | 85% / 70% | 24 of 30 (open) / 17 of 20 | 28 of 30 / 20 of 20 | 28 of 30 / 17 of 20 | frozen RTL, CI dry run |
 | outbound, one line every | 2.0 cycles | | | 2.0 | bench `workload` |
 | inbound, one line every | 2.0 cycles | | | 2.0 | bench `workload` |
 | one lane at the edge of its window | 2.0 cycles | | | 2.0 at a 4-cycle round trip | bench `lane_window` |
-| mixed destinations | 2.29 cycles (specification) | | | 2.257 | bench `mixed` |
-| static IR drop | 3% per rail (0.75% + 2.25%) | not run | not run | not run | |
+| mixed destinations | 2.29 cycles (specification) | | | 2.243 outbound, 2.257 inbound | bench `mixed` |
 
-The bench figures come from commit 5a76963 and did not move this pass.
+The bench figures come from the frozen RTL (commit 32bd1a9).
 
 ## Building and testing
 
@@ -139,12 +167,13 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs, at every level, sign-off's lock, design, bench and mutant checks;
-the out-lane through global placement, failing on an unconstrained endpoint,
-a constraint that matches nothing, a misplaced macro or an unconnected
-supply; the floorplan and scan check on the placed out-lane, and the same
-check on a broken case, which must fail; and sign-off's early constraint
-check on every level. It takes about 30 minutes on 15 cores.
+It runs sign-off's lock, design, bench, coverage and mutant checks at every
+level, the three levels side by side; the out-lane through global placement,
+failing on an unconstrained endpoint, a constraint that matches nothing, a
+misplaced macro or an unconnected supply; the floorplan and scan check on
+the placed out-lane, and the same check on a broken case, which must fail;
+and sign-off's early constraint check on every level. It takes about an hour
+on 15 cores.
 
 Other targets:
 
@@ -157,6 +186,7 @@ Other targets:
 | `make -f flow/flow.mk LEVEL=lmu_out_lane gds views` | one partition to GDS and its hand-off views (LEF, Liberty per corner, netlist, GDS) |
 | `make signoff` | every level to GDS, a whole sign-off run per level, then `make own-checks` (hours, outside CI) |
 | `make own-checks` | the project's own checks on the built levels (`scripts/README.rst`) |
+| `LEVEL=lmu_inbound ESTIMATE_STAGE=5_grt openroad -exit -no_init flow/estimate.tcl` | a level's netlist and estimated parasitics from a stage before routing, for flat timing (`scripts/flat_sta.tcl` takes them as `LMU_INBOUND_NETLIST`, `LMU_INBOUND_SPEF_SS` and so on; the top also needs `EXTRA_LIBS`, the partitions' slow views) |
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off; only `SIGNOFF PASS` is signed off),
@@ -178,5 +208,5 @@ under `$FLOW_HOME/platforms/asap7`, and rumur from Debian for `make model`.
 | `signoff/` | sign-off configuration per level, the locked limits, and the pending list |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | the specification (reStructuredText) |
-| `runs/` | the table of runs and the records of those that decided something |
+| `runs/` | the table of runs, the records of those that decided something, and `signoff.csv`, the figures that `signoff run --record` writes |
 | `tests/cases/` | inputs on which the project's checks must fail |
