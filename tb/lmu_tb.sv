@@ -1513,10 +1513,11 @@ module lmu_tb;
     dir.done_stall_pct = 0;
     wait_idle(500);
 
-    // two completions wait in every lane's done queue while the directory stalls
+    // two completions fill every lane's done queue and a third waits behind
+    // them while the directory stalls, so the queue pops and pushes at once
     dir.done_stall_pct = 100;
     for (int n = 0; n < LANES; n++) begin
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < 3; k++) begin
         dir.migrate(n, new_line(n), FAR_DIE, k, 0);
       end
     end
