@@ -190,12 +190,14 @@ top: response merge's next        762a1a6     the four-state check compiles and
 state copied element by element               passes
 ================================  ==========  ====================================
 
-The RTL is frozen at 32bd1a9. The bench's two new cases came after it
-(e65f0af): a single data error in every word of both beats of a slice read,
-since a lane mutant of the capture correction survived because no test
-flipped a data bit of word 0, and two completions waiting in every lane's
-done queue while the directory stalls, since a done-queue shift mutant
-survived at the top.
+The RTL is frozen at 32bd1a9. Two bench cases came after it, each aimed
+at a surviving mutant. A single data error in every word of both beats of a
+slice read (e65f0af) did not catch the lane's capture-correction survivor:
+the buffer's read check corrects the word again before the line is sent, so
+the miss never reaches a port. Three completions per lane while the
+directory stalls, so that each done queue pops and pushes in one cycle
+(f97bc66), catch the done-queue shift mutant that survived at the top
+(control mutants 17 to 18 of 20).
 
 Not run in this pass: the top's global route to completion, its detailed
 route, GDS, views and whole sign-off run; flat timing on extracted top

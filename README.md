@@ -153,7 +153,7 @@ where named, trial builds of the frozen RTL.
 | scan shift simulation | no miscompare | pass (routed) | pass (routed) | pass (stage `4_dft`) | a0-pass2, top-6 |
 | four-state simulation | no unknown control output after reset | | | pass (RTL) | frozen RTL |
 | line coverage / branch coverage | 90% | 97.8 / 97.7% | 99.6 / 98.3% | 99.0 / 98.2% | frozen RTL, CI dry run |
-| mutants, all / control | 85% / 70% | 24 of 30 (open) / 17 of 20 | 28 of 30 / 20 of 20 | 28 of 30 / 17 of 20 | frozen RTL, CI dry run |
+| mutants, all / control | 85% / 70% | 24 of 30 (open) / 17 of 20 | 28 of 30 / 20 of 20 | 28 of 30 / 18 of 20 | frozen RTL; CI dry run of e65f0af, top with the bench of f97bc66 |
 | outbound, one line every | 2.0 cycles | | | 2.0 | bench `workload` |
 | inbound, one line every | 2.0 cycles | | | 2.0 | bench `workload` |
 | one lane at the edge of its window | 2.0 cycles | | | 2.0 at a 4-cycle round trip | bench `lane_window` |
@@ -172,8 +172,8 @@ level, the three levels side by side; the out-lane through global placement,
 failing on an unconstrained endpoint, a constraint that matches nothing, a
 misplaced macro or an unconnected supply; the floorplan and scan check on
 the placed out-lane, and the same check on a broken case, which must fail;
-and sign-off's early constraint check on every level. It takes about an hour
-on 15 cores.
+and sign-off's early constraint check on every level. It took 35 minutes on
+15 cores shared with other runs.
 
 Other targets:
 
