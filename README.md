@@ -94,10 +94,12 @@ Open:
   58.7% (inbound) against 54% within 3 points.
 - The top's size: 40,498 own cells after synthesis against a sign-off bar of
   36,000 (1.5 times 24,000). Not judged by a whole run yet.
-- Lane mutants: 24 of 30 over all modules against 26. Five survivors sit in
+- Lane mutants: 24 of 30 over all modules against 26. Four survivors sit in
   the migration buffer's read check, which acts only on an upset inside the
-  register file that no port can cause; the sixth moves the free
-  round-robin order of invalidations. Listed in `signoff/pending`.
+  register file that no port can cause; one disables the capture correction
+  of one word, whose miss the read check corrects before the line is sent;
+  the sixth moves the free round-robin order of invalidations. Listed in
+  `signoff/pending`.
 - Flat timing (both partitions extracted, the top estimated from its
   tree): -166.3 ps from slice 3's request address into the inbound's hold
   slots. The plan takes a request from the slice port to the partitions'
@@ -143,9 +145,9 @@ where named, trial builds of the frozen RTL.
 | power on the workload | (estimate for IR) | 45.0 mW | 54.1 mW | not run | a0-pass2 |
 | static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.70% | 0.68% | not run | a0-pass2 |
 | clock latency / skew / port registers | sign-off clocks | 257 / 53 / 22 ps, pass | 241 / 50 / 30 ps, pass | not run | a0-pass2 |
-| cells after synthesis | estimate 22,000 / 18,000 / 12,000 | 27,346 | 40,167 (frozen RTL 41,556) | 40,498 (own) | a0-pass2, top-6 |
+| cells after synthesis | estimate 22,000 / 18,000 / 12,000 | 27,341 | 40,162 (frozen RTL 41,556) | 40,498 (own) | a0-pass2, top-6, inbound-freeze-trial |
 | partition utilization | 54% within 3 points | 59.6% routed | 58.7% routed | 61.6% of the L | a0-pass2, top-6 |
-| SLVT share | at most 25% | 2.7% routed | 1.5% routed | 0.1% placed | a0-pass2, top-6 |
+| SLVT share | at most 25% | 2.7% routed | 1.5% routed | 1.3% after the tree | a0-pass2, top-6 |
 | B0 slack reserve (hold and race cones, install grant) | at least 120 ps | 279.9 / 144.9 ps routed | n/a | 519.4 ps placed | a0-pass2, top-6 |
 | plain channels | at most 12 um | n/a | n/a | 11.99 um | top-6 |
 | spare cells | 2 to 3%, every cell within 30 um | 2.79%, 12.5 um | 2.67%, 14.3 um | 2.78%, 24.6 um | stage `4_dft`, top-6 |
