@@ -32,9 +32,11 @@ gone, the run was repeated on the same database::
 
 The bench figure, acks between the beats of an install, went from 2 to 3
 with the top's ack register stage (below), and ``runs/signoff.csv`` now
-records it. Every other miss is listed, so the
-lane is OPEN on the figures recorded now; the whole run was not repeated
-a third time.
+records it. A third whole run on the same database, with the committed
+sign-off configuration and the RTL that the layout was built from, ended::
+
+  SIGNOFF OPEN lmu_out_lane (not signed off): 24 passed; open: mutants, rtl,
+  slack, electrical
 
 Inbound partition
 -----------------
@@ -78,8 +80,11 @@ A landing entry holds every request to its line, whatever the op, so the
 partition takes the slices' request ops with its other request pins and
 never reads them. They are now listed under ``[[allow]]`` with that reason,
 and the structure check passes alone on the same database. The slack and
-electrical misses are now rows of the pending list. The whole run was not
-repeated with the new configuration. The setup miss is the read enable of the
+electrical misses are now rows of the pending list. A second whole run on
+the same database, with the committed configuration and the RTL that the
+layout was built from, ended::
+
+  SIGNOFF OPEN lmu_inbound (not signed off): 26 passed; open: slack, electrical The setup miss is the read enable of the
 register files from ``wr_ready``, which the frozen RTL removes.
 
 Flat timing

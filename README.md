@@ -20,11 +20,12 @@ design review table.
 
 ## Status
 
-A0 is in its first full pass. Both partitions went to GDS and through a
-whole `signoff` run each (run a0-pass2, `runs/a0-pass2.rst`). Each run ended
-SIGNOFF FAIL on one item that has since been settled in the configuration
-(the lane's recorded bench figure, the inbound's unread request ops); every
-other miss is a row of `signoff/pending`. The top has been placed and its
+A0 is in its first full pass. Both partitions went to GDS and through
+whole `signoff` runs (run a0-pass2, `runs/a0-pass2.rst`). With the committed
+configuration, on the RTL their layouts were built from, they end SIGNOFF
+OPEN: the out-lane with 24 checks passed and mutants, rtl, slack and
+electrical open, the inbound partition with 26 passed and slack and
+electrical open. Every open item is a row of `signoff/pending`. The top has been placed and its
 clock tree built on the partitions' views (`runs/top-tree.rst`), but its
 global route overflows in the strip between the lanes and the inbound
 partition, so it has no detailed route, GDS or whole sign-off run yet, and
