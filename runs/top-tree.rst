@@ -72,10 +72,11 @@ hold at FF after repair (ps)       -9.8          -9.7          -12.6
 hold buffers inserted              7,716         6,608         6,120
 =================================  ============  ============  ============
 
-Hold repair added 6,600 to 7,700 buffers, mostly on scan hops between
-registers of different gated branches: the top's registers spread over
-127 ps (389 to 516 ps), since the gated branches were brought to the median
-with whole buffers of about 30 ps. They make up 15% of the top's cells and
+Hold repair added 6,100 to 7,700 buffers. The worst endpoints that the
+repair logs name are scan inputs (``SI``), and the top's registers spread
+over 127 ps (389 to 516 ps in top-5), since the gated branches were brought
+to the median with whole buffers of about 30 ps; how the buffers divide
+between scan hops and functional paths was not counted. They make up 15% of the top's cells and
 sit in the strip, where routing is shortest.
 
 Global routing was probed on the top-5 tree with the stage's layer
