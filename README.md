@@ -74,7 +74,7 @@ Open:
   vertical, summed over gcells, in a probe with two congestion rounds):
   1,941 nets cross the centre line of the strip against the plan's 950,
   about 800 of them repair buffers' and 269 from slice 2's response merge,
-  and 6,100 to 7,700 hold buffers land in the strip. The floorplan and the
+  and hold repair adds 6,100 to 7,700 buffers to the top's cells. The floorplan and the
   placement of the slice logic must change before detailed routing
   (`runs/top-tree.rst`).
 - Setup at the partitions' inputs: the routed partitions miss by -42.5 ps
