@@ -5,8 +5,9 @@
 lassign [design_area] cell_area macro_area
 set utilization 0.54
 # Placement adds about 3% to the cell area (buffers for fanout and slew, tie
-# cells), so the core is sized for the placed cell area.
-set placed_growth 1.03
+# cells), and the tree, hold repair and spares add more. The core is sized
+# so that the placed design sits near 52% and the routed one under 57%.
+set placed_growth 1.06
 set core_area [expr {($placed_growth * $cell_area + $macro_area) / $utilization}]
 
 # Keep-outs: 1.08 um above and below each macro, 4.32 um beside it, where

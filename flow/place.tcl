@@ -26,6 +26,47 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 1.0 $tie
 }
 
+# Port buffers
+# Sign-off wants a buffer between every switching port and the logic it
+# meets. Ports that reach only flops, buffers or macros are left alone, so
+# the buffers land on the few control ports that feed gates directly.
+set block [ord::get_db_block]
+set plain_loads {^(BUF|HB|DFF|SDF|ASYNC|ICG|TIE)}
+set units [[$block getTech] getDbUnitsPerMicron]
+set port_buffers 0
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  if {[$bterm getName] in $clock_ports} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp $plain_loads [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  incr port_buffers
+}
+puts "port buffers: $port_buffers"
+
 # Slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
