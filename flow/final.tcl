@@ -1,7 +1,7 @@
 # Final stage: the final database, netlist and DEF, then extraction and timing at SS and FF
 
 source flow/corners.tcl
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 source flow/settings.tcl
 set_thread_count $threads
 set block [ord::get_db_block]

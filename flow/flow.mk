@@ -49,7 +49,7 @@ define flow_broken_case
 	@grep -E "FAIL" $(FLOW_LOGS)/check_case.log
 endef
 
-.PHONY: synth floorplan gpl place dft cts grt route final gds views gpl-check gpl-check-case check check-case \
+.PHONY: synth floorplan gpl place dft cts grt route eco final gds views gpl-check gpl-check-case check check-case \
   flow_level flow_force
 
 flow_level:
@@ -65,6 +65,7 @@ dft: flow_level $(FLOW_BUILD)/4_dft.odb
 cts: flow_level $(FLOW_BUILD)/5_cts.odb
 grt: flow_level $(FLOW_BUILD)/5_grt.odb
 route: flow_level $(FLOW_BUILD)/5_route.odb
+eco: flow_level $(FLOW_BUILD)/5_eco.odb
 final: flow_level $(FLOW_BUILD)/6_final.odb
 gds: flow_level $(FLOW_BUILD)/6_final.gds
 views: flow_level $(FLOW_BUILD)/views/$(LEVEL).lef
@@ -129,11 +130,14 @@ CTS_TCL ?= flow/cts.tcl
 GRT_TCL ?= flow/grt.tcl
 ROUTE_TCL ?= flow/route.tcl
 FINAL_TCL ?= flow/final.tcl
+# Scripts that a level's own stage script sources, for the stamps
+CTS_DEPS ?=
+GRT_DEPS ?=
 FLOW_LATE := $(FLOW_COMMON) flow/corners.tcl flow/top_libs.tcl $(FLOW_SDC_FILES) $(EXTRA_LIBS)
 
 # Clock tree, hold and setup repair
 $(FLOW_BUILD)/5_cts.sha: $(FLOW_BUILD)/4_dft.odb flow_force
-	$(call flow_stamp,$@,$< $(FLOW_LATE) $(CTS_TCL),$(OPENROAD) -version)
+	$(call flow_stamp,$@,$< $(FLOW_LATE) $(CTS_TCL) $(CTS_DEPS),$(OPENROAD) -version)
 
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.sha
 	@mkdir -p $(FLOW_LOGS)
@@ -142,7 +146,7 @@ $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.sha
 
 # Global route and repair on its parasitics; overflow stops the flow here
 $(FLOW_BUILD)/5_grt.sha: $(FLOW_BUILD)/5_cts.odb flow_force
-	$(call flow_stamp,$@,$< $(FLOW_LATE) $(GRT_TCL),$(OPENROAD) -version)
+	$(call flow_stamp,$@,$< $(FLOW_LATE) $(GRT_TCL) $(GRT_DEPS),$(OPENROAD) -version)
 
 $(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/5_grt.sha
 	@mkdir -p $(FLOW_LOGS)
@@ -159,8 +163,21 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.sha
 	$(OPENROAD) -no_init -exit $(ROUTE_TCL) > $(FLOW_LOGS)/5_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_route.log; exit 1; }
 	@grep -E "Total wire length =|Total number of vias =|Number of violations =" $(FLOW_LOGS)/5_route.log | tail -3
 
-# Filler, final database, netlist, parasitics and timing
-$(FLOW_BUILD)/6_final.sha: $(FLOW_BUILD)/5_route.odb flow_force
+# ECO: the last slew, setup and hold misses repaired on the extracted
+# routed database, with only the touched nets routed again
+$(FLOW_BUILD)/5_eco.sha: $(FLOW_BUILD)/5_route.odb flow_force
+	$(call flow_stamp,$@,$< $(FLOW_LATE) flow/extract.tcl flow/eco.tcl,$(OPENROAD) -version)
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.sha
+	@mkdir -p $(FLOW_LOGS)
+	EXTRACT_ODB=$(FLOW_BUILD)/5_route.odb EXTRACT_SPEF=$(FLOW_BUILD)/5_eco.before.spef \
+	  $(OPENROAD) -no_init -exit flow/extract.tcl > $(FLOW_LOGS)/5_eco_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/5_eco_extract.log; exit 1; }
+	$(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_LOGS)/5_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_eco.log; exit 1; }
+	@cat $(FLOW_BUILD)/5_eco.rpt | grep -E "^(routed|eco|after eco):"
+
+# Final database, netlist, parasitics and timing
+$(FLOW_BUILD)/6_final.sha: $(FLOW_BUILD)/5_eco.odb flow_force
 	$(call flow_stamp,$@,$< $(FLOW_LATE) $(FINAL_TCL),$(OPENROAD) -version)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.sha

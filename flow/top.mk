@@ -103,7 +103,8 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/3_place.odb flow/picture.py
 # Scan, clock tree, routing, final database and GDS, by the partition flow
 # with the top's own clock tree and global route. The top's placement is its
 # own rule above, so that flow leaves it as it is.
-TOP_STAGES := CTS_TCL=flow/top_cts.tcl GRT_TCL=flow/top_grt.tcl
+TOP_STAGES := CTS_TCL=flow/top_cts.tcl GRT_TCL=flow/top_grt.tcl \
+  CTS_DEPS="flow/scan_reorder.tcl flow/top_hold.tcl" GRT_DEPS=flow/top_hold.tcl
 
 top-final: top-place
 	$(MAKE) -f flow/flow.mk $(TOP_ENV) $(TOP_STAGES) -o $(TOP_BUILD)/3_place.odb gds

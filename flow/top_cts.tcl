@@ -3,6 +3,13 @@
 source flow/corners.tcl
 read_db $build/4_dft.odb
 source flow/settings.tcl
+# The top's signal wires are estimated on M5 (19 ohm/um), not the platform's
+# 32 ohm/um, which is fitted to blocks of short wires. Most of the top's
+# delay is in wires of 100 to 400 um that the router lays on M4 to M7
+# (12 to 20 ohm/um); at 32 ohm/um the placed top read 274 ps on one 300 um
+# span of slice 3's request address (run top-7). Global route and
+# extraction replace the estimate in later stages.
+set_wire_rc -signal -layer M5
 set_thread_count $threads
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 read_sdc $sdc
@@ -293,6 +300,9 @@ proc tree_report {title} {
   return $lines
 }
 
+# Scan chains by clock arrival
+source flow/scan_reorder.tcl
+
 # Port budgets against the built tree, then setup and hold repair
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -300,10 +310,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set report_lines [tree_report "before repair"]
 report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1
+repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+source flow/top_hold.tcl
+set hold_lines [top_repair_hold 10 15]
 global_connect
-detailed_placement
+# Repair puts buffers along long wires, over the partitions too, where the
+# nearest row can lie 70 um away (half a lane's height), so the legalizer
+# may move a cell that far.
+detailed_placement -max_displacement {1500 300}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
@@ -311,7 +326,7 @@ estimate_parasitics -placement
 # Reports
 set report $build/5_cts.rpt
 set channel [open $report w]
-foreach line [concat $gate_report $chain_report $report_lines [tree_report "after repair"]] {
+foreach line [concat $gate_report $chain_report $::scan_reorder_report $report_lines $hold_lines [tree_report "after repair"]] {
   puts $channel $line
 }
 close $channel

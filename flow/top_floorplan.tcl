@@ -37,9 +37,12 @@ set inbound_height [um [$inbound_master getHeight]]
 # The port strip holds each slice's command queue and response merge,
 # about 300 um2 of cells or 600 um2 of rows at half density, so it gets
 # 12 um, not 4.
+# The strip is 52 um, not the plan's 40: on the top-6 tree the global
+# router's probe left about 4,150 tracks of horizontal overflow in it, and
+# the logic that sat in the channels (below) now has to fit in it too.
 set channel 12.0
 set port_strip 12.0
-set strip 40.0
+set strip 52.0
 set edge_margin 2.0
 set rx_gap 12.0
 
@@ -108,6 +111,31 @@ odb::dbBlockage_create $block {*}$notch
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$notch
 }
+
+# Columns beside the lanes
+# Below the strip the top has no horizontal layer over a lane (M7 is
+# vertical, M8 and M9 carry power), so two cells at the same height in two
+# different channels can only be joined through the strip. In run top-6 the
+# placer and repair filled the channels along their whole height, and the
+# global router's probe put most of its horizontal overflow where such nets
+# crossed the lanes at zero capacity. Every row that lies wholly between
+# the lanes' south and north edges therefore goes: the channels and the
+# columns at the die's east and west edges keep no rows, so the top's cells
+# stay in the port strip and the strip, while wires still run up the
+# channels and over the lanes on M7. (A placement blockage there left the
+# end caps and taps of those rows inside it, which the placement check
+# refuses.)
+set band_rows 0
+set lane_y_dbu [dbu $lane_y]
+set lane_top_dbu [dbu $lane_top]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $lane_y_dbu && [$box yMax] <= $lane_top_dbu} {
+    odb::dbRow_destroy $row
+    incr band_rows
+  }
+}
+puts [format "rows beside the lanes removed: %d (y %.3f to %.3f um)" $band_rows $lane_y $lane_top]
 
 # Rows under the notch are cut back to its west edge
 # The row just below the notch goes too, because its upper rail would lie

@@ -4,7 +4,6 @@ source flow/corners.tcl
 read_db $build/5_cts.odb
 source flow/settings.tcl
 set_thread_count $threads
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -20,18 +19,31 @@ set units [[$block getTech] getDbUnitsPerMicron]
 # adjustment over the strip alone underflowed (GRT-0113) in the gcells at
 # the partitions' edges, where those layers have no capacity, and gave
 # them 65,530 tracks, so the setting is per layer.
+#
+# The global router blocks the top routing layer over a block whose layer
+# below it is obstructed, so with M7 as the top layer it left no track over
+# the partitions (run top-6 probe: 1,187,033 derated M7 tracks, about the
+# area outside them). The range therefore ends on M8, which gets no
+# capacity, and M7 keeps its tracks over the partitions as the plan needs
+# for the slice buses. The detailed router stays on M2 to M7.
+set_routing_layers -signal M2-M8 -clock M4-$top_layer
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$top_layer 0.10
+set_global_routing_layer_adjustment M8 1.0
 global_route -congestion_iterations 50 -congestion_report_file $build/5_grt.congestion.rpt -verbose
 
 # Repair on the global route's parasitics
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+source flow/top_hold.tcl
+top_repair_hold 10 15
 global_route -start_incremental
-detailed_placement
+# Repair puts buffers along long wires, over the partitions too, where the
+# nearest row can lie 70 um away (half a lane's height), so the legalizer
+# may move a cell that far.
+detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $build/5_grt.repair.congestion.rpt
 
 # Antennas

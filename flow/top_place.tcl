@@ -4,6 +4,13 @@
 source flow/platform.tcl
 read_db $build/2_floorplan.odb
 source flow/settings.tcl
+# The top's signal wires are estimated on M5 (19 ohm/um), not the platform's
+# 32 ohm/um, which is fitted to blocks of short wires. Most of the top's
+# delay is in wires of 100 to 400 um that the router lays on M4 to M7
+# (12 to 20 ohm/um); at 32 ohm/um the placed top read 274 ps on one 300 um
+# span of slice 3's request address (run top-7). Global route and
+# extraction replace the estimate in later stages.
+set_wire_rc -signal -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set sdc constraints/$level.flow.sdc
@@ -215,6 +222,42 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 1.0 $tie
 }
 
+# Port buffers, as in flow/place.tcl
+set plain_loads {^(BUF|HB|DFF|SDF|ASYNC|ICG|TIE)}
+set port_buffers 0
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  if {[$bterm getName] in $clock_ports} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp $plain_loads [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+  incr port_buffers
+}
+puts "port buffers: $port_buffers"
+
 # Slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
@@ -224,7 +267,10 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
 # Legalization
-detailed_placement
+# Repair puts buffers along long wires, over the partitions too, where the
+# nearest row can lie 70 um away (half a lane's height), so the legalizer
+# may move a cell that far.
+detailed_placement -max_displacement {1500 300}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

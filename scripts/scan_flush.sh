@@ -13,7 +13,12 @@ stage=${2:-4_dft}
 [ -n "$level" ] || fail "usage: scripts/scan_flush.sh LEVEL [4_dft or 6_final]"
 builds=${FLOW_BUILDS:-build}
 work=${SCAN_DIR:-build/checks/scan_flush/$level}
-chains=${CHAINS:-$builds/$level/4_dft.chains}
+# After the tree the top's chains are reordered by clock arrival.
+chains=$builds/$level/4_dft.chains
+if [ "$stage" != 4_dft ] && [ -f "$builds/$level/5_cts.chains" ]; then
+  chains=$builds/$level/5_cts.chains
+fi
+chains=${CHAINS:-$chains}
 mkdir -p "$work"
 command -v iverilog >/dev/null || fail "iverilog is not installed"
 command -v openroad >/dev/null || fail "openroad is not installed"

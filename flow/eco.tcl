@@ -1,0 +1,293 @@
+# ECO stage: the last slew, setup and hold misses repaired on the routed
+# database, timed on its extracted wires, and only the touched nets routed again
+#
+# One round: the routed wires' parasitics (extracted in a session of its
+# own by flow/extract.tcl, since extraction changes the database), fill taken out, repair_design,
+# setup and hold repair, the new and resized cells legalized with every
+# other cell locked, the wires of each net whose pins changed or moved
+# destroyed, incremental global and detailed route of those nets, fill
+# again, then extraction once more for the report. Writes 5_eco.odb, which
+# the final stage reads, and 5_eco.rpt with the figures before and after.
+
+source flow/corners.tcl
+read_db $build/5_route.odb
+source flow/settings.tcl
+set_thread_count $threads
+set block [ord::get_db_block]
+set units [[$block getTech] getDbUnitsPerMicron]
+
+# The top's global router needs M8 in its range (capacity nil) to keep M7's
+# tracks over the partitions, as in its global-route stage.
+if {$level eq "lmu_top"} {
+  set_routing_layers -signal M2-M8 -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4-$top_layer 0.10
+  set_global_routing_layer_adjustment M8 1.0
+} else {
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3-$top_layer 0.25
+}
+if {![grt::have_routes]} {
+  error "$build/5_route.odb has no global route guides"
+}
+
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+define_process_corner -ext_model_index 0 X
+
+proc eco_extract {file} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $file
+  foreach corner {slow fast} {
+    read_spef -corner $corner $file
+  }
+}
+
+proc eco_figures {title} {
+  set lines {}
+  foreach scene {slow fast} {
+    foreach delay {max min} {
+      set slack [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $delay]}]
+      set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $delay]}]
+      lappend lines [format "%s: %s %s: worst slack %.1f ps, tns %.1f ps" $title $scene $delay $slack $tns]
+    }
+  }
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  lappend lines [format "%s: %d slew and %d capacitance violations" $title $slew $cap]
+  foreach line $lines {
+    puts $line
+  }
+  return $lines
+}
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_eco.before.spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set report_lines [eco_figures "routed"]
+
+# What each cell and each net was before the round
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+array set before_master {}
+array set before_location {}
+array set before_pins {}
+foreach inst [$block getInsts] {
+  set before_master([$inst getName]) [[$inst getMaster] getName]
+  set before_location([$inst getName]) [$inst getLocation]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    set before_pins([$net getName]) [net_pins $net]
+  }
+}
+
+# Fill out: it was placed in every free site ahead of the router
+set fill 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr fill
+  }
+}
+puts "eco: $fill fill and decap cells taken out"
+
+# Repair on the extracted wires. New nets get placement estimates.
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+# Pin swaps and gate clones move pins between nets of unchanged cells, so
+# they are left out; every other change shows in the nets' pins below.
+repair_timing -setup -repair_tns 100 -setup_margin 2 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 4 -max_buffer_percent 2 -skip_pin_swap -skip_gate_cloning
+
+# Only new and resized cells move: every other placed cell is locked.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before_master($name)] || $before_master($name) ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {$level eq "lmu_top"} {
+  detailed_placement -max_displacement {1500 300}
+} else {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires: nets of new, resized
+# or moved cells, and every net whose set of pins differs from before
+# (a removed buffer's surviving net, a split net).
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists before_pins($name)] || $before_pins($name) ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved [expr {![info exists before_location($name)] || $before_location($name) ne [$inst getLocation]}]
+  if {!$moved && [lsearch -exact $changed $inst] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# Cells beside a changed cell can lose their pins' access points to it,
+# which stops the router (DRT-1231) on nets that were not touched, so the
+# nets of every cell within a micron and a row of a changed one are routed
+# again too.
+proc eco_box_um {inst} {
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] / double($::units)}] [expr {[$box yMin] / double($::units)}] \
+    [expr {[$box xMax] / double($::units)}] [expr {[$box yMax] / double($::units)}]]
+}
+array set buckets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match FILLER_* [$inst getName]]} {
+    continue
+  }
+  lassign [eco_box_um $inst] x0 y0 x1 y1
+  for {set bx [expr {int($x0 / 5)}]} {$bx <= int($x1 / 5)} {incr bx} {
+    for {set by [expr {int($y0 / 5)}]} {$by <= int($y1 / 5)} {incr by} {
+      lappend buckets($bx,$by) $inst
+    }
+  }
+}
+set neighbours [dict create]
+foreach inst $changed {
+  lassign [eco_box_um $inst] x0 y0 x1 y1
+  set x0 [expr {$x0 - 1.0}]
+  set x1 [expr {$x1 + 1.0}]
+  set y0 [expr {$y0 - 0.27}]
+  set y1 [expr {$y1 + 0.27}]
+  for {set bx [expr {int($x0 / 5)}]} {$bx <= int($x1 / 5)} {incr bx} {
+    for {set by [expr {int($y0 / 5)}]} {$by <= int($y1 / 5)} {incr by} {
+      if {![info exists buckets($bx,$by)]} {
+        continue
+      }
+      foreach other $buckets($bx,$by) {
+        lassign [eco_box_um $other] ox0 oy0 ox1 oy1
+        if {$ox0 < $x1 && $ox1 > $x0 && $oy0 < $y1 && $oy1 > $y0} {
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+  }
+}
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $neighbours] cells beside the changed ones"
+
+set rewired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+set removed [expr {[array size before_master] - $fill}]
+foreach inst [$block getInsts] {
+  if {[info exists before_master([$inst getName])]} {
+    incr removed -1
+  }
+}
+puts [format "eco: %d cells new or resized, %d nets unrouted for rerouting, %d cells removed" \
+  [llength $changed] $rewired $removed]
+lappend report_lines [format "eco: %d cells new or resized, %d nets rerouted, %d cells removed" \
+  [llength $changed] $rewired $removed]
+global_route -end_incremental -congestion_report_file $build/5_eco.congestion.rpt
+
+# Fill again, then the router on the unrouted nets
+set fillers {}
+foreach flavor {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement -prefix FILLER_ $fillers
+global_connect
+check_placement -verbose
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# Should the router still find a pin with no access point, that pin's
+# cell loses the wires of all its nets and the router runs again, at most
+# three times.
+proc eco_route {} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set ::eco_drt_output {}
+    if {![catch {tee -variable ::eco_drt_output {detailed_route -output_drc $::build/5_eco.drc.rpt -verbose 1}} message]} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $::eco_drt_output]
+    if {$round == 4 || ![llength $pins]} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {- pin} $pins {
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no cell for pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "eco: round $round: $pin had no access point, its cell's nets are routed again"
+    }
+  }
+}
+eco_route
+if {[check_antennas -report_file $build/5_eco.antenna.rpt]} {
+  repair_antennas -iterations 3
+  detailed_route -output_drc $build/5_eco.drc.rpt -verbose 1
+  check_antennas -report_file $build/5_eco.antenna.rpt
+}
+write_db $build/5_eco.odb
+
+# Figures after the round, on newly extracted wires
+eco_extract $build/5_eco.after.spef
+set report_lines [concat $report_lines [eco_figures "after eco"]]
+set channel [open $build/5_eco.rpt w]
+foreach line $report_lines {
+  puts $channel $line
+}
+close $channel
+report_check_types -max_slew -max_capacitance -violators >> $build/5_eco.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 >> $build/5_eco.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $build/5_eco.rpt
