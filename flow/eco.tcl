@@ -95,14 +95,19 @@ foreach net [$block getNets] {
   }
 }
 
-# Fill out: it was placed in every free site ahead of the router
-set fill 0
+# Fill out: it was placed in every free site ahead of the router. Each
+# cell is remembered, so that those clear of the changed cells go back
+# where they were: decap put in beside wires that are already routed
+# breaks M1 spacing, and in a first trial the router met 4,757 violations
+# after fill had been placed anew (lane, run a0-pass3).
+set fill_cells {}
 foreach inst [$block getInsts] {
   if {[string match FILLER_* [$inst getName]]} {
+    lappend fill_cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     odb::dbInst_destroy $inst
-    incr fill
   }
 }
+set fill [llength $fill_cells]
 puts "eco: $fill fill and decap cells taken out"
 
 # Repair on the extracted wires. New nets get placement estimates.
@@ -134,6 +139,17 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Boxes of the changed cells, by 5 um bucket, for the fill put back below
+array set changed_buckets {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  for {set bx [expr {int([$box xMin] / double($units) / 5)}]} {$bx <= int([$box xMax] / double($units) / 5)} {incr bx} {
+    for {set by [expr {int([$box yMin] / double($units) / 5)}]} {$by <= int([$box yMax] / double($units) / 5)} {incr by} {
+      lappend changed_buckets($bx,$by) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
 
 # Nets whose pins changed or moved lose their wires: nets of new, resized
 # or moved cells, and every net whose set of pins differs from before
@@ -233,14 +249,60 @@ lappend report_lines [format "eco: %d cells new or resized, %d nets rerouted, %d
   [llength $changed] $rewired $removed]
 global_route -end_incremental -congestion_report_file $build/5_eco.congestion.rpt
 
-# Fill again, then the router on the unrouted nets
+# Fill back where it was, clear of the changed cells, then plain filler
+# (no decap, which has M1 shapes) in the sites left free
+set restored 0
+foreach cell $fill_cells {
+  lassign $cell name master_name x y orient
+  set master [[ord::get_db] findMaster $master_name]
+  set x1 [expr {$x + [$master getWidth]}]
+  set y1 [expr {$y + [$master getHeight]}]
+  set clear 1
+  for {set bx [expr {int($x / double($units) / 5)}]} {$clear && $bx <= int($x1 / double($units) / 5)} {incr bx} {
+    for {set by [expr {int($y / double($units) / 5)}]} {$clear && $by <= int($y1 / double($units) / 5)} {incr by} {
+      if {![info exists changed_buckets($bx,$by)]} {
+        continue
+      }
+      foreach box $changed_buckets($bx,$by) {
+        lassign $box cx0 cy0 cx1 cy1
+        if {$cx0 < $x1 && $cx1 > $x && $cy0 < $y1 && $cy1 > $y} {
+          set clear 0
+          break
+        }
+      }
+    }
+  }
+  if {$clear} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr restored
+  }
+}
+puts "eco: $restored of $fill fill and decap cells back in place"
 set fillers {}
 foreach flavor {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach cell {FILLER FILLERxp5} {
     lappend fillers ${cell}_ASAP7_75t_$flavor
   }
 }
-filler_placement -prefix FILLER_ $fillers
+# The placer's grid is read from the database by detailed_placement, and
+# filler_placement reuses it, so the grid is read again with the fill back
+# in (every cell locked, nothing moves); without that the new filler
+# overlapped the fill put back (DPL-0033).
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement -prefix FILLER_ECO_ $fillers
 global_connect
 check_placement -verbose
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -250,7 +312,10 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 proc eco_route {} {
   for {set round 1} {$round <= 4} {incr round} {
     set ::eco_drt_output {}
-    if {![catch {tee -variable ::eco_drt_output {detailed_route -output_drc $::build/5_eco.drc.rpt -verbose 1}} message]} {
+    # tee runs its command as a list, without substitution, so the command
+    # is built here.
+    set command [list detailed_route -output_drc $::build/5_eco.drc.rpt -verbose 1]
+    if {![catch {tee -variable ::eco_drt_output $command} message]} {
       return
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $::eco_drt_output]
