@@ -5,6 +5,10 @@ source flow/corners.tcl
 set stage $::env(ESTIMATE_STAGE)
 read_db $build/$stage.odb
 source flow/settings.tcl
+# The top's stages estimate its signal wires on M5 (flow/top_place.tcl).
+if {$level eq "lmu_top"} {
+  set_wire_rc -signal -layer M5
+}
 set_thread_count $threads
 read_sdc $sdc
 

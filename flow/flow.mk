@@ -164,7 +164,14 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.sha
 	@grep -E "Total wire length =|Total number of vias =|Number of violations =" $(FLOW_LOGS)/5_route.log | tail -3
 
 # ECO: the last slew, setup and hold misses repaired on the extracted
-# routed database, with only the touched nets routed again
+# routed database, with only the touched nets routed again. ECO=0 passes the
+# routed database on unchanged, for a level whose routed figures the stage
+# cannot improve; a run that uses it says so in its record.
+ECO ?= 1
+ifeq ($(ECO),0)
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb
+	cp $< $@
+else
 $(FLOW_BUILD)/5_eco.sha: $(FLOW_BUILD)/5_route.odb flow_force
 	$(call flow_stamp,$@,$< $(FLOW_LATE) flow/extract.tcl flow/eco.tcl,$(OPENROAD) -version)
 
@@ -175,6 +182,7 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.sha
 	  || { tail -20 $(FLOW_LOGS)/5_eco_extract.log; exit 1; }
 	$(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_LOGS)/5_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_eco.log; exit 1; }
 	@cat $(FLOW_BUILD)/5_eco.rpt | grep -E "^(routed|eco|after eco):"
+endif
 
 # Final database, netlist, parasitics and timing
 $(FLOW_BUILD)/6_final.sha: $(FLOW_BUILD)/5_eco.odb flow_force

@@ -325,11 +325,49 @@ macros over the core.
      - not run
      - not read
      - :doc:`a0-pass2`
+   * - a0-pass3
+     - 32bd1a9 (RTL), 706dc4e (flow)
+     - lmu_out_lane
+     - detailed route
+     - 27,870 placed
+     - -28.7 (global route), -24.3 (routed)
+     - -450.3 (global route), -843.8 (routed)
+     - +3.7 (FF, routed)
+     - 0
+     - 0 (router)
+     - 51.7% placed
+     - :doc:`a0-pass3`
+   * - a0-pass3
+     - 32bd1a9 (RTL), 706dc4e (flow)
+     - lmu_inbound
+     - detailed route
+     - 41,979 placed
+     - -8.8 (global route), +4.7 (routed)
+     - -18.1 (global route), 0 (routed)
+     - -1.3 (FF, routed)
+     - 0
+     - 0 (router)
+     - 52.2% placed
+     - :doc:`a0-pass3`
+   * - top-7
+     - 32bd1a9 (RTL), c11400e (flow)
+     - lmu_top
+     - clock tree; global-route probe
+     - 44,189 placed
+     - -19.4
+     - -405.6
+     - -49.9 (FF)
+     - 678 (probe, five rounds)
+     - not run
+     - n/a
+     - :doc:`top-route`
 
 The a0-pass2 rows are the routed partitions that the README quotes, built
 from the RTL before the freeze; the freeze-trial rows took the frozen RTL of
 one partition through the clock tree (and the lane's through global route)
 in a build folder of their own. The top's rows use the partitions' views
 written from their global-routed databases. Its global route has not
-finished without congestion allowed, so detailed routing has not started,
-as the flow's rule is to start it only with no overflow.
+finished without overflow, so detailed routing has not started, as the
+flow's rule is to start it only with no overflow. The a0-pass3 rows are the
+partitions of the frozen RTL; their routed figures are read on the
+extracted detailed route, before the ECO stage.

@@ -9,18 +9,18 @@ lmu_inbound,bench_lane_cycles_per_line,2
 lmu_inbound,bench_mixed_cycles_per_line,2.243
 lmu_inbound,bench_mixed_inbound_cycles_per_line,2.257
 lmu_inbound,bench_outbound_cycles_per_line,2
-lmu_inbound,cell_area_um2,6705.23
-lmu_inbound,core_area_um2,13529.4
-lmu_inbound,die_area_um2,14036.6
+lmu_inbound,cell_area_um2,7060.89
+lmu_inbound,core_area_um2,14313
+lmu_inbound,die_area_um2,14834.5
 lmu_inbound,excepted_endpoints,0
 lmu_inbound,exceptions,4
-lmu_inbound,hold_slack_ns,-0.001103
+lmu_inbound,hold_slack_ns,0.003514
 lmu_inbound,period_ns,0.943
-lmu_inbound,power_mw,54.0677
-lmu_inbound,setup_slack_ns,-0.024278
-lmu_inbound,synth_cells,40162
-lmu_inbound,timed_endpoints,29356
-lmu_inbound,wire_length_um,382858
+lmu_inbound,power_mw,55.0758
+lmu_inbound,setup_slack_ns,0.004959
+lmu_inbound,synth_cells,41551
+lmu_inbound,timed_endpoints,30922
+lmu_inbound,wire_length_um,393728
 lmu_out_lane,bench_acks_between_beats,3
 lmu_out_lane,bench_credit_deadlocks,1
 lmu_out_lane,bench_credit_low_beats,106
@@ -31,15 +31,15 @@ lmu_out_lane,bench_lane_cycles_per_line,2
 lmu_out_lane,bench_mixed_cycles_per_line,2.243
 lmu_out_lane,bench_mixed_inbound_cycles_per_line,2.257
 lmu_out_lane,bench_outbound_cycles_per_line,2
-lmu_out_lane,cell_area_um2,5009.83
-lmu_out_lane,core_area_um2,10452
-lmu_out_lane,die_area_um2,10912.9
+lmu_out_lane,cell_area_um2,4930.18
+lmu_out_lane,core_area_um2,10516.2
+lmu_out_lane,die_area_um2,10978.6
 lmu_out_lane,excepted_endpoints,0
 lmu_out_lane,exceptions,4
-lmu_out_lane,hold_slack_ns,-0.00038
+lmu_out_lane,hold_slack_ns,0.003672
 lmu_out_lane,period_ns,0.943
-lmu_out_lane,power_mw,45.01
-lmu_out_lane,setup_slack_ns,-0.042466
-lmu_out_lane,synth_cells,27341
-lmu_out_lane,timed_endpoints,22522
-lmu_out_lane,wire_length_um,261904
+lmu_out_lane,power_mw,44.5561
+lmu_out_lane,setup_slack_ns,-0.024331
+lmu_out_lane,synth_cells,26121
+lmu_out_lane,timed_endpoints,22494
+lmu_out_lane,wire_length_um,257898

@@ -21,19 +21,28 @@ design review table.
 ## Status
 
 A0 is in its first full pass. Both partitions went to GDS and through
-whole `signoff` runs (run a0-pass2, `runs/a0-pass2.rst`). With the committed
-configuration, on the RTL their layouts were built from, they end SIGNOFF
-OPEN: the out-lane with 24 checks passed and mutants, rtl, slack and
-electrical open, the inbound partition with 26 passed and slack and
-electrical open. Every open item is a row of `signoff/pending`. The top has been placed and its
-clock tree built on the partitions' views (`runs/top-tree.rst`), but its
-global route overflows in the strip between the lanes and the inbound
-partition, so it has no detailed route, GDS or whole sign-off run yet, and
-**the design is not signed off**. Flat timing across the hierarchy and the
-project's own checks ran on what exists. The figures below come from runs
-a0-pass2 (partitions at 3987750), top-6 (commit 821a934), the freeze trials
-(commit 32bd1a9) and a CI run of commit e65f0af, as the table names them;
-`runs/runs.rst` lists every run.
+whole `signoff` runs on the RTL before the freeze (run a0-pass2,
+`runs/a0-pass2.rst`), ending SIGNOFF OPEN with every open item a row of
+`signoff/pending`. Run a0-pass3 (`runs/a0-pass3.rst`) rebuilt both
+partitions from the frozen RTL with port buffers and smaller cores; both
+routed with no router violation, and a new ECO stage repairs the last
+misses on the routed databases. Their whole runs end SIGNOFF OPEN: the
+out-lane with 24 checks passed and mutants, rtl and slack open (setup
+-24.3 ps), the inbound partition with 26 passed and only clocks open (clock
+slew at three pins, 65.8 ps against 60 ps at TT); the inbound partition now
+meets setup and hold, and both pass electrical with every port buffered.
+The top was rebuilt
+from the frozen RTL on the partitions' global-routed views (run top-7,
+`runs/top-route.rst`): with no rows beside the lanes, a 52 um strip and M7
+usable over the partitions, a global-route probe overflows by 678 in all,
+against 27,038 in the top-5 probe. It has no detailed route, GDS or whole
+sign-off run yet, and **the design is not signed off**. Flat timing across
+the hierarchy ran on the a0-pass3 partitions and the top-7 tree, and the
+project's own checks on the a0-pass3 partitions.
+The figures below name their runs: a0-pass2 (partitions at 3987750),
+a0-pass3 (partitions of the frozen RTL, flow at c11400e and after), top-6
+(commit 821a934), top-7 (flow at c11400e), the freeze trials (commit
+32bd1a9) and a CI run of commit e65f0af; `runs/runs.rst` lists every run.
 
 **RTL freeze is declared at commit 32bd1a9.** The last changes before it
 came from this pass's timing runs: late partition inputs no longer reach
@@ -65,51 +74,72 @@ Closed:
 - Back-end stages to GDS and hand-off views, with the top's own tree and
   global-route stages, and the project's own checks, each seen to fail on a
   bad input.
-- Both partitions routed with no router violation and judged by a whole
-  `signoff` run: DRC, LVS, routing, clocks, power, IR, gatesim, coverage,
-  equivalence and crossings pass.
+- Both partitions of the frozen RTL routed with no router violation and
+  judged by a whole `signoff` run (a0-pass3): DRC, LVS, routing,
+  electrical, power, IR, gatesim, coverage, equivalence and crossings pass
+  at both; the inbound partition also passes slack, rtl and mutants.
+- A buffer at every partition port (sign-off's port-buffer item passes),
+  and an ECO stage that repairs slew, setup and hold on the extracted routed
+  database (it took the inbound partition from -1.3 ps of hold and two slew
+  misses to none).
 
 Open:
-- The top's routing. Global route overflows (13,451 horizontal and 13,587
-  vertical, summed over gcells, in a probe with two congestion rounds):
-  1,941 nets cross the centre line of the strip against the plan's 950,
-  about 800 of them repair buffers' and 269 from slice 2's response merge,
-  and hold repair adds 6,100 to 7,700 buffers to the top's cells. The floorplan and the
-  placement of the slice logic must change before detailed routing
-  (`runs/top-tree.rst`).
-- Setup at the partitions' inputs: the routed partitions miss by -42.5 ps
-  (lane) and -24.3 ps (inbound) at SS. The frozen RTL closes both at the
-  clock tree on trial builds (+0.4 ps and +0.5 ps, runs lane-freeze-trial
-  and inbound-freeze-trial), not yet routed.
-- The top's setup after its tree on the frozen top RTL: -17.3 ps, from a
-  slice's `cmd_ready` through the command queue's shift select.
-- Hold at FF: the lane's one scan hop (-0.4 ps) and six of the inbound's
-  (-1.1 ps), and slew on one lane net and nine inbound pins (331 and 341 ps
-  against 320 ps); the flow has no ECO stage yet for such last misses.
-- Port buffers: sign-off wants a buffer at every digital port, and the flow
-  inserts none (16 lane ports, 24 inbound ports).
-- The `rtl` check of the lane (713 registers and 55 macro inputs differ from
-  the RTL while equivalence with synthesis passes; 78 RTL registers have no
-  partner). Not diagnosed.
-- Partition utilization after the tree and routing is 59.6% (lane) and
-  58.7% (inbound) against 54% within 3 points.
-- The top's size: 40,498 own cells after synthesis against a sign-off bar of
-  36,000 (1.5 times 24,000). Not judged by a whole run yet.
+- The top's routing. In run top-7 (`runs/top-route.rst`) the channels
+  hold no rows, the strip is 52 um and M7 keeps its tracks over the
+  partitions, and a global-route probe with five rounds overflows by 678
+  (M6 390, M4 201, M2 66), against 27,038 in the top-5 probe: 349 of it in
+  the strip beside the notch's inner corner and 167 in gcells just inside
+  the lanes' north edges. The global-route stage itself ran its fifty
+  rounds in 2 h 51 min without clearing the overflow and began fifty more,
+  and was stopped; detailed routing has not started.
+- The top's hold after its tree (top-7): -49.9 ps at FF over 2,409
+  endpoints, most of them receive and command flops behind input ports,
+  since one call of hold repair stopped after 83 buffers; the flow now
+  repeats the call while it gains, which a second call on the same
+  database showed (to -31 ps, left at command flops behind `cmd_ready`
+  whose setup is tight).
+- The out-lane's setup on the frozen RTL: -24.3 ps at SS over 100
+  endpoints in sign-off's slack check (a0-pass3), worst from the command
+  queue's read pointer into the tracker's free flags, with input ports
+  budgeted against the tree (`wchk_addr`, `tx_ready`) among the worst
+  ends. The inbound partition of the frozen RTL meets setup and hold
+  (+3.7 and +3.5 ps in the final stage).
+- The top's setup after its tree on the frozen top RTL: -19.4 ps (TNS
+  -405.6) in top-7 as its tree stage reports it, -17.3 ps in top-6 (from a
+  slice's `cmd_ready` through the command queue's shift select). On the
+  written top-7 database with placement parasitics the worst path runs from
+  the core reset synchronizer to `slice3_rd_ready` (-34.1 ps).
+- The `rtl` check of the lane (712 of 5,056 registers and 55 macro inputs
+  differ from the RTL in a0-pass3 while equivalence with synthesis passes).
+  Not diagnosed.
+- Partition utilization after routing is 58.4% (lane) and 58.0% (inbound)
+  in a0-pass3, against 54% within 3 points: the tree, hold and repair add
+  7,000 to 8,000 cells after placement, more than the cores were sized for.
+- The ECO stage routes its changes slowly: the router treats the routed
+  database with the touched nets unrouted as a full route (1,766 violations
+  after its first pass on the inbound partition, 43 minutes to clean; the
+  out-lane's try was stopped at 1,741 after three passes and that level went
+  on with `ECO=0`). Not diagnosed.
+- The top's size: 40,498 own cells after synthesis, 44,189 placed in
+  top-7, against a sign-off bar of 36,000 (1.5 times 24,000). Not judged by
+  a whole run yet.
 - Lane mutants: 24 of 30 over all modules against 26. Four survivors sit in
   the migration buffer's read check, which acts only on an upset inside the
   register file that no port can cause; one disables the capture correction
   of one word, whose miss the read check corrects before the line is sent;
   the sixth moves the free round-robin order of invalidations. Listed in
   `signoff/pending`.
-- Flat timing (both partitions extracted, the top estimated from its
-  tree): -166.3 ps from slice 3's request address into the inbound's hold
-  slots. The plan takes a request from the slice port to the partitions'
-  input flops in the cycle it is accepted, which does not hold over the
-  200 um from the south edge to the inbound partition, so the request path
-  needs a top flop and the response moves to t+4, a specification change
-  for the next pass. Also -86.9 ps from the lanes' releases into the
-  response merge, hold -23.4 ps inside the top and -13.0 ps from the slice
-  read data into a lane's capture flops at FF (`runs/a0-pass2.rst`).
+- Flat timing (a0-pass3 partitions extracted, the top-7 tree estimated,
+  `runs/a0-pass3.rst`): -181.3 ps at SS from a lane's hold decision into
+  the top's command queue of the same slice, hold -35.6 ps inside the top
+  and -30.0 ps from the slice read data into a lane's capture flops at FF.
+  The slice requests into the inbound's hold slots, which missed by
+  166.3 ps in a0-pass2 on the top-6 tree, meet setup on top-7; whether they
+  still need the top flop that a0-pass2 called for (a specification change,
+  the response at t+4) is judged once the top has extracted parasitics.
+- Inbound clock slew: three entry-table flops' clock pins at 65.8 ps
+  against 60 ps at TT, first seen on the database that went through the
+  ECO stage; listed in `signoff/pending`, not diagnosed.
 - IR: the sum of the top's and the partitions' drops (DR-10) needs the top's
   own run and has not been made.
 - Sizes: every level is over the plan's estimate (table below). The lane is
@@ -119,8 +149,8 @@ Open:
   lane alone streams at one line every two cycles only while the remote
   round trip is at most 9 - R cycles (R, the slice's read latency; 4
   cycles in the bench). Four lanes together still fill the adapter.
-- The top's core scan chains hold 1,068 to 1,069 flops, 7% over the plan's
-  1,000.
+- Scan chain lengths over the plan's 1,000 flops: the top's core chains
+  hold 1,065 to 1,066 (top-7), the inbound partition's 1,041 (a0-pass3).
 - Yosys 0.69 crashes (a log assertion or a double free in a worker thread)
   when sign-off's mutant check reads the flattened top; CI sets
   `YOSYS_MAX_THREADS=1`, with which it reads it.
@@ -133,30 +163,31 @@ Open:
 Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 28 ps uncertainty;
 placement figures use ideal clocks, later ones a built tree. The register
 file has a typical-only view, so every figure through it is an estimate.
-Columns give the routed partitions of a0-pass2 (RTL before the freeze) and,
-where named, trial builds of the frozen RTL.
+Columns give the routed partitions of a0-pass3 (frozen RTL) and the top of
+top-7, where the run column names them; older figures name their runs.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
-| setup WNS after the tree, frozen RTL | not negative at sign-off | +0.4 ps | +0.5 ps | -17.3 ps (TNS -1,929) | lane-freeze-trial, inbound-freeze-trial, top-6 |
-| setup WNS after global route | not negative at sign-off | -24.4 ps (frozen RTL -14.8) | -72.3 ps | not run (overflow) | a0-pass1, a0-pass2, lane-freeze-trial |
-| setup WNS, sign-off (extracted, SS) | not negative | -42.5 ps (151 endpoints) | -24.3 ps (6 endpoints) | not run | a0-pass2 |
-| hold WNS, sign-off (FF, both modes) | not negative | -0.4 ps (one scan hop) | -1.1 ps (six scan hops) | not run | a0-pass2 |
-| DRC, LVS, routing | sign-off | pass | pass | not run | a0-pass2 |
-| power on the workload | (estimate for IR) | 45.0 mW | 54.1 mW | not run | a0-pass2 |
-| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.70% | 0.68% | not run | a0-pass2 |
-| clock latency / skew / port registers | sign-off clocks | 257 / 53 / 22 ps, pass | 241 / 50 / 30 ps, pass | not run | a0-pass2 |
-| cells after synthesis | estimate 22,000 / 18,000 / 12,000 | 27,341 | 40,162 (frozen RTL 41,556) | 40,498 (own) | a0-pass2, top-6, inbound-freeze-trial |
-| partition utilization | 54% within 3 points | 59.6% routed | 58.7% routed | 61.6% of the L | a0-pass2, top-6 |
-| SLVT share | at most 25% | 2.7% routed | 1.5% routed | 1.3% after the tree | a0-pass2, top-6 |
-| B0 slack reserve (hold and race cones, install grant) | at least 120 ps | 279.9 / 144.9 ps routed | n/a | 519.4 ps placed | a0-pass2, top-6 |
-| plain channels | at most 12 um | n/a | n/a | 11.99 um | top-6 |
-| spare cells | 2 to 3%, every cell within 30 um | 2.79%, 12.5 um | 2.67%, 14.3 um | 2.78%, 24.6 um | stage `4_dft`, top-6 |
-| scan chains | at most about 1,000 flops | 6 x 873 | 7 x 984 | 8 x 1,069, ring 199 | stage `4_dft`, top-6 |
-| scan shift simulation | no miscompare | pass (routed) | pass (routed) | pass (stage `4_dft`) | a0-pass2, top-6 |
+| setup WNS after the tree | not negative at sign-off | -5.5 ps | +1.7 ps | -19.4 ps (TNS -405.6) | a0-pass3, top-7 |
+| setup WNS after global route | not negative at sign-off | -28.7 ps | -8.8 ps | not run (stage stopped, overflow) | a0-pass3, top-7 |
+| setup WNS, sign-off (extracted, SS) | not negative | -24.3 ps (100 endpoints) | +5.0 ps | not run | a0-pass3 |
+| hold WNS, sign-off (FF, both modes) | not negative | +3.7 ps | +3.5 ps | -49.9 ps after the tree | a0-pass3, top-7 |
+| global-route overflow | none before detailed route | 0 | 0 | 678 (probe, five rounds) | a0-pass3, top-7 |
+| DRC, LVS, routing | sign-off | pass | pass | not run | a0-pass3 |
+| power on the workload | (estimate for IR) | 44.6 mW | 55.1 mW | not run | a0-pass3 |
+| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.68% | 0.70% | not run | a0-pass3 |
+| clock latency / skew / port registers | sign-off clocks | 251 / 52 / 15 ps, pass | 258 / 75 / 27 ps; slew 65.8 ps at 3 pins (open) | not run | a0-pass3 |
+| cells after synthesis | estimate 22,000 / 18,000 / 12,000 | 26,126 | 41,556 | 40,498 (own) | a0-pass3, top-7 (frozen RTL) |
+| partition utilization | 54% within 3 points | 58.4% routed | 58.0% routed | n/a | a0-pass3 |
+| SLVT share | at most 25% | 1.1% routed | 0.5% routed | 0.1% placed | a0-pass3, top-7 |
+| B0 slack reserve (hold and race cones, install grant) | at least 120 ps | 265.3 / 181.9 ps routed | n/a | 499.5 ps placed | a0-pass3, top-7 |
+| plain channels | at most 12 um | n/a | n/a | 11.83 um | top-7 |
+| spare cells | 2 to 3%, every cell within 30 um | 2.59%, 14.0 um | 2.71%, 16.9 um | 2.73%, 22.6 um | stage `4_dft` of a0-pass3 and top-7 |
+| scan chains | at most about 1,000 flops | 6 x 870 | 7 x 1,041 (4% over) | 8 x 1,066, ring 203 (7% over) | stage `4_dft` of a0-pass3 and top-7 |
+| scan shift simulation | no miscompare | pass (routed) | pass (routed) | pass (stage `4_dft`, top-6) | a0-pass3, top-6 |
 | four-state simulation | no unknown control output after reset | | | pass (RTL) | frozen RTL |
 | line coverage / branch coverage | 90% | 97.8 / 97.7% | 99.6 / 98.3% | 99.0 / 98.2% | frozen RTL, CI dry run |
-| mutants, all / control | 85% / 70% | 24 of 30 (open) / 17 of 20 | 28 of 30 / 20 of 20 | 28 of 30 / 18 of 20 | frozen RTL; CI dry run of e65f0af, top with the bench of f97bc66 |
+| mutants, all / control | 85% / 70% | 24 of 30 (open) / 17 of 20 | 28 of 30 / 20 of 20 | 28 of 30 / 18 of 20 | a0-pass3 whole runs; top: CI dry run of e65f0af with the bench of f97bc66 |
 | outbound, one line every | 2.0 cycles | | | 2.0 | bench `workload` |
 | inbound, one line every | 2.0 cycles | | | 2.0 | bench `workload` |
 | one lane at the edge of its window | 2.0 cycles | | | 2.0 at a 4-cycle round trip | bench `lane_window` |
