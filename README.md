@@ -218,6 +218,7 @@ Other targets:
 | `make -f flow/flow.mk LEVEL=lmu_out_lane place` | one partition through placement; stages are redone when their inputs' content changes |
 | `make top` | both partitions to their views, the top through placement and its back end |
 | `make -f flow/flow.mk LEVEL=lmu_out_lane gds views` | one partition to GDS and its hand-off views (LEF, Liberty per corner, netlist, GDS) |
+| `make -f flow/flow.mk LEVEL=lmu_inbound eco` | the ECO stage on the routed database (`ECO=0` passes the routed database through unchanged; a run that uses it says so in its record) |
 | `make signoff` | every level to GDS, a whole sign-off run per level, then `make own-checks` (hours, outside CI) |
 | `make own-checks` | the project's own checks on the built levels (`scripts/README.rst`) |
 | `LEVEL=lmu_inbound ESTIMATE_STAGE=5_grt openroad -exit -no_init flow/estimate.tcl` | a level's netlist and estimated parasitics from a stage before routing, for flat timing (`scripts/flat_sta.tcl` takes them as `LMU_INBOUND_NETLIST`, `LMU_INBOUND_SPEF_SS` and so on; the top also needs `EXTRA_LIBS`, the partitions' slow views) |
