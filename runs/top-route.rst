@@ -91,8 +91,9 @@ other data pins. The input ports are budgeted against the mean register
 arrival, so a port flop clocked late needs delay on its input. A second
 call on the same database went on (825 endpoints, 31 ps worst left, at
 ``gen_slice[0].u_command`` flops behind ``cmd_ready``), and a third, with
-``-allow_setup_violations``, met hold at both corners but took setup from
--19.4 to -155.2 ps, so that option is not used. The flow now repeats the
+``-allow_setup_violations``, met hold at both corners but left setup at
+-155.2 ps at SS (the stage's own report after repair read -19.4 ps), so
+that option is not used. The flow now repeats the
 call while the fast corner's hold TNS falls by more than 1%, and the
 stage's report lists each call. The top-7 tree was built before that
 change.
