@@ -326,28 +326,28 @@ macros over the core.
      - not read
      - :doc:`a0-pass2`
    * - a0-pass3
-     - 32bd1a9 (RTL), 706dc4e (flow)
+     - 32bd1a9 (RTL), 706dc4e to 7d0779f (flow)
      - lmu_out_lane
-     - detailed route
-     - 27,870 placed
-     - -28.7 (global route), -24.3 (routed)
-     - -450.3 (global route), -843.8 (routed)
-     - +3.7 (FF, routed)
+     - GDS (ECO=0); whole sign-off, OPEN
+     - 34,985 routed
+     - -28.7 (global route), -24.3 (sign-off)
+     - -450.3 (global route), -850.2 (sign-off)
+     - +3.7 (FF, sign-off)
      - 0
-     - 0 (router)
-     - 51.7% placed
+     - 0 (router), pass (sign-off)
+     - 58.4% routed
      - :doc:`a0-pass3`
    * - a0-pass3
-     - 32bd1a9 (RTL), 706dc4e (flow)
+     - 32bd1a9 (RTL), 706dc4e to 7d0779f (flow)
      - lmu_inbound
-     - detailed route
-     - 41,979 placed
-     - -8.8 (global route), +4.7 (routed)
-     - -18.1 (global route), 0 (routed)
-     - -1.3 (FF, routed)
+     - ECO, GDS; whole sign-off, OPEN
+     - 49,993 routed
+     - -8.8 (global route), +4.7 (routed), +5.0 (sign-off)
+     - -18.1 (global route), 0 (sign-off)
+     - -1.3 (FF, routed), +3.5 (FF, sign-off)
      - 0
-     - 0 (router)
-     - 52.2% placed
+     - 0 (router), pass (sign-off)
+     - 58.0% routed
      - :doc:`a0-pass3`
    * - top-7
      - 32bd1a9 (RTL), c11400e (flow)
@@ -369,5 +369,5 @@ in a build folder of their own. The top's rows use the partitions' views
 written from their global-routed databases. Its global route has not
 finished without overflow, so detailed routing has not started, as the
 flow's rule is to start it only with no overflow. The a0-pass3 rows are the
-partitions of the frozen RTL; their routed figures are read on the
-extracted detailed route, before the ECO stage.
+partitions of the frozen RTL: routed figures are read on the extracted
+detailed route before the ECO stage, sign-off figures by the whole runs.
