@@ -83,7 +83,7 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.sha
 
 # Floorplan, scan flops, taps and grid
 $(FLOW_BUILD)/2_floorplan.sha: $(FLOW_BUILD)/1_synth.v flow_force
-	$(call flow_stamp,$@,$< $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(FLOORPLAN_TCL) $(PDN_TCL) $(EXTRA_LEFS) $(EXTRA_LIBS),$(OPENROAD) -version)
+	$(call flow_stamp,$@,$< $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(FLOORPLAN_TCL) $(PDN_TCL) $(PDN_DEPS) $(EXTRA_LEFS) $(EXTRA_LIBS),$(OPENROAD) -version)
 
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.sha
 	@mkdir -p $(FLOW_LOGS)
@@ -133,6 +133,8 @@ FINAL_TCL ?= flow/final.tcl
 # Scripts that a level's own stage script sources, for the stamps
 CTS_DEPS ?=
 GRT_DEPS ?=
+# Scripts that the grid script sources
+PDN_DEPS ?=
 ROUTE_DEPS ?=
 FLOW_LATE := $(FLOW_COMMON) flow/corners.tcl flow/top_libs.tcl $(FLOW_SDC_FILES) $(EXTRA_LIBS)
 
@@ -172,10 +174,12 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.sha
 # The top uses it too: at its size the stage's route of the touched nets is
 # a full detailed route again (an hour or more in run top-8), so this pass
 # takes the top's routed database to GDS as it stands.
-# The inbound partition uses it in run a0-pass4: its stage took 43 minutes in
-# a0-pass3 and left clock slew over the limit at three pins it rerouted.
+# The inbound partition runs the stage: without it (run a0-pass4) its hold
+# missed by 1.5 ps at one scan input and two port buffers' inputs broke the
+# slew limit, exactly the misses the stage repaired in a0-pass3 (43 minutes
+# there), and the clock slew at three entry-table pins stood either way.
 ECO_lmu_out_lane := 0
-ECO_lmu_inbound := 0
+ECO_lmu_inbound := 1
 ECO_lmu_top := 0
 ECO ?= $(or $(ECO_$(LEVEL)),1)
 ifeq ($(ECO),0)

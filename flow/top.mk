@@ -25,7 +25,7 @@ TOP_PARTITION_TARGET := $(or $(if $(filter 2_floorplan,$(TOP_PARTITION_STAGE)),f
 TOP_LEFS := $(TOP_PARTITIONS:%=$(TOP_ABSTRACTS)/%.lef)
 TOP_SLOW_LIBS := $(TOP_PARTITIONS:%=$(TOP_ABSTRACTS)/%_SS.lib)
 TOP_GDS := $(if $(filter views,$(TOP_PARTITION_STAGE)),$(TOP_PARTITIONS:%=$(TOP_ABSTRACTS)/%.gds))
-TOP_ENV := LEVEL=lmu_top FLOW_BUILD=$(TOP_BUILD) FLOORPLAN_TCL=flow/top_floorplan.tcl PDN_TCL=flow/top_pdn.tcl \
+TOP_ENV := LEVEL=lmu_top FLOW_BUILD=$(TOP_BUILD) FLOORPLAN_TCL=flow/top_floorplan.tcl PDN_TCL=flow/top_pdn.tcl PDN_DEPS=flow/top_strap_ends.tcl \
   EXTRA_LEFS="$(TOP_LEFS)" EXTRA_LIBS="$(TOP_SLOW_LIBS)" EXTRA_GDS="$(TOP_GDS)"
 
 .PHONY: top top-partitions top-abstracts top-floorplan top-place top-report top-final

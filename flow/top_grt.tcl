@@ -10,6 +10,27 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set units [[$block getTech] getDbUnitsPerMicron]
 
+# Layer resistance and capacitance fitted to the extracted wires
+# The platform's values are fitted to blocks of short wires. On the routed
+# top of run top-9, scripts/rc_fit.py fitted each layer's capacitance and
+# resistance per micron to the extracted parasitics of the 11,785 signal
+# nets of 20 um or more (routed lengths per layer from the DEF): the
+# extraction gave 22% more capacitance than these layers' platform values
+# (M5 to M7 0.22 to 0.23 fF/um against 0.15 to 0.18), so the repair below
+# buffered too little, and the routed top had 1,402 slew misses at SS
+# where the global route's estimate had met them. Via resistances stay
+# the platform's.
+foreach {layer resistance capacitance} {
+  M2 3.32E-02 1.71E-01
+  M3 3.18E-02 1.42E-01
+  M4 1.93E-02 2.00E-01
+  M5 1.88E-02 2.21E-01
+  M6 1.02E-02 2.30E-01
+  M7 1.19E-02 2.22E-01
+} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+
 # Routing resources
 # M1 is left to pin access, and M2 carries the follow-pins, so both keep
 # more headroom, as in the partitions. Above M3 the top's wires are long
@@ -93,6 +114,20 @@ if {$repair} {
   # may move a cell that far.
   detailed_placement -max_displacement {1500 300}
   global_route -end_incremental -congestion_report_file $build/5_grt.repair.congestion.rpt
+  # A second round on the rerouted nets
+  # Buffers that repair put over a partition are legalized to the nearest
+  # row, up to 150 um away, and the incremental route then lays the nets
+  # anew: in run top-9 setup went from +0.1 to -118.5 ps and slews rose to
+  # 731 ps after that step, and one of those buffers (wire7616) was left
+  # at the end of a 264 um span that routed to 457 um. The same repair on
+  # the new route and its legalized cells catches those spans.
+  estimate_parasitics -global_routing
+  set clock_lines [concat $clock_lines [grt_clock_report]]
+  repair_design
+  repair_timing -setup -repair_tns 100
+  global_route -start_incremental
+  detailed_placement -max_displacement {1500 300}
+  global_route -end_incremental -congestion_report_file $build/5_grt.repair2.congestion.rpt
 }
 
 # Antennas

@@ -32,7 +32,11 @@ add_pdn_connect -grid top -layers {M5 M6}
 # on M6 and M7; M7 is otherwise left to the top's vertical buses. The cut
 # pitches keep V6 and V8 spacing legal, since the default arrays break the
 # deck there.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.114 0.114}
+# Each stack's M6 landing pad is as tall as its cut array, and M6 may be
+# at most 0.64 um wide across its direction: with the whole 1.6 um of the
+# M8 strap filled, the pads were 1.536 um tall and sign-off's DRC found 869
+# of them (M6.W.2, run top-9). Four rows of cuts keep them under 0.5 um.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
@@ -47,6 +51,10 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.114 0.114}
 
 pdngen
+
+# Strap ends clear of the partitions' south-edge pins (flow/top_strap_ends.tcl)
+source flow/top_strap_ends.tcl
+top_cut_strap_ends 1.0
 
 # Grid check
 # The platform leaves M8 and M9 without resistance, which stops the power

@@ -222,8 +222,13 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 1.0 $tie
 }
 
-# Port buffers, as in flow/place.tcl
-set plain_loads {^(BUF|HB|DFF|SDF|ASYNC|ICG|TIE)}
+# Port buffers
+# Sign-off counts a flop's data pin and a hardened partition's pin as logic
+# at a top port, so every switching port gets a buffer unless it meets only
+# buffers. In run top-9, which buffered only ports that met gates as the
+# partitions do, 1,273 ports met a partition pin directly and 3 a flop's
+# data pin, and sign-off's port_buffers item failed on all 1,276.
+set plain_loads {^(BUF|HB)}
 set port_buffers 0
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -242,7 +247,7 @@ foreach bterm [$block getBTerms] {
   set logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![regexp $plain_loads [$master getName]]} {
+    if {[$master isBlock] || ![regexp $plain_loads [$master getName]]} {
       set logic 1
     }
   }

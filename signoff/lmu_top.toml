@@ -47,3 +47,69 @@ name = "lmu_inbound"
 lef = "build/abstracts/lmu_inbound.lef"
 gds = "build/lmu_inbound/6_final.gds"
 lib = { slow = "build/abstracts/lmu_inbound_SS.lib", typical = "build/abstracts/lmu_inbound_TT.lib", fast = "build/abstracts/lmu_inbound_FF.lib" }
+
+# Constant and unread header bits, as the interface specification's adapter
+# header formats give them (Interface, die-to-die adapter)
+[[allow]]
+what = "constant_output"
+names = ["d2d_tx_header[61]", "d2d_tx_header[62]", "d2d_tx_header[63]"]
+reason = "header bits 63:61 are zero in every flit type the LMU sends (install beat 0 zeroes 63:60, beat 1 and ack flits 63:61)"
+
+[[allow]]
+what = "unread_input"
+names = ["d2d_rx_header[2]", "d2d_rx_header[3]", "d2d_rx_header[4]", "d2d_rx_header[61]", "d2d_rx_header[62]", "d2d_rx_header[63]"]
+reason = "bits 4:2 are the destination die, which the adapter routes by and the receiving LMU need not read; bits 63:61 are zero in every flit type"
+
+# Clock-domain crossings, all in the top's register block and ring node
+# behind lmu_sync (Architecture, clocks and resets)
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.meta_reg"]
+reason = "core_rst_n is asynchronous at the pin and is synchronized in the core domain, then used as a synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.meta_reg"]
+reason = "ring_rst_n is asynchronous at the pin and is synchronized in the ring domain, then used as a synchronous reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.busy_reg", "u_registers.cfg_ack_reg", "u_registers.read_ack_reg", "u_registers.reset_busy_reg", "u_registers.reset_toggle_reg", "u_core_reset_sync.sync_out_reg"]
+reason = "core-domain handshake acknowledges, busy and reset-event status into the ring node, each through a two-flop lmu_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.epoch[*]_reg"]
+reason = "the two-bit epoch into the ring node for its status register, through a two-flop lmu_sync per bit; it changes once per core reset and counts in binary, so a ring read in the cycle where two bits change may see a mixed value (an open weakness in the README)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_req_reg", "u_ring.read_req_reg"]
+reason = "ring-domain configuration and read requests into the core domain, each through a two-flop lmu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.die_id[*]_reg", "u_ring.nack_limit[*]_reg", "u_ring.ack_timeout[*]_reg"]
+to = ["u_registers.cfg_die_id[*]_reg", "u_registers.cfg_nack_limit[*]_reg", "u_registers.cfg_ack_timeout[*]_reg"]
+reason = "configuration held in the ring node while cfg_req is high; the core side loads it on the synchronized cfg_req's rising edge and acknowledges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.read_index[*]_reg"]
+to = ["u_registers.read_data[*]_reg"]
+reason = "the counter index held in the ring node while read_req is high; the core side samples the selected counter on the synchronized read_req's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data[*]_reg"]
+to = ["u_ring.read_value[*]_reg"]
+reason = "read data held in the core domain while read_ack is high; the ring node takes it when the synchronized read_ack meets its pending read_req"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.slc_cmd_op[1]", "u_lane*.slc_cmd_entry[4]"]
+reason = "the lanes drive these bits from tie cells (the out-lane configuration allows them as constant outputs: field widths shared with the inbound side), so they carry no clock"
