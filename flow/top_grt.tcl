@@ -116,7 +116,7 @@ if {$repair} {
   global_route -end_incremental -congestion_report_file $build/5_grt.repair.congestion.rpt
   # A second round on the rerouted nets
   # Buffers that repair put over a partition are legalized to the nearest
-  # row, up to 150 um away, and the incremental route then lays the nets
+  # row, up to 70 um away, and the incremental route then lays the nets
   # anew: in run top-9 setup went from +0.1 to -118.5 ps and slews rose to
   # 731 ps after that step, and one of those buffers (wire7616) was left
   # at the end of a 264 um span that routed to 457 um. The same repair on

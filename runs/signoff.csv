@@ -9,18 +9,18 @@ lmu_inbound,bench_lane_cycles_per_line,2
 lmu_inbound,bench_mixed_cycles_per_line,2.243
 lmu_inbound,bench_mixed_inbound_cycles_per_line,2.257
 lmu_inbound,bench_outbound_cycles_per_line,2
-lmu_inbound,cell_area_um2,7059.8
+lmu_inbound,cell_area_um2,7060.89
 lmu_inbound,core_area_um2,14313
 lmu_inbound,die_area_um2,14834.5
 lmu_inbound,excepted_endpoints,0
 lmu_inbound,exceptions,4
-lmu_inbound,hold_slack_ns,-0.001483
+lmu_inbound,hold_slack_ns,0.003514
 lmu_inbound,period_ns,0.943
-lmu_inbound,power_mw,55.0767
-lmu_inbound,setup_slack_ns,0.004832
+lmu_inbound,power_mw,55.0758
+lmu_inbound,setup_slack_ns,0.004959
 lmu_inbound,synth_cells,41551
 lmu_inbound,timed_endpoints,30922
-lmu_inbound,wire_length_um,393679
+lmu_inbound,wire_length_um,393728
 lmu_out_lane,bench_acks_between_beats,3
 lmu_out_lane,bench_credit_deadlocks,1
 lmu_out_lane,bench_credit_low_beats,106
@@ -43,3 +43,26 @@ lmu_out_lane,setup_slack_ns,-0.047676
 lmu_out_lane,synth_cells,25556
 lmu_out_lane,timed_endpoints,21982
 lmu_out_lane,wire_length_um,254519
+lmu_top,bench_acks_between_beats,3
+lmu_top,bench_credit_deadlocks,1
+lmu_top,bench_credit_low_beats,106
+lmu_top,bench_error_nacks,60
+lmu_top,bench_flits_during_credit_hold,0
+lmu_top,bench_inbound_cycles_per_line,2
+lmu_top,bench_lane_cycles_per_line,2
+lmu_top,bench_mixed_cycles_per_line,2.243
+lmu_top,bench_mixed_inbound_cycles_per_line,2.257
+lmu_top,bench_outbound_cycles_per_line,2
+lmu_top,cell_area_um2,7847.79
+lmu_top,core_area_um2,171098
+lmu_top,die_area_um2,171993
+lmu_top,excepted_endpoints,236
+lmu_top,exceptions,12
+lmu_top,hold_slack_ns,-0.085628
+lmu_top,max_delays_ns,10.943
+lmu_top,period_ns,0.943
+lmu_top,power_mw,249.648
+lmu_top,setup_slack_ns,-0.376655
+lmu_top,synth_cells,40596
+lmu_top,timed_endpoints,43544
+lmu_top,wire_length_um,1.19369e+06

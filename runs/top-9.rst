@@ -126,8 +126,47 @@ clock (``gen_slice[2].u_command/entry_ahead[2][0]_reg/CLK``) arrives at
 pins stay near 102 to 158 ps. The routed top clock is about 120 ps slower
 than the tree was built for, so setup from the top's registers into the
 partitions and hold from the partitions into the top's registers miss.
-The tree stage estimates clock wires on M5 (19 ohm/um); which layers and
-lengths the routed clock nets took was not read in this run.
+The tree stage estimates clock wires on M5 (19 ohm/um).
+
+Reading the routed clock (after the run)
+----------------------------------------
+
+A scratch STA session on the final database and its SPEF traced the clock
+path of the latest register and binned every top register's arrival at SS
+by where it sits::
+
+  region                       registers   median   90%    latest (ps)
+  south strip (below lanes)       942        535     639     672
+  centre band and channels       7,083       521     552     564
+  north of the inbound           703         461     507     527
+
+  clkbuf_5_5_0_core_clk_regs  BUFx12f at (146.1, 147.4)  out 470.7
+  clkbuf_leaf_376_core_clk_regs BUFx8 at (195.6, 6.2)    in  597.7 (127.0 ps of wire)
+
+The latest registers are the slice command units' flops in the strip
+below the lanes. Their leaf buffers hang from an H-tree node that the
+tree builder moved off the lanes to the band's north edge, so a single
+branch net crosses the lane band (274 um routed, mostly M6 and M7). On
+placement estimates that net took 70.3 ps, routed 127.0 ps; the trunk from
+the port to the tree's root took 60.5 ps estimated and 82.8 ps routed. Per
+unit length the routed clock nets are not worse than the estimate
+(``scripts/rc_fit.py``: 12.3 to 12.9 ohm/um on M6 and M7 against 19.3 on
+M5, 0.16 to 0.22 fF/um against 0.17, plus about 100 vias on that net), so
+the loss is in the long unbuffered branch spans and their detours, where
+wire delay grows with the square of the length.
+
+The same fit on the 11,785 signal nets of 20 um or more gave 22% more
+capacitance than the platform's per-layer values (M5 to M7: 0.22 to
+0.23 fF/um against 0.15 to 0.18) and 11% less resistance. The global-route
+stage's repair works on those platform values, which is one reason why
+slews that it had met came back after extraction. The worst setup path
+shows the other: ``slice2_req_tag[0]`` runs from ``wire1703`` at (277.8,
+10.8) um in the south strip to ``wire7616`` at (164.0, 161.7) um over a
+264 um span that routed to 457 um on M6 and M7 (105 fF, 574 ps of delay
+and 1,152 ps of slew at ``wire7616/A``). Legalization moves a repair
+buffer to the nearest free row, and one put over a lane, where there are
+no rows, ends at the band's edge; whether this span lost one that way was
+not traced.
 
 Whole sign-off run
 ------------------
@@ -203,12 +242,52 @@ path worse. Inside the lanes, flat timing reads -20.8 ps where the lane's
 own run reads -47.7 ps, since the top drives ``wchk_addr`` from a flop
 rather than through the lane's input budget.
 
-``structure`` and ``crossings`` fail because the top's configuration lists
-neither its constant and unread header bits nor its clock-domain and reset
-crossings; sign-off wrote drafts of the crossing entries (synchronizer and
-reset schemes) into its output folder. Each has to be checked against the
-interface specification (header fields) and the plan (clocks and resets)
-before it is listed, and that was not done in this run.
+Structure and crossings entries, and the run's end
+--------------------------------------------------
+
+``structure`` and ``crossings`` failed because the top's configuration
+listed neither its constant and unread header bits nor its clock-domain and
+reset crossings. The entries were then written into ``signoff/lmu_top.toml``
+against the interface specification (the header fields that the top ties
+or leaves unread) and the plan (the two reset synchronizers in mode
+``func``; the core-to-ring and ring-to-core synchronizers; qualified
+configuration data; the static lane command bits), and a run of those two
+checks alone on the same database
+(``signoff run signoff/lmu_top.toml --only structure,crossings``) passed
+both. One crossing entry carries a weakness: the epoch count is
+synchronized bit by bit, so a status read in the ring's domain can see a
+torn value while it changes.
+
+The first whole run ended SIGNOFF FAIL, not OPEN: ``routing``, ``drc`` and
+``electrical:port_buffers`` failed with no row in ``signoff/pending``, since
+those checks had not ended when the rows were written, and sign-off reads
+the pending file when a run starts. With the rows added, a second whole
+run with ``--record`` on the same database (run top9b) ended **SIGNOFF
+OPEN** with 20 checks passed; structure and crossings passed. Open were
+size, routing, ir, drc, lvs, slack, clocks, electrical and levels (the last
+because the partitions' own runs are OPEN). Its new figures against the
+first run:
+
+- routing: the router's 227 leftovers (88 shorts, the rest in 13 rule
+  items), as the route stage had left them;
+- drc: M6.W.2 at 869 places, the M6 pads of the M5-to-M8 supply vias, which
+  the grid's via stacks made 1.536 um long; M4.S.1 (14), M4.S.2 (2),
+  M5.AUX.3 (80), M5.S.1 (12) and V4.S (4) along the inbound partition's
+  south edge (y about 207.1 um), where M5 strap ends meet the partition's
+  pin wires;
+- electrical:port_buffers: 1,276 switching top ports meet logic other than
+  a buffer; 1,273 of them meet a partition pin directly (sign-off counts a
+  partition pin as logic), and three a flop's D pin (``core_rst_n``,
+  ``ring_rst_n``, ``scan_in[38]``);
+- ir: the drop is read at the inbound partition's instance node, where the
+  analysis attaches that partition's current; the top cells beside it drop
+  only 3 to 6 mV, and the inbound partition's own drop is 0.70%. The IR
+  sum (``scripts/ir_sum.py --top`` on this run's ``report.json``) failed
+  at 4.21% against 3%.
+
+The other figures equal the first run's. The tool's full lines were in
+the run's output folder, which a later machine change did not keep; the
+figures above were read from it before that.
 
 Own checks on the top
 ---------------------
