@@ -433,6 +433,42 @@ macros over the core.
      - 227 (router)
      - 38.5% of the core (partitions counted as macros)
      - :doc:`top-9`
+   * - a0-pass4r
+     - 32bd1a9 (RTL), 8eadd84 (flow)
+     - lmu_out_lane
+     - GDS and whole sign-off (OPEN, 26 passed)
+     - 35,212
+     - -28.7 (global route), -47.7 (sign-off)
+     - -529.7 (global route)
+     - +9.7 (FF, global route), +6.8 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 59.2% routed
+     - :doc:`a0-pass4r`
+   * - a0-pass4r
+     - 32bd1a9 (RTL), 8eadd84 (flow)
+     - lmu_inbound
+     - ECO stage done; final stage and sign-off not ended
+     - not read
+     - -8.8 (global route), +4.6 (after the ECO stage)
+     - -18.1 (global route), 0 (after the ECO stage)
+     - +4.3 (FF, global route), +3.5 (FF, after the ECO stage)
+     - 0
+     - 0 (router and ECO router)
+     - not read
+     - :doc:`a0-pass4r`
+   * - top-10
+     - 9b38e64 (flow); 8eadd84 for top-10e
+     - lmu_top
+     - first attempt lost at global route; top-10e (early views) in the tree stage
+     - 45,651 placed (top-10e)
+     - -3.8 (tree, first attempt), -19.3 (placed, top-10e)
+     - not read
+     - -0.9 (FF, tree, first attempt)
+     - 0 (first attempt; top-10e placed estimate)
+     - not run
+     - 50.4% placed (partitions counted)
+     - :doc:`top-10`
 
 The a0-pass2 rows are the routed partitions that the README quotes, built
 from the RTL before the freeze; the freeze-trial rows took the frozen RTL of

@@ -33,6 +33,7 @@ top (`runs/top-9.rst`) was built on those partitions' routed views: its
 global route, now resistance-aware, ended with no overflow, and its repair
 on the route's parasitics met setup before the incremental route gave back
 part of it (-118.5 ps at SS, -26.5 ps of hold at FF). Its detailed route ended at the stage's cap of 24 router passes with 227 violations left, most of them shorts between slice read-data wires and the ends of the top's M5 supply straps at the lanes' south edge, and it reached GDS. Its whole sign-off run (still in routing and DRC when this README was written) fails slack (-376.7 ps setup at SS, -85.6 ps hold at FF), electrical (1,402 slews over the limit at SS), clocks (port skew 142 ps), LVS (4 shorts from the router's leftovers), IR (3.51% against 2.25%), structure and crossings (entries not yet written), with size open; bench, coverage, mutants, rtl, equivalence, gatesim, power and the constraint checks pass. Every failing item has a row in `signoff/pending`. The routed top clock arrives up to 120 ps later than the tree was built for, which drives most of the timing misses.
+The structure and crossings entries were then written and the top's whole run repeated with every miss listed (top9b): it ends **SIGNOFF OPEN** with 20 checks passed (`runs/top-9.rst`); routing (227 router leftovers), DRC (869 M6.W.2 supply-via pads and strap-end spacing at the inbound's south edge) and port buffers (1,276 ports that meet partition pins) are open with the rest, and the IR sum reads 4.21%. After a machine change lost the build folder, run a0-pass4r rebuilt both partitions with identical figures (the out-lane's whole run again OPEN, 26 passed) and the inbound's ECO stage repaired its hold and slew misses (+3.5 ps at FF, no slew); its whole run had not ended. Run top-10 (strap ends cut back, shorter M6 via pads, port buffers at partition pins, fitted layer RC, a second repair at global route) has not yet reached detailed route (`runs/top-10.rst`).
 **The design is not signed off.**
 Figures below name their runs: a0-pass4 (partitions, flow at f9527f4 to
 the commit its record names), top-9 (flow at adcbcdb to the commit its
