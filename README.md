@@ -96,11 +96,11 @@ Closed:
   top-8's had started from -360.9 ps.
 
 Open:
-- The top's whole sign-off run (top-9) fails slack, electrical, clocks, lvs, ir, structure and crossings (each item a row of `signoff/pending`); its routing and DRC checks had not ended when this README was written. Flat timing (`scripts/flat_sta.tcl`) reads -387.4 ps of setup at SS (slice 3's request address into the inbound partition) and -115.3 ps of hold at FF.
+- The top's whole sign-off run (top9b) is OPEN on size, routing, ir, drc, lvs, slack, clocks, electrical and levels, each item a row of `signoff/pending`. Flat timing (`scripts/flat_sta.tcl`) reads -387.4 ps of setup at SS (slice 3's request address into the inbound partition) and -115.3 ps of hold at FF.
 - The top's routed clock: the latest top register clock arrives at 671.8 ps at SS against 548.4 ps after the tree and 572.8 ps at global route, while the partitions' clock pins stay near 102 to 158 ps, so the tree is balanced against an estimate that routing does not keep (port skew 142 ps against 47 ps; hold -85.6 ps at FF from the partitions into the top's registers; setup -376.7 ps at SS from the top into the partitions).
 - The top's detailed route (top-9) stopped at its cap of 24 passes with 227 violations, flat from the 11th pass on: most are shorts on M5 where slice read-data wires meet the ends of the top's M5 supply straps at the lanes' south edge (y = 12.85 um); sign-off's LVS sees four of them as shorts. The strap ends need a keep-out from the pin rows.
 - The top's IR drop: 3.51% (24.6 mV) at the inbound partition against 2.25%, not diagnosed; the IR sum (DR-10) therefore fails too.
-- The top's sign-off configuration is not complete: `structure` fails on three constant outputs (`d2d_tx_header[61:63]`) and six unread inputs (`d2d_rx_header` bits) that no `[[allow]]` entry lists, and `crossings` on 143 crossings (the two reset synchronizers, the ring and core clock domains' synchronizers) that no `[[crossing]]` entry names. Each needs checking against the interface specification before it is listed.
+- The epoch count crosses from the core to the ring clock domain bit by bit (a `[[crossing]]` entry of the top), so a status read can see a torn value while it changes; a Gray count or a handshake would remove it.
 - The top's timing after its global-route stage (top-9): the stage's repair
   met setup on the route's parasitics, but after the new buffers were
   legalized and the nets rerouted incrementally it read -118.5 ps at SS
