@@ -3,13 +3,7 @@
 source flow/corners.tcl
 read_db $build/4_dft.odb
 source flow/settings.tcl
-# The top's signal wires are estimated on M5 (19 ohm/um), not the platform's
-# 32 ohm/um, which is fitted to blocks of short wires. Most of the top's
-# delay is in wires of 100 to 400 um that the router lays on M4 to M7
-# (12 to 20 ohm/um); at 32 ohm/um the placed top read 274 ps on one 300 um
-# span of slice 3's request address (run top-7). Global route and
-# extraction replace the estimate in later stages.
-set_wire_rc -signal -layer M5
+source flow/top_rc.tcl
 set_thread_count $threads
 set_routing_layers -signal M2-$top_layer -clock M5-$top_layer
 read_sdc $sdc

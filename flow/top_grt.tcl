@@ -12,26 +12,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set units [[$block getTech] getDbUnitsPerMicron]
 
-# Layer resistance and capacitance fitted to the extracted wires
-# The platform's values are fitted to blocks of short wires. On the routed
-# top of run top-9, scripts/rc_fit.py fitted each layer's capacitance and
-# resistance per micron to the extracted parasitics of the 11,785 signal
-# nets of 20 um or more (routed lengths per layer from the DEF): the
-# extraction gave 22% more capacitance than these layers' platform values
-# (M5 to M7 0.22 to 0.23 fF/um against 0.15 to 0.18), so the repair below
-# buffered too little, and the routed top had 1,402 slew misses at SS
-# where the global route's estimate had met them. Via resistances stay
-# the platform's.
-foreach {layer resistance capacitance} {
-  M2 3.32E-02 1.71E-01
-  M3 3.18E-02 1.42E-01
-  M4 1.93E-02 2.00E-01
-  M5 1.88E-02 2.21E-01
-  M6 1.02E-02 2.30E-01
-  M7 1.19E-02 2.22E-01
-} {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}
+source flow/top_rc.tcl
 
 # Routing resources
 # M1 is left to pin access, and M2 carries the follow-pins, so both keep
@@ -136,47 +117,55 @@ set clock_lines [concat [top_clock_figures "global route"] [timing_lines "global
 # Checkpoint of the route before any repair, without the wide rule
 write_db $build/5_grt_routed.odb
 
-# Repair on the global route's parasitics
+# Repair on placement estimates, checked on the global route
+# repair_design and repair_timing on the global route's parasitics
+# legalize the whole top after each group of buffers (57,000 cells a
+# time), and in run top-12 repair_design had printed no progress after 45
+# minutes. On the Steiner estimate with M5's fitted values the same repair
+# took 11 s on top-12's routed checkpoint. Each round is then routed
+# incrementally and read again on the global route, which catches the
+# detours the estimate misses.
 # TOP_GRT_REPAIR=0 writes the global route as it stands.
+proc repair_round {round} {
+  global build clock_lines
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -repair_tns 100 -setup_margin 10
+  global_route -start_incremental
+  legalize_around [clock_cells]
+  global_route -end_incremental -congestion_report_file $build/5_grt.repair$round.congestion.rpt
+  estimate_parasitics -global_routing
+  set clock_lines [concat $clock_lines [top_clock_figures "incremental route $round"] \
+    [timing_lines "incremental route $round"]]
+}
+
 set repair [expr {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR) ne "0"}]
 if {$repair} {
-  repair_design
-  repair_timing -setup -repair_tns 100
-  global_route -start_incremental
-  legalize_around [clock_cells]
-  global_route -end_incremental -congestion_report_file $build/5_grt.repair.congestion.rpt
+  repair_round 1
+  set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+  set slews [sta::max_slew_violation_count]
+  lappend clock_lines [format "after incremental route 1: %d slew misses, setup %.1f ps" $slews $setup]
+  if {$setup < 0.0 || $slews > 0} {
+    repair_round 2
+  }
 
-  # Timing read again on the rerouted nets
-  # In run top-9 setup went from +0.1 to -118.5 ps and slews rose to
-  # 731 ps after the incremental route, and one repair buffer (wire7616)
-  # was left at the end of a 264 um span that routed to 457 um. A second
-  # round of the same repair on the new route catches those spans.
-  estimate_parasitics -global_routing
-  set clock_lines [concat $clock_lines [top_clock_figures "incremental route 1"] [timing_lines "incremental route 1"]]
-  repair_design
-  repair_timing -setup -repair_tns 100
-  global_route -start_incremental
-  legalize_around [clock_cells]
-  global_route -end_incremental -congestion_report_file $build/5_grt.repair2.congestion.rpt
-
-  # Hold after the incremental routes, as in the partitions' stage
-  # At most two rounds, each with its own incremental route.
-  # TOP_GRT_HOLD=0 only reports it: in run top-8, on a tree whose
-  # registers spread over 140 ps, the first hold repair call on these
-  # parasitics (2,717 endpoints) printed no progress in 40 minutes.
+  # Hold after the incremental routes
+  # At most two rounds, each estimated on placement and routed incrementally.
+  # TOP_GRT_HOLD=0 only reports it.
   set hold [expr {![info exists ::env(TOP_GRT_HOLD)] || $::env(TOP_GRT_HOLD) ne "0"}]
   for {set round 1} {$round <= 2} {incr round} {
-    estimate_parasitics -global_routing
     set fast_hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
     lappend clock_lines [format "hold after incremental route, round %d: fast min worst slack %.1f ps" $round $fast_hold]
     puts [lindex $clock_lines end]
     if {$fast_hold >= 0.0 || !$hold} {
       break
     }
+    estimate_parasitics -placement
     repair_timing -hold -hold_margin 5 -max_buffer_percent 5
     global_route -start_incremental
     legalize_around [clock_cells]
     global_route -end_incremental -congestion_report_file $build/5_grt.hold.congestion.rpt
+    estimate_parasitics -global_routing
   }
 }
 
