@@ -8,7 +8,7 @@ PARTITIONS := lmu_out_lane lmu_inbound
 JOBS ?= 4
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: help ci bench early model place-all top signoff own-checks b0-src b0-bench b0-synth b0-eco b0-xor b0-xor-case
+.PHONY: help ci bench early model place-all top signoff own-checks handoff handoff-case b0-src b0-bench b0-synth b0-eco b0-xor b0-xor-case
 
 help:
 	@echo "make ci                 the checks that CI runs (about 30 minutes)"
@@ -18,6 +18,7 @@ help:
 	@echo "make top                both partitions, their abstracts and the top through placement"
 	@echo "make signoff            every level to GDS, signoff on each, then the project's own checks"
 	@echo "make own-checks         the project's own checks on the built levels"
+	@echo "make handoff            every built level's views, parasitics, SDC and reports in build/handoff/RELEASE"
 	@echo "make b0-src             stepping B0: the frozen sources copied to build/b0 and patched from eco/"
 	@echo "make b0-bench           stepping B0: signoff lock, design and bench on the lane and the top"
 	@echo "make b0-synth           stepping B0: the patched RTL of the lane and the top synthesized, for equivalence"
@@ -74,6 +75,31 @@ own-checks:
 	scripts/ir_sum.py || status=1; \
 	scripts/xprop_sim.sh || status=1; \
 	exit $$status
+
+# Hand-off: the views, parasitics, constraints and timing reports of every
+# level that has a final database, A0 and B0, with a manifest. It builds
+# nothing, so FLOW_ROOT can point at another checkout's build folder.
+FLOW_ROOT ?= build
+SIGNOFF_ROOT ?= $(FLOW_ROOT)/signoff
+RELEASE ?= $(shell git rev-parse --short HEAD)
+HANDOFF_ROOT ?= build/handoff
+
+handoff:
+	python3 scripts/handoff.py --flow-root $(FLOW_ROOT) --signoff-root $(SIGNOFF_ROOT) --out $(HANDOFF_ROOT)/$(RELEASE)
+
+# The collection must fail on a lane with two views missing and on an
+# inbound sign-off run of another database.
+HANDOFF_CASE := build/checks/cases/handoff
+
+handoff-case:
+	python3 tests/cases/handoff_broken.py $(HANDOFF_CASE)
+	@if python3 scripts/handoff.py --flow-root $(HANDOFF_CASE) --out $(HANDOFF_CASE)/out > $(HANDOFF_CASE).log 2>&1; then \
+	  cat $(HANDOFF_CASE).log; echo "handoff passed a broken build folder"; exit 1; fi
+	@grep -E "lmu_out_lane: missing .*/lmu_out_lane_TT.lib$$" $(HANDOFF_CASE).log
+	@grep -E "lmu_out_lane: missing .*/parasitics/FF.spef$$" $(HANDOFF_CASE).log
+	@grep -E "lmu_inbound: the sign-off run .* was made on another database" $(HANDOFF_CASE).log
+	@grep -E "^HANDOFF FAIL" $(HANDOFF_CASE).log
+	@test ! -e $(HANDOFF_CASE)/out || { echo "handoff left a release folder behind"; exit 1; }
 
 # Stepping B0: the frozen tree is copied and the patches in eco/ applied to
 # the copy, so the A0 sources stay as they are. A patch that needs fuzz or

@@ -160,6 +160,7 @@ Other targets:
 | `make -f flow/flow.mk LEVEL=lmu_inbound eco` | the ECO stage on the routed database (`ECO=0` passes the routed database through unchanged; a run that uses it says so in its record) |
 | `make signoff` | every level to GDS, a whole sign-off run per level, then `make own-checks` (hours, outside CI) |
 | `make own-checks` | the project's own checks on the built levels (`scripts/README.rst`) |
+| `make handoff` | every level with a final database, A0 and B0, into `build/handoff/RELEASE`: GDS, LEF, Liberty per corner, netlist, database, SPEF per corner, sign-off's SDC and timing reports per mode and corner, and a manifest with sizes, SHA-256 and the commit (`FLOW_ROOT=` reads another build folder; `make handoff-case` must see it fail) |
 | `make b0-src` | stepping B0's sources: `rtl/` and `tb/` copied to `build/b0/src` with the patches of `eco/`, and each level's design description pointed at the copy |
 | `make b0-bench` | sign-off's lock, design and bench on `lmu_out_lane-b0` and `lmu_top-b0` |
 | `make b0-eco LEVEL=lmu_out_lane` | stepping B0's ECO stage (`flow/eco_b0.tcl`) on the level's routed A0 database, then the final stage and GDS in `build/b0/LEVEL` |
