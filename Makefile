@@ -53,7 +53,7 @@ early: place-all top
 # misses in signoff/pending; any own check that fails stops the target.
 signoff:
 	for level in $(PARTITIONS); do $(MAKE) -f flow/flow.mk LEVEL=$$level gds views || exit 1; done
-	$(MAKE) -f flow/top.mk top-final
+	$(MAKE) -f flow/top.mk top-final top-views
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || exit 1; \
 	done

@@ -28,7 +28,7 @@ TOP_GDS := $(if $(filter views,$(TOP_PARTITION_STAGE)),$(TOP_PARTITIONS:%=$(TOP_
 TOP_ENV := LEVEL=lmu_top FLOW_BUILD=$(TOP_BUILD) FLOORPLAN_TCL=flow/top_floorplan.tcl PDN_TCL=flow/top_pdn.tcl PDN_DEPS=flow/top_strap_ends.tcl \
   EXTRA_LEFS="$(TOP_LEFS)" EXTRA_LIBS="$(TOP_SLOW_LIBS)" EXTRA_GDS="$(TOP_GDS)"
 
-.PHONY: top top-partitions top-abstracts top-floorplan top-place top-report top-final top-tree
+.PHONY: top top-partitions top-abstracts top-floorplan top-place top-report top-final top-tree top-views
 
 top: top-report top-final
 
@@ -128,3 +128,13 @@ $(TOP_BUILD)/tree.png: $(TOP_BUILD)/5_cts.odb flow/tree_edges.tcl flow/tree_pict
 	LEVEL=lmu_top FLOW_BUILD=$(TOP_BUILD) TREE_EDGES=$(TOP_BUILD)/tree.edges \
 	  $(OPENROAD) -no_init -exit flow/tree_edges.tcl > $(TOP_BUILD)/logs/tree_edges.log 2>&1
 	$(PYTHON) flow/tree_picture.py $(TOP_BUILD)/tree.edges $@
+
+# Hand-off views of the routed top: LEF, netlist and GDS. No timing model of
+# the top is written. make -f flow/top.mk top-views FLOW_ROOT=build/b0 writes
+# stepping B0's.
+top-views: $(TOP_BUILD)/views/lmu_top.lef
+
+$(TOP_BUILD)/views/lmu_top.lef: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds flow/top_views.tcl
+	@mkdir -p $(TOP_BUILD)/logs
+	LEVEL=lmu_top FLOW_BUILD=$(TOP_BUILD) $(OPENROAD) -threads 2 -no_init -exit flow/top_views.tcl > $(TOP_BUILD)/logs/7_views.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/7_views.log; exit 1; }
