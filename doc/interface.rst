@@ -56,7 +56,7 @@ port            dir    function
 ``ring_rst_n``  in     ring-domain reset, active low, asynchronous at the pin
 ``test_mode``   in     0 in function; 1 in scan shift and capture
 ``scan_en``     in     0 in function; 1 to shift the scan chains
-``scan_in``     in     one bit per scan chain (40 chains)
+``scan_in``     in     one bit per scan chain (42 chains)
 ``scan_out``    out    one bit per scan chain
 ==============  =====  ===================================================
 
