@@ -124,14 +124,19 @@ write_db $build/5_grt_routed.odb
 # minutes. On the Steiner estimate with M5's fitted values the same repair
 # took 11 s on top-12's routed checkpoint. Each round is then routed
 # incrementally and read again on the global route, which catches the
-# detours the estimate misses.
+# detours the estimate misses. The incremental route must be open before
+# the repair, since the router tracks the nets that the repair creates;
+# opened after it, the legalizer's callbacks met nets that the router did
+# not know and crashed (top-13, first attempt). Setup paths that span the
+# die gain little from a second round on the estimate (-181.6 to -174.7 ps
+# in that attempt), so only slew misses left on the new route call one.
 # TOP_GRT_REPAIR=0 writes the global route as it stands.
 proc repair_round {round} {
   global build clock_lines
+  global_route -start_incremental
   estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -repair_tns 100 -setup_margin 10
-  global_route -start_incremental
   legalize_around [clock_cells]
   global_route -end_incremental -congestion_report_file $build/5_grt.repair$round.congestion.rpt
   estimate_parasitics -global_routing
@@ -145,7 +150,7 @@ if {$repair} {
   set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
   set slews [sta::max_slew_violation_count]
   lappend clock_lines [format "after incremental route 1: %d slew misses, setup %.1f ps" $slews $setup]
-  if {$setup < 0.0 || $slews > 0} {
+  if {$slews > 0} {
     repair_round 2
   }
 
@@ -160,9 +165,9 @@ if {$repair} {
     if {$fast_hold >= 0.0 || !$hold} {
       break
     }
+    global_route -start_incremental
     estimate_parasitics -placement
     repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-    global_route -start_incremental
     legalize_around [clock_cells]
     global_route -end_incremental -congestion_report_file $build/5_grt.hold.congestion.rpt
     estimate_parasitics -global_routing
