@@ -52,3 +52,14 @@ load_ff = 4.0
 [[timing.port]]
 name = ["slc_cmd_ready", "slc_rd_*", "slc_req_*", "slc_rel_ready", "dcmd_*", "done_ready", "tx_ready", "ack_*", "cfg_*", "test_mode", "scan_*"]
 input_pct = [0.0, 60.0]
+
+# The move_back run's landing checks one bit away from a line in flight must
+# catch a stuck bit in either copy of the registered check address, whether
+# it lets a returning line through early or holds back a line it should not.
+[[fault]]
+patch = "tests/cases/landing_check_bit_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/landing_check_bit_ignored.patch"
+fails = "bench"

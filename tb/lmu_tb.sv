@@ -2359,6 +2359,68 @@ module lmu_tb;
     end
   endtask
 
+  // Landing checks one bit away from a line in flight. Lane 0 holds sixteen lines waiting for
+  // their acks, and lines whose address differs from one of them in a single bit land at slice 0.
+  // None of them may wait for the lane. The idle lane takes the sixteen lines into its entries in
+  // order and compares its first and last eight entries separately, so each bit is tried against
+  // two lines in each group, one the complement of the other, and meets both of its values there.
+  // Then every line comes back to its old home, and each write must wait for that line's
+  // invalidation. The round trip keeps every ack away until the last neighbour has landed.
+  task automatic landing_checks_by_bit();
+    localparam int ROUND_TRIP = 520;
+    addr_t lines[TRACKER_DEPTH];
+    addr_t neighbours[$];
+    longint first_ack;
+    int index;
+
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      lines[i] = (i % 8 < 4) ? fresh_addr() : ~lines[i - 4];
+      lmu_ref_model::home_lines[0][lines[i]] = random_line();
+      lmu_ref_model::plans[lines[i]] = plan_trip(ROUND_TRIP);
+      dir.migrate(0, lines[i], FAR_DIE, i % 4, 0);
+    end
+    foreach (lines[i]) begin
+      while (migration_of(lines[i]) < 0 || lmu_ref_model::migrations[migration_of(lines[i])].installs == 0) begin
+        @(posedge core_clk);
+      end
+    end
+
+    for (int b = 0; b < ADDR_W; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        remote_install_t o;
+        o = remote.make_install(OTHER_DIE, lines[b % 4 + 4 * k] ^ (addr_t'(1) << b), 0);
+        remote.send(o);
+        neighbours.push_back(o.addr);
+      end
+    end
+    foreach (lines[i]) begin
+      remote.send(remote.make_install(FAR_DIE, lines[i], 0));
+    end
+    drain(1500);
+
+    first_ack = -1;
+    foreach (lines[i]) begin
+      index = migration_of(lines[i]);
+      if (!lmu_ref_model::migrations[index].acked) begin
+        lmu_ref_model::fail($sformatf("line %h in lane 0 was not acked", lines[i]));
+      end else if (first_ack < 0 || lmu_ref_model::migrations[index].ack_cycle < first_ack) begin
+        first_ack = lmu_ref_model::migrations[index].ack_cycle;
+      end
+      if (!lmu_ref_model::home_lines[0].exists(lines[i])) begin
+        lmu_ref_model::fail($sformatf("line %h did not come back to its old home", lines[i]));
+      end
+    end
+    foreach (neighbours[i]) begin
+      index = landing_of(neighbours[i]);
+      if (index < 0 || !lmu_ref_model::landings[index].committed) begin
+        lmu_ref_model::fail($sformatf("line %h one bit away from a line in lane 0 was not written", neighbours[i]));
+      end else if (lmu_ref_model::landings[index].commit_cycle >= first_ack) begin
+        lmu_ref_model::fail($sformatf("line %h one bit away from a line in lane 0 was written in cycle %0d, after the first ack in cycle %0d",
+          neighbours[i], lmu_ref_model::landings[index].commit_cycle, first_ack));
+      end
+    end
+  endtask
+
   // a line moved away and straight back while its old home's invalidation waits
   task automatic test_move_back();
     addr_t addr;
@@ -2461,6 +2523,7 @@ module lmu_tb;
     end
     drain(600);
 
+    landing_checks_by_bit();
     sweep_double_holds();
     sweep_end_orders();
   endtask
