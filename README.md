@@ -38,7 +38,8 @@ Figures name their runs: a0-pass5 (partitions; out-lane flow at commit
 add5dec with the ECO stage of 2e31f4e, inbound at 690768d with the same
 ECO stage), top-11 (the top's tree on early views, commit fd58f5e), top-12
 (the top on a0-pass5's views, commit a2b6334), and the function checks of
-commit 03952db. `runs/runs.rst` lists every run, and `runs/signoff.csv`
+commit 03952db, except the out-lane's mutant figures, which are from the
+bench at 3d1f0cb. `runs/runs.rst` lists every run, and `runs/signoff.csv`
 holds the figures that `signoff run --record` wrote.
 
 ## Targets and results
@@ -69,13 +70,13 @@ through it is an estimate.
 | shift hold, scan_en 1, test_mode free | no miss, no unclocked scan flop | +17.8 ps SS, +3.9 ps FF | +20.4 ps SS, +2.1 ps FF (database before its ECO stage) | not run (no routed top) | a0-pass5 |
 | four-state simulation | no unknown control output after reset | | | pass (RTL, 23,386 samples) | commit 03952db |
 | line / branch coverage | 90% | 99.1 / 98.8% | 99.6 / 98.3% | 99.0 / 98.3% | a0-pass5, 03952db |
-| mutants, all / control | 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 20 of 20 | 28 of 30 / 18 of 20 | a0-pass5, 03952db |
+| mutants, all / control | 85% / 70% | 29 of 30 / 17 of 20 (bench at 3d1f0cb) | 28 of 30 / 20 of 20 | 28 of 30 / 18 of 20 | a0-pass5, 03952db |
 | outbound / inbound, one line every | 2.0 cycles | | | 2.0 / 2.0 | bench `workload` |
 | one lane at the edge of its window | 2.0 cycles | | | 2.0 at a 4-cycle round trip, 2.075 at 5 | bench `lane_window`, run lane-window |
 | mixed destinations | 2.29 cycles | | | 2.243 outbound, 2.257 inbound | bench `mixed` |
 
 The bench figures are unchanged from the frozen RTL (commit 32bd1a9)
-through commit 03952db.
+through the bench at 3d1f0cb.
 
 ## Closed
 
@@ -90,6 +91,11 @@ through commit 03952db.
   from before a reset is taken after it (bench run `epoch_reads`, 29 core
   resets; plan, Resets).
 - Every slice response is checked against the t+3 bound in every bench run.
+- The lane's landing check is tried at every address bit, in both values and
+  in both groups of tracker entries that compare it (bench run `move_back`).
+  Lines one bit away from a line in flight must land at once, and the line
+  itself only after its invalidation. Two fault patches of the check are
+  faults of the out-lane, and `move_back` fails on each.
 - The top's clock tree is a planned structure: root buffer, trunk on rows
   kept for it in the centre channel, taps with their own fed wires, and
   partitions levelled by their views' insertion delay (runs top-11, top-12;
@@ -120,9 +126,14 @@ through commit 03952db.
   cuts, 131 M1 slivers), the top's ECO has not been routed, and no B0 level
   has had a whole sign-off run; the hand-off views target and
   `doc/integration.rst`'s B0 part are not written.
-- Lane mutant survivors: `wchk_addr_high[11]` stuck at 0 (no landing check
-  meets an upper-half entry that differs in that bit), the tracker's
-  prescaler (two), an invalidation pick bit and a `lap` term; the top's
+- Lane mutant survivors (bench at 3d1f0cb): an invalidation pick bit, the
+  tracker's prescaler (two) and a `lap` term. The pick bit only changes the
+  order of invalidations that wait together, and the specification gives
+  them none. One prescaler mutant ticks in the same cycles as the design,
+  and the other two cycles earlier against reset with the same 16-cycle
+  period, so every timeout stays in its window. The `lap` term changes the
+  flag only before the entry's beat 1 has left, when it is not read. No test
+  from the specification tells these apart from the design. The top's
   survivors are in the response merge and the lane tracker.
 - A BUFFER_ERROR abort cannot be provoked from the ports, so the bench does
   not test it. The inbound writer's skid holds beat 0 only when the top
