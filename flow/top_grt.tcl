@@ -1,4 +1,4 @@
-# Top global route with its own layer settings, then the partition flow's repair and reports
+# Top global route with its own layer settings, after a repair on the estimate, then reports
 
 source flow/corners.tcl
 read_db $build/5_cts.odb
@@ -49,22 +49,10 @@ set_global_routing_layer_adjustment M8 1.0
 # rule without M1 stopped the resistance-aware pass instead (segmentation
 # fault in getWireResistance). The clock layers, M5 to M7, still hold the
 # trunk and the feeds.
-set ruled {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend ruled [list $net [$net getNonDefaultRule]]
-    $net setNonDefaultRule NULL
-  }
-}
-puts "global route: clock trunk rule off on [llength $ruled] nets"
-global_route -congestion_iterations 50 -congestion_report_iter_step 10 \
-  -congestion_report_file $build/5_grt.congestion.rpt -resistance_aware -verbose
-
 # Clock cells held in place
 # The tree's buffers, gates and registers are locked while repair buffers
-# are legalized, so that no clock pin moves and the incremental route
-# leaves every clock net as the first route laid it. In run top-9 the
-# incremental route laid the nets of moved cells, clock nets among them,
+# are legalized, so that no clock pin moves. In run top-9 an incremental
+# route after repair laid the nets of moved cells, clock nets among them,
 # on longer paths, and the top's latest register clock went from 496.2 to
 # 572.8 ps.
 proc clock_cells {} {
@@ -110,69 +98,44 @@ proc timing_lines {title} {
   return $lines
 }
 
+# Repair ahead of the route, on the estimate
+# Repair on the global route's parasitics legalized the whole top after
+# each group of buffers (run top-12: no progress in 45 minutes), and repair
+# on the estimate inside an incremental route failed twice in run top-13
+# (a legalizer callback on a net the router did not know, then GRT-0013
+# when setup repair removed a buffer it had just added). The tree stage
+# has already repaired setup on the same fitted estimate, so this stage
+# adds slew and capacitance margin for detours, and hold margin, and then
+# routes once. Setup, slew and hold left on the routed top go to sign-off
+# and to the ECO stage on extracted wires.
+# TOP_GRT_REPAIR=0 routes the tree stage's database as it stands.
+set repair [expr {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR) ne "0"}]
+if {$repair} {
+  estimate_parasitics -placement
+  set clock_lines [timing_lines "estimate before repair"]
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -hold -hold_margin 20 -max_buffer_percent 5
+  legalize_around [clock_cells]
+  set clock_lines [concat $clock_lines [timing_lines "estimate after repair"]]
+} else {
+  set clock_lines {}
+}
+
+set ruled {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend ruled [list $net [$net getNonDefaultRule]]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "global route: clock trunk rule off on [llength $ruled] nets"
+global_route -congestion_iterations 50 -congestion_report_iter_step 10 \
+  -congestion_report_file $build/5_grt.congestion.rpt -resistance_aware -verbose
+
 # Clock arrivals and timing on the global route's parasitics, against the
 # tree's estimate in 5_cts.rpt
 estimate_parasitics -global_routing
-set clock_lines [concat [top_clock_figures "global route"] [timing_lines "global route"]]
-# Checkpoint of the route before any repair, without the wide rule
-write_db $build/5_grt_routed.odb
-
-# Repair on placement estimates, checked on the global route
-# repair_design and repair_timing on the global route's parasitics
-# legalize the whole top after each group of buffers (57,000 cells a
-# time), and in run top-12 repair_design had printed no progress after 45
-# minutes. On the Steiner estimate with M5's fitted values the same repair
-# took 11 s on top-12's routed checkpoint. Each round is then routed
-# incrementally and read again on the global route, which catches the
-# detours the estimate misses. The incremental route must be open before
-# the repair, since the router tracks the nets that the repair creates;
-# opened after it, the legalizer's callbacks met nets that the router did
-# not know and crashed (top-13, first attempt). Setup paths that span the
-# die gain little from a second round on the estimate (-181.6 to -174.7 ps
-# in that attempt), so only slew misses left on the new route call one.
-# TOP_GRT_REPAIR=0 writes the global route as it stands.
-proc repair_round {round} {
-  global build clock_lines
-  global_route -start_incremental
-  estimate_parasitics -placement
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -repair_tns 100 -setup_margin 10
-  legalize_around [clock_cells]
-  global_route -end_incremental -congestion_report_file $build/5_grt.repair$round.congestion.rpt
-  estimate_parasitics -global_routing
-  set clock_lines [concat $clock_lines [top_clock_figures "incremental route $round"] \
-    [timing_lines "incremental route $round"]]
-}
-
-set repair [expr {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR) ne "0"}]
-if {$repair} {
-  repair_round 1
-  set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
-  set slews [sta::max_slew_violation_count]
-  lappend clock_lines [format "after incremental route 1: %d slew misses, setup %.1f ps" $slews $setup]
-  if {$slews > 0} {
-    repair_round 2
-  }
-
-  # Hold after the incremental routes
-  # At most two rounds, each estimated on placement and routed incrementally.
-  # TOP_GRT_HOLD=0 only reports it.
-  set hold [expr {![info exists ::env(TOP_GRT_HOLD)] || $::env(TOP_GRT_HOLD) ne "0"}]
-  for {set round 1} {$round <= 2} {incr round} {
-    set fast_hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
-    lappend clock_lines [format "hold after incremental route, round %d: fast min worst slack %.1f ps" $round $fast_hold]
-    puts [lindex $clock_lines end]
-    if {$fast_hold >= 0.0 || !$hold} {
-      break
-    }
-    global_route -start_incremental
-    estimate_parasitics -placement
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-    legalize_around [clock_cells]
-    global_route -end_incremental -congestion_report_file $build/5_grt.hold.congestion.rpt
-    estimate_parasitics -global_routing
-  }
-}
+set clock_lines [concat $clock_lines [top_clock_figures "global route"] [timing_lines "global route"]]
 
 # Antennas
 # The kit's technology LEF has no antenna rules, so this normally finds nothing.
