@@ -8,7 +8,7 @@ PARTITIONS := lmu_out_lane lmu_inbound
 JOBS ?= 4
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: help ci bench early model place-all top signoff own-checks b0-src b0-bench b0-synth b0-eco b0-xor b0-xor-case
+.PHONY: help ci bench early model place-all top signoff own-checks b0-src b0-bench b0-synth b0-eco b0-xor b0-xor-case b0-splice-case
 
 help:
 	@echo "make ci                 the checks that CI runs (about 30 minutes)"
@@ -110,8 +110,9 @@ b0-synth: b0-src
 	    > $(B0_ROOT)/$$level/logs/1_synth.log 2>&1 || { tail -20 $(B0_ROOT)/$$level/logs/1_synth.log; exit 1; }; \
 	done
 
-# B0 layout of one level: the spare rewiring on its routed A0 database,
-# then the flow's final stage and GDS on the result in build/b0/LEVEL. The
+# B0 layout of one level: the spare rewiring on its routed A0 database, the
+# rewired nets routed alone in a scratch session and spliced back, then the
+# flow's final stage and GDS on the result in build/b0/LEVEL. The
 # top takes the B0 lane's views (written here by make b0-eco
 # LEVEL=lmu_out_lane) and the A0 inbound partition's.
 B0_BUILD = $(B0_ROOT)/$(LEVEL)
@@ -129,6 +130,10 @@ b0-eco:
 	@test -n "$(filter $(LEVEL),$(B0_LEVELS))" || { echo "LEVEL must be one of $(B0_LEVELS)"; exit 1; }
 	@mkdir -p $(B0_BUILD)/logs
 	$(B0_ENV) openroad -no_init -exit flow/eco_b0.tcl > $(B0_BUILD)/logs/5_eco.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco.log; exit 1; }
+	if [ "$(B0_ROUTE)" != 0 ]; then \
+	  $(B0_ENV) openroad -no_init -exit flow/eco_b0_route.tcl > $(B0_BUILD)/logs/5_eco_route.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco_route.log; exit 1; }; \
+	  $(B0_ENV) openroad -no_init -exit flow/eco_b0_splice.tcl > $(B0_BUILD)/logs/5_eco_splice.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco_splice.log; exit 1; }; \
+	fi
 	@cat $(B0_BUILD)/5_eco.rpt
 	$(B0_ENV) openroad -no_init -exit flow/final.tcl > $(B0_BUILD)/logs/6_final.log 2>&1 || { tail -20 $(B0_BUILD)/logs/6_final.log; exit 1; }
 	@head -6 $(B0_BUILD)/6_final.rpt
@@ -156,3 +161,14 @@ b0-xor-case:
 	$(PYTHON) tests/cases/gds_xor_m1.py build/checks/cases/gds_xor
 	@if $(PYTHON) scripts/gds_xor.py build/checks/cases/gds_xor/a0.gds build/checks/cases/gds_xor/b0.gds; then \
 	  echo "gds_xor passed a B0 with an added M1 strap"; exit 1; fi
+
+# The lane's routed B0 wiring with its V1 cuts moved off their places, which
+# the splice must refuse (needs make b0-eco LEVEL=lmu_out_lane first)
+SPLICE_CASE := build/checks/cases/eco_b0_splice
+b0-splice-case:
+	mkdir -p $(SPLICE_CASE)
+	ln -sfn $(CURDIR)/$(B0_ROOT)/lmu_out_lane/5_eco.rewired.odb $(SPLICE_CASE)/5_eco.rewired.odb
+	tclsh tests/cases/eco_b0_shifted_cut.tcl $(B0_ROOT)/lmu_out_lane/5_eco.routes $(SPLICE_CASE)/5_eco.routes
+	@if LEVEL=lmu_out_lane FLOW_BUILD=$(SPLICE_CASE) openroad -no_init -exit flow/eco_b0_splice.tcl > $(SPLICE_CASE)/splice.log 2>&1; then \
+	  echo "eco_b0_splice passed V1 cuts moved off their pins"; exit 1; fi
+	@grep -o "eco_b0_splice: M1 would change: [^;]*" $(SPLICE_CASE)/splice.log || { tail -5 $(SPLICE_CASE)/splice.log; exit 1; }

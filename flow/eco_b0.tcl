@@ -1,11 +1,14 @@
 # Stepping B0: the approved change of a level wired from its spare cells on
-# the routed A0 database, with only the rewired nets routed again
+# the routed A0 database
 #
 # Reads B0_START (default build/LEVEL/5_eco.odb, the routed database that
-# A0's final stage reads, with its global route guides) and writes 5_eco.odb
-# in FLOW_BUILD (build/b0/LEVEL), which the final stage then reads as for A0.
-# With B0_ROUTE=0 the nets are rewired and checked but not routed, for a
-# trial on a database from before detailed routing.
+# A0's final stage reads) and writes, in FLOW_BUILD (build/b0/LEVEL), the
+# rewired database and DEF (5_eco.rewired.odb, .def) with the names of the
+# rewired nets (5_eco.rewired.nets). flow/eco_b0_route.tcl routes those nets
+# with every other wire held, and flow/eco_b0_splice.tcl writes 5_eco.odb,
+# which the final stage then reads as for A0. With B0_ROUTE=0 the rewired
+# database is written as 5_eco.odb, for a trial on a database from before
+# detailed routing.
 
 source flow/corners.tcl
 set start build/$level/5_eco.odb
@@ -54,26 +57,6 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK}} {
     set before_pins([$net getName]) [net_pins $net]
   }
-}
-
-# The global router follows the edits from here on, as in the A0 ECO stage.
-if {$route} {
-  if {![grt::have_routes]} {
-    error "eco_b0: $start has no global route guides"
-  }
-  # the global router's settings of the A0 ECO stage
-  if {$level eq "lmu_top"} {
-    set_routing_layers -signal M2-M8 -clock M4-$top_layer
-    set_global_routing_layer_adjustment M2 0.45
-    set_global_routing_layer_adjustment M3 0.25
-    set_global_routing_layer_adjustment M4-$top_layer 0.10
-    set_global_routing_layer_adjustment M8 1.0
-  } else {
-    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-    set_global_routing_layer_adjustment M2 0.45
-    set_global_routing_layer_adjustment M3-$top_layer 0.25
-  }
-  global_route -start_incremental
 }
 
 # Register of the RTL by the last level of its name, as the DFT stage finds
@@ -360,21 +343,6 @@ if {$m1_shapes > 0} {
   error "eco_b0: a rewired net had wires on M1, which a metal-only change must keep"
 }
 
-if {$route} {
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $build/5_eco.congestion.rpt
-  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-  detailed_route -output_drc $build/5_eco.drc.rpt -verbose 1
-  set m1_shapes [m1_wires $touched]
-  if {$m1_shapes > 0} {
-    error "eco_b0: the router laid $m1_shapes M1 segments on the rewired nets"
-  }
-}
-
 # No cell added, removed, resized or moved
 set changed {}
 foreach inst [$block getInsts] {
@@ -389,10 +357,21 @@ if {[llength $changed] || $count_change} {
   error "eco_b0: cells added, moved or resized: [lrange $changed 0 9] ($count_change more cells than A0)"
 }
 
-write_db $build/5_eco.odb
+# The rewired nets keep their A0 wires here, which the routing session
+# reads for the places of their V1 cuts.
 set channel [open $build/5_eco.rpt w]
-puts $channel [format "eco_b0: %s change %s: %d spare gates (%s), %d nets rewired, %s" $level $change [llength $gates] \
-  [join [lmap inst $gates {$inst getName}] ", "] [llength $touched] [expr {$route ? "routed" : "not routed"}]]
+puts $channel [format "eco_b0: %s change %s: %d spare gates (%s), %d nets rewired" $level $change [llength $gates] \
+  [join [lmap inst $gates {$inst getName}] ", "] [llength $touched]]
 puts $channel "eco_b0: no cell added, removed, resized or moved"
 close $channel
-puts "eco_b0: wrote $build/5_eco.odb"
+if {$route} {
+  write_db $build/5_eco.rewired.odb
+  write_def $build/5_eco.rewired.def
+  set channel [open $build/5_eco.rewired.nets w]
+  puts $channel [join [lmap net $touched {$net getName}] \n]
+  close $channel
+  puts "eco_b0: wrote $build/5_eco.rewired.odb"
+} else {
+  write_db $build/5_eco.odb
+  puts "eco_b0: wrote $build/5_eco.odb, not routed"
+}

@@ -1,0 +1,318 @@
+# Stepping B0: the rewired nets routed alone, every other wire held
+#
+# A scratch session on the rewired DEF. Every net but the rewired ones is
+# made special, with its wires as special wires, so the router takes them
+# as fixed shapes and cannot move a neighbour. Writes the new wiring of the
+# rewired nets to 5_eco.routes, which flow/eco_b0_splice.tcl copies into the
+# rewired database. The session starts from the DEF, not the .odb, as the
+# ECO notes of sign-off's closing help advise for this method.
+
+source flow/corners.tcl
+set_thread_count $threads
+
+# Views and the rewired DEF
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_64x64.lef
+if {[info exists ::env(EXTRA_LEFS)]} {
+  foreach file $::env(EXTRA_LEFS) {
+    read_lef $file
+  }
+}
+read_def $build/5_eco.rewired.def
+set block [ord::get_db_block]
+
+set channel [open $build/5_eco.rewired.nets]
+set rewired [split [string trim [read $channel]] \n]
+close $channel
+foreach name $rewired {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_b0_route: no net $name in the rewired DEF"
+  }
+  # The splice copies plain wiring, without a non-default rule.
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    error "eco_b0_route: $name has a non-default rule"
+  }
+  set routed($name) $net
+}
+
+# A patch's corners from the last point, read from the wire's own entries
+# after the decoder's last point or via, since the decoder's getRect is not
+# reachable from Tcl (14 is a patch entry, its four operands follow it).
+proc patch {wire index_name} {
+  upvar $index_name index
+  set length [$wire length]
+  while {$index < $length && ([$wire getOpcode $index] & 31) != 14} {
+    incr index
+  }
+  if {$index + 3 >= $length} {
+    error "eco_b0_route: no patch entry in the wire of [[$wire getNet] getName]"
+  }
+  set corners [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+  incr index 4
+  return $corners
+}
+
+# Held nets
+# Segments and vias come from the path iterator, the router's patches
+# (RECT entries, placed from the last point) from the decoder.
+set held 0
+set held_shapes 0
+foreach net [$block getNets] {
+  if {[info exists routed([$net getName])] || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr held_shapes
+    }
+  }
+
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set x 0
+  set y 0
+  set index 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      set index [$decoder getJunctionId]
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set index [$decoder getJunctionId]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      lassign [patch $wire index] left bottom right top
+      odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $left}] [expr {$y + $bottom}] \
+        [expr {$x + $right}] [expr {$y + $top}] NONE
+      incr held_shapes
+    }
+  }
+
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "eco_b0_route: $held nets held as special wiring ($held_shapes shapes), [llength $rewired] to route"
+
+# Pin access of the rewired nets
+# The router may put a V1 cut where its M1 enclosure (18 by 22 nm) stands
+# out of the pin, which changes M1. So V1 is blocked around every M1 pin of
+# the rewired nets but for holes: where A0 had a cut on the pin, only there,
+# so the cut is kept as it was, and on a pin that A0 left without a cut,
+# wherever the enclosure lies inside one of the pin's bars on an M2 track.
+set tech [ord::get_db_tech]
+set m1 [$tech findLayer M1]
+set v1 [$tech findLayer V1]
+set cut_half 9
+set enclosure_x 9
+set enclosure_y 11
+set hole_half [expr {$cut_half + [$v1 getSpacing]}]
+set margin 36
+
+proc inside {x y rect} {
+  lassign $rect left bottom right top
+  return [expr {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top}]
+}
+
+# Parts of box not covered by rects
+proc uncovered {box rects} {
+  set pieces [list $box]
+  foreach rect $rects {
+    lassign $rect left bottom right top
+    set remaining {}
+    foreach piece $pieces {
+      lassign $piece x1 y1 x2 y2
+      if {$left >= $x2 || $right <= $x1 || $bottom >= $y2 || $top <= $y1} {
+        lappend remaining $piece
+        continue
+      }
+      if {$x1 < $left} { lappend remaining [list $x1 $y1 $left $y2] }
+      if {$right < $x2} { lappend remaining [list $right $y1 $x2 $y2] }
+      set middle_left [expr {max($x1, $left)}]
+      set middle_right [expr {min($x2, $right)}]
+      if {$y1 < $bottom} { lappend remaining [list $middle_left $y1 $middle_right $bottom] }
+      if {$top < $y2} { lappend remaining [list $middle_left $top $middle_right $y2] }
+    }
+    set pieces $remaining
+  }
+  return $pieces
+}
+
+set a0_cuts {}
+foreach name $rewired {
+  set wire [$routed($name) getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getBottomLayer] eq $m1} {
+      lappend a0_cuts [list $x $y]
+    }
+  }
+}
+
+set track_ys [[$block findTrackGrid [$tech findLayer M2]] getGridY]
+set holes {}
+set blocked {}
+foreach name $rewired {
+  foreach iterm [$routed($name) getITerms] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set rects {}
+    set upper 0
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {$layer eq $m1} {
+        lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      } elseif {[$layer getRoutingLevel] > 1} {
+        set upper 1
+      }
+    }
+    # A pin with M2 shapes is reached on M2, so it needs no cut.
+    if {$upper || ![llength $rects]} {
+      continue
+    }
+
+    set pin_holes {}
+    foreach cut $a0_cuts {
+      lassign $cut x y
+      foreach rect $rects {
+        if {[inside $x $y $rect]} {
+          lappend pin_holes $cut
+          break
+        }
+      }
+    }
+    if {![llength $pin_holes]} {
+      foreach rect $rects {
+        lassign $rect left bottom right top
+        if {$right - $left != 2 * $enclosure_x} {
+          continue
+        }
+        set x [expr {($left + $right) / 2}]
+        foreach y $track_ys {
+          if {$y - $enclosure_y >= $bottom && $y + $enclosure_y <= $top} {
+            lappend pin_holes [list $x $y]
+          }
+        }
+      }
+    }
+    if {![llength $pin_holes]} {
+      error "eco_b0_route: $pin has no place for a V1 cut inside its M1 shape"
+    }
+    puts "eco_b0_route: $pin ([expr {[llength $pin_holes] == 1 ? "1 place" : "[llength $pin_holes] places"}]) for its V1 cut: $pin_holes"
+    set holes [concat $holes $pin_holes]
+
+    set left [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 0}]]
+    set bottom [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 1}]]
+    set right [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 2}]]
+    set top [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 3}]]
+    lappend blocked [list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]]
+  }
+}
+set hole_rects [lmap hole $holes {
+  lassign $hole x y
+  list [expr {$x - $hole_half}] [expr {$y - $hole_half}] [expr {$x + $hole_half}] [expr {$y + $hole_half}]
+}]
+set obstructions 0
+foreach box $blocked {
+  foreach piece [uncovered $box $hole_rects] {
+    odb::dbObstruction_create $block $v1 {*}$piece
+    incr obstructions
+  }
+}
+puts "eco_b0_route: $obstructions V1 obstructions around [llength $blocked] pins, [llength $holes] holes"
+
+# Rewired nets
+foreach name $rewired {
+  set wire [$routed($name) getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+global_route -congestion_report_file $build/5_eco.congestion.rpt -verbose
+detailed_route -output_drc $build/5_eco.drc.rpt -verbose 1
+if {[file size $build/5_eco.drc.rpt] > 0} {
+  error "eco_b0_route: the router left violations, listed in $build/5_eco.drc.rpt"
+}
+
+# Wiring of the rewired nets, entry by entry as the decoder gives it
+set channel [open $build/5_eco.routes w]
+foreach name $rewired {
+  set wire [$routed($name) getWire]
+  if {$wire eq "NULL"} {
+    error "eco_b0_route: the router left $name without a wire"
+  }
+  set entries {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set index 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH {
+        lappend entries [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+      } \
+      $odb::dbWireDecoder_JUNCTION {
+        lappend entries [list junction [$decoder getJunctionValue] [$decoder getWireType]]
+      } \
+      $odb::dbWireDecoder_POINT {
+        set index [$decoder getJunctionId]
+        lappend entries [list point $index {*}[$decoder getPoint]]
+      } \
+      $odb::dbWireDecoder_POINT_EXT {
+        set index [$decoder getJunctionId]
+        lappend entries [list point_ext $index {*}[$decoder getPoint_ext]]
+      } \
+      $odb::dbWireDecoder_TECH_VIA {
+        set index [$decoder getJunctionId]
+        lappend entries [list tech_via $index [[$decoder getTechVia] getName]]
+      } \
+      $odb::dbWireDecoder_VIA {
+        set index [$decoder getJunctionId]
+        lappend entries [list via $index [[$decoder getVia] getName]]
+      } \
+      $odb::dbWireDecoder_RECT {
+        lappend entries [list rect {*}[patch $wire index]]
+      } \
+      $odb::dbWireDecoder_ITERM {
+        set iterm [$decoder getITerm]
+        lappend entries [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      } \
+      $odb::dbWireDecoder_BTERM {
+        lappend entries [list bterm [[$decoder getBTerm] getName]]
+      } \
+      default {
+        error "eco_b0_route: $name has a wire entry of kind $opcode that the splice cannot copy"
+      }
+  }
+  puts $channel [list $name $entries]
+}
+close $channel
+puts "eco_b0_route: wrote $build/5_eco.routes"

@@ -1,0 +1,157 @@
+# Stepping B0: the wiring that flow/eco_b0_route.tcl routed for the
+# rewired nets, copied into the rewired database
+
+source flow/corners.tcl
+read_db $build/5_eco.rewired.odb
+source flow/settings.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set m1 [$tech findLayer M1]
+
+# V1 cuts of the rewired nets in A0, which the rewired database still holds.
+# A cut kept in its place leaves M1 as it was, even where its enclosure
+# stands out of the pin.
+proc m1_cuts {net} {
+  set cuts {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getBottomLayer] eq $::m1} {
+      lappend cuts [list $x $y [[$decoder getTechVia] getName]]
+    }
+  }
+  return $cuts
+}
+
+# Copy, entry by entry. Junctions name entries of the routed wire, and
+# their numbers in the new wire come from the encoder.
+set channel [open $build/5_eco.routes]
+set spliced {}
+while {[gets $channel line] >= 0} {
+  lassign $line name entries
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_b0_splice: no net $name in $build/5_eco.rewired.odb"
+  }
+  if {[$net getWire] ne "NULL"} {
+    foreach cut [m1_cuts $net] {
+      set a0_cut($cut) 1
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  array unset number
+  foreach entry $entries {
+    set arguments [lrange $entry 1 end]
+    switch -- [lindex $entry 0] {
+      path {
+        lassign $arguments layer type
+        $encoder newPath [$tech findLayer $layer] $type
+      }
+      junction {
+        lassign $arguments junction type
+        $encoder newPath $number($junction) $type
+      }
+      point {
+        lassign $arguments id x y
+        set number($id) [$encoder addPoint $x $y]
+      }
+      point_ext {
+        lassign $arguments id x y extension
+        set number($id) [$encoder addPoint $x $y $extension]
+      }
+      tech_via {
+        lassign $arguments id via
+        set number($id) [$encoder addTechVia [$tech findVia $via]]
+      }
+      via {
+        lassign $arguments id via
+        set number($id) [$encoder addVia [$block findVia $via]]
+      }
+      rect {
+        $encoder addRect {*}$arguments
+      }
+      iterm {
+        lassign $arguments inst pin
+        $encoder addITerm [[$block findInst $inst] findITerm $pin]
+      }
+      bterm {
+        $encoder addBTerm [$block findBTerm [lindex $arguments 0]]
+      }
+      default {
+        error "eco_b0_splice: entry [lindex $entry 0] of $name cannot be copied"
+      }
+    }
+  }
+  $encoder end
+  lappend spliced $net
+}
+close $channel
+
+# M1 as A0 drew it
+# The router lays no M1 wire or patch, and every V1 cut of a spliced net
+# stands where A0 had one or has its M1 enclosure inside one of the net's
+# pin shapes.
+set faults {}
+set kept_cuts 0
+set new_cuts 0
+foreach net $spliced {
+  set pin_rects {}
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {$layer eq $m1} {
+        lappend pin_rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {[$decoder getLayer] eq $m1 && [$decoder peek] ni [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+        lappend faults "[$net getName]: M1 wire at $x $y"
+      }
+    } elseif {$opcode == $odb::dbWireDecoder_RECT && [$decoder getLayer] eq $m1} {
+      lappend faults "[$net getName]: M1 patch at $x $y"
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getBottomLayer] eq $m1} {
+      if {[info exists a0_cut([list $x $y [[$decoder getTechVia] getName]])]} {
+        incr kept_cuts
+        continue
+      }
+      incr new_cuts
+      foreach box [[$decoder getTechVia] getBoxes] {
+        if {[$box getTechLayer] ne $m1} {
+          continue
+        }
+        set enclosure [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        set covered 0
+        foreach rect $pin_rects {
+          lassign $rect left bottom right top
+          lassign $enclosure x1 y1 x2 y2
+          if {$x1 >= $left && $x2 <= $right && $y1 >= $bottom && $y2 <= $top} {
+            set covered 1
+          }
+        }
+        if {!$covered} {
+          lappend faults "[$net getName]: V1 cut at $x $y with M1 outside its pin"
+        }
+      }
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      lappend faults "[$net getName]: generated via [[$decoder getVia] getName] at $x $y"
+    }
+  }
+}
+if {[llength $faults]} {
+  error "eco_b0_splice: M1 would change: [join $faults {; }]"
+}
+
+write_db $build/5_eco.odb
+set channel [open $build/5_eco.rpt a]
+puts $channel "eco_b0: [llength $spliced] nets routed with every other net held: $kept_cuts V1 cuts kept where A0 had them, $new_cuts new with M1 inside the pin"
+close $channel
+puts "eco_b0_splice: wrote $build/5_eco.odb"
