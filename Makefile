@@ -131,8 +131,14 @@ b0-eco:
 	@mkdir -p $(B0_BUILD)/logs
 	$(B0_ENV) openroad -no_init -exit flow/eco_b0.tcl > $(B0_BUILD)/logs/5_eco.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco.log; exit 1; }
 	if [ "$(B0_ROUTE)" != 0 ]; then \
-	  $(B0_ENV) openroad -no_init -exit flow/eco_b0_route.tcl > $(B0_BUILD)/logs/5_eco_route.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco_route.log; exit 1; }; \
-	  $(B0_ENV) openroad -no_init -exit flow/eco_b0_splice.tcl > $(B0_BUILD)/logs/5_eco_splice.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco_splice.log; exit 1; }; \
+	  rm -f $(B0_BUILD)/5_eco.keepouts $(B0_BUILD)/5_eco.odb; \
+	  for round in 1 2 3; do \
+	    $(B0_ENV) openroad -no_init -exit flow/eco_b0_route.tcl > $(B0_BUILD)/logs/5_eco_route_$$round.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco_route_$$round.log; exit 1; }; \
+	    $(B0_ENV) openroad -no_init -exit flow/eco_b0_splice.tcl > $(B0_BUILD)/logs/5_eco_splice_$$round.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco_splice_$$round.log; exit 1; }; \
+	    grep "^eco_b0_splice" $(B0_BUILD)/logs/5_eco_splice_$$round.log; \
+	    test -f $(B0_BUILD)/5_eco.odb && break; \
+	  done; \
+	  test -f $(B0_BUILD)/5_eco.odb || { echo "eco_b0: markers on the rewired nets after 3 routing rounds"; exit 1; }; \
 	fi
 	@cat $(B0_BUILD)/5_eco.rpt
 	$(B0_ENV) openroad -no_init -exit flow/final.tcl > $(B0_BUILD)/logs/6_final.log 2>&1 || { tail -20 $(B0_BUILD)/logs/6_final.log; exit 1; }

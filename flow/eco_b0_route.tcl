@@ -249,6 +249,19 @@ foreach box $blocked {
 }
 puts "eco_b0_route: $obstructions V1 obstructions around [llength $blocked] pins, [llength $holes] holes"
 
+# Keep-outs where the splice found a marker in an earlier round
+if {[file exists $build/5_eco.keepouts]} {
+  set channel [open $build/5_eco.keepouts]
+  set keepouts 0
+  while {[gets $channel line] >= 0} {
+    lassign $line layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    incr keepouts
+  }
+  close $channel
+  puts "eco_b0_route: $keepouts keep-outs from earlier rounds"
+}
+
 # Rewired nets
 foreach name $rewired {
   set wire [$routed($name) getWire]

@@ -98,6 +98,8 @@ close $channel
 set faults {}
 set kept_cuts 0
 set new_cuts 0
+set xs {}
+set ys {}
 foreach net $spliced {
   set pin_rects {}
   foreach iterm [$net getITerms] {
@@ -113,6 +115,8 @@ foreach net $spliced {
   while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
       lassign [$decoder getPoint] x y
+      lappend xs $x
+      lappend ys $y
       if {[$decoder getLayer] eq $m1 && [$decoder peek] ni [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
         lappend faults "[$net getName]: M1 wire at $x $y"
       }
@@ -150,8 +154,53 @@ if {[llength $faults]} {
   error "eco_b0_splice: M1 would change: [join $faults {; }]"
 }
 
+# Spacing against the neighbours
+# The router of the scratch session keeps the plain spacing to the held
+# wiring but misses its corner spacing (20 nm on M2 and M3), so the spliced
+# wiring is checked here among the real nets.
+# Each marker on a spliced net becomes a keep-out on its layer for the next
+# routing round, and no 5_eco.odb is written.
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+  [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+drt::check_drc -box $area -output_file $build/5_eco.check.rpt -marker_name eco_b0
+set units [$block getDbUnitsPerMicron]
+set names [lmap net $spliced {string map {\\ {}} [$net getName]}]
+set markers {}
+set channel [open $build/5_eco.check.rpt]
+while {[gets $channel line] >= 0} {
+  if {[regexp {violation type: (.*)} $line -> kind]} {
+    set sources {}
+  } elseif {[regexp {srcs: (.*)} $line -> text]} {
+    set sources [lmap source [regexp -all -inline {net:\S+} $text] {string map {\\ {}} [string range $source 4 end]}]
+  } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+    foreach source $sources {
+      if {$source in $names} {
+        lappend markers [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}] $kind $source]
+        break
+      }
+    }
+  }
+}
+close $channel
+if {[llength $markers]} {
+  set channel [open $build/5_eco.keepouts a]
+  foreach marker $markers {
+    puts $channel [lrange $marker 0 4]
+    puts "eco_b0_splice: [lindex $marker 6]: [lindex $marker 5] on [lindex $marker 0] at [lrange $marker 1 4], kept out in the next round"
+  }
+  close $channel
+  puts "eco_b0_splice: [llength $markers] markers on the spliced nets, route again"
+  exit 0
+}
+
 write_db $build/5_eco.odb
+set keepouts 0
+if {[file exists $build/5_eco.keepouts]} {
+  set keepouts [llength [split [string trim [read [open $build/5_eco.keepouts]]] \n]]
+}
 set channel [open $build/5_eco.rpt a]
 puts $channel "eco_b0: [llength $spliced] nets routed with every other net held: $kept_cuts V1 cuts kept where A0 had them, $new_cuts new with M1 inside the pin"
+puts $channel "eco_b0: no marker on the routed nets, $keepouts keep-outs from earlier rounds"
 close $channel
 puts "eco_b0_splice: wrote $build/5_eco.odb"
