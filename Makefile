@@ -169,12 +169,21 @@ b0-xor-case:
 	  echo "gds_xor passed a B0 with an added M1 strap"; exit 1; fi
 
 # The lane's routed B0 wiring with its V1 cuts moved off their places, which
-# the splice must refuse (needs make b0-eco LEVEL=lmu_out_lane first)
+# the splice must refuse, and with the spare output's net laid over the tie
+# net, on which it must find markers and write no database (both need make
+# b0-eco LEVEL=lmu_out_lane first)
 SPLICE_CASE := build/checks/cases/eco_b0_splice
 b0-splice-case:
-	mkdir -p $(SPLICE_CASE)
-	ln -sfn $(CURDIR)/$(B0_ROOT)/lmu_out_lane/5_eco.rewired.odb $(SPLICE_CASE)/5_eco.rewired.odb
-	tclsh tests/cases/eco_b0_shifted_cut.tcl $(B0_ROOT)/lmu_out_lane/5_eco.routes $(SPLICE_CASE)/5_eco.routes
-	@if LEVEL=lmu_out_lane FLOW_BUILD=$(SPLICE_CASE) openroad -no_init -exit flow/eco_b0_splice.tcl > $(SPLICE_CASE)/splice.log 2>&1; then \
+	rm -rf $(SPLICE_CASE)
+	mkdir -p $(SPLICE_CASE)/cut $(SPLICE_CASE)/overlap
+	for case in cut overlap; do \
+	  ln -sfn $(CURDIR)/$(B0_ROOT)/lmu_out_lane/5_eco.rewired.odb $(SPLICE_CASE)/$$case/5_eco.rewired.odb; \
+	done
+	tclsh tests/cases/eco_b0_shifted_cut.tcl $(B0_ROOT)/lmu_out_lane/5_eco.routes $(SPLICE_CASE)/cut/5_eco.routes
+	@if LEVEL=lmu_out_lane FLOW_BUILD=$(SPLICE_CASE)/cut openroad -no_init -exit flow/eco_b0_splice.tcl > $(SPLICE_CASE)/cut/splice.log 2>&1; then \
 	  echo "eco_b0_splice passed V1 cuts moved off their pins"; exit 1; fi
-	@grep -o "eco_b0_splice: M1 would change: [^;]*" $(SPLICE_CASE)/splice.log || { tail -5 $(SPLICE_CASE)/splice.log; exit 1; }
+	@grep -o "eco_b0_splice: M1 would change: [^;]*" $(SPLICE_CASE)/cut/splice.log || { tail -5 $(SPLICE_CASE)/cut/splice.log; exit 1; }
+	tclsh tests/cases/eco_b0_overlap.tcl $(B0_ROOT)/lmu_out_lane/5_eco.routes $(SPLICE_CASE)/overlap/5_eco.routes
+	LEVEL=lmu_out_lane FLOW_BUILD=$(SPLICE_CASE)/overlap openroad -no_init -exit flow/eco_b0_splice.tcl > $(SPLICE_CASE)/overlap/splice.log 2>&1 || { tail -5 $(SPLICE_CASE)/overlap/splice.log; exit 1; }
+	@if [ -f $(SPLICE_CASE)/overlap/5_eco.odb ]; then echo "eco_b0_splice wrote a database with overlapping nets"; exit 1; fi
+	@grep "markers on the spliced nets" $(SPLICE_CASE)/overlap/splice.log
