@@ -8,7 +8,9 @@ two adapter credits remain. The A0 sources, constraints and flow stay as
 they are, so ``make`` still builds A0. B0's RTL and bench changes are patches
 in ``eco/``, which ``make b0-src`` applies to a copy, and the layout change is a
 script on each routed A0 database that rewires spare cells only
-(``flow/eco_b0.tcl``). Each changed level has its own sign-off configuration
+(``flow/eco_b0.tcl``). The rewired nets are then routed alone in a scratch
+session with every other wire held (``flow/eco_b0_route.tcl``) and their
+wiring is spliced back (``flow/eco_b0_splice.tcl``). Each changed level has its own sign-off configuration
 (``signoff/lmu_out_lane-b0.toml``, ``signoff/lmu_top-b0.toml``) with the locked
 limits of its level, a ``[frozen]`` table against its A0 database and goals
 of no added, removed, moved or resized cell. The inbound partition has no
@@ -78,8 +80,12 @@ routing (``B0_ROUTE=0``), on stand-ins:
      - database
      - gates
      - sign-off
+   * - lane, routed alone (run b0-lane-2)
+     - the lane of run a0-pass5 with its ECO stage
+     - 1 (``spare_b0_hold_or2``)
+     - SIGNOFF OPEN, 28 passed; ``frozen`` passes logic, placement, base layers, pins and outline and counts 1 M1 change (the new V1 cut on the OR's output, enclosed by the pin); the XOR is empty through M1; sign-off setup +2.0 ps and hold +5.2 ps against A0's +2.3 and +5.2 ps
    * - lane, routed (run b0-lane-1)
-     - the lane's routed database of run a0-pass5
+     - the lane's routed database of run a0-pass5, before its ECO stage
      - 1 (``spare_b0_hold_or2``)
      - ``equiv`` passes; ``frozen`` passes logic, placement, base layers, pins and outline and fails M1 (109 new V1 cuts); the XOR is empty below M1 and finds 131 M1 slivers (0.0245 um2); flow timing -3.5 ps setup against A0's -3.6 ps
    * - lane
@@ -98,11 +104,16 @@ credits left. A first version that gated the install grant itself proved
 different in 1,448 registers, because the proof also compares states that
 never occur (``credits_ge2`` set with ``credits_ge1`` clear).
 
-The routed lane shows that the stage is not yet metal-only through M1
+On the routed lane, the first ECO stage was not metal-only through M1
 (``runs/b0-lane-1.rst``): the detailed route rerouted about a hundred
-neighbouring nets, and the spare OR's output needs a V1 cut that adds M1
-beside its pin. No routed top existed, so the top's change has not been
-routed, and no level of B0 has been through a whole sign-off run.
+neighbouring nets, and the spare OR's output got a V1 cut that adds M1
+beside its pin. Routed alone, with V1 allowed on each pin only where A0
+had a cut or where the pin encloses the cut's M1, the four rewired nets
+leave every layer through M1 as A0 drew it (``runs/b0-lane-2.rst``). The
+lane's whole B0 sign-off run passes all but ``frozen``, which counts the
+one new V1 cut on the OR's output as an M1 change. That item stays in
+``signoff/pending``. No routed top existed, so the top's change has not
+been routed, and the top has not been through a whole B0 sign-off run.
 
 The bench run ``epoch_reads``, which joined the A0 bench after the figures
 above, first failed on B0's top configuration with the default seed (a

@@ -505,6 +505,18 @@ macros over the core.
      - 0 router violations
      - 53.7%
      - :doc:`b0-lane-1`
+   * - b0-lane-2
+     - 83dd7c4
+     - lmu_out_lane, stepping B0
+     - ECO with the rewired nets routed alone on the a0-pass5 lane with its ECO stage, final, GDS, whole sign-off: SIGNOFF OPEN, 28 passed, ``frozen`` open (1 new V1 cut)
+     - 34,506
+     - +2.1 (flow), +2.0 (sign-off)
+     - 0
+     - +5.2 (FF, sign-off)
+     - n/a
+     - 0 (router), DRC pass
+     - 53.7%
+     - :doc:`b0-lane-2`
    * - top-11
      - fd58f5e (flow; first attempts on b300b39)
      - lmu_top
