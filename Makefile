@@ -21,8 +21,9 @@ help:
 	@echo "make b0-src             stepping B0: the frozen sources copied to build/b0 and patched from eco/"
 	@echo "make b0-bench           stepping B0: signoff lock, design and bench on the lane and the top"
 	@echo "make b0-synth           stepping B0: the patched RTL of the lane and the top synthesized, for equivalence"
-	@echo "make b0-eco LEVEL=...   stepping B0: spare rewiring on the routed A0 database, final stage and GDS"
+	@echo "make b0-eco LEVEL=...   stepping B0: spare rewiring on the routed A0 database, the rewired nets routed alone, final stage and GDS"
 	@echo "make b0-xor             stepping B0: base layers and M1 of each changed level against A0"
+	@echo "make b0-splice-case     stepping B0: the lane's spliced wiring, spoilt twice, which the splice must refuse"
 
 ci:
 	bash scripts/ci.sh
