@@ -8,7 +8,7 @@ PARTITIONS := lmu_out_lane lmu_inbound
 JOBS ?= 4
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: help ci bench early model place-all top signoff own-checks handoff handoff-case b0-src b0-bench b0-synth b0-eco b0-xor b0-xor-case
+.PHONY: help ci bench early model place-all top signoff own-checks handoff handoff-case b0-src b0-bench b0-synth b0-eco b0-xor b0-xor-case b0-splice-case
 
 help:
 	@echo "make ci                 the checks that CI runs (about 30 minutes)"
@@ -22,8 +22,9 @@ help:
 	@echo "make b0-src             stepping B0: the frozen sources copied to build/b0 and patched from eco/"
 	@echo "make b0-bench           stepping B0: signoff lock, design and bench on the lane and the top"
 	@echo "make b0-synth           stepping B0: the patched RTL of the lane and the top synthesized, for equivalence"
-	@echo "make b0-eco LEVEL=...   stepping B0: spare rewiring on the routed A0 database, final stage and GDS"
+	@echo "make b0-eco LEVEL=...   stepping B0: spare rewiring on the routed A0 database, the rewired nets routed alone, final stage and GDS"
 	@echo "make b0-xor             stepping B0: base layers and M1 of each changed level against A0"
+	@echo "make b0-splice-case     stepping B0: the lane's spliced wiring, spoilt twice, which the splice must refuse"
 
 ci:
 	bash scripts/ci.sh
@@ -136,8 +137,9 @@ b0-synth: b0-src
 	    > $(B0_ROOT)/$$level/logs/1_synth.log 2>&1 || { tail -20 $(B0_ROOT)/$$level/logs/1_synth.log; exit 1; }; \
 	done
 
-# B0 layout of one level: the spare rewiring on its routed A0 database,
-# then the flow's final stage and GDS on the result in build/b0/LEVEL. The
+# B0 layout of one level: the spare rewiring on its routed A0 database, the
+# rewired nets routed alone in a scratch session and spliced back, then the
+# flow's final stage and GDS on the result in build/b0/LEVEL. The
 # top takes the B0 lane's views (written here by make b0-eco
 # LEVEL=lmu_out_lane) and the A0 inbound partition's.
 B0_BUILD = $(B0_ROOT)/$(LEVEL)
@@ -155,6 +157,16 @@ b0-eco:
 	@test -n "$(filter $(LEVEL),$(B0_LEVELS))" || { echo "LEVEL must be one of $(B0_LEVELS)"; exit 1; }
 	@mkdir -p $(B0_BUILD)/logs
 	$(B0_ENV) openroad -no_init -exit flow/eco_b0.tcl > $(B0_BUILD)/logs/5_eco.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco.log; exit 1; }
+	if [ "$(B0_ROUTE)" != 0 ]; then \
+	  rm -f $(B0_BUILD)/5_eco.keepouts $(B0_BUILD)/5_eco.odb; \
+	  for round in 1 2 3; do \
+	    $(B0_ENV) openroad -no_init -exit flow/eco_b0_route.tcl > $(B0_BUILD)/logs/5_eco_route_$$round.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco_route_$$round.log; exit 1; }; \
+	    $(B0_ENV) openroad -no_init -exit flow/eco_b0_splice.tcl > $(B0_BUILD)/logs/5_eco_splice_$$round.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco_splice_$$round.log; exit 1; }; \
+	    grep "^eco_b0_splice" $(B0_BUILD)/logs/5_eco_splice_$$round.log; \
+	    test -f $(B0_BUILD)/5_eco.odb && break; \
+	  done; \
+	  test -f $(B0_BUILD)/5_eco.odb || { echo "eco_b0: markers on the rewired nets after 3 routing rounds"; exit 1; }; \
+	fi
 	@cat $(B0_BUILD)/5_eco.rpt
 	$(B0_ENV) openroad -no_init -exit flow/final.tcl > $(B0_BUILD)/logs/6_final.log 2>&1 || { tail -20 $(B0_BUILD)/logs/6_final.log; exit 1; }
 	@head -6 $(B0_BUILD)/6_final.rpt
@@ -182,3 +194,23 @@ b0-xor-case:
 	$(PYTHON) tests/cases/gds_xor_m1.py build/checks/cases/gds_xor
 	@if $(PYTHON) scripts/gds_xor.py build/checks/cases/gds_xor/a0.gds build/checks/cases/gds_xor/b0.gds; then \
 	  echo "gds_xor passed a B0 with an added M1 strap"; exit 1; fi
+
+# The lane's routed B0 wiring with its V1 cuts moved off their places, which
+# the splice must refuse, and with the spare output's net laid over the tie
+# net, on which it must find markers and write no database (both need make
+# b0-eco LEVEL=lmu_out_lane first)
+SPLICE_CASE := build/checks/cases/eco_b0_splice
+b0-splice-case:
+	rm -rf $(SPLICE_CASE)
+	mkdir -p $(SPLICE_CASE)/cut $(SPLICE_CASE)/overlap
+	for case in cut overlap; do \
+	  ln -sfn $(CURDIR)/$(B0_ROOT)/lmu_out_lane/5_eco.rewired.odb $(SPLICE_CASE)/$$case/5_eco.rewired.odb; \
+	done
+	tclsh tests/cases/eco_b0_shifted_cut.tcl $(B0_ROOT)/lmu_out_lane/5_eco.routes $(SPLICE_CASE)/cut/5_eco.routes
+	@if LEVEL=lmu_out_lane FLOW_BUILD=$(SPLICE_CASE)/cut openroad -no_init -exit flow/eco_b0_splice.tcl > $(SPLICE_CASE)/cut/splice.log 2>&1; then \
+	  echo "eco_b0_splice passed V1 cuts moved off their pins"; exit 1; fi
+	@grep -o "eco_b0_splice: M1 would change: [^;]*" $(SPLICE_CASE)/cut/splice.log || { tail -5 $(SPLICE_CASE)/cut/splice.log; exit 1; }
+	tclsh tests/cases/eco_b0_overlap.tcl $(B0_ROOT)/lmu_out_lane/5_eco.routes $(SPLICE_CASE)/overlap/5_eco.routes
+	LEVEL=lmu_out_lane FLOW_BUILD=$(SPLICE_CASE)/overlap openroad -no_init -exit flow/eco_b0_splice.tcl > $(SPLICE_CASE)/overlap/splice.log 2>&1 || { tail -5 $(SPLICE_CASE)/overlap/splice.log; exit 1; }
+	@if [ -f $(SPLICE_CASE)/overlap/5_eco.odb ]; then echo "eco_b0_splice wrote a database with overlapping nets"; exit 1; fi
+	@grep "markers on the spliced nets" $(SPLICE_CASE)/overlap/splice.log
