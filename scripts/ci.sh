@@ -84,6 +84,9 @@ flow_checks() {
   flow_step "early lmu_inbound" verdict signoff/lmu_inbound.toml --early build/lmu_inbound/1_synth.v --out build/ci/lmu_inbound.early
   flow_step "synth lmu_top" make -f flow/flow.mk LEVEL=lmu_top synth
   flow_step "early lmu_top" verdict signoff/lmu_top.toml --early build/lmu_top/1_synth.v --out build/ci/lmu_top.early
+
+  # hand-off collection on a broken build folder
+  flow_step "hand-off fails on a broken case" make handoff-case
 }
 
 rm -f build/ci/flow.status
@@ -96,7 +99,7 @@ done
 
 wait "$flow_pid"
 cat build/ci/flow.log
-expected=8
+expected=9
 counted=0
 if [ -f build/ci/flow.status ]; then
   while read -r verdict_word name; do
