@@ -105,7 +105,8 @@ proc timing_lines {title} {
 # (a legalizer callback on a net the router did not know, then GRT-0013
 # when setup repair removed a buffer it had just added). The tree stage
 # has already repaired setup on the same fitted estimate, so this stage
-# adds slew and capacitance margin for detours, and hold margin, and then
+# adds slew and capacitance margin for detours, and 10 ps of hold margin
+# (20 ps reached the buffer cap of 5% in top-13), and then
 # routes once. Setup, slew and hold left on the routed top go to sign-off
 # and to the ECO stage on extracted wires.
 # TOP_GRT_REPAIR=0 routes the tree stage's database as it stands.
@@ -114,7 +115,12 @@ if {$repair} {
   estimate_parasitics -placement
   set clock_lines [timing_lines "estimate before repair"]
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -hold -hold_margin 20 -max_buffer_percent 5
+  # The buffer cap ends the call with RSZ-0060 once reached; the hold left
+  # then stands in the reports below.
+  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
+    puts "hold repair stopped: $message"
+    lappend clock_lines "hold repair stopped: $message"
+  }
   legalize_around [clock_cells]
   set clock_lines [concat $clock_lines [timing_lines "estimate after repair"]]
 } else {
