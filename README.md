@@ -122,10 +122,13 @@ through the bench at 3d1f0cb.
   top-only RTL change keeps the t+3 contract.
 - The inbound partition's clock slew and port skew at
   `u_writer/wr_data[287]_reg`: fixed in the tree stage, not yet rebuilt.
-- Stepping B0 is not metal-only through M1 on the routed lane (109 new V1
-  cuts, 131 M1 slivers), the top's ECO has not been routed, and no B0 level
-  has had a whole sign-off run; the hand-off views target and
-  `doc/integration.rst`'s B0 part are not written.
+- Stepping B0 on the lane (run b0-lane-2) ends `SIGNOFF OPEN`, 28 passed:
+  only the rewired nets are routed, with every other net held, and the GDS
+  XOR finds all 23 layers through M1 equal to A0. Sign-off's `frozen`
+  check still counts the spare output's one new V1 cut as an M1 change,
+  although its enclosure lies inside the pin; that row is a `tool:` row of
+  `signoff/pending`, and the XOR stands in for it. The top's B0 ECO has not
+  been routed, since no routed top had passed through the flow with it.
 - Lane mutant survivors (bench at 3d1f0cb): an invalidation pick bit, the
   tracker's prescaler (two) and a `lap` term. The pick bit only changes the
   order of invalidations that wait together, and the specification gives
@@ -174,7 +177,8 @@ Other targets:
 | `make handoff` | every level with a final database, A0 and B0, into `build/handoff/RELEASE`: GDS, LEF, Liberty per corner, netlist, database, SPEF per corner, sign-off's SDC and timing reports per mode and corner, and a manifest with sizes, SHA-256 and the commit (`FLOW_ROOT=` reads another build folder; `make handoff-case` must see it fail) |
 | `make b0-src` | stepping B0's sources: `rtl/` and `tb/` copied to `build/b0/src` with the patches of `eco/`, and each level's design description pointed at the copy |
 | `make b0-bench` | sign-off's lock, design and bench on `lmu_out_lane-b0` and `lmu_top-b0` |
-| `make b0-eco LEVEL=lmu_out_lane` | stepping B0's ECO stage (`flow/eco_b0.tcl`) on the level's routed A0 database, then the final stage and GDS in `build/b0/LEVEL` |
+| `make b0-eco LEVEL=lmu_out_lane` | stepping B0's ECO stage on the level's routed A0 database: spare rewiring (`flow/eco_b0.tcl`), the rewired nets routed alone with every other net held and spliced back (`flow/eco_b0_route.tcl`, `flow/eco_b0_splice.tcl`), then the final stage and GDS in `build/b0/LEVEL` |
+| `make b0-splice-case` | the lane's spliced B0 wiring spoilt twice (a V1 cut moved off its pin, a net laid over another), which the splice must refuse |
 | `make b0-xor` | the base layers and M1 of the lane and the top, A0 against B0 (`scripts/gds_xor.py`); `make b0-xor-case` must see it fail |
 | `LEVEL=lmu_inbound ESTIMATE_STAGE=5_grt openroad -exit -no_init flow/estimate.tcl` | a level's netlist and estimated parasitics from a stage before routing, for flat timing (`scripts/flat_sta.tcl` takes them as `LMU_INBOUND_NETLIST`, `LMU_INBOUND_SPEF_SS` and so on; the top also needs `EXTRA_LIBS`, the partitions' slow views) |
 
@@ -192,11 +196,15 @@ upgrade that meets an entry whose install is sent and not yet acked, and
 the top lets an install beat leave only while two adapter credits remain.
 The A0 sources stay as they are; B0's RTL and bench changes are patches in
 `eco/` (`make b0-src`), its layout change is a script that rewires spare
-cells on the routed A0 database (`flow/eco_b0.tcl`), and its sign-off
-configurations are `signoff/lmu_out_lane-b0.toml` and
-`signoff/lmu_top-b0.toml`. `make b0-bench` passes on both, with
-`credit_deadlocks` 0 against A0's 1. The trials and their figures are in
-`runs/b0-stepping.rst` and `runs/b0-lane-1.rst`.
+cells on the routed A0 database (`flow/eco_b0.tcl`) and routes the
+rewired nets alone with every other net held (`flow/eco_b0_route.tcl`,
+`flow/eco_b0_splice.tcl`), and its sign-off configurations are
+`signoff/lmu_out_lane-b0.toml` and `signoff/lmu_top-b0.toml`. `make
+b0-bench` passes on both, with `credit_deadlocks` 0 against A0's 1. On the
+lane, one spare OR carries the change, M1 and the base layers are A0's
+(`make b0-xor`), and the whole sign-off run reads +2.0 ps of setup and
++5.2 ps of hold (run b0-lane-2). The trials and their figures are in
+`runs/b0-stepping.rst`, `runs/b0-lane-1.rst` and `runs/b0-lane-2.rst`.
 
 ## Repository
 
