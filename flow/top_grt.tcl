@@ -41,8 +41,7 @@ set_global_routing_layer_adjustment M8 1.0
 # parasitics -448.0 ps on the same placement, with slews up to 1,150 ps on
 # long wires, so the router's layers, not the placement, made the loss.
 #
-# The clock trunk's wide rule is taken off while this stage routes and put
-# back before its database is written, for the detailed router. With it,
+# The clock trunk's wide rule is taken off while this stage routes. With it,
 # the router counted one feed of the rule as 200 tracks in the gcell of its
 # tap's input in every attempt of run top-11 (capacity 15 to 18), which no
 # congestion round removes, although the rule costs its nets two tracks; a
@@ -172,8 +171,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 >> $report
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 >> $report
 
-foreach entry $ruled {
-  lassign $entry net rule
-  $net setNonDefaultRule $rule
-}
+# The wide rule stays off for the detailed route too. At its tenth pass in
+# run top-13 the router held 770 violations, 390 of them RECTONLY on M5
+# where the doubled trunk and feed wires jog or meet a via; the tree was
+# balanced on single-width M5 estimates, so the routed clock also follows
+# its estimate more closely without the rule.
+puts "clock trunk rule left off on [llength $ruled] nets for the detailed route"
 write_db $build/5_grt.odb

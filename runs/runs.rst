@@ -565,6 +565,30 @@ macros over the core.
      - not run
      - 56.5% of the L placed
      - :doc:`top-12`
+   * - a0-pass6
+     - 27e5e42 (flow), ECO stage on
+     - lmu_inbound
+     - from the tree stage to GDS with the ECO stage, whole sign-off: SIGNOFF PASS, 28 passed
+     - 49,314
+     - -0.4 (routed), +4.6 (sign-off)
+     - -0.4 (routed)
+     - +0.3 (FF, routed), +3.7 (FF, sign-off)
+     - 0
+     - 0 (router), DRC pass
+     - 53.7% routed
+     - :doc:`a0-pass6`
+   * - top-13
+     - 428f8c7 and later (flow)
+     - lmu_top on the a0-pass5 views
+     - detailed route (see the record)
+     - 48,206 placed
+     - -162.3 (placed), -179.0 (tree), -133.2 (global route)
+     - -56,210 (global route)
+     - +7.7 (FF, tree), -18.6 (FF, global route)
+     - 0
+     - see the record
+     - 56.8% of the L placed
+     - :doc:`top-13`
 
 The a0-pass2 rows are the routed partitions that the README quotes, built
 from the RTL before the freeze; the freeze-trial rows took the frozen RTL of
