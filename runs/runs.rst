@@ -580,13 +580,13 @@ macros over the core.
    * - top-13
      - 428f8c7 and later (flow)
      - lmu_top on the a0-pass5 views
-     - detailed route (see the record)
-     - 48,206 placed
-     - -162.3 (placed), -179.0 (tree), -133.2 (global route)
-     - -56,210 (global route)
-     - +7.7 (FF, tree), -18.6 (FF, global route)
+     - GDS without the ECO stage, partial sign-off: SIGNOFF FAIL, 15 passed
+     - 48,206 placed, 60,096 routed
+     - -162.3 (placed), -179.0 (tree), -133.2 (global route), -169.4 (sign-off)
+     - -56,210 (global route), -56,537 (routed)
+     - +7.7 (FF, tree), -18.6 (FF, global route), -23.3 (FF, sign-off)
      - 0
-     - see the record
+     - 606 (router at its cap); DRC not ended
      - 56.8% of the L placed
      - :doc:`top-13`
 

@@ -82,3 +82,92 @@ is far from met, which the flow's rule says should stop a run here. The
 run went on to detailed routing on purpose, because the strap-end shorts,
 the M6 pads, LVS, IR and the port buffers of top-9 can only be judged on a
 routed top, and none of those depends on the die-spanning paths.
+
+Detailed route
+--------------
+
+The router ran its cap of 24 passes on eight threads (2 h 12 min, on a
+machine shared with the inbound partition's route and sign-off, CI and a
+trial placement)::
+
+  passes      0      1     2     3     4    5    6    7   ...  23
+  violations  28966  7818  7034  1276  964  890  872  855 ...  606
+
+Of the 606 left, 318 are RECTONLY markers on M5 where the clock trunk's and
+feeds' doubled wires jog or meet a via (``clock_trunk_2_net`` at (202.85,
+101.01) um, the lane and inbound driver nets at the partitions' edges), and
+about 275 lie on the lanes' north edge at y = 142.56 um: M5 spacing and
+end-of-line faults between the top's VSS strap ends and lane pins such as
+``lane_flit[724]`` and ``done_data[11]``, with M3 and M4 shorts beside them.
+The strap ends below the partitions' south edges, cut back since top-10,
+are clean; 13 others are scattered. Both causes have a change in the flow
+(commit e4abf2f): the strap ends are cut back from the north edges too
+(228 straps and 708 vias on a floorplan trial, against 160 and 436), and
+the trunk's wide rule stays off for the detailed route, since the tree was
+balanced on single-width estimates. Neither has been routed yet.
+
+The final stage, on the extracted route, read::
+
+  slow max: worst slack -168.7 ps, tns -56537.3 ps
+  slow min: worst slack -26.2 ps, tns -109.3 ps
+  fast max: worst slack 59.0 ps, tns 0.0 ps
+  fast min: worst slack -23.3 ps, tns -588.8 ps
+  utilization 43.4% (cells, taps and macros over 164025 um2 of core)
+  cells 60096: LVT 46992, RVT 11067, SLVT 2037 (3.4%)
+
+The top ran with ``ECO=0``, so no repair followed the route.
+
+A second top
+------------
+
+A second top with both changes (flow at e4abf2f) started on the a0-pass6
+views in a build folder of its own and reached the tree stage: setup
+-174.8 ps and hold +8.0 ps on the fitted estimate, top registers 486.4 to
+585.0 ps, port registers -20.5 to +51.9 ps from the mean (8 beyond
+47.15 ps). It was stopped in its global route to give the cores to this
+run's route and sign-off.
+
+Sign-off
+--------
+
+A partial sign-off run (``--only`` every group but the function group and
+DRC, ``-j 8 --record``) read the routed top on its own; a DRC run of its
+own had not ended when this record was written. The verdict was
+``SIGNOFF FAIL lmu_top: 15 passed; failed: lvs, clocks, electrical,
+goals; open: routing, ir, slack``. The goals fail only because the bench
+figures that they name were not measured in a partial run.
+
+==============================  ===========================  ===========================
+sign-off item                   top-9                        top-13
+==============================  ===========================  ===========================
+setup, SS                       -376.7 ps, 2,043 endpoints   -169.4 ps, 1,498 endpoints
+output setup, SS                -136.1 ps                    -72.8 ps
+hold, FF                        -85.6 ps, 1,816 endpoints    -23.3 ps, 79 endpoints
+slew over 320 ps, SS            1,402 pins                   735 pins
+capacitance                     7 pins over                  pass
+port buffers                    1,276 ports without          pass
+clock slew                      pass                         244.7 ps at 14 spare flops
+port skew, SS                   142.4 ps                     65.9 ps, 32 registers over
+IR drop, VDD / VSS              3.51% / 3.34%                4.41% / 3.68%
+router violations, shorts       227, 88                      606, 1
+LVS                             4 shorts                     not traced (inbound GDS)
+==============================  ===========================  ===========================
+
+The IR files show how the command feeds a hardened block. Each block is
+reported at one node, but ``ir/VDD.current.csv`` spreads its current over
+its supply pins: 61.6 mA crosses the 192 M6-to-M7 via arrays over lane 3
+(at most 1.7 mA each) and 74.1 mA the 253 over the inbound partition (at
+most 3.1 mA). So the drop is the top grid's, not a lumping by the command,
+and no ``tool:`` row is needed. Those arrays are two cuts wide on M7 straps
+of 0.288 um, one pair every 10.8 um; wider and denser straps over the
+partitions are the next change to try.
+
+LVS did not trace: the top's GDS carries a0-pass5's inbound layout, from
+the views that the top was built on, while the configuration names the
+inbound partition's final GDS, which a0-pass6 has replaced. The spare
+flops' clock slew comes from nets that the tree stage does not buffer, and
+the 32 early port registers belong to the receive unit.
+
+Not run on the routed top: DRC (started, not ended), the function group,
+flat timing, the IR sum, the shift-hold run, the scan flush, the B0
+reserve and the B0 ECO.

@@ -11,7 +11,7 @@ ASAP7 at 943 ps (1.06 GHz) as three hardened levels: the out-lane partition
 `lmu_inbound`, and the top `lmu_top` with the adapter arbitration, the slice
 command paths and the register ring. There are 25 SRAM macros.
 
-![The top level placed in run top-12: its own cells in blue, the partitions of run a0-pass5 drawn from their routed layouts in white with their register-file macros](doc/images/lmu_top_place.png)
+![The top level routed in run top-13 (drawn by flow/picture.py from its final DEF): its own cells in blue, the partitions of runs a0-pass5 and a0-pass6 drawn from their routed layouts in white with their register-file macros, the adapter notch in black](doc/images/lmu_top_final.png)
 
 The specification is in [doc/](doc/index.rst): the plan with floorplan,
 clocking and sizes (`doc/plan.rst`), the interface specification
@@ -21,26 +21,23 @@ integration notes and the design review table. Run records are in
 
 ## Status
 
-**The design is not signed off, and release 1.0 is not declared.** Of the
-three levels, the out-lane partition ends `SIGNOFF PASS` (run a0-pass5,
-28 checks passed, with its ECO stage). The inbound partition, rebuilt in
-the same run, ends `SIGNOFF OPEN` with 27 checks passed: after its ECO
-stage it meets setup, hold and slew, and only its clock slew and port skew
-miss, at one register whose fix is in the flow but not yet in a routed
-database. The top (run top-12) has been rebuilt on those
-partitions with a designed clock tree and has not yet been through
-detailed routing or a whole sign-off run, so every top item of
-`signoff/pending` still rests on run top-9. Stepping B0 has its sources,
-bench and ECO script, and one routed trial on the lane that is not yet
-metal-only through M1 (`runs/b0-stepping.rst`).
+**The design is not signed off, and release 1.0 is not declared.** Both
+partitions are signed off: the out-lane ends `SIGNOFF PASS` with 29 checks
+passed (run a0-pass5's database, run again with the bench at 3d1f0cb and
+its two fault patches), and the inbound partition ends `SIGNOFF PASS` with
+28 (run a0-pass6, which rebuilt it from the tree stage with the clock
+fix). The top (run top-13) is routed for the first time with its planned clock tree and the current RTL, and is far from sign-off: a partial sign-off run fails setup by 169.4 ps, hold by 26.2 ps, slew, clock, IR, routing and LVS checks, each with its cause in `signoff/pending`. Stepping B0 on the lane is metal-only: the GDS XOR finds
+every layer through M1 equal to A0, and its whole sign-off run is `OPEN`
+only on the `frozen` check's count of one new V1 cut, a `tool:` row of
+`signoff/pending` (run b0-lane-2).
 
-Figures name their runs: a0-pass5 (partitions; out-lane flow at commit
-add5dec with the ECO stage of 2e31f4e, inbound at 690768d with the same
-ECO stage), top-11 (the top's tree on early views, commit fd58f5e), top-12
-(the top on a0-pass5's views, commit a2b6334), and the function checks of
-commit 03952db, except the out-lane's mutant figures, which are from the
-bench at 3d1f0cb. `runs/runs.rst` lists every run, and `runs/signoff.csv`
-holds the figures that `signoff run --record` wrote.
+Figures name their runs: a0-pass5 (out-lane flow at commit add5dec with
+the ECO stage of 2e31f4e), a0-pass6 (inbound, flow at 27e5e42 from the tree
+stage on), top-13 (the top on the a0-pass5 views, flow at 428f8c7 and the
+commits that its record lists), b0-lane-2, and the function checks of
+commit 03952db, except the out-lane's, which are from the bench at
+3d1f0cb. `runs/runs.rst` lists every run, and `runs/signoff.csv` holds the
+figures that `signoff run --record` wrote.
 
 ## Targets and results
 
@@ -50,24 +47,24 @@ through it is an estimate.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | PASS, 28 passed | OPEN, 27 passed (clocks) | OPEN, 20 passed (top-9) | a0-pass5, top9b |
-| setup WNS, sign-off | not negative | +2.3 ps | +1.6 ps | -376.7 ps (top-9) | a0-pass5, top9b |
-| hold WNS, sign-off (FF, both modes) | not negative | +5.2 ps | +3.8 ps | -85.6 ps (top-9) | a0-pass5, top9b |
-| setup / hold after the tree | (flow) | -0.7 / +7.1 ps | -26.3 / +4.1 ps | -4.3 / +6.5 ps | a0-pass5, top-12 |
-| setup WNS at global route | (flow) | -8.7 ps | -6.0 ps | -65.4 ps before the stage's repair | a0-pass5, top-12 |
-| global-route overflow, router violations | none | 0, 0 | 0, 0 | 0 (top-11, top-12); 227 router violations (top-9) | a0-pass5, top-9 |
-| slew, capacitance | sign-off electrical | pass | pass | 1,402 slews over (top-9) | a0-pass5, top9b |
-| clock slew / port skew | 60 ps / 47.15 ps | 33.7 / 19.8 ps | 65.0 / 54.4 ps at one register (a0-pass5 without the tree fix) | port skew 142.4 ps (top-9); -26.0 to +23.3 ps from the mean at global route (top-11) | a0-pass5, top-9, top-11 |
-| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.71% | 0.68% | 3.51% (top-9) | a0-pass5, top9b |
-| die area | 11,900 / 16,100 um2; top box 168,500 um2 | 11,750 um2 | 15,770 um2 | 164,900 um2 (406.08 um square) | a0-pass5, top-12 |
-| partition utilization | 54% within 3 points | 53.7% | 53.6% | n/a | a0-pass5 |
-| plain channels | at most 12 um | n/a | n/a | 11.72 um | top-12 floorplan |
-| SLVT share | at most 25% | 0.8% | 0.35% | 1.3% (top-9) | a0-pass5, top-9 |
-| spare cells | 2 to 3%, every cell within 30 um | 2.81%, 14.1 um | 2.71%, 17.5 um | 2.71%, 23.1 um (top-9) | a0-pass5, top-9 |
-| B0 slack reserve (hold and race cones, install grant) | at least 120 ps | 313.4 / 201.6 ps | n/a | 524.4 ps placed (install grant) | a0-pass5, top-12 |
-| scan chains | at most about 1,000 flops | 6 x 864 | 8 x 910 to 911 | 9 core chains (not yet stitched in a routed top) | a0-pass5 |
-| scan shift simulation | no miscompare | pass (5,184 flops) | pass (7,286 flops) | pass (top-9, 40 chains) | a0-pass5, top-9 |
-| shift hold, scan_en 1, test_mode free | no miss, no unclocked scan flop | +17.8 ps SS, +3.9 ps FF | +20.4 ps SS, +2.1 ps FF (database before its ECO stage) | not run (no routed top) | a0-pass5 |
+| whole sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 28 passed | FAIL, 15 passed (partial run: no function group, no DRC) | a0-pass5 (run again at 3d1f0cb), a0-pass6, top-13 |
+| setup WNS, sign-off | not negative | +2.3 ps | +4.6 ps | -169.4 ps | a0-pass5, a0-pass6, top-13 |
+| hold WNS, sign-off (FF, both modes) | not negative | +5.2 ps | +3.7 ps | -26.2 ps at SS, -23.3 ps at FF | a0-pass5, a0-pass6, top-13 |
+| setup / hold after the tree | (flow) | -0.7 / +7.1 ps | -5.5 / +5.7 ps | -179.0 / +7.7 ps (fitted wire estimate) | a0-pass5, a0-pass6, top-13 |
+| setup WNS at global route | (flow) | -8.7 ps | -6.6 ps | -133.2 ps | a0-pass5, a0-pass6, top-13 |
+| global-route overflow, router violations | none | 0, 0 | 0, 0 | 0, 606 at the cap of 24 passes | a0-pass5, a0-pass6, top-13 |
+| slew, capacitance | sign-off electrical | pass | pass | 735 slews over at SS; capacitance and port buffers pass | a0-pass5, a0-pass6, top-13 |
+| clock slew / port skew | 60 ps / 47.15 ps | 33.7 / 19.8 ps | 59.2 / 33.4 ps | 244.7 ps at 14 spare flops / 65.9 ps | a0-pass5, a0-pass6, top-13 |
+| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.71% | 0.68% | 4.41% VDD at lane 3, 3.68% VSS at the inbound partition | a0-pass5, a0-pass6, top-13 |
+| die area | 11,900 / 16,100 um2; top box 168,500 um2 | 11,750 um2 | 15,770 um2 | 164,900 um2 (406.08 um square) | a0-pass5, a0-pass6, top-13 |
+| partition utilization | 54% within 3 points | 53.7% | 53.7% | n/a | a0-pass5, a0-pass6 |
+| plain channels | at most 12 um | n/a | n/a | 11.72 um | top-13 floorplan |
+| SLVT share | at most 25% | 0.8% | 0.3% | 3.4% | a0-pass5, a0-pass6, top-13 |
+| spare cells | 2 to 3%, every cell within 30 um | 2.81%, 14.1 um | 2.71%, 17.5 um | 2.73%, 21.8 um (placed) | a0-pass5, top-13 |
+| B0 slack reserve (hold and race cones, install grant) | at least 120 ps | 313.4 / 201.6 ps | n/a | 521.1 ps placed (install grant) | a0-pass5, top-13 |
+| scan chains | at most about 1,000 flops | 6 x 864 | 8 x 910 to 911 | 9 core chains and a ring chain, stitched in top-13 | a0-pass5 |
+| scan shift simulation | no miscompare | pass (5,184 flops) | pass (7,286 flops) | not run on top-13 | a0-pass5, a0-pass6 |
+| shift hold, scan_en 1, test_mode free | no miss, no unclocked scan flop | +17.8 ps SS, +3.9 ps FF | +17.7 ps SS, +4.7 ps FF | not run on top-13 | a0-pass5, a0-pass6 |
 | four-state simulation | no unknown control output after reset | | | pass (RTL, 23,386 samples) | commit 03952db |
 | line / branch coverage | 90% | 99.1 / 98.8% | 99.6 / 98.3% | 99.0 / 98.3% | a0-pass5, 03952db |
 | mutants, all / control | 85% / 70% | 29 of 30 / 17 of 20 (bench at 3d1f0cb) | 28 of 30 / 20 of 20 | 28 of 30 / 18 of 20 | a0-pass5, 03952db |
@@ -86,6 +83,9 @@ through the bench at 3d1f0cb.
 - The lane registers its landing check at the pins, which removed the
   -47.7 ps path of a0-pass4; with the ECO stage, now converging on the lane
   too, the lane is signed off (a0-pass5).
+- The inbound partition is signed off (a0-pass6): the tree stage moves
+  registers off branching clock nets, which took its clock slew from 65.0
+  to 59.2 ps and its port skew from 54.0 to 33.4 ps.
 - The epoch and the busy-reset count cross to the ring as Gray counts, and
   the top holds every core reset for at least three cycles, so no command
   from before a reset is taken after it (bench run `epoch_reads`, 29 core
@@ -100,6 +100,14 @@ through the bench at 3d1f0cb.
   kept for it in the centre channel, taps with their own fed wires, and
   partitions levelled by their views' insertion delay (runs top-11, top-12;
   `doc/images/lmu_top_tree.png`).
+- Every switching top port that meets a partition pin or a flop has a
+  buffer, and no top pin breaks the capacitance limit (sign-off electrical,
+  top-13). The global-route stage no longer stalls: it repairs on the fitted
+  wire estimate and routes once (top-13, 14 min 21 s).
+- The hand-off target (`make handoff`) collects each built level's views,
+  parasitics, constraints and reports with a manifest, and fails on a
+  missing file (`make handoff-case`, run by CI). `doc/integration.rst`
+  gives the chip team the pin map, clocks, power, scan and B0 differences.
 - Scan chains of at most about 1,000 flops (eight inbound, nine top core
   chains); the shift hold run with `test_mode` free (DR-17,
   `scripts/shift_hold.tcl`) is one of the project's own checks.
@@ -111,24 +119,31 @@ through the bench at 3d1f0cb.
 
 ## Open
 
-- The top's detailed route, whole sign-off and flat timing on the new
-  partitions and tree (top-12 stopped in its global-route stage's repair,
-  which printed no progress in 45 minutes); every top row of `signoff/pending` still carries top-9's
-  figures: setup, output setup, hold, port skew, slews, the strap-end shorts
-  and DRC markers, LVS, IR at the inbound partition (3.51%) and so the IR
-  sum, and the port buffers at partition pins.
+- The top (run top-13, `runs/top-13.rst`). Setup misses by 169.4 ps on
+  die-spanning paths: the slice units' response and write logic sits north
+  of the lanes, far from the lane outputs and the slice ports it serves, so
+  the next change is their placement. Hold misses by 26.2 ps and 735 pins
+  break the slew limit because no repair followed the route. The router
+  left 606 violations: RECTONLY on the trunk's doubled M5 wires, and strap
+  ends at the lanes' north edge. Both have a change in the flow that has
+  not yet been routed. The top grid drops 4.41% (VDD, lane 3) and 3.68%
+  (VSS, inbound) against 2.25%; the partitions' current is spread over
+  their pins and crosses into the top's M7 straps through 192 to 253 via
+  arrays of two cuts each. Spare flops see 244.7 ps of clock slew, and 32
+  port registers of the receive unit are early. LVS did not trace, since
+  the top's GDS carries a0-pass5's inbound layout. DRC, flat timing, the
+  IR sum, the shift-hold run, the scan flush and the B0 reserve were not
+  run on the routed top.
 - The slice requests into the inbound partition need repeaters, limited
   detours and a level clock to close (plan, The slice request path); no
   top-only RTL change keeps the t+3 contract.
-- The inbound partition's clock slew and port skew at
-  `u_writer/wr_data[287]_reg`: fixed in the tree stage, not yet rebuilt.
 - Stepping B0 on the lane (run b0-lane-2) ends `SIGNOFF OPEN`, 28 passed:
   only the rewired nets are routed, with every other net held, and the GDS
   XOR finds all 23 layers through M1 equal to A0. Sign-off's `frozen`
   check still counts the spare output's one new V1 cut as an M1 change,
   although its enclosure lies inside the pin; that row is a `tool:` row of
   `signoff/pending`, and the XOR stands in for it. The top's B0 ECO has not
-  been routed, since no routed top had passed through the flow with it.
+  been run on a routed top.
 - Lane mutant survivors (bench at 3d1f0cb): an invalidation pick bit, the
   tracker's prescaler (two) and a `lap` term. The pick bit only changes the
   order of invalidations that wait together, and the specification gives
@@ -155,12 +170,13 @@ level, the three levels side by side; the out-lane through global placement,
 failing on an unconstrained endpoint, a constraint that matches nothing, a
 misplaced macro or an unconnected supply; the floorplan and scan check on
 the placed out-lane, and the same check on a broken case, which must fail;
-and sign-off's early constraint check on every level. The flow checks run
+sign-off's early constraint check on every level; and the hand-off
+collection on a broken build folder, which must fail. The flow checks run
 beside the function group, so CI takes the longer of the two: on commit
-4521649, from a clean clone with an empty HOME, the function group took
-15 minutes and the flow checks 9 beside it, on 15 cores shared with a top
-global route and a sign-off run. The top's function group, whose mutant
-check reads the flattened top on one Yosys thread, is the longest step.
+e4abf2f, from a clean clone with an empty HOME, all 13 steps passed in
+about 16 minutes on 15 cores shared with a top route and a trial
+placement, the out-lane's function group (9 minutes) being the longest
+step.
 
 Other targets:
 
