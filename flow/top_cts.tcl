@@ -195,9 +195,10 @@ proc feed {node x1 y1 name} {
 }
 
 # Taps
-# The top's register clock pins fall into three regions (the port strip
-# below the lanes, the strip above them, the rows north of the strip),
-# and each region is halved along its longer side until a group holds at
+# The top's register clock pins fall into five regions (the port strip
+# below the lanes, the strip above them, and north of the strip the RX gap,
+# the column west of the inbound partition and the rows above it), and
+# each region is halved along its longer side until a group holds at
 # most 600 pins and, unless it holds 60 or fewer, spans at most 100 um.
 # A group's tap buffer stands at the pin nearest its centroid, and the
 # tree builder grows the tap's net. The clock gates of a group hang on the
@@ -217,10 +218,28 @@ proc split_group {items limit span} {
     [split_group [lrange $sorted $middle end] $limit $span]]
 }
 
-set regions [dict create root {} strip {} north {}]
+# The regions north of the strip keep a group from spanning the inbound
+# partition. In run top-13 one group of 56 pins held RX gap flops and flops
+# west of and above the partition, its branches ran round the partition
+# (200 um of wire a sink), and 13 RX port flops were clocked up to 67 ps
+# after the mean.
+set inbound_box [[$block findInst u_inbound] getBBox]
+set inbound_x1 [um [$inbound_box xMax]]
+set inbound_y1 [um [$inbound_box yMax]]
+set regions [dict create root {} strip {} gap {} west {} north {}]
 foreach item [concat [lmap entry $registers {linsert $entry end register}] [lmap entry $gates {linsert $entry end gate}]] {
-  set y [lindex $item 2]
-  set region [expr {$y < $lane_y ? "root" : ($y < $half ? "strip" : "north")}]
+  lassign $item - x y
+  if {$y < $lane_y} {
+    set region root
+  } elseif {$y < $half} {
+    set region strip
+  } elseif {$y >= $inbound_y1} {
+    set region north
+  } elseif {$x >= $inbound_x1} {
+    set region gap
+  } else {
+    set region west
+  }
   dict lappend regions $region $item
 }
 set tap_nets {}
