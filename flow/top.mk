@@ -84,7 +84,7 @@ top-floorplan: top-abstracts
 top-place: top-floorplan
 	$(MAKE) -f flow/top.mk $(TOP_BUILD)/3_place.odb
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb flow/top_place.tcl flow/top_rc.tcl flow/top_trunk_rows.tcl flow/platform.tcl flow/settings.tcl \
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb flow/top_place.tcl flow/top_rc.tcl flow/top_trunk_rows.tcl flow/top_keepout.tcl flow/platform.tcl flow/settings.tcl \
   $(wildcard constraints/lmu_top*.sdc) $(TOP_SLOW_LIBS)
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) $(OPENROAD) -no_init -exit flow/top_place.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1 \
@@ -112,7 +112,7 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/3_place.odb flow/picture.py
 # with the top's own clock tree and global route. The top's placement is its
 # own rule above, so that flow leaves it as it is.
 TOP_STAGES := CTS_TCL=flow/top_cts.tcl GRT_TCL=flow/top_grt.tcl \
-  CTS_DEPS="flow/top_rc.tcl flow/scan_reorder.tcl flow/top_hold.tcl flow/top_trunk_rows.tcl flow/top_clock_report.tcl flow/top_clock_tree.tcl" \
+  CTS_DEPS="flow/top_rc.tcl flow/scan_reorder.tcl flow/top_hold.tcl flow/top_trunk_rows.tcl flow/top_keepout.tcl flow/top_clock_report.tcl flow/top_clock_tree.tcl" \
   GRT_DEPS="flow/top_rc.tcl flow/top_clock_report.tcl flow/top_clock_tree.tcl" \
   ROUTE_TCL=flow/top_route.tcl ROUTE_DEPS=flow/route.tcl
 

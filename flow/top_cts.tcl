@@ -10,6 +10,7 @@ read_sdc $sdc
 source flow/top_clock_report.tcl
 source flow/top_trunk_rows.tcl
 source flow/top_clock_tree.tcl
+source flow/top_keepout.tcl
 set block [ord::get_db_block]
 set units [[$block getTech] getDbUnitsPerMicron]
 
@@ -430,9 +431,10 @@ repair_timing -setup -repair_tns 100
 source flow/top_hold.tcl
 set hold_lines [top_repair_hold 10 15]
 global_connect
-# Repair puts buffers along long wires, over the partitions too, where the
-# nearest row can lie 70 um away (half a lane's height), so the legalizer
-# may move a cell that far.
+# Repair puts buffers along long wires, over the partitions and the notch
+# too, and these go to the edge first (flow/top_keepout.tcl). The
+# legalizer may still move a cell far where the rows there are full.
+keepout_move
 detailed_placement -max_displacement {1500 300}
 trunk_row_blockages
 optimize_mirroring

@@ -39,6 +39,7 @@ set strip_mid [expr {($lane_top + $half) / 2.0}]
 # Clock trunk rows closed to the placer
 source flow/top_trunk_rows.tcl
 trunk_row_blockages
+source flow/top_keepout.tcl
 
 # Flop banks
 # A bank is the set of flops that sit right behind a group of ports or
@@ -214,6 +215,7 @@ global_placement -timing_driven -density 0.60
 foreach inst $seeds {
   $inst setPlacementStatus PLACED
 }
+keepout_move
 
 # Tie cells beside their loads
 foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
@@ -270,9 +272,10 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
 # Legalization
-# Repair puts buffers along long wires, over the partitions too, where the
-# nearest row can lie 70 um away (half a lane's height), so the legalizer
-# may move a cell that far.
+# Repair puts buffers along long wires, over the partitions and the notch
+# too, and these go to the edge first (flow/top_keepout.tcl). The
+# legalizer may still move a cell far where the rows there are full.
+keepout_move
 detailed_placement -max_displacement {1500 300}
 optimize_mirroring
 check_placement -verbose
