@@ -424,16 +424,17 @@ and every east-west top net.
 ==================  ======================  ================  ==============================
 region              x (um)                  y (um)            holds
 ==================  ======================  ================  ==============================
-port strip          0 to 406.08             0 to 12.96        port buffers and flops of the
-                                                              slice and directory paths,
-                                                              response merges
+port strip          0 to 406.08             0 to 12.96        port buffers, slice command
+                                                              queues and the flops of the
+                                                              slice and directory paths
 lane 0 to lane 3    3.46, 105.84, 208.22    12.96 to 142.56   ``lmu_out_lane`` x 4, slice
                     and 310.61, each                          order
                     90.67 wide
 channels            11.72 um between lanes  12.96 to 142.56   clock trunk and ``dir_*`` in the
                                                               centre one (196.51 to 208.22)
-strip               0 to 406.08             142.56 to 203.04  merges, arbiter, distribution,
-                                                              ack routing, landing checks
+strip               0 to 406.08             142.56 to 203.04  response and pair merges,
+                                                              arbiter, distribution, ack
+                                                              routing, landing checks
 inbound             65.23 to 190.83         203.04 to 328.59  ``lmu_inbound``
 RX gap              190.83 to 203.04        203.04 to 328.59  the top's RX flops and decoder
 ring block          0 to 65.23, and above   203.04 to 406.08  ring node, registers, crossings
@@ -631,12 +632,14 @@ feeds take a rule of double width and spacing on M5 to M7 for the detailed
 router. The global router lays every clock net ahead of the others, and
 these on M5 to M7, but without the rule, whose tracks it miscounts.
 
-The taps split the top's register clock pins by region (port strip, strip,
-rows north of the strip) into groups of at most 600 pins that span at most
-100 um, unless a group holds 60 pins or fewer. A tap buffer stands at the
-pin nearest its group's centroid, and only below it does the tree builder
-grow a tree. The clock gates hang on their tap's input, beside the tap
-buffer, so that a gated branch starts where a free one does.
+The taps split the top's register clock pins by region into groups of at
+most 600 pins that span at most 100 um, unless a group holds 60 pins or
+fewer. The regions are the port strip, the strip, and north of the strip
+the RX gap, the column west of the inbound partition and the rows above it,
+so that no group spans the partition. A tap buffer stands at the pin
+nearest its group's centroid, and only below it does the tree builder grow
+a tree. The clock gates hang on their tap's input, beside the tap buffer,
+so that a gated branch starts where a free one does.
 
 Every tap, gate and partition clock pin is then brought to the latest of
 them by x4 buffers ahead of its input. A tap or a gate counts as the mean

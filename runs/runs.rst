@@ -565,6 +565,18 @@ macros over the core.
      - not run
      - 56.5% of the L placed
      - :doc:`top-12`
+   * - top-place trials
+     - ad59a03 (trial 2's flow); ccccdef with one change per trial
+     - lmu_top on the a0-pass5 views
+     - tree stage, four trials against top-13 (keep-out move, tree regions, seeded slice units, timing weights) and a rerun of trial 2 on ad59a03
+     - 48,269 placed (trial 2)
+     - -61.1 (placed), -69.5 (tree), trial 2
+     - -3,320 (placed), -11,763 (tree), trial 2
+     - +7.1 (FF, tree), trial 2
+     - not run
+     - not run
+     - 56.8% of the L placed
+     - :doc:`top-place-trials`
 
 The a0-pass2 rows are the routed partitions that the README quotes, built
 from the RTL before the freeze; the freeze-trial rows took the frozen RTL of
