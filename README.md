@@ -121,8 +121,13 @@ through the bench at 3d1f0cb.
 
 - The top (run top-13, `runs/top-13.rst`). Setup misses by 169.4 ps on
   die-spanning paths: the slice units' response and write logic sits north
-  of the lanes, far from the lane outputs and the slice ports it serves, so
-  the next change is their placement. Hold misses by 26.2 ps and 735 pins
+  of the lanes, far from the lane outputs and the slice ports it serves.
+  Most of that loss came from buffers that the legalizer moved up to 148 um
+  off their nets from over the notch and the partitions; a keep-out move
+  before each legalization, now in the flow, reads -69.5 ps after the tree
+  stage against -179.0 ps on the same estimate, with every port register
+  within 18.3 ps of the mean (`runs/top-place-trials.rst`), not yet routed.
+  Hold misses by 26.2 ps and 735 pins
   break the slew limit because no repair followed the route. The router
   left 606 violations: RECTONLY on the trunk's doubled M5 wires, and strap
   ends at the lanes' north edge. Both have a change in the flow that has
@@ -130,7 +135,7 @@ through the bench at 3d1f0cb.
   (VSS, inbound) against 2.25%; the partitions' current is spread over
   their pins and crosses into the top's M7 straps through 192 to 253 via
   arrays of two cuts each. Spare flops see 244.7 ps of clock slew, and 32
-  port registers of the receive unit are early. LVS did not trace, since
+  port registers of the receive unit are early in the routed top. LVS did not trace, since
   the top's GDS carries a0-pass5's inbound layout. DRC, flat timing, the
   IR sum, the shift-hold run, the scan flush and the B0 reserve were not
   run on the routed top.
