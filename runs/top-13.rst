@@ -132,7 +132,7 @@ Sign-off
 
 A partial sign-off run (``--only`` every group but the function group and
 DRC, ``-j 8 --record``) read the routed top on its own; a DRC run of its
-own had not ended when this record was written. The verdict was
+own ended later (below). The verdict was
 ``SIGNOFF FAIL lmu_top: 15 passed; failed: lvs, clocks, electrical,
 goals; open: routing, ir, slack``. The goals fail only because the bench
 figures that they name were not measured in a partial run.
@@ -168,6 +168,12 @@ inbound partition's final GDS, which a0-pass6 has replaced. The spare
 flops' clock slew comes from nets that the tree stage does not buffer, and
 the 32 early port registers belong to the receive unit.
 
-Not run on the routed top: DRC (started, not ended), the function group,
+The DRC run (``--only drc -j 4``) failed with no M6.W.2 marker left, so
+the four-row landing pads of top-10 hold. Its markers are 174 M5.AUX.3
+bends and 59, 64 and 34 even-multiple widths on M5, M6 and M7 on the
+clock trunk's doubled wires, 38 M5.S.1 and 28 M5.S.2 spacing markers at
+the lanes' north edge, and the same inbound GDS difference as LVS.
+
+Not run on the routed top: the function group,
 flat timing, the IR sum, the shift-hold run, the scan flush, the B0
 reserve and the B0 ECO.

@@ -136,9 +136,11 @@ through the bench at 3d1f0cb.
   their pins and crosses into the top's M7 straps through 192 to 253 via
   arrays of two cuts each. Spare flops see 244.7 ps of clock slew, and 32
   port registers of the receive unit are early in the routed top. LVS did not trace, since
-  the top's GDS carries a0-pass5's inbound layout. Its DRC run had not
-  ended when this was written, and flat timing, the IR sum, the shift-hold
-  run, the scan flush and the B0 reserve were not run on the routed top.
+  the top's GDS carries a0-pass5's inbound layout. DRC has no M6 pad
+  marker left; its markers are bends and even-multiple widths on the
+  doubled clock wires and spacing at the lanes' north edge, the two causes
+  above. Flat timing, the IR sum, the shift-hold run, the scan flush and
+  the B0 reserve were not run on the routed top.
 - The slice requests into the inbound partition need repeaters, limited
   detours and a level clock to close (plan, The slice request path); no
   top-only RTL change keeps the t+3 contract.
