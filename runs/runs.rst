@@ -586,7 +586,7 @@ macros over the core.
      - -56,210 (global route), -56,537 (routed)
      - +7.7 (FF, tree), -18.6 (FF, global route), -23.3 (FF, sign-off)
      - 0
-     - 606 (router at its cap); DRC not ended
+     - 606 (router at its cap); DRC fail (clock wires, strap ends), no M6.W.2
      - 56.8% of the L placed
      - :doc:`top-13`
    * - top-place trials
