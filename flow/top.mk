@@ -113,7 +113,7 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/3_place.odb flow/picture.py
 # own rule above, so that flow leaves it as it is.
 TOP_STAGES := CTS_TCL=flow/top_cts.tcl GRT_TCL=flow/top_grt.tcl \
   CTS_DEPS="flow/top_rc.tcl flow/scan_reorder.tcl flow/top_hold.tcl flow/top_trunk_rows.tcl flow/top_keepout.tcl flow/top_clock_report.tcl flow/top_clock_tree.tcl" \
-  GRT_DEPS="flow/top_rc.tcl flow/top_clock_report.tcl flow/top_clock_tree.tcl" \
+  GRT_DEPS="flow/top_rc.tcl flow/top_keepout.tcl flow/top_clock_report.tcl flow/top_clock_tree.tcl" \
   ROUTE_TCL=flow/top_route.tcl ROUTE_DEPS=flow/route.tcl
 
 # TOP_FINAL_TARGET stops the chain earlier (grt, route) for a probe.

@@ -338,6 +338,55 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
 foreach blockage $band_blockages {
   odb::dbBlockage_destroy $blockage
 }
+
+# Spare flops on a leaf of their own
+# A spare flop takes the clock net of the register nearest to it when the
+# scan stage adds it, and the tree builder hung some of them from branch
+# nets rather than leaves: in run top-13, 10 spare flops sat on one level-2
+# branch of tap 4, and 14 spare flops' clock pins read 244.7 ps of slew at
+# sign-off against 60 ps. Spare flops on a net that also drives clock
+# buffers, or more than 30 um from their driver, get a BUFx4 beside them,
+# one for each cluster and net.
+set spare_groups {}
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop* [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  regexp {^(spare_[^_]+)_} [$inst getName] - cluster
+  dict lappend spare_groups "[$net getName] $cluster" $pin
+}
+set spare_buffers 0
+dict for {key pins} $spare_groups {
+  lassign $key net_name cluster
+  set net [$block findNet $net_name]
+  set driver ""
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set branch 1
+    }
+  }
+  set xs [lmap pin $pins {lindex [clock_centre [$pin getInst]] 0}]
+  set ys [lmap pin $pins {lindex [clock_centre [$pin getInst]] 1}]
+  set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set far 0
+  if {$driver ne ""} {
+    lassign [clock_centre $driver] dx dy
+    set far [expr {abs($dx - $cx) + abs($dy - $cy) > 30.0}]
+  }
+  if {$branch || $far} {
+    clock_buffer BUFx4_ASAP7_75t_L $net $pins $cx $cy clock_${cluster}_[incr spare_buffers]
+  }
+}
+puts "spare flops: $spare_buffers leaf buffers"
 detailed_placement -max_displacement {1500 300}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

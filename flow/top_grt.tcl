@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 set units [[$block getTech] getDbUnitsPerMicron]
 
 source flow/top_rc.tcl
+source flow/top_keepout.tcl
 
 # Routing resources
 # M1 is left to pin access, and M2 carries the follow-pins, so both keep
@@ -73,6 +74,10 @@ proc legalize_around {held} {
   foreach inst $held {
     $inst setPlacementStatus LOCKED
   }
+  # Repair buffers over the notch, the inbound partition or the lanes' band
+  # go to the nearest useful edge first, as in the placement and tree
+  # stages (flow/top_keepout.tcl).
+  keepout_move
   # Repair puts buffers along long wires, over the partitions too, where
   # the nearest row can lie 70 um away (half a lane's height), so the
   # legalizer may move a cell that far.

@@ -40,13 +40,22 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
-# Their M6 supply pins meet narrow M7 straps, which rise to the M8 straps.
+# Their M6 supply pins meet M7 straps, which rise to the M8 straps.
 # Stacked vias from M6 to M9 would need M7 pads as wide as an M9 strap,
-# which took a third of the M7 tracks over the lanes; these straps take
-# about 6%.
+# which took a third of the M7 tracks over the lanes.
+# In run top-13 the straps were 0.288 um wide with one pair every 10.8 um
+# (6% of M7), and sign-off read 4.41% of drop at lane 3 against 2.25%.
+# Its ir/VDD.current.csv shows where: the block's current leaves each M6
+# pin at one column and runs along the pin to the nearest strap (2.4 mA
+# over 3.5 um of the 0.288 um pin, some 11 mV), then through a two-cut
+# M6-M7 array (1.7 mA at 4.1 ohm, 7 mV), while the top's own cells beside
+# the lane read 3.5 mV. A pair every 5.4 um halves the longest run along
+# a pin, and 0.544 um straps double the cuts of each array; together they
+# take about 20% of M7 over the partitions, where M7 carries 11% of the
+# top's routing (run top-13's global route).
 define_pdn_grid -name partitions -macro -voltage_domains CORE \
   -cells {lmu_out_lane lmu_inbound} -grid_over_pg_pins
-add_pdn_stripe -grid partitions -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 4.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.114 0.114}
 
