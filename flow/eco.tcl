@@ -309,12 +309,19 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # Should the router still find a pin with no access point, that pin's
 # cell loses the wires of all its nets and the router runs again, at most
 # three times.
+# The top's route stage stops at a cap of passes with violations left, which
+# a default route here would work on for up to 64 passes, so the same cap
+# applies (flow/top_route.tcl).
+set eco_route_cap {}
+if {$level eq "lmu_top"} {
+  set eco_route_cap [list -droute_end_iter [expr {[info exists ::env(TOP_ROUTE_END_ITER)] ? $::env(TOP_ROUTE_END_ITER) : 24}]]
+}
 proc eco_route {} {
   for {set round 1} {$round <= 4} {incr round} {
     set ::eco_drt_output {}
     # tee runs its command as a list, without substitution, so the command
     # is built here.
-    set command [list detailed_route -output_drc $::build/5_eco.drc.rpt -verbose 1]
+    set command [list detailed_route -output_drc $::build/5_eco.drc.rpt -verbose 1 {*}$::eco_route_cap]
     if {![catch {tee -variable ::eco_drt_output $command} message]} {
       return
     }
@@ -340,7 +347,7 @@ proc eco_route {} {
 eco_route
 if {[check_antennas -report_file $build/5_eco.antenna.rpt]} {
   repair_antennas -iterations 3
-  detailed_route -output_drc $build/5_eco.drc.rpt -verbose 1
+  detailed_route -output_drc $build/5_eco.drc.rpt -verbose 1 {*}$eco_route_cap
   check_antennas -report_file $build/5_eco.antenna.rpt
 }
 write_db $build/5_eco.odb
