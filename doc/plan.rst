@@ -603,10 +603,17 @@ Power grid
 Every level has M1 rails and M2 follow-pins at the 0.54 um row pitch, and M5
 (0.12 um) and M6 (0.288 um) straps at a 5.4 um pitch, with M5 straps at
 2.7 um over each SRAM's M4 rails. The partitions' supply pins are their M6
-straps. The top adds M7 straps of 0.288 um at 10.8 um over each partition,
-joined to its M6 pins, and a full M8 and M9 mesh of 1.6 um straps at
-10.8 um, joined to the top's own M5 straps through via stacks of at most four
-rows of cuts. The chiplet's power bumps are modelled as one pad per rail
+straps. The top adds M7 straps of 0.544 um, a pair every 5.4 um, over each
+partition, joined to its M6 pins, and a full M8 and M9 mesh of 1.6 um straps
+at 10.8 um, joined to the top's own M5 straps through via stacks of at most
+four rows of cuts.
+
+A partition's current reaches the top's mesh along its M6 pins to the
+nearest M7 strap and up through the M6-to-M7 arrays, so those two carry
+most of its drop. With M7 straps of 0.288 um every 10.8 um (run top-13) a
+lane read 4.41% at sign-off while the top's own cells beside it read 0.5%.
+The straps now take about 20% of M7 over the partitions, where M7 is the
+only layer the top can route on. The chiplet's power bumps are modelled as one pad per rail
 every 50 um, and each pad is given to sign-off as feed points along the M9
 straps under it, not as a single point.
 
