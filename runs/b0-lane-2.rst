@@ -106,3 +106,13 @@ place, and 26 markers where the spare output's net is laid over the tie
 net). The held clock nets keep their own spacing rule in A0, but the
 scratch router held the rewired nets only to the LEF's spacing from them,
 as sign-off's ``routing`` check also does.
+
+Run again with sign-off 1.6d
+----------------------------
+
+Run b0-lane-2r ran the whole B0 sign-off of the lane again with sign-off
+1.6d, on the same B0 database and in an output folder of its own. The
+verdict is unchanged (``SIGNOFF OPEN``), and the ``frozen`` check still
+reads the same single change::
+
+    fail layer/M1: 1 changes: b0_hold_0 (VIA12 new at 61.263 56.475)

@@ -601,6 +601,30 @@ macros over the core.
      - not run
      - 56.8% of the L placed
      - :doc:`top-place-trials`
+   * - b0-lane-2r
+     - bb1ea2a
+     - lmu_out_lane, stepping B0
+     - whole sign-off of b0-lane-2's database again with sign-off 1.6d: SIGNOFF OPEN, ``frozen`` open (the same new V1 cut)
+     - 34,506
+     - as b0-lane-2
+     - as b0-lane-2
+     - as b0-lane-2
+     - n/a
+     - as b0-lane-2
+     - 53.7%
+     - :doc:`b0-lane-2`
+   * - top-15
+     - 64de3d5
+     - lmu_top on the a0-pass5 (lane) and a0-pass6 (inbound) views
+     - global route; detailed route stopped in its third pass when the machine was replaced
+     - 48,256 placed
+     - -69.3 (placed), -95.0 (tree), -34.3 (global route)
+     - -6,300 (tree), -2,830 (global route)
+     - +7.4 (FF, tree), -22.1 (FF, global route)
+     - 0
+     - 5,837 after the router's second pass
+     - 56.8% of the L placed
+     - :doc:`top-15`
 
 The a0-pass2 rows are the routed partitions that the README quotes, built
 from the RTL before the freeze; the freeze-trial rows took the frozen RTL of

@@ -1,0 +1,62 @@
+Top 15: keep-out moves, tree regions and the new M7 straps
+==========================================================
+
+Run top-15 built the top from its synthesis on the routed views of a0-pass5
+(out-lane) and a0-pass6 (inbound), on eight threads, with the flow at
+commit 64de3d5. Against top-13 it carries four changes:
+
+* a keep-out move before every legalization, so that buffers placed over
+  the notch or a partition go to the nearest free row beside their net
+  instead of up to 148 um away (``flow/top_keepout.tcl``);
+* the north registers split into three regions before the tree groups
+  them, which ended the tap group that spanned the inbound partition;
+* M7 straps of 0.544 um at a 5.4 um pitch over the partitions, from the
+  current file of top-13 (plan, Power grid);
+* a leaf buffer for every spare flop that hangs on a tree branch or lies
+  over 30 um from its driver (49 buffers, ``clock_spare_N_K``).
+
+The machine that ran it was replaced during its detailed route, in the
+router's third pass, so nothing after global route was kept. Top-16 is the
+same flow rebuilt from an empty build folder.
+
+Placement, tree and global route
+--------------------------------
+
+The keep-out move shifted 560 of 1,034 buffers at placement. The worst
+path after the tree runs from the input ``slice0_rsp_ready`` into
+``gen_slice[0].u_command/entry_ahead[1][2]_reg``. Its capture clock
+arrives 79 ps before its launch clock (447 ps early-derated against 526 ps),
+and two wire buffers in ``u_response`` add 90 and 67 ps.
+
+::
+
+  global route: core_clk registers, earliest 484.1, mean 548.3, latest 590.9 ps
+  global route: core_clk port registers, -32.3 to +37.0 ps from the mean, 0 beyond +-47.2 ps
+  global route: slow max: worst slack -34.3 ps, tns -2830 ps
+  global route: fast min: worst slack -22.1 ps, tns -450 ps
+
+=================================  ====================  ====================
+at SS unless stated                top-13                top-15
+=================================  ====================  ====================
+placed cells                       48,206                48,256
+setup after placement              -162.3 ps             -69.3 ps
+setup after the tree               -179.0 ps             -95.0 ps (TNS -6.3 ns)
+hold at FF after the tree          +7.7 ps               +7.4 ps
+top registers after the tree       493.2 to 610.5 ps     482.1 to 570.1 ps
+port registers from the mean       -19.2 to +67.2 ps     -23.1 to +14.0 ps
+setup at global route              -133.2 ps             -34.3 ps
+hold at global route, SS / FF      not read / -18.6 ps   -12.7 / -22.1 ps
+global-route overflow              0                     0
+router violations, pass 1 / 2      28,966 / 7,818        25,518 / 5,837
+=================================  ====================  ====================
+
+The partitions' registers, seen flat through their views, sat 10.7 to
+15.3 ps early against the top's mean at global route (top-13 read -4.4 to
++4.8 ps). The B0 install grant kept 521.1 ps of setup slack at placement,
+and the SLVT share was 0.8%.
+
+What was not run
+----------------
+
+Detailed routing did not finish, so there is no routed timing, IR, DRC or
+LVS figure from this run, and no sign-off run.
