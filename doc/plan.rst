@@ -655,12 +655,21 @@ register of its view. The inbound partition's pin is the farthest from
 the root, so it sets the level for the rest: in run top-11
 its registers were reached at 536.8 ps at SS after the tree stage, and the
 top's own registers at a mean of 532.4 ps, with every register on a port
-path within 20 ps of that mean.
+path within 20 ps of that mean. In runs top-15 and top-16 the top's
+registers were reached between 482.1 and 570.1 ps (mean 528.7 ps) after
+the tree stage, and between 484.1 and 590.9 ps (mean 548.3 ps) on the
+global route's wires, with the port registers within -32.3 and +37.0 ps of
+that mean.
+
+A spare flop gets a leaf buffer of its own (``clock_spare_N_K``) when the
+tree builder leaves its clock pin on a branch net or more than 30 um from
+its driver. Without it the spare flops' pins saw 244.7 ps of slew in run
+top-13.
 
 .. figure:: images/lmu_top_tree.png
    :width: 60%
 
-   The top's clock tree after the tree stage of run top-11 (drawn by
+   The top's clock tree after the tree stage of run top-16 (drawn by
    ``make -f flow/top.mk top-tree``): trunk and feeds in red, the tree
    builder's branches and the levelling buffers in blue, register leaves in
    green.
