@@ -366,6 +366,20 @@ puts $channel "eco_b0: no cell added, removed, resized or moved"
 close $channel
 if {$route} {
   write_db $build/5_eco.rewired.odb
+
+  # The DEF reader refuses a non-default rule that lacks a routing layer
+  # (the top's clock_trunk has none on M9 and above). In the DEF alone,
+  # each such layer gets the layer's own width and spacing, since the
+  # scratch session holds every net with a rule as special wiring anyway.
+  foreach rule [$block getNonDefaultRules] {
+    foreach layer [[$block getTech] getLayers] {
+      if {[$layer getType] eq "ROUTING" && [$rule getLayerRule $layer] eq "NULL"} {
+        set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+        $layer_rule setWidth [$layer getWidth]
+        $layer_rule setSpacing [$layer getSpacing]
+      }
+    }
+  }
   write_def $build/5_eco.rewired.def
   set channel [open $build/5_eco.rewired.nets w]
   puts $channel [join [lmap net $touched {$net getName}] \n]
