@@ -24,6 +24,7 @@ help:
 	@echo "make b0-synth           stepping B0: the patched RTL of the lane and the top synthesized, for equivalence"
 	@echo "make b0-eco LEVEL=...   stepping B0: spare rewiring on the routed A0 database, the rewired nets routed alone, final stage and GDS"
 	@echo "make b0-xor             stepping B0: base layers and M1 of each changed level against A0"
+	@echo "                        (B0_TOP_ROOT=DIR: b0-eco and b0-xor take the A0 top from DIR/lmu_top, DIR/abstracts)"
 	@echo "make b0-splice-case     stepping B0: the lane's spliced wiring, spoilt twice, which the splice must refuse"
 
 ci:
@@ -142,13 +143,21 @@ b0-synth: b0-src
 # flow's final stage and GDS on the result in build/b0/LEVEL. The
 # top takes the B0 lane's views (written here by make b0-eco
 # LEVEL=lmu_out_lane) and the A0 inbound partition's.
+# B0_TOP_ROOT is the folder that holds the A0 top (lmu_top/) and the
+# abstracts it was built on (abstracts/), for a top built elsewhere
+# (make b0-eco LEVEL=lmu_top B0_TOP_ROOT=build/top15root).
+B0_TOP_ROOT ?= build
+B0_A0_lmu_out_lane := build/lmu_out_lane
+B0_A0_lmu_top := $(B0_TOP_ROOT)/lmu_top
 B0_BUILD = $(B0_ROOT)/$(LEVEL)
 B0_PLATFORM := $(FLOW_HOME)/platforms/asap7
-B0_LEFS_lmu_top := $(B0_ROOT)/abstracts/lmu_out_lane.lef build/abstracts/lmu_inbound.lef
-B0_LIBS_lmu_top := $(B0_ROOT)/abstracts/lmu_out_lane_SS.lib build/abstracts/lmu_inbound_SS.lib
-B0_GDS_lmu_top := $(B0_ROOT)/abstracts/lmu_out_lane.gds build/abstracts/lmu_inbound.gds
+B0_LEFS_lmu_top := $(B0_ROOT)/abstracts/lmu_out_lane.lef $(B0_TOP_ROOT)/abstracts/lmu_inbound.lef
+B0_LIBS_lmu_top := $(B0_ROOT)/abstracts/lmu_out_lane_SS.lib $(B0_TOP_ROOT)/abstracts/lmu_inbound_SS.lib
+B0_GDS_lmu_top := $(B0_ROOT)/abstracts/lmu_out_lane.gds $(B0_TOP_ROOT)/abstracts/lmu_inbound.gds
 B0_THREADS ?= 3
-B0_ENV = LEVEL=$(LEVEL) FLOW_BUILD=$(B0_BUILD) FLOW_THREADS=$(B0_THREADS) EXTRA_LEFS="$(B0_LEFS_$(LEVEL))" EXTRA_LIBS="$(B0_LIBS_$(LEVEL))"
+B0_START ?= $(B0_A0_$(LEVEL))/5_eco.odb
+B0_ENV = LEVEL=$(LEVEL) FLOW_BUILD=$(B0_BUILD) FLOW_THREADS=$(B0_THREADS) B0_START=$(B0_START) \
+  EXTRA_LEFS="$(B0_LEFS_$(LEVEL))" EXTRA_LIBS="$(B0_LIBS_$(LEVEL))"
 B0_GDS_LEFS = $(B0_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,L R SL,$(B0_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(B0_PLATFORM)/lef/fakeregfile_64x64.lef $(B0_LEFS_$(LEVEL))
@@ -186,9 +195,7 @@ b0-eco:
 # Base layers and M1 of each changed level, A0 against B0, and the case
 # on which the comparison must fail
 b0-xor:
-	for level in $(B0_LEVELS); do \
-	  $(PYTHON) scripts/gds_xor.py build/$$level/6_final.gds $(B0_ROOT)/$$level/6_final.gds || exit 1; \
-	done
+	$(foreach level,$(B0_LEVELS),$(PYTHON) scripts/gds_xor.py $(B0_A0_$(level))/6_final.gds $(B0_ROOT)/$(level)/6_final.gds &&) true
 
 b0-xor-case:
 	$(PYTHON) tests/cases/gds_xor_m1.py build/checks/cases/gds_xor

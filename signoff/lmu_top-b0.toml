@@ -9,8 +9,11 @@ design = "build/b0/designs/lmu_top.json"
 # so its tools get three times the usual time.
 patience = 3
 
+# The A0 top and the abstracts it was built on, which -D a0=... takes from
+# another build folder
 [vars]
 flow = "build"
+a0 = "build"
 
 [files]
 synth = "$flow/b0/lmu_top/1_synth.v"
@@ -23,7 +26,7 @@ gds = "$flow/b0/lmu_top/6_final.gds"
 # lets take a beat, and of the ack queue that the arbiter empties, and the
 # lanes' tx_ready inputs, which the merges drive.
 [frozen]
-start = "$flow/lmu_top/6_final.odb"
+start = "$a0/lmu_top/6_final.odb"
 keep = ["logic", "placement", "base_layers", "pins", "outline"]
 layers = ["M1"]
 except = ["u_transmit.*", "u_merge_low.*", "u_merge_high.*", "u_ack_queue.*", "u_lane*"]
@@ -61,9 +64,9 @@ report = "$flow/signoff/lmu_out_lane-b0/report.json"
 
 [[macro]]
 name = "lmu_inbound"
-lef = "$flow/abstracts/lmu_inbound.lef"
-gds = "$flow/lmu_inbound/6_final.gds"
-lib = { slow = "$flow/abstracts/lmu_inbound_SS.lib", typical = "$flow/abstracts/lmu_inbound_TT.lib", fast = "$flow/abstracts/lmu_inbound_FF.lib" }
+lef = "$a0/abstracts/lmu_inbound.lef"
+gds = "$a0/abstracts/lmu_inbound.gds"
+lib = { slow = "$a0/abstracts/lmu_inbound_SS.lib", typical = "$a0/abstracts/lmu_inbound_TT.lib", fast = "$a0/abstracts/lmu_inbound_FF.lib" }
 
 # Constant and unread header bits, as the interface specification's adapter
 # header formats give them (Interface, die-to-die adapter)
