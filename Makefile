@@ -203,9 +203,10 @@ b0-xor-case:
 	  echo "gds_xor passed a B0 with an added M1 strap"; exit 1; fi
 
 # The lane's routed B0 wiring with its V1 cuts moved off their places, which
-# the splice must refuse, and with the spare output's net laid over the tie
-# net, on which it must find markers and write no database (both need make
-# b0-eco LEVEL=lmu_out_lane first)
+# the splice must refuse (new cuts outside their pins, and an A0 cut gone
+# whose enclosure stood out of its pin), and with the spare output's net
+# laid over the tie net, on which it must find markers and write no
+# database (both need make b0-eco LEVEL=lmu_out_lane first)
 SPLICE_CASE := build/checks/cases/eco_b0_splice
 b0-splice-case:
 	rm -rf $(SPLICE_CASE)
@@ -217,6 +218,7 @@ b0-splice-case:
 	@if LEVEL=lmu_out_lane FLOW_BUILD=$(SPLICE_CASE)/cut openroad -no_init -exit flow/eco_b0_splice.tcl > $(SPLICE_CASE)/cut/splice.log 2>&1; then \
 	  echo "eco_b0_splice passed V1 cuts moved off their pins"; exit 1; fi
 	@grep -o "eco_b0_splice: M1 would change: [^;]*" $(SPLICE_CASE)/cut/splice.log || { tail -5 $(SPLICE_CASE)/cut/splice.log; exit 1; }
+	@grep -o "A0's V1 cut at [^;]* removed with M1 outside its pin" $(SPLICE_CASE)/cut/splice.log || { tail -5 $(SPLICE_CASE)/cut/splice.log; exit 1; }
 	tclsh tests/cases/eco_b0_overlap.tcl $(B0_ROOT)/lmu_out_lane/5_eco.routes $(SPLICE_CASE)/overlap/5_eco.routes
 	LEVEL=lmu_out_lane FLOW_BUILD=$(SPLICE_CASE)/overlap openroad -no_init -exit flow/eco_b0_splice.tcl > $(SPLICE_CASE)/overlap/splice.log 2>&1 || { tail -5 $(SPLICE_CASE)/overlap/splice.log; exit 1; }
 	@if [ -f $(SPLICE_CASE)/overlap/5_eco.odb ]; then echo "eco_b0_splice wrote a database with overlapping nets"; exit 1; fi

@@ -120,9 +120,11 @@ puts "eco_b0_route: $held nets held as special wiring ($held_shapes shapes), [ll
 # Pin access of the rewired nets
 # The router may put a V1 cut where its M1 enclosure (18 by 22 nm) stands
 # out of the pin, which changes M1. So V1 is blocked around every M1 pin of
-# the rewired nets but for holes: where A0 had a cut on the pin, only there,
-# so the cut is kept as it was, and on a pin that A0 left without a cut,
-# wherever the enclosure lies inside one of the pin's bars on an M2 track.
+# the rewired nets but for holes. Where A0 had a cut on the pin, that place
+# is the only hole, so the cut is kept as it was. A pin that A0 left
+# without a cut, or whose A0 cut is enclosed by the pin but crowded by
+# another net's, also gets every place on an M2 track where the enclosure
+# lies inside one of the pin's bars.
 set tech [ord::get_db_tech]
 set m1 [$tech findLayer M1]
 set v1 [$tech findLayer V1]
@@ -135,6 +137,16 @@ set margin 36
 proc inside {x y rect} {
   lassign $rect left bottom right top
   return [expr {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top}]
+}
+
+proc enclosed {x y rects} {
+  foreach rect $rects {
+    lassign $rect left bottom right top
+    if {$x - $::enclosure_x >= $left && $x + $::enclosure_x <= $right && $y - $::enclosure_y >= $bottom && $y + $::enclosure_y <= $top} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Parts of box not covered by rects
@@ -179,11 +191,9 @@ foreach name $rewired {
 }
 
 set track_ys [[$block findTrackGrid [$tech findLayer M2]] getGridY]
-set holes {}
-set blocked {}
+set pins {}
 foreach name $rewired {
   foreach iterm [$routed($name) getITerms] {
-    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set rects {}
     set upper 0
     foreach geometry [$iterm getGeometries] {
@@ -199,42 +209,79 @@ foreach name $rewired {
       continue
     }
 
-    set pin_holes {}
+    set cuts {}
+    set enclosed 1
     foreach cut $a0_cuts {
       lassign $cut x y
       foreach rect $rects {
         if {[inside $x $y $rect]} {
-          lappend pin_holes $cut
+          lappend cuts $cut
+          if {![enclosed $x $y $rects]} {
+            set enclosed 0
+          }
           break
         }
       }
     }
-    if {![llength $pin_holes]} {
-      foreach rect $rects {
-        lassign $rect left bottom right top
-        if {$right - $left != 2 * $enclosure_x} {
-          continue
-        }
-        set x [expr {($left + $right) / 2}]
-        foreach y $track_ys {
-          if {$y - $enclosure_y >= $bottom && $y + $enclosure_y <= $top} {
-            lappend pin_holes [list $x $y]
-          }
+    lappend pins [dict create name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+      net $name rects $rects cuts $cuts enclosed $enclosed]
+  }
+}
+
+# Two cuts of different nets on one M2 track need their M2 landings (28 nm
+# long) 31 nm apart end to end. A spare's inputs had their cuts side by
+# side on one track for the tie net, and once they belong to different
+# nets, cuts closer than this cannot all stay where A0 had them.
+set crowded_distance [expr {2 * 14 + 31}]
+proc crowded {pin} {
+  foreach other $::pins {
+    if {[dict get $other net] eq [dict get $pin net]} {
+      continue
+    }
+    foreach cut [dict get $pin cuts] {
+      foreach other_cut [dict get $other cuts] {
+        if {[lindex $cut 1] == [lindex $other_cut 1] && abs([lindex $cut 0] - [lindex $other_cut 0]) < $::crowded_distance} {
+          return 1
         }
       }
     }
-    if {![llength $pin_holes]} {
-      error "eco_b0_route: $pin has no place for a V1 cut inside its M1 shape"
-    }
-    puts "eco_b0_route: $pin ([expr {[llength $pin_holes] == 1 ? "1 place" : "[llength $pin_holes] places"}]) for its V1 cut: $pin_holes"
-    set holes [concat $holes $pin_holes]
-
-    set left [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 0}]]
-    set bottom [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 1}]]
-    set right [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 2}]]
-    set top [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 3}]]
-    lappend blocked [list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]]
   }
+  return 0
+}
+
+set holes {}
+set blocked {}
+foreach pin $pins {
+  set rects [dict get $pin rects]
+  set pin_holes [dict get $pin cuts]
+
+  # Other places on an M2 track where the enclosure lies inside one of the
+  # pin's bars, for a pin without an A0 cut or whose A0 cut is crowded
+  if {![llength $pin_holes] || ([dict get $pin enclosed] && [crowded $pin])} {
+    foreach rect $rects {
+      lassign $rect left bottom right top
+      if {$right - $left != 2 * $enclosure_x} {
+        continue
+      }
+      set x [expr {($left + $right) / 2}]
+      foreach y $track_ys {
+        if {$y - $enclosure_y >= $bottom && $y + $enclosure_y <= $top && [list $x $y] ni $pin_holes} {
+          lappend pin_holes [list $x $y]
+        }
+      }
+    }
+  }
+  if {![llength $pin_holes]} {
+    error "eco_b0_route: [dict get $pin name] has no place for a V1 cut inside its M1 shape"
+  }
+  puts "eco_b0_route: [dict get $pin name] ([expr {[llength $pin_holes] == 1 ? "1 place" : "[llength $pin_holes] places"}]) for its V1 cut: $pin_holes"
+  set holes [concat $holes $pin_holes]
+
+  set left [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 0}]]
+  set bottom [tcl::mathfunc::min {*}[lmap rect $rects {lindex $rect 1}]]
+  set right [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 2}]]
+  set top [tcl::mathfunc::max {*}[lmap rect $rects {lindex $rect 3}]]
+  lappend blocked [list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]]
 }
 set hole_rects [lmap hole $holes {
   lassign $hole x y

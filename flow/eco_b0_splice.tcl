@@ -124,6 +124,7 @@ foreach net $spliced {
       lappend faults "[$net getName]: M1 patch at $x $y"
     } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getBottomLayer] eq $m1} {
       if {[info exists a0_cut([list $x $y [[$decoder getTechVia] getName]])]} {
+        set a0_cut([list $x $y [[$decoder getTechVia] getName]]) 2
         incr kept_cuts
         continue
       }
@@ -150,6 +151,47 @@ foreach net $spliced {
     }
   }
 }
+# A0 cuts that no spliced net kept. Their enclosure goes with them, so each
+# must lie inside the pin it stood on.
+set all_pin_rects {}
+foreach net $spliced {
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {$layer eq $m1} {
+        lappend all_pin_rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+}
+set removed_cuts 0
+foreach cut [array names a0_cut] {
+  if {$a0_cut($cut) == 2} {
+    continue
+  }
+  incr removed_cuts
+  lassign $cut x y name
+  foreach box [[$tech findVia $name] getBoxes] {
+    if {[$box getTechLayer] ne $m1} {
+      continue
+    }
+    set x1 [expr {$x + [$box xMin]}]
+    set y1 [expr {$y + [$box yMin]}]
+    set x2 [expr {$x + [$box xMax]}]
+    set y2 [expr {$y + [$box yMax]}]
+    set covered 0
+    foreach rect $all_pin_rects {
+      lassign $rect left bottom right top
+      if {$x1 >= $left && $x2 <= $right && $y1 >= $bottom && $y2 <= $top} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      lappend faults "A0's V1 cut at $x $y removed with M1 outside its pin"
+    }
+  }
+}
+
 if {[llength $faults]} {
   error "eco_b0_splice: M1 would change: [join $faults {; }]"
 }
@@ -200,7 +242,7 @@ if {[file exists $build/5_eco.keepouts]} {
   set keepouts [llength [split [string trim [read [open $build/5_eco.keepouts]]] \n]]
 }
 set channel [open $build/5_eco.rpt a]
-puts $channel "eco_b0: [llength $spliced] nets routed with every other net held: $kept_cuts V1 cuts kept where A0 had them, $new_cuts new with M1 inside the pin"
+puts $channel "eco_b0: [llength $spliced] nets routed with every other net held: $kept_cuts V1 cuts kept where A0 had them, $new_cuts new and $removed_cuts removed with M1 inside the pin"
 puts $channel "eco_b0: no marker on the routed nets, $keepouts keep-outs from earlier rounds"
 close $channel
 puts "eco_b0_splice: wrote $build/5_eco.odb"
