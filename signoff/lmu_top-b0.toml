@@ -10,10 +10,12 @@ design = "build/b0/designs/lmu_top.json"
 patience = 3
 
 # The A0 top and the abstracts it was built on, which -D a0=... takes from
-# another build folder
+# another build folder, and the B0 lane's sign-off report
+# (-D lane_report=... for a run with its own output folder)
 [vars]
 flow = "build"
 a0 = "build"
+lane_report = "build/signoff/lmu_out_lane-b0/report.json"
 
 [files]
 synth = "$flow/b0/lmu_top/1_synth.v"
@@ -60,7 +62,7 @@ name = "lmu_out_lane"
 lef = "$flow/b0/abstracts/lmu_out_lane.lef"
 gds = "$flow/b0/lmu_out_lane/6_final.gds"
 lib = { slow = "$flow/b0/abstracts/lmu_out_lane_SS.lib", typical = "$flow/b0/abstracts/lmu_out_lane_TT.lib", fast = "$flow/b0/abstracts/lmu_out_lane_FF.lib" }
-report = "$flow/signoff/lmu_out_lane-b0/report.json"
+report = "$lane_report"
 
 [[macro]]
 name = "lmu_inbound"
@@ -98,13 +100,18 @@ reason = "ring_rst_n is asynchronous at the pin and is synchronized in the ring 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.busy_reg", "u_registers.cfg_ack_reg", "u_registers.read_ack_reg", "u_registers.reset_busy_reg", "u_registers.reset_toggle_reg", "u_core_reset_sync.sync_out_reg"]
-reason = "core-domain handshake acknowledges, busy and reset-event status into the ring node, each through a two-flop lmu_sync"
+from = ["u_registers.busy_reg", "u_registers.cfg_ack_reg", "u_registers.read_ack_reg", "core_up_reg"]
+reason = "core-domain handshake acknowledges, busy and the registered held core reset into the ring node, each through a two-flop lmu_sync"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.epoch_gray[*]_reg"]
 reason = "the two-bit epoch into the ring node for its status register as a Gray count, through a two-flop lmu_sync per bit; exactly one bit changes per core reset, successive steps are at least two core cycles apart and the SDC bounds every core-to-ring path to one core period, so a ring read sees the epoch before or after a step and never a value it did not take"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.busy_resets_gray[*]_reg"]
+reason = "the three-bit count of busy core resets into the ring node as a Gray count, through a two-flop lmu_sync per bit; one bit changes per busy reset, busy resets start at least four core cycles apart and the SDC bounds every core-to-ring path to one core period, so each sample is a value the count took, and the ring adds the difference between samples (at most three per ring cycle, against the count's eight values)"
 
 [[crossing]]
 scheme = "synchroniser"
