@@ -70,8 +70,9 @@ stepping agree. The migration and tracker models (``make model``) gave their
 expected result in every run: the three B0 runs pass and both A0 errata
 fail as expected.
 
-The ECO stage has run on the routed lane of run a0-pass5 and, without
-routing (``B0_ROUTE=0``), on stand-ins:
+The ECO stage has run on the routed lanes of runs a0-pass5 and a0-pass7
+and, without routing (``B0_ROUTE=0``), on the top's scan-stitched database
+and on stand-ins:
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +81,14 @@ routing (``B0_ROUTE=0``), on stand-ins:
      - database
      - gates
      - sign-off
+   * - lane, routed alone (run b0-lane-3)
+     - the lane of run a0-pass7 with its ECO stage
+     - 1 (``spare_b0_hold_or2``)
+     - SIGNOFF OPEN, 29 passed; as run b0-lane-2, with all ten A0 cuts of the rewired nets kept and one new cut on the OR's output, which ``frozen`` counts; the XOR is empty through M1
+   * - top, not routed (``B0_ROUTE=0``)
+     - the scan-stitched top (``4_dft.odb``) on the a0-pass7 partitions
+     - 15 (3 of the B0 cluster)
+     - the rewiring alone: 34 nets rewired, no cell added, removed, resized or moved; not signed off
    * - lane, routed alone (run b0-lane-2)
      - the lane of run a0-pass5 with its ECO stage
      - 1 (``spare_b0_hold_or2``)

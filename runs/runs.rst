@@ -625,6 +625,18 @@ macros over the core.
      - 5,837 after the router's second pass
      - 56.8% of the L placed
      - :doc:`top-15`
+   * - b0-lane-3
+     - 38fba2a, on a0-pass7 (c4a25c1)
+     - lmu_out_lane, stepping B0
+     - ECO with the rewired nets routed alone on the a0-pass7 lane with its ECO stage, final, GDS, whole sign-off: SIGNOFF OPEN, 29 passed, ``frozen`` open (1 new V1 cut)
+     - 34,506
+     - +2.1 (flow), +2.0 (sign-off)
+     - 0
+     - +5.2 (FF, sign-off)
+     - n/a
+     - 0 (router), DRC pass
+     - 53.7%
+     - :doc:`b0-lane-3`
 
 The a0-pass2 rows are the routed partitions that the README quotes, built
 from the RTL before the freeze; the freeze-trial rows took the frozen RTL of
