@@ -9,8 +9,13 @@ design = "build/b0/designs/lmu_top.json"
 # so its tools get three times the usual time.
 patience = 3
 
+# The A0 top and the abstracts it was built on, which -D a0=... takes from
+# another build folder, and the B0 lane's sign-off report
+# (-D lane_report=... for a run with its own output folder)
 [vars]
 flow = "build"
+a0 = "build"
+lane_report = "build/signoff/lmu_out_lane-b0/report.json"
 
 [files]
 synth = "$flow/b0/lmu_top/1_synth.v"
@@ -23,7 +28,7 @@ gds = "$flow/b0/lmu_top/6_final.gds"
 # lets take a beat, and of the ack queue that the arbiter empties, and the
 # lanes' tx_ready inputs, which the merges drive.
 [frozen]
-start = "$flow/lmu_top/6_final.odb"
+start = "$a0/lmu_top/6_final.odb"
 keep = ["logic", "placement", "base_layers", "pins", "outline"]
 layers = ["M1"]
 except = ["u_transmit.*", "u_merge_low.*", "u_merge_high.*", "u_ack_queue.*", "u_lane*"]
@@ -57,13 +62,13 @@ name = "lmu_out_lane"
 lef = "$flow/b0/abstracts/lmu_out_lane.lef"
 gds = "$flow/b0/lmu_out_lane/6_final.gds"
 lib = { slow = "$flow/b0/abstracts/lmu_out_lane_SS.lib", typical = "$flow/b0/abstracts/lmu_out_lane_TT.lib", fast = "$flow/b0/abstracts/lmu_out_lane_FF.lib" }
-report = "$flow/signoff/lmu_out_lane-b0/report.json"
+report = "$lane_report"
 
 [[macro]]
 name = "lmu_inbound"
-lef = "$flow/abstracts/lmu_inbound.lef"
-gds = "$flow/lmu_inbound/6_final.gds"
-lib = { slow = "$flow/abstracts/lmu_inbound_SS.lib", typical = "$flow/abstracts/lmu_inbound_TT.lib", fast = "$flow/abstracts/lmu_inbound_FF.lib" }
+lef = "$a0/abstracts/lmu_inbound.lef"
+gds = "$a0/abstracts/lmu_inbound.gds"
+lib = { slow = "$a0/abstracts/lmu_inbound_SS.lib", typical = "$a0/abstracts/lmu_inbound_TT.lib", fast = "$a0/abstracts/lmu_inbound_FF.lib" }
 
 # Constant and unread header bits, as the interface specification's adapter
 # header formats give them (Interface, die-to-die adapter)
@@ -95,13 +100,18 @@ reason = "ring_rst_n is asynchronous at the pin and is synchronized in the ring 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.busy_reg", "u_registers.cfg_ack_reg", "u_registers.read_ack_reg", "u_registers.reset_busy_reg", "u_registers.reset_toggle_reg", "u_core_reset_sync.sync_out_reg"]
-reason = "core-domain handshake acknowledges, busy and reset-event status into the ring node, each through a two-flop lmu_sync"
+from = ["u_registers.busy_reg", "u_registers.cfg_ack_reg", "u_registers.read_ack_reg", "core_up_reg"]
+reason = "core-domain handshake acknowledges, busy and the registered held core reset into the ring node, each through a two-flop lmu_sync"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.epoch_gray[*]_reg"]
 reason = "the two-bit epoch into the ring node for its status register as a Gray count, through a two-flop lmu_sync per bit; exactly one bit changes per core reset, successive steps are at least two core cycles apart and the SDC bounds every core-to-ring path to one core period, so a ring read sees the epoch before or after a step and never a value it did not take"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.busy_resets_gray[*]_reg"]
+reason = "the three-bit count of busy core resets into the ring node as a Gray count, through a two-flop lmu_sync per bit; one bit changes per busy reset, busy resets start at least four core cycles apart and the SDC bounds every core-to-ring path to one core period, so each sample is a value the count took, and the ring adds the difference between samples (at most three per ring cycle, against the count's eight values)"
 
 [[crossing]]
 scheme = "synchroniser"
