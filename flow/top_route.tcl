@@ -13,4 +13,32 @@ rename detailed_route drt_detailed_route_uncapped
 proc detailed_route {args} {
   drt_detailed_route_uncapped {*}$args -droute_end_iter $::top_route_end_iter
 }
+
+# The trunk rows' free sites are fill too. Held free by blockages until
+# now, they left the trunk buffers' n-wells without a path to the rows'
+# end taps (sign-off's wells check, run top-16).
+rename filler_placement filler_placement_plain
+proc filler_placement {args} {
+  set block [ord::get_db_block]
+  set trunk_rows {}
+  foreach row [$block getRows] {
+    if {[string match *_trunk [$row getName]]} {
+      lappend trunk_rows [$row getBBox]
+    }
+  }
+  set freed 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach row_box $trunk_rows {
+      if {[$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] \
+        && [$box yMin] == [$row_box yMin] && [$box yMax] == [$row_box yMax]} {
+        odb::dbBlockage_destroy $blockage
+        incr freed
+        break
+      }
+    }
+  }
+  puts "trunk rows: $freed blockages taken off for fill"
+  filler_placement_plain {*}$args
+}
 source flow/route.tcl

@@ -60,3 +60,50 @@ What was not run
 
 Detailed routing did not finish, so there is no routed timing, IR, DRC or
 LVS figure from this run, and no sign-off run.
+
+Run top-16: the same flow from an empty build folder
+----------------------------------------------------
+
+Top-16 rebuilt the top on the views of run a0-pass7 (the partitions
+rebuilt at commit c4a25c1), with the flow at 64de3d5 and the ECO stage's
+route cap of 4289d06, on eight threads. Its placement, tree and global
+route repeated top-15's figures exactly (48,256 cells, -69.3, -95.0 and
+-34.3 ps, the same port-register spread), and its detailed route ran to
+the cap of 24 passes in 38 min 51 s::
+
+  violations by pass: 25,526  5,816  5,321  397  118  68  60  60  28  28  25  25  7  7  6  6  2  2  2  1  1  1  1  1
+  Viol/Layer          M6
+  Short                1
+
+The one short left is on M6 at (400.57, 130.43) um, between the port
+buffer net ``port_net_238119285`` and ``u_lane3``, at the east edge of the
+die. Top-13 had left 606 violations at the same cap: the trunk's single-
+width rule for the detailed route and the strap ends cut back from the
+lanes' north edges removed both of its classes.
+
+The final stage, on the extracted route, read::
+
+  slow max: worst slack -136.2 ps, tns -45351.2 ps
+  slow min: worst slack -15.4 ps, tns -45.0 ps
+  fast min: worst slack -24.5 ps, tns -448.0 ps
+  cells 59665: LVT 47220, RVT 10459, SLVT 1986 (3.3%)
+
+Setup lost about 100 ps between global and detailed route, against 35 ps
+in top-13. The worst paths are the slice requests into the inbound
+partition (``slice2_req_addr[13]`` to ``u_inbound``, -136.2 ps, and
+``slice3_req_tag[2]``, -116.7 ps), which the plan's section on the slice
+request path already gives as needing repeaters and limited detours, and
+``slice1_wr_ready`` into slice 1's write data registers (-101.7 ps). Which
+part of the loss is detour and which is the fitted wire estimate was not
+taken apart in this run.
+
+==============================  ==================  ==================
+routed top                      top-13              top-16
+==============================  ==================  ==================
+router violations at the cap    606                 1 (M6 short)
+setup at SS, final stage        -168.7 ps           -136.2 ps
+setup TNS at SS                 -56.5 ns            -45.4 ns
+hold at FF, final stage         -23.3 ps            -24.5 ps
+cells                           60,096              59,665
+SLVT share                      3.4%                3.3%
+==============================  ==================  ==================
