@@ -613,7 +613,8 @@ nearest M7 strap and up through the M6-to-M7 arrays, so those two carry
 most of its drop. With M7 straps of 0.288 um every 10.8 um (run top-13) a
 lane read 4.41% at sign-off while the top's own cells beside it read 0.5%.
 The straps now take about 20% of M7 over the partitions, where M7 is the
-only layer the top can route on. The chiplet's power bumps are modelled as one pad per rail
+only layer the top can route on. With them lane 3 reads 3.57% on VDD and
+2.62% on VSS (run top-16), still above the top's 2.25%. The chiplet's power bumps are modelled as one pad per rail
 every 50 um, and each pad is given to sign-off as feed points along the M9
 straps under it, not as a single point.
 

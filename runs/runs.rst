@@ -625,6 +625,42 @@ macros over the core.
      - 5,837 after the router's second pass
      - 56.8% of the L placed
      - :doc:`top-15`
+   * - a0-pass7
+     - c4a25c1
+     - lmu_out_lane and lmu_inbound, rebuilt from an empty build folder
+     - GDS with the ECO stage, whole sign-off: lane SIGNOFF PASS, 30 passed; inbound SIGNOFF PASS, 29 passed (its ECO route left 206 router markers that sign-off does not find)
+     - 34,506 / 49,314
+     - +2.3 / +4.6 (sign-off)
+     - 0 / 0
+     - +5.2 / +3.7 (FF, sign-off)
+     - 0
+     - 0 / 206 (router), DRC pass
+     - 53.7% / 53.7%
+     - :doc:`a0-pass7`
+   * - top-16
+     - 4289d06 (flow at 64de3d5 with the ECO stage's cap)
+     - lmu_top on the a0-pass7 views
+     - GDS without the ECO stage, partial sign-off: SIGNOFF FAIL, 16 passed
+     - 48,256 placed, 59,665 routed
+     - -69.3 (placed), -95.0 (tree), -34.3 (global route), -136.2 (routed), -138.4 (sign-off)
+     - -2,830 (global route), -45,351 (routed)
+     - -22.1 (FF, global route), -24.5 (FF, sign-off)
+     - 0
+     - 1 short (router at its cap); DRC not run
+     - 56.8% of the L placed
+     - :doc:`top-15`
+   * - b0-top-1
+     - 39febc6
+     - lmu_top, stepping B0, on top-16
+     - spare rewiring (15 gates, 35 nets); the scratch route of the rewired nets stopped with 17 V1 cut shorts at spare cluster 77
+     - 59,665
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 17 (scratch router)
+     - n/a
+     - :doc:`b0-top-1`
    * - b0-lane-3
      - 38fba2a, on a0-pass7 (c4a25c1)
      - lmu_out_lane, stepping B0

@@ -107,3 +107,41 @@ hold at FF, final stage         -23.3 ps            -24.5 ps
 cells                           60,096              59,665
 SLVT share                      3.4%                3.3%
 ==============================  ==================  ==================
+
+Sign-off of top-16
+------------------
+
+A sign-off run on top-16 without the function group and DRC (``--only
+lock,logic,layout,lvs,timing,project -j 4``) ended::
+
+  SIGNOFF FAIL lmu_top (not signed off): 16 passed; failed: routing, lvs, clocks, levels, goals, record; open: ir, slack, electrical
+
+``levels`` failed because the inbound partition's own run was still going
+when the top's read it (that run has since passed), ``goals`` because the
+bench figures it names come from the function group, and ``record``
+because the run's power and setup are not those of top-13's row in
+``runs/signoff.csv``. LVS now traces: the top's GDS carries the partitions
+that sign-off names. Its one new failure is two n-wells without a tap at
+the clock trunk's buffers in the centre channel, whose rows were kept free
+of fill. The route stage now fills them (top-17 below).
+
+==============================  ===========================  ===========================
+sign-off item                   top-13                       top-16
+==============================  ===========================  ===========================
+setup, SS                       -169.4 ps, 1,498 endpoints   -138.4 ps, 1,070 endpoints
+output setup, SS                -72.8 ps                     -1.9 ps, 1 endpoint
+hold, FF                        -23.3 ps, 79 endpoints       -24.5 ps, 28 endpoints
+slew over 320 ps, SS            735 pins                     806 pins
+clock slew                      244.7 ps at 14 spare flops   pass
+port skew, SS                   65.9 ps, 32 registers over   57.5 ps, 1 register over
+IR drop, VDD / VSS              4.41% / 3.68%                3.57% / 2.62%
+router violations, shorts       606, 1                       1, 1
+LVS                             not traced (inbound GDS)     traced, 2 n-wells untapped
+==============================  ===========================  ===========================
+
+The one late port register is ``u_lane0_reset/rst_n_out_reg`` (446.9 ps
+against a mean of 504.4 ps). Not run on top-16: the function group, DRC,
+flat timing, the IR sum, the shift-hold run, the scan flush and the B0
+reserve on the routed database. A trial of the ECO stage on a copy of
+top-16 changed 828 cells and unrouted 8,077 nets; it was stopped in its
+route to give memory and cores to top-17.
