@@ -11,7 +11,7 @@ ASAP7 at 943 ps (1.06 GHz) as three hardened levels: the out-lane partition
 `lmu_inbound`, and the top `lmu_top` with the adapter arbitration, the slice
 command paths and the register ring. There are 25 SRAM macros.
 
-![The top level routed in run top-13 (drawn by flow/picture.py from its final DEF): its own cells in blue, the partitions of runs a0-pass5 and a0-pass6 drawn from their routed layouts in white with their register-file macros, the adapter notch in black](doc/images/lmu_top_final.png)
+![The top level routed in run top-16 (drawn by flow/picture.py from its final DEF): its own cells in blue, the partitions of run a0-pass7 drawn from their routed layouts in white with their register-file macros, the adapter notch in black](doc/images/lmu_top_final.png)
 
 The specification is in [doc/](doc/index.rst): the plan with floorplan,
 clocking and sizes (`doc/plan.rst`), the interface specification
@@ -22,22 +22,28 @@ integration notes and the design review table. Run records are in
 ## Status
 
 **The design is not signed off, and release 1.0 is not declared.** Both
-partitions are signed off: the out-lane ends `SIGNOFF PASS` with 29 checks
-passed (run a0-pass5's database, run again with the bench at 3d1f0cb and
-its two fault patches), and the inbound partition ends `SIGNOFF PASS` with
-28 (run a0-pass6, which rebuilt it from the tree stage with the clock
-fix). The top (run top-13) is routed for the first time with its planned clock tree and the current RTL, and is far from sign-off: a partial sign-off run fails setup by 169.4 ps, hold by 26.2 ps, slew, clock, IR, routing and LVS checks, each with its cause in `signoff/pending`. Stepping B0 on the lane is metal-only: the GDS XOR finds
-every layer through M1 equal to A0, and its whole sign-off run is `OPEN`
-only on the `frozen` check's count of one new V1 cut, a `tool:` row of
-`signoff/pending` (run b0-lane-2).
+partitions are signed off on databases rebuilt from an empty build folder
+at commit c4a25c1 (run a0-pass7): the out-lane ends `SIGNOFF PASS` with
+30 checks passed and the inbound partition with 29, with the same figures
+as runs a0-pass5 and a0-pass6. The top (run top-16, on the a0-pass7 views)
+routes to a single router violation, and a partial sign-off run fails
+setup by 138.4 ps on the slice requests into the inbound partition, hold
+by 24.5 ps, 806 slews, the IR drop at lane 3, one port register's skew,
+one M6 short and two untapped n-wells, each with its cause in
+`signoff/pending`. Stepping B0 on the lane is metal-only (GDS XOR empty
+through M1) and its sign-off run is `OPEN` only on the `frozen` check's
+count of one new V1 cut, a `tool:` row (run b0-lane-3). The top's B0
+rewiring stops in its route on 17 V1 cut shorts (run b0-top-1).
 
-Figures name their runs: a0-pass5 (out-lane flow at commit add5dec with
-the ECO stage of 2e31f4e), a0-pass6 (inbound, flow at 27e5e42 from the tree
-stage on), top-13 (the top on the a0-pass5 views, flow at 428f8c7 and the
-commits that its record lists), b0-lane-2, and the function checks of
-commit 03952db, except the out-lane's, which are from the bench at
-3d1f0cb. `runs/runs.rst` lists every run, and `runs/signoff.csv` holds the
-figures that `signoff run --record` wrote.
+Figures name their runs: a0-pass7 (both partitions, commit c4a25c1),
+top-15 and top-16 (the top, flow at 64de3d5, top-16 with the ECO stage's
+cap of 4289d06), b0-lane-3 and b0-top-1 (B0 scripts of 38fba2a and
+39febc6), and the function checks of commit 03952db, except the
+out-lane's, which are from the bench at 3d1f0cb. `runs/runs.rst` lists
+every run, and `runs/signoff.csv` holds the figures that `signoff run
+--record` wrote. The committed flow differs from top-16's in one change to
+the top's route stage (fill in the trunk rows, commit 4a16738), whose
+route is not yet through sign-off.
 
 ## Targets and results
 
@@ -47,24 +53,24 @@ through it is an estimate.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | PASS, 29 passed | PASS, 28 passed | FAIL, 15 passed (partial run: no function group, no DRC) | a0-pass5 (run again at 3d1f0cb), a0-pass6, top-13 |
-| setup WNS, sign-off | not negative | +2.3 ps | +4.6 ps | -169.4 ps | a0-pass5, a0-pass6, top-13 |
-| hold WNS, sign-off (FF, both modes) | not negative | +5.2 ps | +3.7 ps | -26.2 ps at SS, -23.3 ps at FF | a0-pass5, a0-pass6, top-13 |
-| setup / hold after the tree | (flow) | -0.7 / +7.1 ps | -5.5 / +5.7 ps | -179.0 / +7.7 ps (fitted wire estimate) | a0-pass5, a0-pass6, top-13 |
-| setup WNS at global route | (flow) | -8.7 ps | -6.6 ps | -133.2 ps | a0-pass5, a0-pass6, top-13 |
-| global-route overflow, router violations | none | 0, 0 | 0, 0 | 0, 606 at the cap of 24 passes | a0-pass5, a0-pass6, top-13 |
-| slew, capacitance | sign-off electrical | pass | pass | 735 slews over at SS; capacitance and port buffers pass | a0-pass5, a0-pass6, top-13 |
-| clock slew / port skew | 60 ps / 47.15 ps | 33.7 / 19.8 ps | 59.2 / 33.4 ps | 244.7 ps at 14 spare flops / 65.9 ps | a0-pass5, a0-pass6, top-13 |
-| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.71% | 0.68% | 4.41% VDD at lane 3, 3.68% VSS at the inbound partition | a0-pass5, a0-pass6, top-13 |
-| die area | 11,900 / 16,100 um2; top box 168,500 um2 | 11,750 um2 | 15,770 um2 | 164,900 um2 (406.08 um square) | a0-pass5, a0-pass6, top-13 |
-| partition utilization | 54% within 3 points | 53.7% | 53.7% | n/a | a0-pass5, a0-pass6 |
+| whole sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 29 passed | FAIL, 16 passed (partial run: no function group, no DRC) | a0-pass7, top-16 |
+| setup WNS, sign-off | not negative | +2.3 ps | +4.6 ps | -138.4 ps (1,070 endpoints) | a0-pass7, top-16 |
+| hold WNS, sign-off (both modes) | not negative | +5.2 ps | +3.7 ps | -15.4 ps at SS, -24.5 ps at FF | a0-pass7, top-16 |
+| setup / hold after the tree | (flow) | -0.7 / +7.1 ps | -5.5 / +5.7 ps | -95.0 / +7.4 ps (fitted wire estimate) | a0-pass7, top-16 |
+| setup WNS at global route | (flow) | -8.7 ps | -6.6 ps | -34.3 ps | a0-pass7, top-16 |
+| global-route overflow, router violations | none | 0, 0 | 0, 206 markers after the ECO stage (sign-off's routing check and DRC pass) | 0, 1 short at the cap of 24 passes | a0-pass7, top-16 |
+| slew, capacitance | sign-off electrical | pass | pass | 806 slews over at SS; capacitance and port buffers pass | a0-pass7, top-16 |
+| clock slew / port skew | 60 ps / 47.15 ps | 33.7 / 19.8 ps | 59.2 / 33.4 ps | pass / 57.5 ps at one register | a0-pass7, top-16 |
+| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.71% | 0.68% | 3.57% VDD, 2.62% VSS at lane 3 | a0-pass7, top-16 |
+| die area | 11,900 / 16,100 um2; top box 168,500 um2 | 11,750 um2 | 15,770 um2 | 164,900 um2 (406.08 um square) | a0-pass7, top-13 |
+| partition utilization | 54% within 3 points | 53.7% | 53.7% | n/a | a0-pass7 |
 | plain channels | at most 12 um | n/a | n/a | 11.72 um | top-13 floorplan |
-| SLVT share | at most 25% | 0.8% | 0.3% | 3.4% | a0-pass5, a0-pass6, top-13 |
+| SLVT share | at most 25% | 0.8% | 0.3% | 3.3% | a0-pass7, top-16 |
 | spare cells | 2 to 3%, every cell within 30 um | 2.81%, 14.1 um | 2.71%, 17.5 um | 2.73%, 21.8 um (placed) | a0-pass5, top-13 |
-| B0 slack reserve (hold and race cones, install grant) | at least 120 ps | 313.4 / 201.6 ps | n/a | 521.1 ps placed (install grant) | a0-pass5, top-13 |
-| scan chains | at most about 1,000 flops | 6 x 864 | 8 x 910 to 911 | 9 core chains and a ring chain, stitched in top-13 | a0-pass5 |
-| scan shift simulation | no miscompare | pass (5,184 flops) | pass (7,286 flops) | not run on top-13 | a0-pass5, a0-pass6 |
-| shift hold, scan_en 1, test_mode free | no miss, no unclocked scan flop | +17.8 ps SS, +3.9 ps FF | +17.7 ps SS, +4.7 ps FF | not run on top-13 | a0-pass5, a0-pass6 |
+| B0 slack reserve (hold and race cones, install grant) | at least 120 ps | 313.4 / 201.6 ps | n/a | 521.1 ps placed (install grant) | a0-pass5, top-16 |
+| scan chains | at most about 1,000 flops | 6 x 864 | 8 x 910 to 911 | 9 core chains and a ring chain | a0-pass5 |
+| scan shift simulation | no miscompare | pass (5,184 flops) | pass (7,286 flops) | not run on a routed top | a0-pass5, a0-pass6 |
+| shift hold, scan_en 1, test_mode free | no miss, no unclocked scan flop | +17.8 ps SS, +3.9 ps FF | +17.7 ps SS, +4.7 ps FF | not run on a routed top | a0-pass5, a0-pass6 |
 | four-state simulation | no unknown control output after reset | | | pass (RTL, 23,386 samples) | commit 03952db |
 | line / branch coverage | 90% | 99.1 / 98.8% | 99.6 / 98.3% | 99.0 / 98.3% | a0-pass5, 03952db |
 | mutants, all / control | 85% / 70% | 29 of 30 / 17 of 20 (bench at 3d1f0cb) | 28 of 30 / 20 of 20 | 28 of 30 / 18 of 20 | a0-pass5, 03952db |
@@ -72,8 +78,11 @@ through it is an estimate.
 | one lane at the edge of its window | 2.0 cycles | | | 2.0 at a 4-cycle round trip, 2.075 at 5 | bench `lane_window`, run lane-window |
 | mixed destinations | 2.29 cycles | | | 2.243 outbound, 2.257 inbound | bench `mixed` |
 
-The bench figures are unchanged from the frozen RTL (commit 32bd1a9)
-through the bench at 3d1f0cb.
+The a0-pass7 databases equal a0-pass5's (out-lane) and a0-pass6's
+(inbound) in every sign-off figure, so the rows that cite those runs hold
+for a0-pass7 too; the own checks behind them were not run again. The bench
+figures are unchanged from the frozen RTL (commit 32bd1a9) through the
+bench at 3d1f0cb.
 
 ## Closed
 
@@ -82,10 +91,11 @@ through the bench at 3d1f0cb.
   Sizes and margins); both partitions are inside their die-area limits.
 - The lane registers its landing check at the pins, which removed the
   -47.7 ps path of a0-pass4; with the ECO stage, now converging on the lane
-  too, the lane is signed off (a0-pass5).
-- The inbound partition is signed off (a0-pass6): the tree stage moves
-  registers off branching clock nets, which took its clock slew from 65.0
-  to 59.2 ps and its port skew from 54.0 to 33.4 ps.
+  too, the lane is signed off (a0-pass5, and again from an empty build
+  folder in a0-pass7).
+- The inbound partition is signed off (a0-pass6, a0-pass7): the tree stage
+  moves registers off branching clock nets, which took its clock slew from
+  65.0 to 59.2 ps and its port skew from 54.0 to 33.4 ps.
 - The epoch and the busy-reset count cross to the ring as Gray counts, and
   the top holds every core reset for at least three cycles, so no command
   from before a reset is taken after it (bench run `epoch_reads`, 29 core
@@ -99,7 +109,11 @@ through the bench at 3d1f0cb.
 - The top's clock tree is a planned structure: root buffer, trunk on rows
   kept for it in the centre channel, taps with their own fed wires, and
   partitions levelled by their views' insertion delay (runs top-11, top-12;
-  `doc/images/lmu_top_tree.png`).
+  `doc/images/lmu_top_tree.png`, drawn from top-16). Spare flops get a leaf
+  buffer, and the top's clock slew passes sign-off (top-16).
+- The top routes to one router violation at its cap of 24 passes, against
+  606 in top-13, and LVS traces every pin to its net (top-16; its wells
+  check fails, below).
 - Every switching top port that meets a partition pin or a flop has a
   buffer, and no top pin breaks the capacitance limit (sign-off electrical,
   top-13). The global-route stage no longer stalls: it repairs on the fitted
@@ -119,38 +133,38 @@ through the bench at 3d1f0cb.
 
 ## Open
 
-- The top (run top-13, `runs/top-13.rst`). Setup misses by 169.4 ps on
-  die-spanning paths: the slice units' response and write logic sits north
-  of the lanes, far from the lane outputs and the slice ports it serves.
-  Most of that loss came from buffers that the legalizer moved up to 148 um
-  off their nets from over the notch and the partitions; a keep-out move
-  before each legalization, now in the flow, reads -69.5 ps after the tree
-  stage against -179.0 ps on the same estimate, with every port register
-  within 18.3 ps of the mean (`runs/top-place-trials.rst`), not yet routed.
-  Hold misses by 26.2 ps and 735 pins
-  break the slew limit because no repair followed the route. The router
-  left 606 violations: RECTONLY on the trunk's doubled M5 wires, and strap
-  ends at the lanes' north edge. Both have a change in the flow that has
-  not yet been routed. The top grid drops 4.41% (VDD, lane 3) and 3.68%
-  (VSS, inbound) against 2.25%; the partitions' current is spread over
-  their pins and crosses into the top's M7 straps through 192 to 253 via
-  arrays of two cuts each. Spare flops see 244.7 ps of clock slew, and 32
-  port registers of the receive unit are early in the routed top. LVS did not trace, since
-  the top's GDS carries a0-pass5's inbound layout. DRC has no M6 pad
-  marker left; its markers are bends and even-multiple widths on the
-  doubled clock wires and spacing at the lanes' north edge, the two causes
-  above. Flat timing, the IR sum, the shift-hold run, the scan flush and
-  the B0 reserve were not run on the routed top.
+- The top (runs top-15 and top-16, `runs/top-15.rst`). A keep-out move
+  before each legalization and tree regions that do not span the inbound
+  partition took setup at global route from -133.2 ps (top-13) to
+  -34.3 ps, but the routed top reads -138.4 ps at sign-off on the slice
+  requests into the inbound partition and slice 1's write-ready input.
+  About 100 ps went between global and detailed route, and that loss has
+  not been taken apart. Hold misses by 24.5 ps at 28 endpoints and 806
+  pins break the slew limit, because no repair follows the top's route
+  (`ECO=0`); a trial of the ECO stage on top-16 was stopped unfinished.
+  The grid drops 3.57% (VDD) and 2.62% (VSS) at lane 3 against 2.25%,
+  down from 4.41% with the wider M7 straps. One port register (the lane 0
+  reset) is 57.5 ps early, the router leaves one M6 short at lane 3's east
+  edge, and two n-wells at the trunk buffers reach no tap; the route stage
+  now fills the trunk rows, but that route has not been signed off. DRC,
+  the function group, flat timing, the IR sum, the shift-hold run, the
+  scan flush and the B0 reserve were not run on the routed top.
 - The slice requests into the inbound partition need repeaters, limited
   detours and a level clock to close (plan, The slice request path); no
   top-only RTL change keeps the t+3 contract.
-- Stepping B0 on the lane (run b0-lane-2) ends `SIGNOFF OPEN`, 28 passed:
+- The inbound partition's ECO stage restarts its router after a pin loses
+  its access point, and the second session reports 206 markers on tree
+  nets against the rails that sign-off's routing check and the DRC deck
+  do not find (run a0-pass7). The router's count cannot be relied on there.
+- Stepping B0 on the lane (run b0-lane-3) ends `SIGNOFF OPEN`, 29 passed:
   only the rewired nets are routed, with every other net held, and the GDS
   XOR finds all 23 layers through M1 equal to A0. Sign-off's `frozen`
   check still counts the spare output's one new V1 cut as an M1 change,
   although its enclosure lies inside the pin; that row is a `tool:` row of
-  `signoff/pending`, and the XOR stands in for it. The top's B0 ECO has not
-  been run on a routed top.
+  `signoff/pending`, and the XOR stands in for it. On the top (run
+  b0-top-1) 15 spare gates carry the change, but the route of the 35
+  rewired nets stops on 17 V1 cut shorts at spare cluster 77, where inputs
+  of different nets have cuts closer than two M2 landings allow.
 - Lane mutant survivors (bench at 3d1f0cb): an invalidation pick bit, the
   tracker's prescaler (two) and a `lap` term. The pick bit only changes the
   order of invalidations that wait together, and the specification gives
@@ -226,8 +240,10 @@ rewired nets alone with every other net held (`flow/eco_b0_route.tcl`,
 b0-bench` passes on both, with `credit_deadlocks` 0 against A0's 1. On the
 lane, one spare OR carries the change, M1 and the base layers are A0's
 (`make b0-xor`), and the whole sign-off run reads +2.0 ps of setup and
-+5.2 ps of hold (run b0-lane-2). The trials and their figures are in
-`runs/b0-stepping.rst`, `runs/b0-lane-1.rst` and `runs/b0-lane-2.rst`.
++5.2 ps of hold (run b0-lane-3). On the top, 15 spare gates carry the
+change, and the route of the rewired nets does not yet close (run
+b0-top-1). The trials and their figures are in `runs/b0-stepping.rst` and
+the `runs/b0-*.rst` records.
 
 ## Repository
 
