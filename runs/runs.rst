@@ -661,6 +661,18 @@ macros over the core.
      - 17 (scratch router)
      - n/a
      - :doc:`b0-top-1`
+   * - top-17
+     - 4a16738
+     - lmu_top on the a0-pass7 views, from top-16's global route
+     - GDS without the ECO stage; no sign-off run
+     - 59,665 routed
+     - -135.3 (routed)
+     - -45,372 (routed)
+     - -24.2 (FF, routed)
+     - 0
+     - 1 (router at its cap); DRC not run
+     - 56.8% of the L placed
+     - :doc:`top-15`
    * - b0-lane-3
      - 38fba2a, on a0-pass7 (c4a25c1)
      - lmu_out_lane, stepping B0

@@ -145,3 +145,13 @@ flat timing, the IR sum, the shift-hold run, the scan flush and the B0
 reserve on the routed database. A trial of the ECO stage on a copy of
 top-16 changed 828 cells and unrouted 8,077 nets; it was stopped in its
 route to give memory and cores to top-17.
+
+Run top-17: the trunk rows filled
+---------------------------------
+
+Top-17 took top-16's global-routed database through the route stage again
+with the trunk rows filled (commit 4a16738), on eight threads. The router
+again ended at its cap with one violation, and the final stage read
+-135.3 ps of setup at SS (TNS -45.4 ns) and -24.2 ps of hold at FF, with
+the same 59,665 cells. No sign-off run has read it yet, so whether the
+fill joins the two n-wells to their taps is not known.

@@ -43,7 +43,8 @@ out-lane's, which are from the bench at 3d1f0cb. `runs/runs.rst` lists
 every run, and `runs/signoff.csv` holds the figures that `signoff run
 --record` wrote. The committed flow differs from top-16's in one change to
 the top's route stage (fill in the trunk rows, commit 4a16738), whose
-route is not yet through sign-off.
+route (run top-17: one router violation, -135.3 ps of setup and -24.2 ps
+of hold at the final stage) is not yet through sign-off.
 
 ## Targets and results
 
