@@ -56,6 +56,8 @@ early: place-all top
 signoff:
 	for level in $(PARTITIONS); do $(MAKE) -f flow/flow.mk LEVEL=$$level gds views || exit 1; done
 	$(MAKE) -f flow/top.mk top-final top-views
+	@cmp -s build/lmu_top/bumps.toml signoff/lmu_top.bumps.toml || { \
+	  echo "signoff/lmu_top.bumps.toml is not the floorplan's bump map: make -f flow/top.mk top-bumps, and commit it"; exit 1; }
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || exit 1; \
 	done

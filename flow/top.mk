@@ -28,7 +28,7 @@ TOP_GDS := $(if $(filter views,$(TOP_PARTITION_STAGE)),$(TOP_PARTITIONS:%=$(TOP_
 TOP_ENV := LEVEL=lmu_top FLOW_BUILD=$(TOP_BUILD) FLOORPLAN_TCL=flow/top_floorplan.tcl PDN_TCL=flow/top_pdn.tcl PDN_DEPS=flow/top_strap_ends.tcl \
   EXTRA_LEFS="$(TOP_LEFS)" EXTRA_LIBS="$(TOP_SLOW_LIBS)" EXTRA_GDS="$(TOP_GDS)"
 
-.PHONY: top top-partitions top-abstracts top-floorplan top-place top-report top-final top-tree top-views
+.PHONY: top top-partitions top-abstracts top-floorplan top-place top-report top-final top-tree top-views top-bumps
 
 top: top-report top-final
 
@@ -120,6 +120,11 @@ TOP_STAGES := CTS_TCL=flow/top_cts.tcl GRT_TCL=flow/top_grt.tcl \
 TOP_FINAL_TARGET ?= gds
 top-final: top-place
 	$(MAKE) -f flow/flow.mk $(TOP_ENV) $(TOP_STAGES) -o $(TOP_BUILD)/3_place.odb $(TOP_FINAL_TARGET)
+
+# Bump map for sign-off's IR check, as the floorplan session wrote it. The
+# copy in signoff/ is committed, since sign-off reads it from the checkout.
+top-bumps: $(TOP_BUILD)/2_floorplan.odb
+	cp $(TOP_BUILD)/bumps.toml signoff/lmu_top.bumps.toml
 
 # Picture of the clock tree after the tree stage
 top-tree: $(TOP_BUILD)/tree.png
