@@ -112,10 +112,23 @@ puts "eco: $fill fill and decap cells taken out"
 
 # Repair on the extracted wires. New nets get placement estimates.
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-# Pin swaps and gate clones move pins between nets of unchanged cells, so
-# they are left out; every other change shows in the nets' pins below.
-repair_timing -setup -repair_tns 100 -setup_margin 2 -skip_pin_swap -skip_gate_cloning
+# ECO_REPAIR=hold leaves slew and setup as routed. At the top, the buffers
+# that those repairs add drive nets timed on placement estimates, which the
+# router then lays on M3 through the lanes' channels: in run top-18 a BUFx2
+# drove a slice request into the inbound partition, and setup went from
+# -135.3 to -395.5 ps while hold repair alone closed.
+set eco_repair all
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) ne ""} {
+  set eco_repair $::env(ECO_REPAIR)
+}
+if {$eco_repair eq "all"} {
+  repair_design -slew_margin 5 -cap_margin 5
+  # Pin swaps and gate clones move pins between nets of unchanged cells, so
+  # they are left out; every other change shows in the nets' pins below.
+  repair_timing -setup -repair_tns 100 -setup_margin 2 -skip_pin_swap -skip_gate_cloning
+} elseif {$eco_repair ne "hold"} {
+  error "eco: ECO_REPAIR is all or hold, not $eco_repair"
+}
 repair_timing -hold -hold_margin 4 -max_buffer_percent 2 -skip_pin_swap -skip_gate_cloning
 
 # Only new and resized cells move: every other placed cell is locked.

@@ -170,25 +170,29 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.sha
 # ECO: the last slew, setup and hold misses repaired on the extracted
 # routed database, with only the touched nets routed again. ECO=0 passes the
 # routed database on unchanged, for a level whose routed figures the stage
-# cannot improve; a run that uses it says so in its record. The top uses it: at its size the stage's route of the touched nets is
-# a full detailed route again (an hour or more in run top-8), so this pass
-# takes the top's routed database to GDS as it stands.
+# cannot improve; a run that uses it says so in its record.
 # The inbound partition runs the stage: without it (run a0-pass4) its hold
 # missed by 1.5 ps at one scan input and two port buffers' inputs broke the
 # slew limit, exactly the misses the stage repaired in a0-pass3 (43 minutes
 # there), and the clock slew at three entry-table pins stood either way.
 # The out-lane runs it as well: routed, it missed setup by 3.6 ps at 13
 # endpoints and the slew limit at 18 scan-enable pins (run a0-pass5).
+# The top runs it for hold only (ECO_REPAIR=hold): with slew and setup
+# repair as well, setup fell from -135.3 to -395.5 ps (run top-18), while
+# hold went from -24.2 to +2.5 ps at FF.
 ECO_lmu_out_lane := 1
 ECO_lmu_inbound := 1
-ECO_lmu_top := 0
+ECO_lmu_top := 1
 ECO ?= $(or $(ECO_$(LEVEL)),1)
+ECO_REPAIR_lmu_top := hold
+ECO_REPAIR ?= $(or $(ECO_REPAIR_$(LEVEL)),all)
+export ECO_REPAIR
 ifeq ($(ECO),0)
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb
 	cp $< $@
 else
 $(FLOW_BUILD)/5_eco.sha: $(FLOW_BUILD)/5_route.odb flow_force
-	$(call flow_stamp,$@,$< $(FLOW_LATE) flow/extract.tcl flow/eco.tcl,$(OPENROAD) -version)
+	$(call flow_stamp,$@,$< $(FLOW_LATE) flow/extract.tcl flow/eco.tcl,$(OPENROAD) -version; echo repair $(ECO_REPAIR))
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.sha
 	@mkdir -p $(FLOW_LOGS)
