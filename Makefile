@@ -8,7 +8,7 @@ PARTITIONS := lmu_out_lane lmu_inbound
 JOBS ?= 4
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: help ci bench early model place-all top signoff own-checks handoff handoff-case b0-src b0-bench b0-synth b0-eco b0-xor b0-xor-case b0-splice-case
+.PHONY: help ci bench early model place-all top signoff own-checks handoff handoff-case b0-src b0-bench b0-synth b0-eco b0-xor b0-xor-case b0-splice-case b0-stub-case
 
 help:
 	@echo "make ci                 the checks that CI runs (about 30 minutes)"
@@ -26,6 +26,7 @@ help:
 	@echo "make b0-xor             stepping B0: base layers and M1 of each changed level against A0"
 	@echo "                        (B0_TOP_ROOT=DIR: b0-eco and b0-xor take the A0 top from DIR/lmu_top, DIR/abstracts)"
 	@echo "make b0-splice-case     stepping B0: the lane's spliced wiring, spoilt twice, which the splice must refuse"
+	@echo "make b0-stub-case       stepping B0: the top's spliced wiring without the A0 cuts of nets left without a load"
 
 ci:
 	bash scripts/ci.sh
@@ -167,9 +168,10 @@ b0-eco:
 	@mkdir -p $(B0_BUILD)/logs
 	$(B0_ENV) openroad -no_init -exit flow/eco_b0.tcl > $(B0_BUILD)/logs/5_eco.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco.log; exit 1; }
 	if [ "$(B0_ROUTE)" != 0 ]; then \
-	  rm -f $(B0_BUILD)/5_eco.keepouts $(B0_BUILD)/5_eco.odb; \
+	  rm -f $(B0_BUILD)/5_eco.keepouts $(B0_BUILD)/5_eco.stubs $(B0_BUILD)/5_eco.odb; \
 	  for round in 1 2 3; do \
 	    $(B0_ENV) openroad -no_init -exit flow/eco_b0_route.tcl > $(B0_BUILD)/logs/5_eco_route_$$round.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco_route_$$round.log; exit 1; }; \
+	    grep "stubbed in the next round" $(B0_BUILD)/logs/5_eco_route_$$round.log && continue; \
 	    $(B0_ENV) openroad -no_init -exit flow/eco_b0_splice.tcl > $(B0_BUILD)/logs/5_eco_splice_$$round.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco_splice_$$round.log; exit 1; }; \
 	    grep "^eco_b0_splice" $(B0_BUILD)/logs/5_eco_splice_$$round.log; \
 	    test -f $(B0_BUILD)/5_eco.odb && break; \
@@ -223,3 +225,16 @@ b0-splice-case:
 	LEVEL=lmu_out_lane FLOW_BUILD=$(SPLICE_CASE)/overlap openroad -no_init -exit flow/eco_b0_splice.tcl > $(SPLICE_CASE)/overlap/splice.log 2>&1 || { tail -5 $(SPLICE_CASE)/overlap/splice.log; exit 1; }
 	@if [ -f $(SPLICE_CASE)/overlap/5_eco.odb ]; then echo "eco_b0_splice wrote a database with overlapping nets"; exit 1; fi
 	@grep "markers on the spliced nets" $(SPLICE_CASE)/overlap/splice.log
+
+# The top's routed B0 wiring without the stubs that keep the A0 V1 cuts of
+# nets left without a load, which the splice must refuse (needs make b0-eco
+# LEVEL=lmu_top first)
+STUB_CASE := build/checks/cases/eco_b0_stub
+b0-stub-case:
+	rm -rf $(STUB_CASE)
+	mkdir -p $(STUB_CASE)
+	ln -sfn $(CURDIR)/$(B0_ROOT)/lmu_top/5_eco.rewired.odb $(STUB_CASE)/5_eco.rewired.odb
+	tclsh tests/cases/eco_b0_dropped_stub.tcl $(B0_ROOT)/lmu_top/5_eco.routes $(STUB_CASE)/5_eco.routes
+	@if LEVEL=lmu_top FLOW_BUILD=$(STUB_CASE) openroad -no_init -exit flow/eco_b0_splice.tcl > $(STUB_CASE)/splice.log 2>&1; then \
+	  echo "eco_b0_splice passed a net without a load that lost its A0 cut"; exit 1; fi
+	@grep -o "A0's V1 cut at [^;]* removed with M1 outside its pin" $(STUB_CASE)/splice.log || { tail -5 $(STUB_CASE)/splice.log; exit 1; }

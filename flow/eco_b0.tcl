@@ -156,6 +156,7 @@ proc gate {type inputs {output ""}} {
   foreach pin $pins net $inputs {
     set iterm [$inst findITerm $pin]
     set tie [$iterm getNet]
+    set ::spare_tie([$inst getName]) $tie
     $tie setDoNotTouch 0
     $iterm disconnect
     $tie setDoNotTouch 1
@@ -291,6 +292,131 @@ puts [format "eco_b0: change %s uses %d spare gates: %s" $change [llength $gates
 if {[llength $gates] > 30} {
   error "eco_b0: [llength $gates] gates, more than the 30 a change may take"
 }
+
+# Input order of the commutative spares
+# A cluster's spare inputs had their V1 cuts side by side on the tie net's
+# M2 tracks. Where two neighbouring cuts now serve different nets, neither
+# can use the track between them, and a cut that cannot be moved (its M1
+# enclosure stands out of the pin) may then have no free M3 track to leave
+# by. spare_77_nor2_0/A sat so between spare_77_nand2_1/B and its own B in
+# run b0-top-1. Each two-input gate (and the AO21's A1 and A2) therefore
+# takes its inputs in the order that puts the most neighbouring cuts of a
+# track on one net, the gates' own order where no swap gains.
+proc via12_points {net} {
+  set points {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $points
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getBottomLayer] eq [[$::block getTech] findLayer M1]} {
+      lappend points [list $x $y]
+    }
+  }
+  return $points
+}
+
+proc pin_at {x y iterms} {
+  foreach iterm $iterms {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] eq "M1" && $x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
+# Neighbouring cuts on a track as pairs of pins, per tie net
+set track_pairs {}
+foreach tie [lsort -unique [lmap inst $gates {set spare_tie([$inst getName])}]] {
+  if {![info exists before_pins([$tie getName])]} {
+    continue
+  }
+  set iterms {}
+  foreach name $before_pins([$tie getName]) {
+    set parts [split $name /]
+    lappend iterms [[$block findInst [join [lrange $parts 0 end-1] /]] findITerm [lindex $parts end]]
+  }
+  set tracks {}
+  foreach point [via12_points $tie] {
+    lassign $point x y
+    set iterm [pin_at $x $y $iterms]
+    if {$iterm ne ""} {
+      dict lappend tracks $y [list $x $iterm]
+    }
+  }
+  dict for {y cuts} $tracks {
+    set cuts [lsort -integer -index 0 $cuts]
+    foreach left [lrange $cuts 0 end-1] right [lrange $cuts 1 end] {
+      lappend track_pairs [list [lindex $left 1] [lindex $right 1]]
+    }
+  }
+}
+
+proc shared_pairs {} {
+  set count 0
+  foreach pair $::track_pairs {
+    lassign $pair left right
+    if {[$left getNet] eq [$right getNet]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc swap_inputs {inst} {
+  set first [$inst findITerm A]
+  set second [$inst findITerm B]
+  if {[$inst findITerm A1] ne "NULL"} {
+    set first [$inst findITerm A1]
+    set second [$inst findITerm A2]
+  }
+  set first_net [$first getNet]
+  set second_net [$second getNet]
+  $inst setDoNotTouch 0
+  move_pin $first $second_net
+  move_pin $second $first_net
+  $inst setDoNotTouch 1
+}
+
+set swappable [lmap inst $gates {
+  if {![regexp {^(OR2|AND2|NAND2|NOR2|AO21)x} [[$inst getMaster] getName]]} continue
+  set inst
+}]
+set best [shared_pairs]
+set improved 1
+while {$improved} {
+  set improved 0
+  foreach first $swappable {
+    foreach second [concat [list ""] $swappable] {
+      if {$second eq $first} {
+        continue
+      }
+      swap_inputs $first
+      if {$second ne ""} {
+        swap_inputs $second
+      }
+      set shared [shared_pairs]
+      if {$shared > $best} {
+        set best $shared
+        set improved 1
+        puts "eco_b0: inputs swapped on [$first getName] [expr {$second eq "" ? "" : [$second getName]}]"
+        continue
+      }
+      swap_inputs $first
+      if {$second ne ""} {
+        swap_inputs $second
+      }
+    }
+  }
+}
+puts "eco_b0: $best of [llength $track_pairs] neighbouring A0 cuts on a track share a net"
 
 # Nets whose pins changed lose their wires and are routed again, and no
 # wire of theirs may have stood on M1.

@@ -23,6 +23,8 @@ if {[info exists ::env(EXTRA_LEFS)]} {
 }
 read_def $build/5_eco.rewired.def
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+file delete $build/5_eco.routes
 
 set channel [open $build/5_eco.rewired.nets]
 set rewired [split [string trim [read $channel]] \n]
@@ -174,6 +176,8 @@ proc uncovered {box rects} {
 }
 
 set a0_cuts {}
+set cut_wire {}
+set a0_m2 {}
 foreach name $rewired {
   set wire [$routed($name) getWire]
   if {$wire eq "NULL"} {
@@ -181,11 +185,24 @@ foreach name $rewired {
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
+  set layer ""
+  set last ""
   while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
       lassign [$decoder getPoint] x y
-    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getBottomLayer] eq $m1} {
-      lappend a0_cuts [list $x $y]
+      if {$layer eq "M2" && $last ne "" && [lindex $last 1] == $y} {
+        lappend a0_m2 [list {*}[lsort -integer [list [lindex $last 0] $x]] $y]
+      }
+      set last [list $x $y]
+    } elseif {$opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA]} {
+      set layer [[$decoder getLayer] getName]
+      if {$opcode == $odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getBottomLayer] eq $m1} {
+        lappend a0_cuts [list $x $y]
+        dict set cut_wire [list $x $y] $name
+      }
     }
   }
 }
@@ -249,15 +266,88 @@ proc crowded {pin} {
   return 0
 }
 
+# A spare's inputs also shared the tie net's M2 between their cuts, and
+# that wire is gone. Where the next A0 cut along the track came from the
+# same A0 wire but now serves another net, neither pin can use the track
+# between them, and a pin hemmed in by held M3 could not leave its cut.
+# In run b0-top-1 the router then cut through the V1 obstructions on 17
+# such pins, even 234 nm from the next cut.
+set cut_net {}
+foreach pin $pins {
+  foreach cut [dict get $pin cuts] {
+    dict set cut_net $cut [dict get $pin net]
+  }
+}
+proc parted {pin} {
+  foreach cut [dict get $pin cuts] {
+    lassign $cut x y
+    set left {}
+    set right {}
+    foreach other [dict keys $::cut_net] {
+      lassign $other other_x other_y
+      if {$other_y != $y || $other_x == $x} {
+        continue
+      }
+      if {$other_x < $x && ($left eq "" || $other_x > [lindex $left 0])} {
+        set left $other
+      } elseif {$other_x > $x && ($right eq "" || $other_x < [lindex $right 0])} {
+        set right $other
+      }
+    }
+    foreach neighbour [list $left $right] {
+      if {$neighbour ne "" && [dict get $::cut_wire $neighbour] eq [dict get $::cut_wire $cut] \
+            && [dict get $::cut_net $neighbour] ne [dict get $pin net]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Pins that the router could not reach at their A0 cut in an earlier round
+# and whose cut cannot move (its M1 enclosure stands out of the pin). The
+# cut stays as a stub with 38 nm of M2 along A0's own M2, which the router
+# keeps clear of, and the net reaches the pin at one of its other places.
+# spare_73_tie/L in run b0-top-2 was one: the router took a V1 obstruction
+# on the bar's foot rather than the A0 cut.
+set stub_pins {}
+if {[file exists $build/5_eco.stubs]} {
+  set channel [open $build/5_eco.stubs]
+  set stub_pins [split [string trim [read $channel]] \n]
+  close $channel
+}
+
 set holes {}
 set blocked {}
+set stubs {}
 foreach pin $pins {
   set rects [dict get $pin rects]
   set pin_holes [dict get $pin cuts]
+  set stubbed [expr {[dict get $pin name] in $stub_pins && [llength $pin_holes] && ![dict get $pin enclosed]}]
+  if {$stubbed} {
+    foreach cut $pin_holes {
+      lassign $cut x y
+      set west 0
+      set east 0
+      foreach segment $a0_m2 {
+        lassign $segment x1 x2 segment_y
+        if {$segment_y == $y && $x1 < $x && $x2 >= $x} {
+          set west 1
+        } elseif {$segment_y == $y && $x1 <= $x && $x2 > $x} {
+          set east 1
+        }
+      }
+      set shift [expr {$west && !$east ? -5 : (!$west && $east ? 5 : 0)}]
+      dict lappend stubs [dict get $pin net] [list $x $y [expr {$x + $shift - 10}] [expr {$x + $shift + 10}]]
+      odb::dbObstruction_create $block [$tech findLayer M2] [expr {$x + $shift - 19}] [expr {$y - 9}] [expr {$x + $shift + 19}] [expr {$y + 9}]
+    }
+    set pin_holes {}
+  }
 
   # Other places on an M2 track where the enclosure lies inside one of the
-  # pin's bars, for a pin without an A0 cut or whose A0 cut is crowded
-  if {![llength $pin_holes] || ([dict get $pin enclosed] && [crowded $pin])} {
+  # pin's bars, for a pin without an A0 cut or whose A0 cut is crowded or
+  # split from its neighbour
+  if {![llength $pin_holes] || ([dict get $pin enclosed] && ([crowded $pin] || [parted $pin]))} {
     foreach rect $rects {
       lassign $rect left bottom right top
       if {$right - $left != 2 * $enclosure_x} {
@@ -265,7 +355,7 @@ foreach pin $pins {
       }
       set x [expr {($left + $right) / 2}]
       foreach y $track_ys {
-        if {$y - $enclosure_y >= $bottom && $y + $enclosure_y <= $top && [list $x $y] ni $pin_holes} {
+        if {$y - $enclosure_y >= $bottom && $y + $enclosure_y <= $top && [list $x $y] ni $pin_holes && [list $x $y] ni [dict get $pin cuts]} {
           lappend pin_holes [list $x $y]
         }
       }
@@ -309,6 +399,21 @@ if {[file exists $build/5_eco.keepouts]} {
   puts "eco_b0_route: $keepouts keep-outs from earlier rounds"
 }
 
+# Nets left without a load
+# A net whose loads all moved to a spare keeps only its driver, and the
+# router draws nothing for it. Its A0 V1 cut stays with an M2 landing of
+# the layer's least area (38 by 18 nm), since the cut's M1 enclosure may
+# stand out of the pin (pair_valid[0] and [1] at the merges' inverters).
+foreach pin $pins {
+  set net $routed([dict get $pin net])
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    foreach cut [dict get $pin cuts] {
+      lassign $cut x y
+      dict lappend stubs [dict get $pin net] [list $x $y [expr {$x - 10}] [expr {$x + 10}]]
+    }
+  }
+}
+
 # Rewired nets
 foreach name $rewired {
   set wire [$routed($name) getWire]
@@ -318,19 +423,75 @@ foreach name $rewired {
 }
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 global_route -congestion_report_file $build/5_eco.congestion.rpt -verbose
-detailed_route -output_drc $build/5_eco.drc.rpt -verbose 1
+# The pin access step stops at three access points a pin, most of them on
+# an M3 track at the edge of a bar, whose M1 enclosure stands out of the pin
+# and which the V1 obstructions above then cover. The router took such
+# points on three spare outputs in run b0-top-1. With ten it also offers
+# the bar's centre, where the holes are.
+detailed_route -output_drc $build/5_eco.drc.rpt -verbose 1 -min_access_points 10
+
+# A V1 short against the obstructions at a pin whose A0 cut cannot move
+# means the router could not use that cut. Such pins get a stub in the
+# next round, and no wiring is written from this one.
 if {[file size $build/5_eco.drc.rpt] > 0} {
-  error "eco_b0_route: the router left violations, listed in $build/5_eco.drc.rpt"
+  set channel [open $build/5_eco.drc.rpt]
+  set report [read $channel]
+  close $channel
+  set new_stubs {}
+  set others 0
+  foreach {-> kind sources x1 y1 x2 y2 layer} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report] {
+    set found ""
+    if {$kind eq "Cut Short" && $layer eq "V1" && [string match *obstruction* $sources]} {
+      set x [expr {round(($x1 + $x2) / 2 * $units)}]
+      set y [expr {round(($y1 + $y2) / 2 * $units)}]
+      foreach pin $pins {
+        if {![llength [dict get $pin cuts]] || [dict get $pin enclosed] || ![string match "*net:[string map {\\ {}} [dict get $pin net]]*" [string map {\\ {}} $sources]]} {
+          continue
+        }
+        foreach rect [dict get $pin rects] {
+          lassign $rect left bottom right top
+          if {$x >= $left - $margin && $x <= $right + $margin && $y >= $bottom - $margin && $y <= $top + $margin} {
+            set found [dict get $pin name]
+          }
+        }
+      }
+    }
+    if {$found eq "" || $found in $stub_pins} {
+      incr others
+    } elseif {$found ni $new_stubs} {
+      lappend new_stubs $found
+    }
+  }
+  if {$others || ![llength $new_stubs]} {
+    error "eco_b0_route: the router left violations, listed in $build/5_eco.drc.rpt"
+  }
+  set channel [open $build/5_eco.stubs a]
+  puts $channel [join $new_stubs \n]
+  close $channel
+  puts "eco_b0_route: the router could not reach [join $new_stubs {, }] at its A0 cut, stubbed in the next round"
+  exit 0
 }
 
 # Wiring of the rewired nets, entry by entry as the decoder gives it
 set channel [open $build/5_eco.routes w]
 foreach name $rewired {
   set wire [$routed($name) getWire]
+  set entries {}
+  if {[dict exists $stubs $name]} {
+    foreach stub [dict get $stubs $name] {
+      lassign $stub x y from to
+      lappend entries [list path M1 ROUTED] [list point stub_$x.$y $x $y] [list tech_via stub_via_$x.$y VIA12] \
+        [list path M2 ROUTED] [list point stub_from_$x.$y $from $y] [list point stub_to_$x.$y $to $y]
+      puts "eco_b0_route: $name keeps its A0 V1 cut at $x $y with an M2 landing"
+    }
+    if {$wire eq "NULL"} {
+      puts $channel [list $name $entries]
+      continue
+    }
+  }
   if {$wire eq "NULL"} {
     error "eco_b0_route: the router left $name without a wire"
   }
-  set entries {}
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set index 0
