@@ -685,6 +685,18 @@ macros over the core.
      - 0 (router), DRC pass
      - 53.7%
      - :doc:`b0-lane-3`
+   * - b0-top-2
+     - e06a442, on top-16 and the a0-pass7 partitions
+     - lmu_top, stepping B0
+     - spare rewiring (15 gates, 35 nets, two input orders swapped) and the scratch route: first round 1 V1 cut short at spare_73_tie/L, second round (that cut stubbed) not ended
+     - 59,665
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 1 (scratch router, first round; 17 with the scripts of 38fba2a)
+     - n/a
+     - :doc:`b0-top-2`
 
 The a0-pass2 rows are the routed partitions that the README quotes, built
 from the RTL before the freeze; the freeze-trial rows took the frozen RTL of
