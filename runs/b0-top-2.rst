@@ -85,8 +85,20 @@ have not found why. A0's own geometry there is clean (``check_drc`` on
 the A0 database in that box finds nothing), and the held
 ``spare_73_flop0_qn`` ends 35 nm east of the A0 landing. The second round
 keeps that cut as a stub and opens the bar's five centre places. It
-converged more slowly (30 markers after 50 passes, 5 after 61) and had not
-ended when this record was written.
+converged more slowly (30 markers after 50 passes, 5 after 61) but ended
+clean after 64 passes. Four nets were left without a load and kept their
+A0 cuts as stubs: ``pair_valid[0]``, ``pair_valid[1]``, ``net23235`` and
+the B0 cluster's tie net, whose three spares are all in use. The splice
+then found no M1 change, and the corner-spacing check among the real nets
+found 8 markers on M3, the scratch router's known blind spot (run
+b0-lane-2)::
+
+    eco_b0_route: spare_73_tie_lo keeps its A0 V1 cut at 190521 174915 with an M2 landing
+    eco_b0_splice: net7160: Corner Spacing on M3 at 172098 167501 172116 167501, kept out in the next round
+    eco_b0_splice: 8 markers on the spliced nets, route again
+
+A third round with those 8 keep-outs started at once and had not ended
+when this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +118,11 @@ ended when this record was written.
    * - router markers after 64 passes
      - 17 (11 cut shorts, 3 cut spacings, 3 end-of-line keep-outs)
      - 1 (cut short at ``spare_73_tie/L``)
-     - not ended (5 after 61 passes)
+     - 0
+   * - splice
+     - not run
+     - not run
+     - M1 unchanged; 8 M3 corner-spacing markers, kept out in a third round
 
 On the a0-pass7 lane, the new route script (without the stub round, which
 the lane never reaches) routed the lane's four nets as before: 10 A0 cuts
@@ -117,12 +133,14 @@ refuse both spoilt inputs.
 Not run or failed
 -----------------
 
-No B0 top database exists yet, so the splice, the final stage, the GDS,
+The third round had not ended, so no B0 top database exists yet, and the
+final stage, the GDS,
 ``make b0-xor`` on the top and the top's B0 sign-off have not run.
 ``make b0-stub-case``, which must see the splice refuse the top's wiring
 with its stubs dropped, needs that database and has not run. The second
-round was run by hand from the first round's marker, and a fresh ``make
-b0-eco LEVEL=lmu_top`` has not been run with the stub round in it. The
+and third rounds were run by hand from the first round's marker (the
+``make b0-eco`` loop with its stubs file kept), and a fresh ``make b0-eco
+LEVEL=lmu_top`` has not been run with the stub round in it. The
 input swap was not run on the lane, where the spare OR's two input cuts
 lie on different tracks and no swap can gain. The stub's enclosed places
 include one 18 nm from the stub's own cut on the same track, which the
