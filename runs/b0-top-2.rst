@@ -97,8 +97,9 @@ b0-lane-2)::
     eco_b0_splice: net7160: Corner Spacing on M3 at 172098 167501 172116 167501, kept out in the next round
     eco_b0_splice: 8 markers on the spliced nets, route again
 
-A third round with those 8 keep-outs started at once and had not ended
-when this record was written.
+A third round with those 8 keep-outs converged more slowly still (13
+markers after 54 passes) and was stopped there, so the top's B0 has not
+come through the loop.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +123,7 @@ when this record was written.
    * - splice
      - not run
      - not run
-     - M1 unchanged; 8 M3 corner-spacing markers, kept out in a third round
+     - M1 unchanged; 8 M3 corner-spacing markers, kept out in a third round (stopped at 13 router markers after 54 passes)
 
 On the a0-pass7 lane, the new route script (without the stub round, which
 the lane never reaches) routed the lane's four nets as before: 10 A0 cuts
@@ -133,7 +134,7 @@ refuse both spoilt inputs.
 Not run or failed
 -----------------
 
-The third round had not ended, so no B0 top database exists yet, and the
+The third round was stopped, so no B0 top database exists yet, and the
 final stage, the GDS,
 ``make b0-xor`` on the top and the top's B0 sign-off have not run.
 ``make b0-stub-case``, which must see the splice refuse the top's wiring

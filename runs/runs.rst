@@ -688,7 +688,7 @@ macros over the core.
    * - b0-top-2
      - e06a442, on top-16 and the a0-pass7 partitions
      - lmu_top, stepping B0
-     - spare rewiring (15 gates, 35 nets, two input orders swapped) and the scratch route: first round 1 V1 cut short at spare_73_tie/L, second round (that cut stubbed) clean with M1 unchanged and 8 M3 corner-spacing markers at the splice, third round not ended
+     - spare rewiring (15 gates, 35 nets, two input orders swapped) and the scratch route: first round 1 V1 cut short at spare_73_tie/L, second round (that cut stubbed) clean with M1 unchanged and 8 M3 corner-spacing markers at the splice, third round stopped at 13 router markers after 54 passes
      - 59,665
      - not read
      - not read
