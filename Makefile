@@ -59,8 +59,10 @@ signoff:
 	$(MAKE) -f flow/top.mk top-final top-views
 	@cmp -s build/lmu_top/bumps.toml signoff/lmu_top.bumps.toml || { \
 	  echo "signoff/lmu_top.bumps.toml is not the floorplan's bump map: make -f flow/top.mk top-bumps, and commit it"; exit 1; }
+	# Yosys 0.69 crashes in a worker thread when the mutant check reads the
+	# flattened top (run top-17), as in CI.
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || exit 1; \
+	  YOSYS_MAX_THREADS=1 signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || exit 1; \
 	done
 	$(MAKE) own-checks
 

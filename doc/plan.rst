@@ -586,6 +586,20 @@ detours and a clock that reaches the top's port registers and the inbound's
 registers together; in top-9, whose clock reached the top 100 ps late and
 whose worst such net ran 457 um without a repeater, it missed by 376.7 ps.
 
+The partitions' timing views hide part of the top's wire delay. Their setup
+and hold values are scalars, so a slow edge at a partition pin costs nothing
+in the top's timing, while inside the partition it slows the pin's first
+cell. The views also carry no slew limit on their inputs, so neither the
+top's repair nor sign-off's electrical check holds the top's wires to one.
+In flat timing of run top-16 a BUFx6f in the strip drove ``wchk_addr[9]`` to
+three lanes' south-edge pins over 337 um, and the wire with the lane's first
+hold buffer took 611 ps, so the inbound-to-lane-3 check missed by 185.7 ps
+where the views read the top's worst path at 138.4 ps. Writing the kit's
+input limit of 320 ps into each view's input pins lets the top repair those
+wires; a first run with it (top-19) read -97.8 ps of setup at global route
+and stopped in its route stage on one overlap that the global route's
+legalization left, so it is not yet in the flow.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
@@ -613,10 +627,26 @@ nearest M7 strap and up through the M6-to-M7 arrays, so those two carry
 most of its drop. With M7 straps of 0.288 um every 10.8 um (run top-13) a
 lane read 4.41% at sign-off while the top's own cells beside it read 0.5%.
 The straps now take about 20% of M7 over the partitions, where M7 is the
-only layer the top can route on. With them lane 3 reads 3.57% on VDD and
-2.62% on VSS (run top-16), still above the top's 2.25%. The chiplet's power bumps are modelled as one pad per rail
-every 50 um, and each pad is given to sign-off as feed points along the M9
-straps under it, not as a single point.
+only layer the top can route on.
+
+The chiplet's power bumps are modelled as one pad per rail every 50 um, VSS
+offset by half a pitch from VDD, and each pad is given to sign-off as feed
+points along the M9 straps under it, not as a single point. The floorplan
+stage writes this map, and sign-off reads the copy in ``signoff/``, which
+``make -f flow/top.mk top-bumps`` refreshes and ``make signoff`` compares with
+the floorplan's. Up to run top-16 that copy still came from the first,
+smaller outline, so it lacked the VDD pads of the east column and the north
+row, and lane 3 read 3.57% on VDD. With the floorplan's own map the routed
+top reads 2.16% on VDD, within the top's 2.25%, and 2.62% on VSS at lane 3
+(run top-17).
+
+Most pads cover only one M9 strap of their own net, since the straps' 10.8
+um pitch does not divide the 50 um bump pitch. With M9 at a 10 um pitch,
+VSS on 5 um plus a multiple of 10 and VDD on the multiples, every pad sits
+between two straps of its net. Applied to top-17's routed database, that
+read 1.99% on VDD and 2.46% on VSS, the worst node moving to the inbound
+partition, which lies 25 to 35 um from its nearest VSS pads (run
+m9-trial). It is not yet in the flow.
 
 Clock tree
 ----------

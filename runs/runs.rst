@@ -664,15 +664,75 @@ macros over the core.
    * - top-17
      - 4a16738
      - lmu_top on the a0-pass7 views, from top-16's global route
-     - GDS without the ECO stage; no sign-off run
+     - GDS without the ECO stage, whole sign-off: SIGNOFF FAIL (see its record)
      - 59,665 routed
-     - -135.3 (routed)
+     - -135.3 (routed), -137.3 (sign-off)
      - -45,372 (routed)
-     - -24.2 (FF, routed)
+     - -24.2 (FF, routed and sign-off)
      - 0
-     - 1 (router at its cap); DRC not run
+     - 1 short (router at its cap); DRC pass on 337 windows
      - 56.8% of the L placed
-     - :doc:`top-15`
+     - :doc:`top-17`
+   * - m9-trial
+     - 0d7dc5d, on top-17
+     - lmu_top, M9 straps at a 10 um pitch put on top-17's routed database by a script
+     - sign-off's IR check only: 1.99% VDD, 2.46% VSS (top-17: 2.16%, 2.62%)
+     - 59,665
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - :doc:`top-17`
+   * - top-18
+     - c0c7a88 with a port register rule, on top-17
+     - lmu_top, ECO stage with slew, setup and hold repair
+     - GDS; no sign-off run
+     - 60,102
+     - -395.5 (after the ECO stage)
+     - -132,332
+     - +2.5 (FF)
+     - 0
+     - 5 (router)
+     - n/a
+     - :doc:`top-17`
+   * - top-19
+     - f6c1888 with input slew limits in the views and the 10 um M9 pitch
+     - lmu_top, from synthesis, a0-pass7 partitions with new views
+     - global route; the route stage stopped on one overlap (DPL-0033)
+     - not read
+     - -97.8 (global route)
+     - -25,171 (global route)
+     - -12.2 (SS), -1.7 (FF), global route
+     - 0
+     - not reached
+     - n/a
+     - :doc:`top-17`
+   * - top-20
+     - f6c1888, on top-17
+     - lmu_top, ECO stage with hold repair only (72 buffers, 936 nets)
+     - GDS, whole sign-off (see its record)
+     - 59,737
+     - -135.6 (after the ECO stage)
+     - -45,829
+     - +3.4 (FF, after the ECO stage)
+     - 0
+     - 1 short (router at its cap)
+     - 56.8% of the L placed
+     - :doc:`top-17`
+   * - b0-lane-3r
+     - 50687c9, on b0-lane-3
+     - lmu_out_lane, stepping B0
+     - sign-off's frozen check alone: the same one new V1 cut counted on M1
+     - 34,506
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`b0-lane-3`
    * - b0-lane-3
      - 38fba2a, on a0-pass7 (c4a25c1)
      - lmu_out_lane, stepping B0
