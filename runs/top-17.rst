@@ -104,7 +104,30 @@ with the same single M6 short::
   after eco: slow min: worst slack 5.1 ps, tns 0.0 ps
   after eco: fast min: worst slack 3.4 ps, tns 0.0 ps
 
-Its sign-off run is below.
+Its whole sign-off run (``-D flow=build/top20 -j 4 --record``, without
+the DRC and hold rows) passes hold at SS, TT and FF in both modes and LVS;
+the other misses are top-17's: setup -136.9 ps at SS over 1,076
+endpoints, -2.9 ps at TT, output setup -2.4 ps, 808 slews, VSS 2.62%, the
+lane 0 reset register 57.2 ps early, and the M6 short. Its mutant check
+stops where Yosys crashes with several threads (the run did not set
+``YOSYS_MAX_THREADS=1``); the same check on the same RTL passed in a run
+of its own with one thread (``--only mutants``, on top-17). The own checks
+on top-20 (build/checks/top20):
+
+=======================  ===========================================================
+check                    result
+=======================  ===========================================================
+scan flush, 6_final      PASS, 42 chains, 8,713 flops
+timing reserve           PASS, install grant 301.4 ps at SS
+SLVT share               PASS, 3.32%
+flat timing              FAIL, func SS setup -182.9 ps, hold -18.3 ps (SS), -5.9 ps (FF); shift FF hold -6.1 ps
+shift hold               FAIL, -21.9 ps at SS from dir_cmd_data[41], -6.1 ps at FF from scan_in[39], 4 endpoints each
+IR sum (top-17)          FAIL, VDD 2.83%, VSS 3.33% (lane 3 with the lane's 0.71%)
+=======================  ===========================================================
+
+Flat timing's remaining hold misses start at top input ports, where
+sign-off's hold passes; the difference between the two has not been taken
+apart.
 
 Run top-19: input slew limits in the views
 ------------------------------------------

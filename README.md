@@ -24,27 +24,26 @@ integration notes and the design review table. Run records are in
 **The design is not signed off, and release 1.0 is not declared.** Both
 partitions are signed off on databases rebuilt from an empty build folder
 at commit c4a25c1 (run a0-pass7): the out-lane ends `SIGNOFF PASS` with
-30 checks passed and the inbound partition with 29, with the same figures
-as runs a0-pass5 and a0-pass6. The top (run top-16, on the a0-pass7 views)
-routes to a single router violation, and a partial sign-off run fails
-setup by 138.4 ps on the slice requests into the inbound partition, hold
-by 24.5 ps, 806 slews, the IR drop at lane 3, one port register's skew,
-one M6 short and two untapped n-wells, each with its cause in
-`signoff/pending`. Stepping B0 on the lane is metal-only (GDS XOR empty
-through M1) and its sign-off run is `OPEN` only on the `frozen` check's
-count of one new V1 cut, a `tool:` row (run b0-lane-3). The top's B0
-rewiring stops in its route on 17 V1 cut shorts (run b0-top-1).
+30 checks passed and the inbound partition with 29. The top (run top-20:
+top-17's route with the trunk rows filled, then the ECO stage for hold
+only, commit f6c1888) passes hold in every mode and corner, LVS, the
+function group and, on top-17's equal layout, DRC. It still misses setup
+by 136.9 ps on the slice requests into the inbound partition, breaks the
+slew limit at 808 pins, drops 2.62% on VSS at lane 3 against 2.25%, has
+one port register 57.2 ps early and one M6 short at lane 3's east edge,
+each with its cause in `signoff/pending`. Stepping B0 on the lane is
+metal-only (GDS XOR empty through M1) and its sign-off run is `OPEN` only
+on the `frozen` check's count of one new V1 cut, a `tool:` row (runs
+b0-lane-3 and b0-lane-3r). The top's B0 route reaches one marker in its
+first round but does not converge (run b0-top-2).
 
 Figures name their runs: a0-pass7 (both partitions, commit c4a25c1),
-top-15 and top-16 (the top, flow at 64de3d5, top-16 with the ECO stage's
-cap of 4289d06), b0-lane-3 and b0-top-1 (B0 scripts of 38fba2a and
-39febc6), and the function checks of commit 03952db, except the
-out-lane's, which are from the bench at 3d1f0cb. `runs/runs.rst` lists
-every run, and `runs/signoff.csv` holds the figures that `signoff run
---record` wrote. The committed flow differs from top-16's in one change to
-the top's route stage (fill in the trunk rows, commit 4a16738), whose
-route (run top-17: one router violation, -135.3 ps of setup and -24.2 ps
-of hold at the final stage) is not yet through sign-off.
+top-16, top-17 and top-20 (the top; top-17's whole sign-off at 4a16738's
+flow, top-20 with the ECO stage of f6c1888), b0-lane-3 and b0-top-2 (B0
+scripts of 38fba2a and e06a442), and the function checks of commit
+03952db, except the out-lane's, which are from the bench at 3d1f0cb.
+`runs/runs.rst` lists every run, and `runs/signoff.csv` holds the figures
+that `signoff run --record` wrote. The committed flow is top-20's.
 
 ## Targets and results
 
@@ -54,24 +53,26 @@ through it is an estimate.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 29 passed | FAIL, 16 passed (partial run: no function group, no DRC) | a0-pass7, top-16 |
-| setup WNS, sign-off | not negative | +2.3 ps | +4.6 ps | -138.4 ps (1,070 endpoints) | a0-pass7, top-16 |
-| hold WNS, sign-off (both modes) | not negative | +5.2 ps | +3.7 ps | -15.4 ps at SS, -24.5 ps at FF | a0-pass7, top-16 |
+| whole sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 29 passed | FAIL: 23 passed, open rows as listed (top-17); top-20 below | a0-pass7, top-17, top-20 |
+| setup WNS, sign-off | not negative | +2.3 ps | +4.6 ps | -136.9 ps (1,076 endpoints); output setup -2.4 ps at 1 | a0-pass7, top-20 |
+| hold WNS, sign-off (both modes) | not negative | +5.2 ps | +3.7 ps | pass at SS, TT and FF (top-17 before the ECO stage: -24.2 ps at FF) | a0-pass7, top-20 |
 | setup / hold after the tree | (flow) | -0.7 / +7.1 ps | -5.5 / +5.7 ps | -95.0 / +7.4 ps (fitted wire estimate) | a0-pass7, top-16 |
 | setup WNS at global route | (flow) | -8.7 ps | -6.6 ps | -34.3 ps | a0-pass7, top-16 |
-| global-route overflow, router violations | none | 0, 0 | 0, 206 markers after the ECO stage (sign-off's routing check and DRC pass) | 0, 1 short at the cap of 24 passes | a0-pass7, top-16 |
-| slew, capacitance | sign-off electrical | pass | pass | 806 slews over at SS; capacitance and port buffers pass | a0-pass7, top-16 |
-| clock slew / port skew | 60 ps / 47.15 ps | 33.7 / 19.8 ps | 59.2 / 33.4 ps | pass / 57.5 ps at one register | a0-pass7, top-16 |
-| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.71% | 0.68% | 3.57% VDD, 2.62% VSS at lane 3 | a0-pass7, top-16 |
+| global-route overflow, router violations | none | 0, 0 | 0, 206 markers after the ECO stage (sign-off's routing check and DRC pass) | 0, 1 M6 short at the cap of 24 passes | a0-pass7, top-20 |
+| DRC, LVS | no class beyond a stock block's; clean | pass, pass | pass, pass | pass (337 of 1,681 windows), pass | a0-pass7, top-17, top-20 |
+| slew, capacitance | sign-off electrical | pass | pass | 808 slews over at SS; capacitance and port buffers pass | a0-pass7, top-20 |
+| clock slew / port skew | 60 ps / 47.15 ps | 33.7 / 19.8 ps | 59.2 / 33.4 ps | pass / 57.2 ps at one register | a0-pass7, top-20 |
+| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.71% | 0.68% | 2.16% VDD, 2.62% VSS at lane 3; sum 2.83% VDD, 3.33% VSS | a0-pass7, top-17 |
 | die area | 11,900 / 16,100 um2; top box 168,500 um2 | 11,750 um2 | 15,770 um2 | 164,900 um2 (406.08 um square) | a0-pass7, top-13 |
 | partition utilization | 54% within 3 points | 53.7% | 53.7% | n/a | a0-pass7 |
 | plain channels | at most 12 um | n/a | n/a | 11.72 um | top-13 floorplan |
-| SLVT share | at most 25% | 0.8% | 0.3% | 3.3% | a0-pass7, top-16 |
-| spare cells | 2 to 3%, every cell within 30 um | 2.81%, 14.1 um | 2.71%, 17.5 um | 2.73%, 21.8 um (placed) | a0-pass5, top-13 |
-| B0 slack reserve (hold and race cones, install grant) | at least 120 ps | 313.4 / 201.6 ps | n/a | 521.1 ps placed (install grant) | a0-pass5, top-16 |
+| SLVT share | at most 25% | 0.8% | 0.3% | 3.3% | a0-pass7, top-20 |
+| spare cells | 2 to 3%, every cell within 30 um | 2.81%, 14.1 um | 2.71%, 17.5 um | 2.68%, 23.0 um | a0-pass5, top-17 |
+| B0 slack reserve (hold and race cones, install grant) | at least 120 ps | 313.4 / 201.6 ps | n/a | 301.4 ps routed (install grant) | a0-pass5, top-20 |
 | scan chains | at most about 1,000 flops | 6 x 864 | 8 x 910 to 911 | 9 core chains and a ring chain | a0-pass5 |
-| scan shift simulation | no miscompare | pass (5,184 flops) | pass (7,286 flops) | not run on a routed top | a0-pass5, a0-pass6 |
-| shift hold, scan_en 1, test_mode free | no miss, no unclocked scan flop | +17.8 ps SS, +3.9 ps FF | +17.7 ps SS, +4.7 ps FF | not run on a routed top | a0-pass5, a0-pass6 |
+| scan shift simulation | no miscompare | pass (5,184 flops) | pass (7,286 flops) | pass (42 chains, 8,713 flops) | a0-pass5, a0-pass6, top-20 |
+| shift hold, scan_en 1, test_mode free | no miss, no unclocked scan flop | +17.8 ps SS, +3.9 ps FF | +17.7 ps SS, +4.7 ps FF | -21.9 ps SS (dir_cmd_data[41] input), -6.1 ps FF (scan_in[39] input), 4 endpoints each | a0-pass5, a0-pass6, top-20 |
+| flat timing, three netlists in one session | no negative slack | | | setup -182.9 ps (func SS, into the inbound partition and lane 3), hold -18.3 ps SS, -5.9 ps FF, shift FF -6.1 ps | top-20 |
 | four-state simulation | no unknown control output after reset | | | pass (RTL, 23,386 samples) | commit 03952db |
 | line / branch coverage | 90% | 99.1 / 98.8% | 99.6 / 98.3% | 99.0 / 98.3% | a0-pass5, 03952db |
 | mutants, all / control | 85% / 70% | 29 of 30 / 17 of 20 (bench at 3d1f0cb) | 28 of 30 / 20 of 20 | 28 of 30 / 18 of 20 | a0-pass5, 03952db |
@@ -113,8 +114,18 @@ bench at 3d1f0cb.
   `doc/images/lmu_top_tree.png`, drawn from top-16). Spare flops get a leaf
   buffer, and the top's clock slew passes sign-off (top-16).
 - The top routes to one router violation at its cap of 24 passes, against
-  606 in top-13, and LVS traces every pin to its net (top-16; its wells
-  check fails, below).
+  606 in top-13. With the clock trunk's rows filled, LVS passes (the two
+  untapped n-wells of top-16 are joined to their rows' taps) and DRC finds
+  no class of error beyond a stock block's (top-17).
+- Top hold: the ECO stage repairs hold only at the top (`ECO_REPAIR=hold`),
+  72 buffers and 936 rerouted nets, and hold passes at SS, TT and FF in both
+  modes (top-20).
+- The IR check's feed points are the floorplan's own bump map again; the
+  committed copy had lost the east VDD column and north row when the
+  outline grew, and `make signoff` now stops when the two differ. VDD drops
+  2.16% against the top's 2.25% (top-17).
+- Sign-off's function group passes on the routed top: bench, gate-level
+  simulation, coverage and, with one Yosys thread, mutants (top-17).
 - Every switching top port that meets a partition pin or a flop has a
   buffer, and no top pin breaks the capacitance limit (sign-off electrical,
   top-13). The global-route stage no longer stalls: it repairs on the fitted
@@ -134,22 +145,25 @@ bench at 3d1f0cb.
 
 ## Open
 
-- The top (runs top-15 and top-16, `runs/top-15.rst`). A keep-out move
-  before each legalization and tree regions that do not span the inbound
-  partition took setup at global route from -133.2 ps (top-13) to
-  -34.3 ps, but the routed top reads -138.4 ps at sign-off on the slice
-  requests into the inbound partition and slice 1's write-ready input.
-  About 100 ps went between global and detailed route, and that loss has
-  not been taken apart. Hold misses by 24.5 ps at 28 endpoints and 806
-  pins break the slew limit, because no repair follows the top's route
-  (`ECO=0`); a trial of the ECO stage on top-16 was stopped unfinished.
-  The grid drops 3.57% (VDD) and 2.62% (VSS) at lane 3 against 2.25%,
-  down from 4.41% with the wider M7 straps. One port register (the lane 0
-  reset) is 57.5 ps early, the router leaves one M6 short at lane 3's east
-  edge, and two n-wells at the trunk buffers reach no tap; the route stage
-  now fills the trunk rows, but that route has not been signed off. DRC,
-  the function group, flat timing, the IR sum, the shift-hold run, the
-  scan flush and the B0 reserve were not run on the routed top.
+- The top (runs top-17 and top-20, `runs/top-17.rst`). Setup misses by
+  136.9 ps at SS on the slice requests into the inbound partition and
+  808 pins break the slew limit, about 100 ps worse than at global route:
+  the worst path's port buffer drives 212 um, 162 um of it on M3 in a
+  lane channel. Repairing slew and setup in the ECO stage made it worse
+  (-395.5 ps, run top-18), because the new buffers' nets are timed on
+  placement estimates. Flat timing reads -182.3 ps, 45 ps beyond the
+  views: the partitions' views have scalar setup values and no input slew
+  limit, so a 611 ps edge at a lane pin costs nothing at the top. Views
+  with the kit's 320 ps limit reached global route (top-19) and stopped in
+  the route stage on one overlap, so they are not in the flow yet. VSS
+  drops 2.62% at lane 3 (sum 3.33% with the lane); a 10 um M9 pitch that
+  puts each bump pad over two straps read 2.46% (run m9-trial), not yet in
+  the floorplan. One port register (the lane 0 reset, a scan chain end) is
+  57.2 ps early, output setup misses by 2.4 ps at `slice2_rsp_valid`, and
+  the router leaves one M6 short at lane 3's east edge. Flat timing and the
+  shift-hold run still miss hold by up to 21.9 ps on paths from top input
+  ports (`dir_cmd_data[41]`, `scan_in[39]`) where sign-off's hold passes;
+  the difference has not been taken apart.
 - The slice requests into the inbound partition need repeaters, limited
   detours and a level clock to close (plan, The slice request path); no
   top-only RTL change keeps the t+3 contract.
@@ -162,10 +176,14 @@ bench at 3d1f0cb.
   XOR finds all 23 layers through M1 equal to A0. Sign-off's `frozen`
   check still counts the spare output's one new V1 cut as an M1 change,
   although its enclosure lies inside the pin; that row is a `tool:` row of
-  `signoff/pending`, and the XOR stands in for it. On the top (run
-  b0-top-1) 15 spare gates carry the change, but the route of the 35
-  rewired nets stops on 17 V1 cut shorts at spare cluster 77, where inputs
-  of different nets have cuts closer than two M2 landings allow.
+  `signoff/pending`, tried again in run b0-lane-3r with the same count, and
+  the XOR stands in for it. On the top, 15 spare gates carry the change.
+  With the spare inputs ordered by their A0 cuts and ten access points a
+  pin, the scratch route of the rewired nets leaves 1 marker in its first
+  round (b0-top-1: 17) and routes clean in the second, with M1 unchanged,
+  but the splice finds 8 M3 corner-spacing markers and the third round
+  stopped at 13 after 54 passes (run b0-top-2). No B0 top database exists,
+  and `make b0-stub-case`, which needs one, has not been run.
 - Lane mutant survivors (bench at 3d1f0cb): an invalidation pick bit, the
   tracker's prescaler (two) and a `lap` term. The pick bit only changes the
   order of invalidations that wait together, and the specification gives
@@ -209,14 +227,15 @@ Other targets:
 | `make -f flow/flow.mk LEVEL=lmu_out_lane place` | one partition through placement; stages are redone when their inputs' content changes |
 | `make top` | both partitions to their views, the top through placement and its back end |
 | `make -f flow/flow.mk LEVEL=lmu_out_lane gds views` | one partition to GDS and its hand-off views (LEF, Liberty per corner, netlist, GDS) |
-| `make -f flow/flow.mk LEVEL=lmu_inbound eco` | the ECO stage on the routed database (`ECO=0` passes the routed database through unchanged; a run that uses it says so in its record) |
-| `make signoff` | every level to GDS, a whole sign-off run per level, then `make own-checks` (hours, outside CI) |
+| `make -f flow/flow.mk LEVEL=lmu_inbound eco` | the ECO stage on the routed database (`ECO=0` passes the routed database through unchanged, `ECO_REPAIR=hold` repairs hold only, the top's default; a run that uses either says so in its record) |
+| `make signoff` | every level to GDS, a whole sign-off run per level, then `make own-checks` (hours, outside CI); it stops first if `signoff/lmu_top.bumps.toml` is not the floorplan's bump map (`make -f flow/top.mk top-bumps` refreshes it) |
 | `make own-checks` | the project's own checks on the built levels (`scripts/README.rst`) |
 | `make handoff` | every level with a final database, A0 and B0, into `build/handoff/RELEASE`: GDS, LEF, Liberty per corner, netlist, database, SPEF per corner, sign-off's SDC and timing reports per mode and corner, and a manifest with sizes, SHA-256 and the commit (`FLOW_ROOT=` reads another build folder; `make handoff-case` must see it fail) |
 | `make b0-src` | stepping B0's sources: `rtl/` and `tb/` copied to `build/b0/src` with the patches of `eco/`, and each level's design description pointed at the copy |
 | `make b0-bench` | sign-off's lock, design and bench on `lmu_out_lane-b0` and `lmu_top-b0` |
 | `make b0-eco LEVEL=lmu_out_lane` | stepping B0's ECO stage on the level's routed A0 database: spare rewiring (`flow/eco_b0.tcl`), the rewired nets routed alone with every other net held and spliced back (`flow/eco_b0_route.tcl`, `flow/eco_b0_splice.tcl`), then the final stage and GDS in `build/b0/LEVEL` |
 | `make b0-splice-case` | the lane's spliced B0 wiring spoilt twice (a V1 cut moved off its pin, a net laid over another), which the splice must refuse |
+| `make b0-stub-case` | the top's spliced B0 wiring without the A0 cuts kept for nets left without a load, which the splice must refuse (needs a spliced top B0 database; not yet run) |
 | `make b0-xor` | the base layers and M1 of the lane and the top, A0 against B0 (`scripts/gds_xor.py`); `make b0-xor-case` must see it fail |
 | `LEVEL=lmu_inbound ESTIMATE_STAGE=5_grt openroad -exit -no_init flow/estimate.tcl` | a level's netlist and estimated parasitics from a stage before routing, for flat timing (`scripts/flat_sta.tcl` takes them as `LMU_INBOUND_NETLIST`, `LMU_INBOUND_SPEF_SS` and so on; the top also needs `EXTRA_LIBS`, the partitions' slow views) |
 
