@@ -712,13 +712,13 @@ macros over the core.
    * - top-20
      - f6c1888, on top-17
      - lmu_top, ECO stage with hold repair only (72 buffers, 936 nets)
-     - GDS, whole sign-off (see its record)
+     - GDS, whole sign-off: SIGNOFF OPEN, 25 passed
      - 59,737
      - -135.6 (after the ECO stage)
      - -45,829
      - +3.4 (FF, after the ECO stage)
      - 0
-     - 1 short (router at its cap)
+     - 1 short (router at its cap); DRC pass
      - 56.8% of the L placed
      - :doc:`top-17`
    * - b0-lane-3r

@@ -105,13 +105,15 @@ with the same single M6 short::
   after eco: fast min: worst slack 3.4 ps, tns 0.0 ps
 
 Its whole sign-off run (``-D flow=build/top20 -j 4 --record``, without
-the DRC and hold rows) passes hold at SS, TT and FF in both modes and LVS;
+the DRC and hold rows) ends ``SIGNOFF OPEN lmu_top (not signed off): 25
+passed; open: routing, ir, slack, clocks, electrical``. It passes DRC and hold at SS, TT and FF in both modes and LVS;
 the other misses are top-17's: setup -136.9 ps at SS over 1,076
 endpoints, -2.9 ps at TT, output setup -2.4 ps, 808 slews, VSS 2.62%, the
 lane 0 reset register 57.2 ps early, and the M6 short. Its mutant check
-stops where Yosys crashes with several threads (the run did not set
-``YOSYS_MAX_THREADS=1``); the same check on the same RTL passed in a run
-of its own with one thread (``--only mutants``, on top-17). The own checks
+passed. Top-17's had stopped where Yosys crashes with several threads (the
+run did not set ``YOSYS_MAX_THREADS=1``, as CI does), and passed in a run
+of its own with one thread (``--only mutants``); the crash does not come
+every time. The own checks
 on top-20 (build/checks/top20):
 
 =======================  ===========================================================

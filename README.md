@@ -26,8 +26,8 @@ partitions are signed off on databases rebuilt from an empty build folder
 at commit c4a25c1 (run a0-pass7): the out-lane ends `SIGNOFF PASS` with
 30 checks passed and the inbound partition with 29. The top (run top-20:
 top-17's route with the trunk rows filled, then the ECO stage for hold
-only, commit f6c1888) passes hold in every mode and corner, LVS, the
-function group and, on top-17's equal layout, DRC. It still misses setup
+only, commit f6c1888) ends `SIGNOFF OPEN` with 25 checks passed: hold in
+every mode and corner, LVS, DRC and the function group pass. It still misses setup
 by 136.9 ps on the slice requests into the inbound partition, breaks the
 slew limit at 808 pins, drops 2.62% on VSS at lane 3 against 2.25%, has
 one port register 57.2 ps early and one M6 short at lane 3's east edge,
@@ -53,7 +53,7 @@ through it is an estimate.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 29 passed | FAIL: 23 passed, open rows as listed (top-17); top-20 below | a0-pass7, top-17, top-20 |
+| whole sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 29 passed | OPEN, 25 passed, every miss listed in `signoff/pending` | a0-pass7, top-20 |
 | setup WNS, sign-off | not negative | +2.3 ps | +4.6 ps | -136.9 ps (1,076 endpoints); output setup -2.4 ps at 1 | a0-pass7, top-20 |
 | hold WNS, sign-off (both modes) | not negative | +5.2 ps | +3.7 ps | pass at SS, TT and FF (top-17 before the ECO stage: -24.2 ps at FF) | a0-pass7, top-20 |
 | setup / hold after the tree | (flow) | -0.7 / +7.1 ps | -5.5 / +5.7 ps | -95.0 / +7.4 ps (fitted wire estimate) | a0-pass7, top-16 |
@@ -125,7 +125,8 @@ bench at 3d1f0cb.
   outline grew, and `make signoff` now stops when the two differ. VDD drops
   2.16% against the top's 2.25% (top-17).
 - Sign-off's function group passes on the routed top: bench, gate-level
-  simulation, coverage and, with one Yosys thread, mutants (top-17).
+  simulation, coverage and mutants (top-20; top-17's mutant run needed
+  one Yosys thread, which `make signoff` now sets).
 - Every switching top port that meets a partition pin or a flop has a
   buffer, and no top pin breaks the capacitance limit (sign-off electrical,
   top-13). The global-route stage no longer stalls: it repairs on the fitted
