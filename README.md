@@ -214,10 +214,9 @@ the placed out-lane, and the same check on a broken case, which must fail;
 sign-off's early constraint check on every level; and the hand-off
 collection on a broken build folder, which must fail. The flow checks run
 beside the function group, so CI takes the longer of the two: on commit
-e4abf2f, from a clean clone with an empty HOME, all 13 steps passed in
-about 16 minutes on 15 cores shared with a top route and a trial
-placement, the out-lane's function group (9 minutes) being the longest
-step.
+099b158, from a clean clone with an empty HOME, all 13 steps passed in
+about 21 minutes on 15 cores shared with a whole sign-off run of the top,
+the top's function group being the longest step.
 
 Other targets:
 
