@@ -216,7 +216,7 @@ collection on a broken build folder, which must fail. The flow checks run
 beside the function group, so CI takes the longer of the two: on commit
 099b158, from a clean clone with an empty HOME, all 13 steps passed in
 about 21 minutes on 15 cores shared with a whole sign-off run of the top,
-the top's function group being the longest step.
+the out-lane's function group (7 minutes) being the longest step.
 
 Other targets:
 
