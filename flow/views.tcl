@@ -41,6 +41,23 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
+# Slew limit on the inputs
+# The model's setup and hold values are scalars, so a slow edge at a pin
+# costs nothing at the top, while inside the partition it slows the port's
+# first cell: in run top-16 flat timing read 611 ps from the top's buffer to
+# a lane's hold buffer behind wchk_addr[9], and the views hid 47 ps of it.
+# Each input therefore carries the kit's limit for cell inputs
+# (default_max_transition, 320 ps at every corner), to which the top's
+# repair and sign-off then hold the top's wires.
+set channel [open $views/${level}_$corner.lib]
+set text [read $channel]
+close $channel
+set limit 320
+regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $limit;" text
+set channel [open $views/${level}_$corner.lib w]
+puts -nonewline $channel $text
+close $channel
+
 # LEF, netlist and GDS once, from the slow session
 # M1 to M6 belong to the partition whatever its routing uses, so each gets
 # an obstruction over the core before the abstract is written.
