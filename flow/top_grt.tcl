@@ -85,6 +85,24 @@ proc legalize_around {held} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  # Repair may upsize a held register in place, and a locked register that
+  # then overlaps a locked neighbour is left as it is: in run top-19 an
+  # SDFHx2 overlapped the next register of its bank, and the route stage
+  # stopped on DPL-0033. Registers therefore move a few sites when the
+  # placement check fails; the tree's buffers and gates stay locked.
+  if {[catch {check_placement} message]} {
+    puts "placement check after legalization: $message"
+    foreach inst $held {
+      if {![[$inst getMaster] isSequential]} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement -max_displacement {10 2}
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+  }
 }
 
 proc timing_lines {title} {
@@ -146,6 +164,50 @@ global_route -congestion_iterations 50 -congestion_report_iter_step 10 \
 # tree's estimate in 5_cts.rpt
 estimate_parasitics -global_routing
 set clock_lines [concat $clock_lines [top_clock_figures "global route"] [timing_lines "global route"]]
+
+# Slew and capacitance repair on the global route's wires
+# The repair ahead of the route reads every wire as M5, while the router
+# lays many long top nets on M3 and M2 in the channels and the strip: run
+# top-20 read 459 slew misses on the global route and 808 at sign-off, up
+# to 739 ps, and its worst setup path (-136.9 ps) passed a 539 ps edge at
+# load_slew19598. Slew and capacitance are therefore repaired once more on
+# the global route's own parasitics, inside an incremental route, so that
+# the new buffers' nets are routed and timed as they are made. As in the
+# ECO stage, only new and resized cells move in the legalization; setup
+# repair is left out, since buffer removal inside an incremental route
+# stopped run top-13 (GRT-0013).
+if {$repair} {
+  array set before_master {}
+  foreach inst [$block getInsts] {
+    set before_master([$inst getName]) [[$inst getMaster] getName]
+  }
+  set slews_before [sta::max_slew_violation_count]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  set changed 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before_master($name)] || $before_master($name) ne [[$inst getMaster] getName]} {
+      incr changed
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {1500 300}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $build/5_grt.incremental.rpt
+  estimate_parasitics -global_routing
+  set line "slew repair on the global route: $changed cells new or resized,\
+ slew misses $slews_before before, [sta::max_slew_violation_count] after"
+  puts $line
+  lappend clock_lines $line
+  set clock_lines [concat $clock_lines [timing_lines "after slew repair"]]
+}
 
 # Antennas
 # The kit's technology LEF has no antenna rules, so this normally finds nothing.
