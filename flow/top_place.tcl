@@ -228,6 +228,10 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
 # buffers. In run top-9, which buffered only ports that met gates as the
 # partitions do, 1,273 ports met a partition pin directly and 3 a flop's
 # data pin, and sign-off's port_buffers item failed on all 1,276.
+# Every switching input gets one, even where it meets only buffers, since
+# the placer may put that buffer far from the pin: in run top-20
+# slice1_wr_ready drove 49.6 fF of wire to a synthesis buffer in the strip
+# straight from the port, and sign-off read -104.2 ps behind it.
 set plain_loads {^(BUF|HB)}
 set port_buffers 0
 set clock_ports {}
@@ -251,7 +255,7 @@ foreach bterm [$block getBTerms] {
       set logic 1
     }
   }
-  if {!$logic} {
+  if {!$logic && [$bterm getIoType] ne "INPUT"} {
     continue
   }
   set box [$bterm getBBox]
