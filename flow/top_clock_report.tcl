@@ -35,7 +35,10 @@ proc top_register_pins {clock} {
 # Top registers that a data input reaches or that drive an output, as the
 # port skew item of sign-off takes them in the function mode. Found once a
 # session. The flow's constraints leave the test pins free, which would
-# count every scan flop, so scan and test ports are left out.
+# count every scan flop, so scan and test inputs are left out. The scan
+# outputs stay in: each is driven by the last flop of its chain alone, and
+# sign-off counts that flop (run top-20: u_lane0_reset/rst_n_out_reg at
+# scan_out[33], 57.2 ps before the mean).
 proc top_port_registers {} {
   if {[info exists ::top_port_register_names]} {
     return $::top_port_register_names
@@ -53,12 +56,7 @@ proc top_port_registers {} {
       lappend inputs $port
     }
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_* [get_full_name $port]]} {
-      lappend outputs $port
-    }
-  }
+  set outputs [all_outputs]
   set names {}
   foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     dict set names [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1

@@ -475,6 +475,45 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set report_lines [tree_report "before repair"]
 report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1
+
+# Early port registers
+# Sign-off holds every register on a port path within 5% of the period
+# (47.15 ps) of the mean arrival. The levelling works on taps, gates and
+# partition pins, so a port register on an early branch of its tap can stay
+# early: in run top-20 u_lane0_reset/rst_n_out_reg, which ends a chain at
+# scan_out[33], was reached 57.2 ps before the mean. Each core_clk port
+# register more than 25 ps early gets x4 buffers ahead of its clock pin, one
+# a pass and at most four.
+set port_names [top_port_registers]
+set register_pins [top_register_pins core_clk]
+set register_mean [mean [arrivals $register_pins]]
+set port_pins {}
+foreach pin $register_pins {
+  if {[dict exists $port_names [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend port_pins $pin
+  }
+}
+set port_delays 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set early {}
+  foreach pin $port_pins {
+    if {[arrival $pin] < $register_mean - 25.0} {
+      lappend early $pin
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  foreach pin $early {
+    delay_stage [sta::sta_to_db_pin $pin]
+    incr port_delays
+  }
+  estimate_parasitics -placement
+}
+set port_line [format "early port registers: %d buffers ahead of %d port registers, mean %.1f ps" \
+  $port_delays [llength $port_pins] $register_mean]
+puts $port_line
+lappend report_lines $port_line
 repair_design
 repair_timing -setup -repair_tns 100
 source flow/top_hold.tcl
