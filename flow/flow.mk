@@ -13,7 +13,13 @@ PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 FLOW_ROOT ?= build
 FLOW_BUILD ?= $(FLOW_ROOT)/$(LEVEL)
 FLOW_LOGS := $(FLOW_BUILD)/logs
-FLOW_THREADS ?= 4
+# Thread count, pinned per level: the router and the repairs give the same
+# result again only on the same count. The partitions' runs (a0-pass7) used
+# six, the top's (top-17 on) eight.
+FLOW_THREADS_lmu_out_lane := 6
+FLOW_THREADS_lmu_inbound := 6
+FLOW_THREADS_lmu_top := 8
+FLOW_THREADS ?= $(or $(FLOW_THREADS_$(LEVEL)),4)
 export FLOW_BUILD FLOW_THREADS
 
 FLOORPLAN_TCL_lmu_out_lane := flow/floorplan_lane.tcl
