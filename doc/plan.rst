@@ -596,9 +596,18 @@ three lanes' south-edge pins over 337 um, and the wire with the lane's first
 hold buffer took 611 ps, so the inbound-to-lane-3 check missed by 185.7 ps
 where the views read the top's worst path at 138.4 ps. Writing the kit's
 input limit of 320 ps into each view's input pins lets the top repair those
-wires; a first run with it (top-19) read -97.8 ps of setup at global route
-and stopped in its route stage on one overlap that the global route's
-legalization left, so it is not yet in the flow.
+wires, and the views carry it since run top-21.
+
+The inbound side of the path had a cost of its own. The inbound partition
+took its request inputs with an earliest arrival of 0 at the mean register
+arrival, and its request flops are clocked about 30 ps after that mean at
+FF, so its hold repair put four buffers behind each request pin: 151 ps at
+SS of the 377 ps that the partition's budget leaves it, and the view's
+setup value carries them to the top. The top's wire from the south edge to
+the inbound's pins is at least 203 um, far more than 75 ps at any corner, so
+the request inputs now arrive no earlier than 8% of the period (constraints
+of the inbound partition, Racing requests and releases). The inbound rebuilt
+with that budget is run a0-inb8; the top on it has not been routed yet.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -618,9 +627,9 @@ Every level has M1 rails and M2 follow-pins at the 0.54 um row pitch, and M5
 (0.12 um) and M6 (0.288 um) straps at a 5.4 um pitch, with M5 straps at
 2.7 um over each SRAM's M4 rails. The partitions' supply pins are their M6
 straps. The top adds M7 straps of 0.544 um, a pair every 5.4 um, over each
-partition, joined to its M6 pins, and a full M8 and M9 mesh of 1.6 um straps
-at 10.8 um, joined to the top's own M5 straps through via stacks of at most
-four rows of cuts.
+partition, joined to its M6 pins, and a full M8 and M9 mesh of 1.6 um straps,
+a pair every 10.8 um on M8 and every 10 um on M9, joined to the top's own M5
+straps through via stacks of at most four rows of cuts.
 
 A partition's current reaches the top's mesh along its M6 pins to the
 nearest M7 strap and up through the M6-to-M7 arrays, so those two carry
@@ -637,16 +646,31 @@ stage writes this map, and sign-off reads the copy in ``signoff/``, which
 the floorplan's. Up to run top-16 that copy still came from the first,
 smaller outline, so it lacked the VDD pads of the east column and the north
 row, and lane 3 read 3.57% on VDD. With the floorplan's own map the routed
-top reads 2.16% on VDD, within the top's 2.25%, and 2.62% on VSS at lane 3
-(run top-17).
+top read 2.16% on VDD and 2.62% on VSS at lane 3 (run top-17).
 
-Most pads cover only one M9 strap of their own net, since the straps' 10.8
-um pitch does not divide the 50 um bump pitch. With M9 at a 10 um pitch,
-VSS on 5 um plus a multiple of 10 and VDD on the multiples, every pad sits
-between two straps of its net. Applied to top-17's routed database, that
-read 1.99% on VDD and 2.46% on VSS, the worst node moving to the inbound
-partition, which lies 25 to 35 um from its nearest VSS pads (run
-m9-trial). It is not yet in the flow.
+At the 10.8 um M9 pitch most pads covered only one M9 strap of their own
+net. M9 now has a pair every 10 um, VSS on 5 um plus a multiple of 10 and
+VDD on the multiples, so every pad sits between two straps of its net. The
+map started at 25 um (VDD) and 50 um (VSS), which left VSS seven columns and
+rows on the 406 um die and 33 pads outside the notch against VDD's 48. It
+now starts at 15 um and 40 um, and each rail has 48 pads and 384 feed
+points. Read on top-17's routed layout with the 10 um straps:
+
+==========================  ==========  ==========  ======================
+bump map start (VDD, VSS)   VDD drop    VSS drop    run
+==========================  ==========  ==========  ======================
+25, 50 um (33 VSS pads)     1.99%       2.46%       m9-trial
+15, 40 um                   2.30%       2.12%       m9-b
+x 35, 10; y 15, 40 um       pass        2.45%       bump-b
+==========================  ==========  ==========  ======================
+
+In every map the worst node of both rails is the inbound partition's, which
+sign-off reads at the partition's centre (128.0, 264.0 um), and its drop
+follows the distance from there to the rail's nearest pad: 13 um for VDD
+and 27 um for VSS in the map now used. With the two rails half a pitch
+apart, one of them is always 20 um or more from that centre, so the bump
+map alone does not bring both under 2.25%; the grid over the inbound
+partition (M8 width, the M7 pairs and their arrays) has to carry the rest.
 
 Clock tree
 ----------
