@@ -83,16 +83,7 @@ set_output_delay {*}$outside -max $output_max $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Racing requests and releases
-# The requests come from the slices' ports on the south edge, at least 203 um
-# away across the lanes' band, and the top's wire takes far longer than 75 ps
-# at any corner, so their earliest arrival is 8% of the period. With 0, hold
-# repair here put four buffers behind each request pin, whose flops are
-# clocked 30 ps after the mean at FF; these took 151 ps at SS, and the routed
-# top missed setup on the same pins by 136.9 ps (runs a0-pass7 and top-20).
-set inputs [get_ports req_*]
-set_input_delay {*}$outside -max $input_max $inputs
-set_input_delay {*}$outside -min [expr {0.08 * $period}] $inputs
-set inputs [get_ports {rel_ready[*]}]
+set inputs [get_ports {req_* rel_ready[*]}]
 set outputs [get_ports {dec_hold[*] rel_valid[*] rel_tag[*] rel_outcome[*] rel_end[*]}]
 set_input_delay {*}$outside -max $input_max $inputs
 set_input_delay {*}$outside -min 0 $inputs
