@@ -604,10 +604,14 @@ arrival, and its request flops are clocked about 30 ps after that mean at
 FF, so its hold repair put four buffers behind each request pin: 151 ps at
 SS of the 377 ps that the partition's budget leaves it, and the view's
 setup value carries them to the top. The top's wire from the south edge to
-the inbound's pins is at least 203 um, far more than 75 ps at any corner, so
-the request inputs now arrive no earlier than 8% of the period (constraints
-of the inbound partition, Racing requests and releases). The inbound rebuilt
-with that budget is run a0-inb8; the top on it has not been routed yet.
+the inbound's pins is at least 203 um, far more than 75 ps at any corner,
+and a rebuild of the partition whose request inputs arrived no earlier than
+8% of the period had no buffer there (run a0-inb8); the top on it read
+-37.4 ps at global route instead of -99.7 ps (run top-22). That budget is
+not in the flow: the partition's sign-off configuration holds every input's
+earliest arrival to at most 0, and its early check failed on the 188
+request pins. The cure has to keep that window, for instance by clocking
+the request flops no later than the mean, so that hold needs no buffer.
 
 Static IR drop
 ~~~~~~~~~~~~~~
