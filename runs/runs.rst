@@ -721,6 +721,78 @@ macros over the core.
      - 1 short (router at its cap); DRC pass
      - 56.8% of the L placed
      - :doc:`top-17`
+   * - m9-b
+     - 52ac891, on m9-trial
+     - lmu_top, the 48-pad bump map of top-21 on m9-trial's layout
+     - sign-off's IR check only: 2.30% VDD, 2.12% VSS
+     - 59,665
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - :doc:`top-21`
+   * - bump-a
+     - 52ac891 with a trial map, on m9-trial
+     - lmu_top, bump map x 35/10, y 8/33 um
+     - sign-off's IR check only: ERROR on VDD (a feed point off the straps), 2.48% VSS
+     - 59,665
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - :doc:`top-21`
+   * - bump-b
+     - 52ac891 with a trial map, on m9-trial
+     - lmu_top, bump map x 35/10, y 15/40 um
+     - sign-off's IR check only: VDD pass, 2.45% VSS
+     - 59,665
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - :doc:`top-21`
+   * - a0-inb8
+     - a989002 with the request budget (committed as ff971ed, taken out in 6a7c85f), from a0-pass7's floorplan
+     - lmu_inbound, request inputs no earlier than 8% of the period (breaks the partition's sign-off port window)
+     - views; no sign-off run
+     - 48,394
+     - +5.1 (final)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 (router)
+     - 53.3%
+     - :doc:`top-21`
+   * - top-21
+     - 857ffd3
+     - lmu_top, from synthesis on the a0-pass7 partitions with slew-limited views
+     - GDS, whole sign-off: SIGNOFF OPEN, 26 passed
+     - 61,097
+     - -109.4 (after the ECO stage)
+     - -24,407
+     - +3.8 (FF, after the ECO stage)
+     - 0
+     - 13 shorts (router); DRC pass
+     - 43.5% of the core
+     - :doc:`top-21`
+   * - top-22
+     - 857ffd3 on a0-inb8
+     - lmu_top, from synthesis on a0-inb8 and top-21's lanes
+     - global route (-37.4 ps), then stopped in its slew repair on GRT-0183
+     - not read
+     - -37.4 (global route)
+     - -2,015 (global route)
+     - +2.7 (SS), -10.9 (FF), global route
+     - 0
+     - not reached
+     - n/a
+     - :doc:`top-21`
    * - b0-lane-3r
      - 50687c9, on b0-lane-3
      - lmu_out_lane, stepping B0

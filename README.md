@@ -11,7 +11,7 @@ ASAP7 at 943 ps (1.06 GHz) as three hardened levels: the out-lane partition
 `lmu_inbound`, and the top `lmu_top` with the adapter arbitration, the slice
 command paths and the register ring. There are 25 SRAM macros.
 
-![The top level routed in run top-16 (drawn by flow/picture.py from its final DEF): its own cells in blue, the partitions of run a0-pass7 drawn from their routed layouts in white with their register-file macros, the adapter notch in black](doc/images/lmu_top_final.png)
+![The top level routed in run top-21 (drawn by flow/picture.py from its final DEF): its own cells in blue, the partitions of run a0-pass7 drawn from their routed layouts in white with their register-file macros, the adapter notch in black](doc/images/lmu_top_final.png)
 
 The specification is in [doc/](doc/index.rst): the plan with floorplan,
 clocking and sizes (`doc/plan.rst`), the interface specification
@@ -24,26 +24,35 @@ integration notes and the design review table. Run records are in
 **The design is not signed off, and release 1.0 is not declared.** Both
 partitions are signed off on databases rebuilt from an empty build folder
 at commit c4a25c1 (run a0-pass7): the out-lane ends `SIGNOFF PASS` with
-30 checks passed and the inbound partition with 29. The top (run top-20:
-top-17's route with the trunk rows filled, then the ECO stage for hold
-only, commit f6c1888) ends `SIGNOFF OPEN` with 25 checks passed: hold in
-every mode and corner, LVS, DRC and the function group pass. It still misses setup
-by 136.9 ps on the slice requests into the inbound partition, breaks the
-slew limit at 808 pins, drops 2.62% on VSS at lane 3 against 2.25%, has
-one port register 57.2 ps early and one M6 short at lane 3's east edge,
-each with its cause in `signoff/pending`. Stepping B0 on the lane is
-metal-only (GDS XOR empty through M1) and its sign-off run is `OPEN` only
-on the `frozen` check's count of one new V1 cut, a `tool:` row (runs
-b0-lane-3 and b0-lane-3r). The top's B0 route reaches one marker in its
-first round but does not converge (run b0-top-2).
+30 checks passed and the inbound partition with 29. The top (run top-21:
+rebuilt from synthesis at commit 857ffd3 on the a0-pass7 partitions, with
+input slew limits in their views) ends `SIGNOFF OPEN` with 26
+checks passed: hold in every mode and corner, port skew, LVS and the
+function group pass. It still misses setup by 111.6 ps at SS on the slice
+requests into the inbound partition (TT now passes), output setup by
+30.1 ps at four slice outputs behind the core reset, breaks the slew limit
+at 390 pins, drops 2.30% on VDD at the inbound partition against 2.25%,
+and keeps 13 router shorts at the lanes' east edges, each with its cause in
+`signoff/pending`. DRC passes on the 337 windows that the command draws, and the IR sum passes (2.97% VDD, 2.84% VSS). The inbound partition's hold repair
+puts four buffers (151 ps at SS) behind each request pin; a trial rebuild
+whose request inputs arrive no earlier than 8% of the period had none (run
+a0-inb8), and the top on it read -37.4 ps at global route instead of
+-99.7 ps (run top-22, which then stopped on a router error in the
+global-route stage's slew repair). That budget breaks the partition's
+sign-off port window, whose earliest arrival is at most 0, so it is not in
+the flow. Stepping B0 on the
+lane is metal-only (GDS XOR empty through M1) and its sign-off run is
+`OPEN` only on the `frozen` check's count of one new V1 cut, a `tool:` row
+(runs b0-lane-3 and b0-lane-3r). The top's B0 route reaches one marker in
+its first round but does not converge (run b0-top-2).
 
 Figures name their runs: a0-pass7 (both partitions, commit c4a25c1),
-top-16, top-17 and top-20 (the top; top-17's whole sign-off at 4a16738's
-flow, top-20 with the ECO stage of f6c1888), b0-lane-3 and b0-top-2 (B0
-scripts of 38fba2a and e06a442), and the function checks of commit
-03952db, except the out-lane's, which are from the bench at 3d1f0cb.
-`runs/runs.rst` lists every run, and `runs/signoff.csv` holds the figures
-that `signoff run --record` wrote. The committed flow is top-20's.
+top-17, top-20 and top-21 (the top; top-21 at the flow of 857ffd3), the
+trials a0-inb8 and top-22, b0-lane-3 and b0-top-2 (B0 scripts of 38fba2a
+and e06a442), and the function checks of commit 03952db, except the
+out-lane's, which are from the bench at 3d1f0cb. `runs/runs.rst` lists
+every run, and `runs/signoff.csv` holds the figures that `signoff run
+--record` wrote. The committed flow is top-21's.
 
 ## Targets and results
 
@@ -53,26 +62,26 @@ through it is an estimate.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 29 passed | OPEN, 25 passed, every miss listed in `signoff/pending` | a0-pass7, top-20 |
-| setup WNS, sign-off | not negative | +2.3 ps | +4.6 ps | -136.9 ps (1,076 endpoints); output setup -2.4 ps at 1 | a0-pass7, top-20 |
-| hold WNS, sign-off (both modes) | not negative | +5.2 ps | +3.7 ps | pass at SS, TT and FF (top-17 before the ECO stage: -24.2 ps at FF) | a0-pass7, top-20 |
-| setup / hold after the tree | (flow) | -0.7 / +7.1 ps | -5.5 / +5.7 ps | -95.0 / +7.4 ps (fitted wire estimate) | a0-pass7, top-16 |
-| setup WNS at global route | (flow) | -8.7 ps | -6.6 ps | -34.3 ps | a0-pass7, top-16 |
-| global-route overflow, router violations | none | 0, 0 | 0, 206 markers after the ECO stage (sign-off's routing check and DRC pass) | 0, 1 M6 short at the cap of 24 passes | a0-pass7, top-20 |
-| DRC, LVS | no class beyond a stock block's; clean | pass, pass | pass, pass | pass (337 of 1,681 windows), pass | a0-pass7, top-17, top-20 |
-| slew, capacitance | sign-off electrical | pass | pass | 808 slews over at SS; capacitance and port buffers pass | a0-pass7, top-20 |
-| clock slew / port skew | 60 ps / 47.15 ps | 33.7 / 19.8 ps | 59.2 / 33.4 ps | pass / 57.2 ps at one register | a0-pass7, top-20 |
-| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.71% | 0.68% | 2.16% VDD, 2.62% VSS at lane 3; sum 2.83% VDD, 3.33% VSS | a0-pass7, top-17 |
+| whole sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 29 passed | OPEN, 26 passed, every miss listed in `signoff/pending` | a0-pass7, top-21 |
+| setup WNS, sign-off | not negative | +2.3 ps | +4.6 ps | -111.6 ps at SS (1,033 endpoints), TT and FF pass; output setup -30.1 ps at 4 | a0-pass7, top-21 |
+| hold WNS, sign-off (both modes) | not negative | +5.2 ps | +3.7 ps | pass at SS, TT and FF (before the ECO stage: -33.6 ps SS, -8.1 ps FF) | a0-pass7, top-21 |
+| setup / hold after the tree | (flow) | -0.7 / +7.1 ps | -5.5 / +5.7 ps | -83.4 / -0.9 ps (fitted wire estimate); -61.8 / +8.2 ps on the trial a0-inb8 | a0-pass7, top-21, top-22 |
+| setup WNS at global route | (flow) | -8.7 ps | -6.6 ps | -96.7 ps after slew repair there (slew-limited views); -37.4 ps on the trial a0-inb8, before it | a0-pass7, top-21, top-22 |
+| global-route overflow, router violations | none | 0, 0 | 0, 206 markers after the ECO stage (sign-off's routing check and DRC pass) | 0, 13 shorts at the lanes' east edges after the ECO stage | a0-pass7, top-21 |
+| DRC, LVS | no class beyond a stock block's; clean | pass, pass | pass, pass | pass (337 of 1,681 windows), pass | a0-pass7, top-21 |
+| slew, capacitance | sign-off electrical | pass | pass | 390 slews over at SS (81 TT, 61 FF); capacitance and port buffers pass | a0-pass7, top-21 |
+| clock slew / port skew | 60 ps / 47.15 ps | 33.7 / 19.8 ps | 59.2 / 33.4 ps | pass / pass | a0-pass7, top-21 |
+| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.71% | 0.68% | 2.30% VDD at the inbound partition, VSS 2.13% (pass); sum 2.97% VDD, 2.84% VSS (pass) | a0-pass7, top-21 |
 | die area | 11,900 / 16,100 um2; top box 168,500 um2 | 11,750 um2 | 15,770 um2 | 164,900 um2 (406.08 um square) | a0-pass7, top-13 |
 | partition utilization | 54% within 3 points | 53.7% | 53.7% | n/a | a0-pass7 |
 | plain channels | at most 12 um | n/a | n/a | 11.72 um | top-13 floorplan |
-| SLVT share | at most 25% | 0.8% | 0.3% | 3.3% | a0-pass7, top-20 |
-| spare cells | 2 to 3%, every cell within 30 um | 2.81%, 14.1 um | 2.71%, 17.5 um | 2.68%, 23.0 um | a0-pass5, top-17 |
-| B0 slack reserve (hold and race cones, install grant) | at least 120 ps | 313.4 / 201.6 ps | n/a | 301.4 ps routed (install grant) | a0-pass5, top-20 |
+| SLVT share | at most 25% | 0.8% | 0.3% | 3.7% | a0-pass7, top-21 |
+| spare cells | 2 to 3%, every cell within 30 um | 2.81%, 14.1 um | 2.71%, 17.5 um | 2.69%, 25.4 um | a0-pass5, top-21 |
+| B0 slack reserve (hold and race cones, install grant) | at least 120 ps | 313.4 / 201.6 ps | n/a | 369.5 ps routed (install grant) | a0-pass5, top-21 |
 | scan chains | at most about 1,000 flops | 6 x 864 | 8 x 910 to 911 | 9 core chains and a ring chain | a0-pass5 |
-| scan shift simulation | no miscompare | pass (5,184 flops) | pass (7,286 flops) | pass (42 chains, 8,713 flops) | a0-pass5, a0-pass6, top-20 |
-| shift hold, scan_en 1, test_mode free | no miss, no unclocked scan flop | +17.8 ps SS, +3.9 ps FF | +17.7 ps SS, +4.7 ps FF | -21.9 ps SS (dir_cmd_data[41] input), -6.1 ps FF (scan_in[39] input), 4 endpoints each | a0-pass5, a0-pass6, top-20 |
-| flat timing, three netlists in one session | no negative slack | | | setup -182.9 ps (func SS, into the inbound partition and lane 3), hold -18.3 ps SS, -5.9 ps FF, shift FF -6.1 ps | top-20 |
+| scan shift simulation | no miscompare | pass (5,184 flops) | pass (7,286 flops) | pass (42 chains, 8,715 flops) | a0-pass5, a0-pass6, top-21 |
+| shift hold, scan_en 1, test_mode free | no miss, no unclocked scan flop | +17.8 ps SS, +3.9 ps FF | +17.7 ps SS, +4.7 ps FF | -24.3 ps SS (27 endpoints, dir_cmd_data[28] input), -9.8 ps FF (14, scan_in[37] input) | a0-pass5, a0-pass6, top-21 |
+| flat timing, three netlists in one session | no negative slack | | | setup -155.5 ps (func SS, into lane 3), hold -22.1 ps SS, -10.0 ps FF, shift -3.8 ps SS, -7.9 ps FF | top-21 |
 | four-state simulation | no unknown control output after reset | | | pass (RTL, 23,386 samples) | commit 03952db |
 | line / branch coverage | 90% | 99.1 / 98.8% | 99.6 / 98.3% | 99.0 / 98.3% | a0-pass5, 03952db |
 | mutants, all / control | 85% / 70% | 29 of 30 / 17 of 20 (bench at 3d1f0cb) | 28 of 30 / 20 of 20 | 28 of 30 / 18 of 20 | a0-pass5, 03952db |
@@ -113,17 +122,34 @@ bench at 3d1f0cb.
   partitions levelled by their views' insertion delay (runs top-11, top-12;
   `doc/images/lmu_top_tree.png`, drawn from top-16). Spare flops get a leaf
   buffer, and the top's clock slew passes sign-off (top-16).
-- The top routes to one router violation at its cap of 24 passes, against
-  606 in top-13. With the clock trunk's rows filled, LVS passes (the two
+- The top routed to one router violation at its cap of 24 passes, against
+  606 in top-13 (top-17, top-20; top-21 leaves 13, under Open). With the clock trunk's rows filled, LVS passes (the two
   untapped n-wells of top-16 are joined to their rows' taps) and DRC finds
   no class of error beyond a stock block's (top-17).
 - Top hold: the ECO stage repairs hold only at the top (`ECO_REPAIR=hold`),
-  72 buffers and 936 rerouted nets, and hold passes at SS, TT and FF in both
-  modes (top-20).
+  and hold passes at SS, TT and FF in both modes (top-20; top-21 with 121
+  cells and 941 rerouted nets).
 - The IR check's feed points are the floorplan's own bump map again; the
   committed copy had lost the east VDD column and north row when the
   outline grew, and `make signoff` now stops when the two differ. VDD drops
   2.16% against the top's 2.25% (top-17).
+- Top port skew passes (top-21): the chains' last flops count as port
+  registers, as in sign-off, and the ECO stage delays any port register
+  more than 45 ps early on the extracted wires. `core_rst_n`'s one-period
+  bound now counts from an input delay of 0 (+321 ps, against -27.7 ps in
+  top-20), and every switching input has a port buffer at its pin
+  (`slice1_wr_ready` drove 49.6 fF of wire from the pin in top-20).
+- The partitions' views carry the kit's 320 ps input transition limit, and
+  the top's global-route stage repairs slew again on its own parasitics
+  inside an incremental route (592 to 40 misses there, top-21); a register
+  upsized in place over its neighbour no longer stops the route stage.
+  Setup at TT passes on the routed top (top-21).
+- M9 straps a pair every 10 um, each bump pad between two straps of its
+  own net, and a bump map with 48 pads per rail: VSS drops 2.13%, and the
+  IR sum with the partitions' own drop passes, 2.97% on VDD and 2.84% on
+  VSS (top-21).
+- The flow pins its thread count per level (partitions 6, top 8), as the
+  recorded runs used.
 - Sign-off's function group passes on the routed top: bench, gate-level
   simulation, coverage and mutants (top-20; top-17's mutant run needed
   one Yosys thread, which `make signoff` now sets).
@@ -146,28 +172,36 @@ bench at 3d1f0cb.
 
 ## Open
 
-- The top (runs top-17 and top-20, `runs/top-17.rst`). Setup misses by
-  136.9 ps at SS on the slice requests into the inbound partition and
-  808 pins break the slew limit, about 100 ps worse than at global route:
-  the worst path's port buffer drives 212 um, 162 um of it on M3 in a
-  lane channel. Repairing slew and setup in the ECO stage made it worse
-  (-395.5 ps, run top-18), because the new buffers' nets are timed on
-  placement estimates. Flat timing reads -182.3 ps, 45 ps beyond the
-  views: the partitions' views have scalar setup values and no input slew
-  limit, so a 611 ps edge at a lane pin costs nothing at the top. Views
-  with the kit's 320 ps limit reached global route (top-19) and stopped in
-  the route stage on one overlap, so they are not in the flow yet. VSS
-  drops 2.62% at lane 3 (sum 3.33% with the lane); a 10 um M9 pitch that
-  puts each bump pad over two straps read 2.46% (run m9-trial), not yet in
-  the floorplan. One port register (the lane 0 reset, a scan chain end) is
-  57.2 ps early, output setup misses by 2.4 ps at `slice2_rsp_valid`, and
-  the router leaves one M6 short at lane 3's east edge. Flat timing and the
-  shift-hold run still miss hold by up to 21.9 ps on paths from top input
-  ports (`dir_cmd_data[41]`, `scan_in[39]`) where sign-off's hold passes;
-  the difference has not been taken apart.
-- The slice requests into the inbound partition need repeaters, limited
-  detours and a level clock to close (plan, The slice request path); no
-  top-only RTL change keeps the t+3 contract.
+- The top (run top-21, `runs/top-21.rst`). Setup misses by 111.6 ps at
+  SS over 1,033 endpoints, all on the slice requests into the inbound
+  partition. The inbound partition takes its request inputs with an
+  earliest arrival of 0, as its sign-off port window requires, and its
+  request flops are clocked 30 ps after the mean at FF, so its hold repair
+  puts four buffers (151 ps at SS) behind each request pin, and its view
+  passes them on to the top. A trial with a request budget of 8% of the
+  period had no buffer there (run a0-inb8), and the top on it read -37.4 ps
+  at global route instead of -99.7 ps (run top-22), but that budget breaks
+  the window and was taken out again (CI's early check of the inbound
+  partition failed on it). The cure has to keep the window, for instance
+  request flops clocked no later than the mean. Top-22's global-route stage
+  then stopped in its new slew repair on a router error (GRT-0183) on a net
+  the repair had just made, so that step is not yet
+  safe. Output setup misses
+  by 30.1 ps at four slice outputs behind the synchronized core reset (not
+  analysed). 390 pins break the slew limit after routing; the global-route
+  stage's repair on its own parasitics took them from 592 to 40 there, and
+  the rest come with the detailed route. VDD drops 2.30% at the inbound
+  partition's centre against 2.25%; bump maps that bring VDD under put VSS
+  over (runs m9-b, bump-b), so the grid over the inbound partition has to
+  change. The router leaves 13 shorts where top nets pass the lanes' east
+  edges, most of them slice 3's write data in the 4.8 um gap east of lane 3.
+  Flat timing reads setup -155.5 ps (into lane 3) and hold -22.1 ps at SS
+  and -10.0 ps at FF, and the shift-hold run -24.3 ps at SS and -9.8 ps at
+  FF, on paths from top input ports (`dir_cmd_data[28]`, `scan_in[37]`)
+  where sign-off's hold passes; that difference has not been taken apart.
+  The ECO stage's port-register step delays registers one by one (68
+  buffers for 34 registers under one clock gate in top-21), where a delay
+  ahead of their gate would serve.
 - The inbound partition's ECO stage restarts its router after a pin loses
   its access point, and the second session reports 206 markers on tree
   nets against the rails that sign-off's routing check and the DRC deck
@@ -214,9 +248,9 @@ the placed out-lane, and the same check on a broken case, which must fail;
 sign-off's early constraint check on every level; and the hand-off
 collection on a broken build folder, which must fail. The flow checks run
 beside the function group, so CI takes the longer of the two: on commit
-099b158, from a clean clone with an empty HOME, all 13 steps passed in
-about 21 minutes on 15 cores shared with a whole sign-off run of the top,
-the out-lane's function group (7 minutes) being the longest step.
+f6c02fd, from a clean clone with an empty HOME, all 13 steps passed in
+about 15 minutes on 15 cores shared with a whole sign-off run of the top,
+the out-lane's function group (8.5 minutes) being the longest step.
 
 Other targets:
 
