@@ -294,6 +294,12 @@ foreach entry $hung {
 }
 estimate_parasitics -placement
 
+# Registers behind the given input ports hung ahead of the mean register
+# arrival (flow/cts_port_registers.tcl), for a level whose flow names them
+if {[info exists ::env(CTS_PORT_REGISTERS)] && $::env(CTS_PORT_REGISTERS) ne ""} {
+  source flow/cts_port_registers.tcl
+}
+
 # Port budgets against the built tree, then setup and hold repair
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -137,8 +137,14 @@ CTS_TCL ?= flow/cts.tcl
 GRT_TCL ?= flow/grt.tcl
 ROUTE_TCL ?= flow/route.tcl
 FINAL_TCL ?= flow/final.tcl
+# Input ports whose registers the tree stage clocks ahead of the mean
+# (flow/cts_port_registers.tcl): the inbound partition's slice requests.
+CTS_PORT_REGISTERS_lmu_inbound := req_*
+CTS_PORT_REGISTERS ?= $(CTS_PORT_REGISTERS_$(LEVEL))
+export CTS_PORT_REGISTERS
 # Scripts that a level's own stage script sources, for the stamps
-CTS_DEPS ?=
+CTS_DEPS_lmu_inbound := flow/cts_port_registers.tcl
+CTS_DEPS ?= $(CTS_DEPS_$(LEVEL))
 GRT_DEPS ?=
 # Scripts that the grid script sources
 PDN_DEPS ?=

@@ -200,7 +200,17 @@ if {$repair} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $build/5_grt.incremental.rpt
+  # In trial top-22 the incremental route stopped on GRT-0183 (a heap
+  # underflow in the 3D maze route) at a net the repair had just made. The
+  # stage then routes the whole top again from the repaired placement, with
+  # the first route's options, and says so in its report.
+  if {[catch {global_route -end_incremental -congestion_report_file $build/5_grt.incremental.rpt} message]} {
+    set line "incremental route after slew repair stopped ($message); whole top routed again"
+    puts $line
+    lappend clock_lines $line
+    global_route -congestion_iterations 50 -congestion_report_iter_step 10 \
+      -congestion_report_file $build/5_grt.congestion2.rpt -resistance_aware -verbose
+  }
   estimate_parasitics -global_routing
   set line "slew repair on the global route: $changed cells new or resized,\
  slew misses $slews_before before, [sta::max_slew_violation_count] after"
