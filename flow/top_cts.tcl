@@ -514,6 +514,93 @@ set port_line [format "early port registers: %d buffers ahead of %d port registe
   $port_delays [llength $port_pins] $register_mean]
 puts $port_line
 lappend report_lines $port_line
+
+# The synchronized core reset, clocked ahead
+# The reset synchronizer's output register gates every slice's write valid
+# on the way to the south edge, through a fanout tree that spans the die:
+# in run top-21 output setup missed by 30.1 ps at slice0_wr_valid from
+# u_core_reset_sync/sync_out_reg, the only register behind those misses.
+# It moves to an x4 buffer of its own beside it, fed from the tree net that
+# arrives no later than 35 ps ahead of the register less the buffer's
+# 20 ps and comes nearest to that, among those with a pin within 40 um
+# (5 um counts as 1 ps); a tap that gains less than 10 ps is taken back,
+# so that a long wire cannot make it later. Sign-off holds a
+# port register within 47.15 ps of the mean, so an x4 stage goes ahead of
+# the buffer while the register is more than 42 ps ahead of the mean. Its
+# hold paths run through the same fanout tree.
+set reset_lead_ps 35.0
+set reset_regs {}
+foreach cell [get_cells -hierarchical *sync_out_reg] {
+  if {[string match u_core_reset_sync* [get_full_name $cell]]} {
+    lappend reset_regs $cell
+  }
+}
+if {[llength $reset_regs] != 1} {
+  error "core reset synchronizer: [llength $reset_regs] output registers found, expected 1"
+}
+set reset_inst [sta::sta_to_db_inst [lindex $reset_regs 0]]
+set reset_clock [$reset_inst findITerm CLK]
+set reset_pin [get_pins [$reset_clock getName]]
+set reset_before [arrival $reset_pin]
+set reset_goal [expr {$reset_before - $reset_lead_ps - 20.0}]
+lassign [clock_centre $reset_inst] reset_x reset_y
+set reset_home [$reset_clock getNet]
+set reset_best {}
+foreach net [tree_nets $root_net] {
+  if {$net eq $reset_home} {
+    continue
+  }
+  set driver_arrival {}
+  set distance {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_arrival [arrival [get_pins [$iterm getName]]]
+    }
+    lassign [clock_centre [$iterm getInst]] pin_x pin_y
+    set span [expr {abs($pin_x - $reset_x) + abs($pin_y - $reset_y)}]
+    if {$distance eq "" || $span < $distance} {
+      set distance $span
+    }
+  }
+  if {$driver_arrival eq "" || $driver_arrival > $reset_goal || $distance > 40.0} {
+    continue
+  }
+  set cost [expr {$reset_goal - $driver_arrival + 0.2 * $distance}]
+  if {$reset_best eq "" || $cost < [lindex $reset_best 0]} {
+    set reset_best [list $cost $net]
+  }
+}
+set added 0
+if {$reset_best eq ""} {
+  set reset_note "no tree net within 40 um arrives by [format %.1f $reset_goal] ps, left on its leaf"
+} else {
+  lassign [clock_buffer BUFx4_ASAP7_75t_L [lindex $reset_best 1] [list $reset_clock] $reset_x $reset_y clock_reset_sync] reset_buffer reset_net
+  set reset_cells [list $reset_buffer]
+  estimate_parasitics -placement
+  set register_mean [mean [arrivals $register_pins]]
+  for {} {$added < 4 && [arrival $reset_pin] < $register_mean - 42.0} {incr added} {
+    lappend reset_cells [delay_stage [$reset_buffer findITerm A]]
+    estimate_parasitics -placement
+  }
+  set reset_note "[format %d $added] x4 stages ahead of its buffer"
+  # A tap that gains less than 10 ps is taken back.
+  if {[arrival $reset_pin] > $reset_before - 10.0} {
+    $reset_clock disconnect
+    $reset_clock connect $reset_home
+    foreach inst $reset_cells {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    set reset_note "taken back to its leaf, the tap gave [format %.1f [expr {$reset_before - [arrival $reset_pin]}]] ps"
+    estimate_parasitics -placement
+  }
+}
+set register_mean [mean [arrivals $register_pins]]
+set reset_line [format "core reset synchronizer: clock at %.1f ps, %.1f ps before (%s), register mean %.1f ps" \
+  [arrival $reset_pin] $reset_before $reset_note $register_mean]
+puts $reset_line
+lappend report_lines $reset_line
 repair_design
 repair_timing -setup -repair_tns 100
 source flow/top_hold.tcl
