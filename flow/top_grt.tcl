@@ -182,8 +182,20 @@ if {$repair} {
     set before_master([$inst getName]) [[$inst getMaster] getName]
   }
   set slews_before [sta::max_slew_violation_count]
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  # In trial top-22 and in run top-23 the router stopped on GRT-0183 (a
+  # heap underflow in the 3D maze route) inside this step, on a net that
+  # the repair had just made (top-22) and during the repair itself on
+  # dcmd_data[63] (top-23). The stage then keeps what the repair did,
+  # legalizes it as below and routes the whole top again with the first
+  # route's options, and its report says so.
+  set incremental_error ""
+  if {[catch {
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+  } message]} {
+    set incremental_error $message
+    catch {global_route -end_incremental -congestion_report_file $build/5_grt.incremental.rpt}
+  }
   set changed 0
   set locked {}
   foreach inst [$block getInsts] {
@@ -200,12 +212,13 @@ if {$repair} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  # In trial top-22 the incremental route stopped on GRT-0183 (a heap
-  # underflow in the 3D maze route) at a net the repair had just made. The
-  # stage then routes the whole top again from the repaired placement, with
-  # the first route's options, and says so in its report.
-  if {[catch {global_route -end_incremental -congestion_report_file $build/5_grt.incremental.rpt} message]} {
-    set line "incremental route after slew repair stopped ($message); whole top routed again"
+  if {$incremental_error eq ""} {
+    if {[catch {global_route -end_incremental -congestion_report_file $build/5_grt.incremental.rpt} message]} {
+      set incremental_error $message
+    }
+  }
+  if {$incremental_error ne ""} {
+    set line "incremental route with slew repair stopped ($incremental_error); whole top routed again"
     puts $line
     lappend clock_lines $line
     global_route -congestion_iterations 50 -congestion_report_iter_step 10 \
