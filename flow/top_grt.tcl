@@ -1,7 +1,15 @@
 # Top global route with its own layer settings, after a repair on the estimate, then reports
 
 source flow/corners.tcl
-read_db $build/5_cts.odb
+# TOP_GRT_REROUTE names a database that an earlier session of this stage
+# repaired and legalized and could not route; this session routes it whole
+# and goes on with the stage's reports.
+set grt_reroute [expr {[info exists ::env(TOP_GRT_REROUTE)] && $::env(TOP_GRT_REROUTE) ne ""}]
+if {$grt_reroute} {
+  read_db $::env(TOP_GRT_REROUTE)
+} else {
+  read_db $build/5_cts.odb
+}
 source flow/settings.tcl
 set_thread_count $threads
 source flow/top_clock_report.tcl
@@ -132,7 +140,7 @@ proc timing_lines {title} {
 # routes once. Setup, slew and hold left on the routed top go to sign-off
 # and to the ECO stage on extracted wires.
 # TOP_GRT_REPAIR=0 routes the tree stage's database as it stands.
-set repair [expr {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR) ne "0"}]
+set repair [expr {(![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR) ne "0") && !$grt_reroute}]
 if {$repair} {
   estimate_parasitics -placement
   set clock_lines [timing_lines "estimate before repair"]
@@ -145,6 +153,10 @@ if {$repair} {
   }
   legalize_around [clock_cells]
   set clock_lines [concat $clock_lines [timing_lines "estimate after repair"]]
+} elseif {$grt_reroute} {
+  set channel [open $build/5_grt.first.lines]
+  set clock_lines [split [string trimright [read $channel] "\n"] "\n"]
+  close $channel
 } else {
   set clock_lines {}
 }
@@ -185,9 +197,10 @@ if {$repair} {
   # In trial top-22 and in run top-23 the router stopped on GRT-0183 (a
   # heap underflow in the 3D maze route) inside this step, on a net that
   # the repair had just made (top-22) and during the repair itself on
-  # dcmd_data[63] (top-23). The stage then keeps what the repair did,
-  # legalizes it as below and routes the whole top again with the first
-  # route's options, and its report says so.
+  # dcmd_data[63] (top-23). A whole route in the same session then aborted
+  # in the router (top-23), so the stage keeps what the repair did,
+  # legalizes it as below, writes it, and routes it whole in a new session
+  # of this script, which writes the stage's reports and database.
   set incremental_error ""
   if {[catch {
     global_route -start_incremental
@@ -218,11 +231,16 @@ if {$repair} {
     }
   }
   if {$incremental_error ne ""} {
-    set line "incremental route with slew repair stopped ($incremental_error); whole top routed again"
+    set line "incremental route with slew repair stopped ($incremental_error) after $changed cells new or resized;\
+ the repaired top routed whole in a second session"
     puts $line
     lappend clock_lines $line
-    global_route -congestion_iterations 50 -congestion_report_iter_step 10 \
-      -congestion_report_file $build/5_grt.congestion2.rpt -resistance_aware -verbose
+    write_db $build/5_grt.repaired.odb
+    set channel [open $build/5_grt.first.lines w]
+    puts $channel [join $clock_lines "\n"]
+    close $channel
+    exec env TOP_GRT_REROUTE=$build/5_grt.repaired.odb openroad -no_init -exit flow/top_grt.tcl >@ stdout 2>@ stderr
+    exit
   }
   estimate_parasitics -global_routing
   set line "slew repair on the global route: $changed cells new or resized,\

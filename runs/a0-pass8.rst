@@ -80,3 +80,48 @@ it then stood and returning registers more than 40 ps early to their
 leaves, left a register 47.0 ps early, or one 84 ps late. Neither was
 kept: the out-lane is built without the step, and the inbound partition by
 the first version.
+
+The inbound partition as built
+------------------------------
+
+========================  ==========================  ==========================
+figure                    a0-pass7                    a0-pass8
+========================  ==========================  ==========================
+setup / hold after the    -5.5 / +5.7 ps              -5.9 / +5.7 ps
+tree
+setup at global route     -6.6 ps                     -2.1 ps
+routed, SS setup / FF     -0.4 / +0.3 ps              +0.5 / -0.5 ps, 5 slews,
+hold                                                  0 router violations
+ECO stage                 12 cells, 281 nets; second  40 cells, 763 nets; its
+                          round 64 passes, 206        router lost the access
+                          markers                     point of
+                                                      g_slot[3].u_slot/
+                                                      record_hit[30]_reg/D
+                                                      (DRT-1231) and its second
+                                                      round was at 517 markers
+                                                      after 4 passes, about
+                                                      4 minutes a pass
+========================  ==========================  ==========================
+
+The ECO stage's second round did not end within the session, so a0-pass8's
+inbound partition has no final database and no sign-off run: the inbound
+partition that is signed off is still a0-pass7's (commit c4a25c1), built
+without the request-register step, and the flow as committed builds one
+that has not been signed off. The out-lane of a0-pass8 was taken through
+the whole flow and sign-off:
+
+  SIGNOFF PASS lmu_out_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+with setup +2.3 ps and hold +5.2 ps, as in a0-pass7 (``record`` wrote its
+22 figures to ``runs/signoff.csv``, where they equal a0-pass7's). Its own
+checks: SLVT 0.77%, spares 2.81% with every cell within 14.1 um, B0
+reserve 313.4 ps (hold) and 201.6 ps (race), scan flush of 6 chains and
+5,184 flops, all PASS.
+
+Stepping B0 on this lane (run b0-lane-4: ``make b0-src b0-synth`` and
+``make b0-eco LEVEL=lmu_out_lane``, then a whole sign-off run) changed one
+spare gate and four nets, routed them with every other net held, and
+ended ``SIGNOFF OPEN lmu_out_lane-b0 (not signed off): 28 passed; open:
+frozen``, the ``frozen`` check again counting the one new V1 cut
+(``b0_hold_0``, VIA12 new at 61.263 56.475) as an M1 change. The GDS XOR
+(``scripts/gds_xor.py``) finds all 23 layers through M1 equal.

@@ -829,6 +829,54 @@ macros over the core.
      - 1 (scratch router, first round; 17 with the scripts of 38fba2a)
      - n/a
      - :doc:`b0-top-2`
+   * - a0-pass8
+     - 9a5e654 (flow of a0-pass7)
+     - lmu_out_lane, from an empty build folder
+     - whole flow and sign-off: SIGNOFF PASS, 29 passed
+     - 34,506
+     - -3.6 (routed), +2.1 (ECO stage), +2.3 (sign-off)
+     - 0 (sign-off)
+     - +5.2 (FF, sign-off)
+     - 0
+     - 0 (router), DRC pass
+     - 53.7%
+     - :doc:`a0-pass8`
+   * - a0-pass8
+     - dcfc71f
+     - lmu_inbound, request registers clocked ahead of the mean
+     - detailed route; the ECO stage's router lost a pin's access point and its second round did not end in the session
+     - not read
+     - -5.9 (tree), -2.1 (global route), +0.5 (routed)
+     - -6.4 (global route)
+     - -0.5 (FF, routed)
+     - 0
+     - 0 (router, before the ECO stage)
+     - not read
+     - :doc:`a0-pass8`
+   * - top-23
+     - 9a5e654 to the tree stage, then c40be39 and later for the global route, on a0-pass8's global-routed views
+     - lmu_top, from synthesis, three threads (trial)
+     - tree stage -81.9 ps; global route -80.0 ps; slew repair there stopped on GRT-0183 (see its record)
+     - not read
+     - -81.9 (tree), -80.0 (global route)
+     - -9,437 (tree), -7,814 (global route)
+     - +6.2 (FF, tree), -19.0 (FF, global route)
+     - not read
+     - not reached
+     - n/a
+     - :doc:`top-23`
+   * - b0-lane-4
+     - e06a442's B0 scripts (at c40be39), on a0-pass8's lane
+     - lmu_out_lane, stepping B0
+     - ECO, final, GDS, whole sign-off: SIGNOFF OPEN, 28 passed, ``frozen`` open (1 new V1 cut); GDS XOR through M1 equal
+     - 34,506
+     - +2.0 (sign-off)
+     - 0
+     - +5.2 (FF, sign-off)
+     - n/a
+     - DRC pass
+     - 53.7%
+     - :doc:`a0-pass8`
 
 The a0-pass2 rows are the routed partitions that the README quotes, built
 from the RTL before the freeze; the freeze-trial rows took the frozen RTL of

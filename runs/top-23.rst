@@ -50,8 +50,24 @@ On the global route's parasitics, before the slew repair there: setup
 
 The slew repair inside the incremental route then stopped on the router's
 ``GRT-0183`` (heap underflow during 3D maze routing) on ``dcmd_data[63]``,
-during the repair itself, as in top-22. The stage now catches the error in
-the repair as well as in the end of the incremental route, keeps what the
-repair made, legalizes it and routes the whole top again. That stage was
-run again on the same tree database, at the same thread count, so that
-the error recurs at the same point.
+during the repair itself, as in top-22 (where it stopped at the end of the
+incremental route). The stage was changed twice and run again each time on
+the same tree database at the same thread count, so that the error recurs
+at the same point, which it did both times:
+
+1. Commit c40be39 caught the error in the repair and at the end of the
+   incremental route, kept and legalized what the repair had made, and
+   routed the whole top again in the same session. That route aborted in
+   the router after 16 congestion rounds (``std::vector`` index assertion
+   in ``FastRouteCore::mazeRouteMSMDOrder3D``, signal 6), so the router's
+   state after the failed incremental route cannot be trusted. (That
+   commit's message says the rerun did route; it did not.)
+2. The stage now writes the repaired and legalized database
+   (``5_grt.repaired.odb``, 26 cells new or resized before the error) with
+   its report lines, and runs its own script again in a second session
+   (``TOP_GRT_REROUTE``), which routes that database whole and writes the
+   stage's reports and ``5_grt.odb``. The first session's log shows
+   ``incremental route with slew repair stopped (GRT-0183) after 26 cells
+   new or resized; the repaired top routed whole in a second session``.
+   The second session was still in its congestion rounds (17 of at most
+   50) when this record was written, so its result is not known here.

@@ -21,38 +21,49 @@ integration notes and the design review table. Run records are in
 
 ## Status
 
-**The design is not signed off, and release 1.0 is not declared.** Both
-partitions are signed off on databases rebuilt from an empty build folder
-at commit c4a25c1 (run a0-pass7): the out-lane ends `SIGNOFF PASS` with
-30 checks passed and the inbound partition with 29. The top (run top-21:
-rebuilt from synthesis at commit 857ffd3 on the a0-pass7 partitions, with
-input slew limits in their views) ends `SIGNOFF OPEN` with 26
-checks passed: hold in every mode and corner, port skew, LVS and the
-function group pass. It still misses setup by 111.6 ps at SS on the slice
-requests into the inbound partition (TT now passes), output setup by
-30.1 ps at four slice outputs behind the core reset, breaks the slew limit
-at 390 pins, drops 2.30% on VDD at the inbound partition against 2.25%,
-and keeps 13 router shorts at the lanes' east edges, each with its cause in
-`signoff/pending`. DRC passes on the 337 windows that the command draws, and the IR sum passes (2.97% VDD, 2.84% VSS). The inbound partition's hold repair
-puts four buffers (151 ps at SS) behind each request pin; a trial rebuild
-whose request inputs arrive no earlier than 8% of the period had none (run
-a0-inb8), and the top on it read -37.4 ps at global route instead of
--99.7 ps (run top-22, which then stopped on a router error in the
-global-route stage's slew repair). That budget breaks the partition's
-sign-off port window, whose earliest arrival is at most 0, so it is not in
-the flow. Stepping B0 on the
-lane is metal-only (GDS XOR empty through M1) and its sign-off run is
-`OPEN` only on the `frozen` check's count of one new V1 cut, a `tool:` row
-(runs b0-lane-3 and b0-lane-3r). The top's B0 route reaches one marker in
-its first round but does not converge (run b0-top-2).
+**The design is not signed off, and release 1.0 is not declared.** The
+build folder was lost with its machine, so both partitions were rebuilt
+from an empty folder as run a0-pass8. The out-lane, built by the same flow
+as a0-pass7, gave the same figures and ends `SIGNOFF PASS` with 29 checks
+passed (`record` only wrote its figures, which equal a0-pass7's). The
+inbound partition's tree stage now clocks the 348 registers behind its
+request pins about 28 ps ahead of the mean register arrival, inside its
+port window's earliest arrival of 0, which cuts the hold buffers behind
+those pins from 893 to 557 and raises their worst setup slack at that
+stage from 81.5 to 112.3 ps (commit dcfc71f; runs/a0-pass8.rst).
+Routed, the inbound partition read +0.5 ps of setup at SS and -0.5 ps of
+hold at FF with no router violation, but its ECO stage lost a pin's access
+point in the router (DRT-1231, as in a0-pass7), and its second round did
+not end within the session. So the inbound partition that the committed
+flow builds has no final database and no sign-off run yet: the inbound
+column below is a0-pass7's, signed off (`SIGNOFF PASS`, 29 passed)
+without the request-register step.
 
-Figures name their runs: a0-pass7 (both partitions, commit c4a25c1),
-top-17, top-20 and top-21 (the top; top-21 at the flow of 857ffd3), the
-trials a0-inb8 and top-22, b0-lane-3 and b0-top-2 (B0 scripts of 38fba2a
-and e06a442), and the function checks of commit 03952db, except the
-out-lane's, which are from the bench at 3d1f0cb. `runs/runs.rst` lists
-every run, and `runs/signoff.csv` holds the figures that `signoff run
---record` wrote. The committed flow is top-21's.
+The top's figures below are still those of run top-21 (flow of commit
+857ffd3, on the a0-pass7 partitions), the last top taken through routing
+and a whole sign-off run: `SIGNOFF OPEN` with 26 checks passed. It misses
+setup by 111.6 ps at SS on the slice requests into the inbound partition,
+output setup by 30.1 ps at four slice outputs behind the core reset,
+breaks the slew limit at 390 pins, drops 2.30% on VDD at the inbound
+partition against 2.25%, and keeps 13 router shorts at the lanes' east
+edges, each with its cause in `signoff/pending`. A trial top on a0-pass8's
+global-routed partitions (run top-23, `runs/top-23.rst`) read -81.9 ps and
+9.4 ns in all at the tree stage (top-21: -83.4 ps and 38.1 ns), with the
+request paths no longer the worst, and -80.0 ps at global route. No top on
+a0-pass8 has been routed or signed off. Stepping B0 on the lane is
+metal-only (GDS XOR empty through M1) and its sign-off run is `OPEN` only
+on the `frozen` check's count of one new V1 cut, a `tool:` row, tried
+again on a0-pass8's lane with the same count (run b0-lane-4). The top's B0
+route reaches one marker in its first round but does not converge (run
+b0-top-2).
+
+Figures name their runs: a0-pass8 and a0-pass7 (both partitions; a0-pass8
+at commits dcfc71f to c40be39), top-17, top-20 and top-21 (the top; top-21
+at the flow of 857ffd3), the trials a0-inb8, top-22 and top-23,
+b0-lane-3, b0-lane-4 and b0-top-2 (B0 scripts of 38fba2a and e06a442),
+and the function checks of commit 03952db, except the out-lane's, which
+are from the bench at 3d1f0cb. `runs/runs.rst` lists every run, and
+`runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 ## Targets and results
 
@@ -62,11 +73,11 @@ through it is an estimate.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | PASS, 30 passed | PASS, 29 passed | OPEN, 26 passed, every miss listed in `signoff/pending` | a0-pass7, top-21 |
+| whole sign-off | SIGNOFF PASS | PASS, 29 passed (a0-pass8; 30 in a0-pass7, where `record` compared) | PASS, 29 passed (a0-pass7; a0-pass8 not signed off) | OPEN, 26 passed, every miss listed in `signoff/pending` | a0-pass7, a0-pass8, top-21 |
 | setup WNS, sign-off | not negative | +2.3 ps | +4.6 ps | -111.6 ps at SS (1,033 endpoints), TT and FF pass; output setup -30.1 ps at 4 | a0-pass7, top-21 |
 | hold WNS, sign-off (both modes) | not negative | +5.2 ps | +3.7 ps | pass at SS, TT and FF (before the ECO stage: -33.6 ps SS, -8.1 ps FF) | a0-pass7, top-21 |
-| setup / hold after the tree | (flow) | -0.7 / +7.1 ps | -5.5 / +5.7 ps | -83.4 / -0.9 ps (fitted wire estimate); -61.8 / +8.2 ps on the trial a0-inb8 | a0-pass7, top-21, top-22 |
-| setup WNS at global route | (flow) | -8.7 ps | -6.6 ps | -96.7 ps after slew repair there (slew-limited views); -37.4 ps on the trial a0-inb8, before it | a0-pass7, top-21, top-22 |
+| setup / hold after the tree | (flow) | -0.7 / +7.1 ps | -5.5 / +5.7 ps | -83.4 / -0.9 ps (fitted wire estimate); -61.8 / +8.2 ps on the trial a0-inb8; -81.9 / +6.2 ps on a0-pass8's global-routed partitions | a0-pass7, top-21, top-22, top-23 |
+| setup WNS at global route | (flow) | -8.7 ps | -6.6 ps | -96.7 ps after slew repair there (slew-limited views); -37.4 ps on the trial a0-inb8, -80.0 ps on a0-pass8's, before it | a0-pass7, top-21, top-22, top-23 |
 | global-route overflow, router violations | none | 0, 0 | 0, 206 markers after the ECO stage (sign-off's routing check and DRC pass) | 0, 13 shorts at the lanes' east edges after the ECO stage | a0-pass7, top-21 |
 | DRC, LVS | no class beyond a stock block's; clean | pass, pass | pass, pass | pass (337 of 1,681 windows), pass | a0-pass7, top-21 |
 | slew, capacitance | sign-off electrical | pass | pass | 390 slews over at SS (81 TT, 61 FF); capacitance and port buffers pass | a0-pass7, top-21 |
@@ -174,21 +185,26 @@ bench at 3d1f0cb.
 
 - The top (run top-21, `runs/top-21.rst`). Setup misses by 111.6 ps at
   SS over 1,033 endpoints, all on the slice requests into the inbound
-  partition. The inbound partition takes its request inputs with an
-  earliest arrival of 0, as its sign-off port window requires, and its
-  request flops are clocked 30 ps after the mean at FF, so its hold repair
-  puts four buffers (151 ps at SS) behind each request pin, and its view
-  passes them on to the top. A trial with a request budget of 8% of the
-  period had no buffer there (run a0-inb8), and the top on it read -37.4 ps
-  at global route instead of -99.7 ps (run top-22), but that budget breaks
-  the window and was taken out again (CI's early check of the inbound
-  partition failed on it). The cure has to keep the window, for instance
-  request flops clocked no later than the mean. Top-22's global-route stage
-  then stopped in its new slew repair on a router error (GRT-0183) on a net
-  the repair had just made, so that step is not yet
-  safe. Output setup misses
-  by 30.1 ps at four slice outputs behind the synchronized core reset (not
-  analysed). 390 pins break the slew limit after routing; the global-route
+  partition, whose request flops top-21's partition clocked 30 ps after the
+  mean at FF, so that its hold repair put four buffers (151 ps at SS)
+  behind each request pin. The inbound partition of a0-pass8 clocks them
+  ahead of the mean instead (about 550 buffers remain behind those pins,
+  since the new taps gain less at FF than at SS), and the trial top-23 on
+  it reads -81.9 ps at the tree stage with the worst path now the top's own,
+  from `slice0_rsp_ready` through slice 0's response and command units;
+  5% derates on 550 ps of tree take about 55 ps of it. The global-route
+  stage's slew repair stopped on the router's GRT-0183 in top-22 and again
+  in top-23, and a whole route in the same session then aborted, so the
+  stage now writes the repaired database and routes it whole in a second
+  session (on top-23's tree database that second session was still in its
+  congestion rounds when this README was written; runs/top-23.rst). Output setup misses
+  by 30.1 ps at four slice outputs behind the synchronized core reset; the
+  tree stage now gives that register a tap of its own ahead of its leaf,
+  but in top-23 no tree net within 40 um arrived early enough (2.4 ps), so
+  it stayed on its leaf. The same step as the inbound partition's, on the
+  out-lane's 470 data inputs, cut its hold buffers from 4,568 to 2,552 but
+  moved the lane's mean and spread its port registers beyond the port
+  skew, so the lane is built without it (a0-pass8). 390 pins break the slew limit after routing; the global-route
   stage's repair on its own parasitics took them from 592 to 40 there, and
   the rest come with the detailed route. VDD drops 2.30% at the inbound
   partition's centre against 2.25%; bump maps that bring VDD under put VSS
@@ -211,8 +227,9 @@ bench at 3d1f0cb.
   XOR finds all 23 layers through M1 equal to A0. Sign-off's `frozen`
   check still counts the spare output's one new V1 cut as an M1 change,
   although its enclosure lies inside the pin; that row is a `tool:` row of
-  `signoff/pending`, tried again in run b0-lane-3r with the same count, and
-  the XOR stands in for it. On the top, 15 spare gates carry the change.
+  `signoff/pending`, tried again in runs b0-lane-3r and b0-lane-4 (on the
+  a0-pass8 lane: 28 passed, the same single change) with the same count,
+  and the XOR stands in for it. On the top, 15 spare gates carry the change.
   With the spare inputs ordered by their A0 cuts and ten access points a
   pin, the scratch route of the rewired nets leaves 1 marker in its first
   round (b0-top-1: 17) and routes clean in the second, with M1 unchanged,
