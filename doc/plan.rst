@@ -613,6 +613,22 @@ earliest arrival to at most 0, and its early check failed on the 188
 request pins. The cure has to keep that window, for instance by clocking
 the request flops no later than the mean, so that hold needs no buffer.
 
+The inbound partition's tree stage now does that
+(``flow/cts_port_registers.tcl``, run a0-pass8). Every register whose data
+input a request pin reaches moves, in groups of at most 16 within a 30 um
+box, to a buffer of its own fed from a tree net that arrives about 30 ps
+ahead of the mean register arrival, and the groups are then corrected once
+against their measured arrival. The 348 request registers sit 27.8 ps ahead
+of the mean at SS (40.4 ps at the earliest, inside the 47.15 ps port skew),
+the hold buffers behind the request pins fall from 893 to 557, and the
+pins' worst setup slack at the tree stage rises from 81.5 to 112.3 ps. The
+hold check is made at FF, where the 5% late derate on the capture clock,
+8 ps of uncertainty and the flop's hold time ask for about 20 ps of data
+path even at the mean; the new taps run on longer wires than the tree's own
+leaves, so they gain less at FF than at SS, and about 550 buffers stay.
+Timing the lead at FF would remove more of them. The top's trial on these
+partitions (top-23) no longer has the request paths as its worst.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
