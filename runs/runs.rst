@@ -856,7 +856,7 @@ macros over the core.
    * - top-23
      - 9a5e654 to the tree stage, then c40be39 and later for the global route, on a0-pass8's global-routed views
      - lmu_top, from synthesis, three threads (trial)
-     - tree stage -81.9 ps; global route -80.0 ps; slew repair there stopped on GRT-0183 (see its record)
+     - tree stage -81.9 ps; global route -80.0 ps; slew repair there stopped on GRT-0183 after 26 cells, repaired top routed whole in a second session: -76.6 ps, no overflow, 578 slews
      - not read
      - -81.9 (tree), -80.0 (global route)
      - -9,437 (tree), -7,814 (global route)

@@ -69,5 +69,13 @@ at the same point, which it did both times:
    stage's reports and ``5_grt.odb``. The first session's log shows
    ``incremental route with slew repair stopped (GRT-0183) after 26 cells
    new or resized; the repaired top routed whole in a second session``.
-   The second session was still in its congestion rounds (17 of at most
-   50) when this record was written, so its result is not known here.
+   The second session routed the repaired top in 17 congestion rounds
+   (20 min 52 s on three threads) to no overflow and wrote the stage's
+   database and reports: setup -76.6 ps at SS with 6.7 ns in all, hold
+   -4.0 ps at SS and -13.6 ps at FF, port registers -25.6 to +18.3 ps from
+   the mean. The stage no longer stops, but the repair ended after 26 of
+   its cells, so 578 pins still break the slew limit at the stage's end
+   (top-21: 40 after the repair). A repair that the router's error cannot
+   cut short, for instance on the global route's parasitics outside an
+   incremental route and before the second session's whole route, would
+   keep both.

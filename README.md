@@ -196,8 +196,9 @@ bench at 3d1f0cb.
   stage's slew repair stopped on the router's GRT-0183 in top-22 and again
   in top-23, and a whole route in the same session then aborted, so the
   stage now writes the repaired database and routes it whole in a second
-  session (on top-23's tree database that second session was still in its
-  congestion rounds when this README was written; runs/top-23.rst). Output setup misses
+  session. On top-23 that second session routed to no overflow and read
+  -76.6 ps, but the repair had ended after 26 cells, so 578 slews stay at
+  the stage's end (top-21: 40). Output setup misses
   by 30.1 ps at four slice outputs behind the synchronized core reset; the
   tree stage now gives that register a tap of its own ahead of its leaf,
   but in top-23 no tree net within 40 um arrived early enough (2.4 ps), so
