@@ -97,17 +97,25 @@ ECO stage                 12 cells, 281 nets; second  40 cells, 763 nets; its
                           markers                     point of
                                                       g_slot[3].u_slot/
                                                       record_hit[30]_reg/D
-                                                      (DRT-1231) and its second
-                                                      round was at 517 markers
-                                                      after 4 passes, about
-                                                      4 minutes a pass
+                                                      (DRT-1231); second round
+                                                      64 passes, 276 markers
+after the ECO stage       +5.1 / +4.2 ps (final)      +3.2 / +3.3 ps, 0 slews;
+                                                      final +4.7 / +3.3 ps
+cells, utilization        49,314, 53.7%               49,252, 53.7%
 ========================  ==========================  ==========================
 
-The ECO stage's second round did not end within the session, so a0-pass8's
-inbound partition has no final database and no sign-off run: the inbound
-partition that is signed off is still a0-pass7's (commit c4a25c1), built
-without the request-register step, and the flow as committed builds one
-that has not been signed off. The out-lane of a0-pass8 was taken through
+The second round's markers stood at 276 from its fifth pass to its 64th,
+as a0-pass7's stood at 206. The whole sign-off run (``signoff run
+signoff/lmu_inbound.toml -j 8 --record``) on the final database:
+
+  SIGNOFF PASS lmu_inbound: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +3.2 ps and hold +3.3 ps, clock slew 57.1 ps, port skew
+36.0 ps (a0-pass7: 33.4 ps) and 0.68% IR drop; sign-off's routing check and
+DRC pass. ``record`` wrote its 22 figures to ``runs/signoff.csv`` in place
+of a0-pass7's.
+
+The out-lane of a0-pass8 was taken through
 the whole flow and sign-off:
 
   SIGNOFF PASS lmu_out_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record

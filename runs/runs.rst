@@ -844,14 +844,14 @@ macros over the core.
    * - a0-pass8
      - dcfc71f
      - lmu_inbound, request registers clocked ahead of the mean
-     - detailed route; the ECO stage's router lost a pin's access point and its second round did not end in the session
-     - not read
-     - -5.9 (tree), -2.1 (global route), +0.5 (routed)
-     - -6.4 (global route)
-     - -0.5 (FF, routed)
+     - whole flow and sign-off: SIGNOFF PASS, 28 passed (ECO stage's second router round after DRT-1231: 64 passes, 276 markers)
+     - 49,252
+     - -5.9 (tree), -2.1 (global route), +0.5 (routed), +3.2 (sign-off)
+     - 0 (sign-off)
+     - +3.3 (FF, sign-off)
      - 0
-     - 0 (router, before the ECO stage)
-     - not read
+     - 276 (router, after the ECO stage), DRC pass
+     - 53.7%
      - :doc:`a0-pass8`
    * - top-23
      - 9a5e654 to the tree stage, then c40be39 and later for the global route, on a0-pass8's global-routed views

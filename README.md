@@ -31,13 +31,9 @@ request pins about 28 ps ahead of the mean register arrival, inside its
 port window's earliest arrival of 0, which cuts the hold buffers behind
 those pins from 893 to 557 and raises their worst setup slack at that
 stage from 81.5 to 112.3 ps (commit dcfc71f; runs/a0-pass8.rst).
-Routed, the inbound partition read +0.5 ps of setup at SS and -0.5 ps of
-hold at FF with no router violation, but its ECO stage lost a pin's access
-point in the router (DRT-1231, as in a0-pass7), and its second round did
-not end within the session. So the inbound partition that the committed
-flow builds has no final database and no sign-off run yet: the inbound
-column below is a0-pass7's, signed off (`SIGNOFF PASS`, 29 passed)
-without the request-register step.
+Its whole sign-off run ends `SIGNOFF PASS` with 28 checks passed (setup
++3.2 ps, hold +3.3 ps, port skew 36.0 ps), so both partitions as the
+committed flow builds them are signed off.
 
 The top's figures below are still those of run top-21 (flow of commit
 857ffd3, on the a0-pass7 partitions), the last top taken through routing
@@ -73,15 +69,15 @@ through it is an estimate.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | PASS, 29 passed (a0-pass8; 30 in a0-pass7, where `record` compared) | PASS, 29 passed (a0-pass7; a0-pass8 not signed off) | OPEN, 26 passed, every miss listed in `signoff/pending` | a0-pass7, a0-pass8, top-21 |
-| setup WNS, sign-off | not negative | +2.3 ps | +4.6 ps | -111.6 ps at SS (1,033 endpoints), TT and FF pass; output setup -30.1 ps at 4 | a0-pass7, top-21 |
-| hold WNS, sign-off (both modes) | not negative | +5.2 ps | +3.7 ps | pass at SS, TT and FF (before the ECO stage: -33.6 ps SS, -8.1 ps FF) | a0-pass7, top-21 |
-| setup / hold after the tree | (flow) | -0.7 / +7.1 ps | -5.5 / +5.7 ps | -83.4 / -0.9 ps (fitted wire estimate); -61.8 / +8.2 ps on the trial a0-inb8; -81.9 / +6.2 ps on a0-pass8's global-routed partitions | a0-pass7, top-21, top-22, top-23 |
-| setup WNS at global route | (flow) | -8.7 ps | -6.6 ps | -96.7 ps after slew repair there (slew-limited views); -37.4 ps on the trial a0-inb8, -80.0 ps on a0-pass8's, before it | a0-pass7, top-21, top-22, top-23 |
-| global-route overflow, router violations | none | 0, 0 | 0, 206 markers after the ECO stage (sign-off's routing check and DRC pass) | 0, 13 shorts at the lanes' east edges after the ECO stage | a0-pass7, top-21 |
+| whole sign-off | SIGNOFF PASS | PASS, 29 passed (a0-pass8; 30 in a0-pass7, where `record` compared) | PASS, 28 passed (a0-pass8; 29 in a0-pass7) | OPEN, 26 passed, every miss listed in `signoff/pending` | a0-pass7, a0-pass8, top-21 |
+| setup WNS, sign-off | not negative | +2.3 ps | +3.2 ps (a0-pass8) | -111.6 ps at SS (1,033 endpoints), TT and FF pass; output setup -30.1 ps at 4 | a0-pass7, top-21 |
+| hold WNS, sign-off (both modes) | not negative | +5.2 ps | +3.3 ps (a0-pass8) | pass at SS, TT and FF (before the ECO stage: -33.6 ps SS, -8.1 ps FF) | a0-pass7, top-21 |
+| setup / hold after the tree | (flow) | -0.7 / +7.1 ps | -5.9 / +5.7 ps (a0-pass8) | -83.4 / -0.9 ps (fitted wire estimate); -61.8 / +8.2 ps on the trial a0-inb8; -81.9 / +6.2 ps on a0-pass8's global-routed partitions | a0-pass7, top-21, top-22, top-23 |
+| setup WNS at global route | (flow) | -8.7 ps | -2.1 ps (a0-pass8) | -96.7 ps after slew repair there (slew-limited views); -37.4 ps on the trial a0-inb8, -80.0 ps on a0-pass8's, before it | a0-pass7, top-21, top-22, top-23 |
+| global-route overflow, router violations | none | 0, 0 | 0, 276 markers after the ECO stage (a0-pass8; sign-off's routing check and DRC pass) | 0, 13 shorts at the lanes' east edges after the ECO stage | a0-pass7, top-21 |
 | DRC, LVS | no class beyond a stock block's; clean | pass, pass | pass, pass | pass (337 of 1,681 windows), pass | a0-pass7, top-21 |
 | slew, capacitance | sign-off electrical | pass | pass | 390 slews over at SS (81 TT, 61 FF); capacitance and port buffers pass | a0-pass7, top-21 |
-| clock slew / port skew | 60 ps / 47.15 ps | 33.7 / 19.8 ps | 59.2 / 33.4 ps | pass / pass | a0-pass7, top-21 |
+| clock slew / port skew | 60 ps / 47.15 ps | 33.7 / 19.8 ps | 57.1 / 36.0 ps (a0-pass8) | pass / pass | a0-pass7, top-21 |
 | static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.71% | 0.68% | 2.30% VDD at the inbound partition, VSS 2.13% (pass); sum 2.97% VDD, 2.84% VSS (pass) | a0-pass7, top-21 |
 | die area | 11,900 / 16,100 um2; top box 168,500 um2 | 11,750 um2 | 15,770 um2 | 164,900 um2 (406.08 um square) | a0-pass7, top-13 |
 | partition utilization | 54% within 3 points | 53.7% | 53.7% | n/a | a0-pass7 |
@@ -222,7 +218,7 @@ bench at 3d1f0cb.
 - The inbound partition's ECO stage restarts its router after a pin loses
   its access point, and the second session reports 206 markers on tree
   nets against the rails that sign-off's routing check and the DRC deck
-  do not find (run a0-pass7). The router's count cannot be relied on there.
+  do not find (run a0-pass7; 276 in a0-pass8, on another pin). The router's count cannot be relied on there.
 - Stepping B0 on the lane (run b0-lane-3) ends `SIGNOFF OPEN`, 29 passed:
   only the rewired nets are routed, with every other net held, and the GDS
   XOR finds all 23 layers through M1 equal to A0. Sign-off's `frozen`
