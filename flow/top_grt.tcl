@@ -3,8 +3,12 @@
 source flow/corners.tcl
 # TOP_GRT_REROUTE names a database that an earlier session of this stage
 # repaired and legalized and could not route; this session routes it whole
-# and goes on with the stage's reports.
+# and goes on with the stage's reports. TOP_GRT_SESSION counts the
+# sessions: the first three repair slew on the global route, a fourth only
+# routes (see the slew repair below).
 set grt_reroute [expr {[info exists ::env(TOP_GRT_REROUTE)] && $::env(TOP_GRT_REROUTE) ne ""}]
+set grt_session [expr {[info exists ::env(TOP_GRT_SESSION)] ? $::env(TOP_GRT_SESSION) : ($grt_reroute ? 2 : 1)}]
+set grt_repair_sessions 3
 if {$grt_reroute} {
   read_db $::env(TOP_GRT_REROUTE)
 } else {
@@ -140,7 +144,9 @@ proc timing_lines {title} {
 # routes once. Setup, slew and hold left on the routed top go to sign-off
 # and to the ECO stage on extracted wires.
 # TOP_GRT_REPAIR=0 routes the tree stage's database as it stands.
-set repair [expr {(![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR) ne "0") && !$grt_reroute}]
+set repair_enabled [expr {![info exists ::env(TOP_GRT_REPAIR)] || $::env(TOP_GRT_REPAIR) ne "0"}]
+set repair [expr {$repair_enabled && !$grt_reroute}]
+set post_repair [expr {$repair_enabled && $grt_session <= $grt_repair_sessions}]
 if {$repair} {
   estimate_parasitics -placement
   set clock_lines [timing_lines "estimate before repair"]
@@ -188,7 +194,7 @@ set clock_lines [concat $clock_lines [top_clock_figures "global route"] [timing_
 # ECO stage, only new and resized cells move in the legalization; setup
 # repair is left out, since buffer removal inside an incremental route
 # stopped run top-13 (GRT-0013).
-if {$repair} {
+if {$post_repair} {
   array set before_master {}
   foreach inst [$block getInsts] {
     set before_master([$inst getName]) [[$inst getMaster] getName]
@@ -200,7 +206,10 @@ if {$repair} {
   # dcmd_data[63] (top-23). A whole route in the same session then aborted
   # in the router (top-23), so the stage keeps what the repair did,
   # legalizes it as below, writes it, and routes it whole in a new session
-  # of this script, which writes the stage's reports and database.
+  # of this script. In top-23 the repair had made 26 cells when the error
+  # came, and 578 slews stayed, so the new session repairs again on its own
+  # whole route, up to the third session; a fourth only routes. The last
+  # session writes the stage's reports and database.
   set incremental_error ""
   if {[catch {
     global_route -start_incremental
@@ -231,19 +240,21 @@ if {$repair} {
     }
   }
   if {$incremental_error ne ""} {
-    set line "incremental route with slew repair stopped ($incremental_error) after $changed cells new or resized;\
- the repaired top routed whole in a second session"
+    set next [expr {$grt_session + 1}]
+    set line "session $grt_session: incremental route with slew repair stopped ($incremental_error) after $changed cells new or resized\
+ (slew misses $slews_before before); the repaired top routed whole in session $next"
     puts $line
     lappend clock_lines $line
     write_db $build/5_grt.repaired.odb
     set channel [open $build/5_grt.first.lines w]
     puts $channel [join $clock_lines "\n"]
     close $channel
-    exec env TOP_GRT_REROUTE=$build/5_grt.repaired.odb openroad -no_init -exit flow/top_grt.tcl >@ stdout 2>@ stderr
+    exec env TOP_GRT_REROUTE=$build/5_grt.repaired.odb TOP_GRT_SESSION=$next \
+      openroad -no_init -exit flow/top_grt.tcl >@ stdout 2>@ stderr
     exit
   }
   estimate_parasitics -global_routing
-  set line "slew repair on the global route: $changed cells new or resized,\
+  set line "session $grt_session: slew repair on the global route: $changed cells new or resized,\
  slew misses $slews_before before, [sta::max_slew_violation_count] after"
   puts $line
   lappend clock_lines $line
