@@ -84,7 +84,7 @@ top-floorplan: top-abstracts
 top-place: top-floorplan
 	$(MAKE) -f flow/top.mk $(TOP_BUILD)/3_place.odb
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb flow/top_place.tcl flow/top_rc.tcl flow/top_trunk_rows.tcl flow/top_keepout.tcl flow/platform.tcl flow/settings.tcl \
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb flow/top_place.tcl flow/top_port_cones.tcl flow/top_rc.tcl flow/top_trunk_rows.tcl flow/top_keepout.tcl flow/platform.tcl flow/settings.tcl \
   $(wildcard constraints/lmu_top*.sdc) $(TOP_SLOW_LIBS)
 	@mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) $(OPENROAD) -no_init -exit flow/top_place.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1 \

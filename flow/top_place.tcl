@@ -234,6 +234,7 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
 # straight from the port, and sign-off read -104.2 ps behind it.
 set plain_loads {^(BUF|HB)}
 set port_buffers 0
+set strong_port_buffers 0
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -261,11 +262,48 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+  # An input's buffer stands at the port and drives the wire to its loads.
+  # Where those lie far off, the wire crosses a lane on M7, over which no
+  # buffer can stand: in trial top-23 a BUFx2 at slice1_req_addr[18]
+  # drove 144 um to the strip above lane 1 (99.6 ps on the tree stage's
+  # estimate, with a 240 ps edge into the next buffer), and the path to
+  # the inbound partition missed by 39.9 ps; with a BUFx16f there it passed
+  # by 28.8 ps. None of the later repairs resized it. So the buffer's size
+  # follows the farthest load from the port.
+  set cell BUFx2_ASAP7_75t_L
+  if {[$bterm getIoType] eq "INPUT"} {
+    set far 0.0
+    foreach iterm [$net getITerms] {
+      set load [[$iterm getInst] getBBox]
+      set lx [expr {([$load xMin] + [$load xMax]) / 2.0 / $dbu}]
+      set ly [expr {([$load yMin] + [$load yMax]) / 2.0 / $dbu}]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found ix iy
+        if {$found} {
+          set lx [expr {$ix / $dbu}]
+          set ly [expr {$iy / $dbu}]
+        }
+      }
+      set far [expr {max($far, abs($lx - $x) + abs($ly - $y))}]
+    }
+    if {$far > 80.0} {
+      set cell BUFx16f_ASAP7_75t_L
+      incr strong_port_buffers
+    } elseif {$far > 30.0} {
+      set cell BUFx6f_ASAP7_75t_L
+      incr strong_port_buffers
+    }
+  }
+  insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
     -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
   incr port_buffers
 }
-puts "port buffers: $port_buffers"
+puts "port buffers: $port_buffers, $strong_port_buffers of them BUFx6f or BUFx16f for loads over 30 or 80 um away"
+
+# Gates on a round trip from an input port move beside it, or are copied
+# there (flow/top_port_cones.tcl)
+source flow/top_port_cones.tcl
+set port_cone_lines [port_cone_pull 50.0 100.0]
 
 # Slew, capacitance and fanout
 estimate_parasitics -placement
