@@ -616,6 +616,44 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# Setup repaired again on the legalized placement
+# The legalization above may carry a repair buffer 1,500 sites along its
+# row or 300 rows away from where the repair timed it. In run top-24 the
+# stage read -105.3 ps and 14.8 ns in all at SS after it; a second setup
+# repair on that database, legalized with the placer's default bounds,
+# gave -103.6 ps and 3.9 ns (trial on top-24's tree database). Hold is
+# repaired again behind it, and the tree's cells stay where they are.
+set second_lines [list [format "before the second setup repair: slow max: worst slack %.1f ps, tns %.1f ps" \
+  [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
+  [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}]]]
+repair_timing -setup -repair_tns 0 -max_passes 50
+set hold_lines [concat $hold_lines [top_repair_hold 10 15]]
+global_connect
+set held {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getPlacementStatus] eq "PLACED" && ![$master isBlock]
+    && ([regexp {^(clock_|clkbuf_|clkload)} [$inst getName]] || [string match ICG* [$master getName]])} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+keepout_move
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+lappend second_lines [format "after the second setup repair: slow max: worst slack %.1f ps, tns %.1f ps" \
+  [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
+  [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}]]
+foreach line $second_lines {
+  puts $line
+}
+set hold_lines [concat $second_lines $hold_lines]
+
 # Reports
 set report $build/5_cts.rpt
 set channel [open $report w]
