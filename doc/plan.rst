@@ -629,6 +629,46 @@ leaves, so they gain less at FF than at SS, and about 550 buffers stay.
 Timing the lead at FF would remove more of them. The top's trial on these
 partitions (top-23) no longer has the request paths as its worst.
 
+Inputs across the lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every slice input enters at the die's south edge, under its lane, and most
+of them feed logic in the strip or the inbound partition, 144 to 250 um
+away. The wire crosses the lane on M7, where no buffer can stand, so the
+cell at the port drives the whole crossing. The placement stage's port
+buffer was a BUFx2 for every input, and the later repairs resized few of
+them (1,784 of 1,892 input buffers stayed BUFx2 in trial top-23): at
+``slice1_req_addr[18]`` it took 99.6 ps with a 240 ps edge into the strip,
+and the request path to the inbound partition missed by 39.9 ps at the
+tree stage, where a BUFx16f passed it by 28.8 ps. The port buffer is
+therefore sized by its farthest load: a BUFx6f beyond 30 um and a BUFx16f
+beyond 80 um (208 of 2,463 ports in run top-24), and the request paths
+left the tree stage's list of worst paths.
+
+A few input paths cross twice. ``sliceN_rsp_ready`` enters beside the
+command unit's registers in the port strip, but the gates that combine it
+with the response unit's state (an AND2, then the AND3 that makes
+``pass_accepted``) were placed in the strip with that state, so the path
+crossed the lane up and back: -105.3 ps at top-24's tree stage. The AND3
+serves only the command unit, and the AND2 serves both units. The
+placement stage now finds such round trips from every input port buffer
+(``flow/top_port_cones.tcl``): a gate over 100 um from the port whose
+loads, or whose next gate's loads, all lie within 50 um of it. The next
+gate moves to its loads, and the first gate moves too or, where it also
+serves far loads, is copied beside the port for the near ones. The copy is
+the same function of the same nets. Run top-25 found the four response-ready
+inputs and no other: 4 gates moved, 4 copied, and 34 buffers on those nets
+removed for the repair to lay again. The response unit's registered state
+now crosses the lane instead, from the clock edge.
+
+The tree stage also repairs setup a second time after its legalization,
+which may carry a repair buffer 1,500 sites from where the repair timed
+it. With both changes the top's tree stage read -38.7 ps and 4.7 ns in all
+(top-24: -105.3 ps and 14.8 ns) and its sign-off run -55.5 ps (top-21:
+-111.6 ps); the worst paths now run from the lanes' release outputs and
+the inbound partition's write valid into the slices' response and command
+units (run top-25).
+
 Static IR drop
 ~~~~~~~~~~~~~~
 

@@ -877,6 +877,42 @@ macros over the core.
      - DRC pass
      - 53.7%
      - :doc:`a0-pass8`
+   * - top-24
+     - aa5ea26 with the port-buffer sizing of 9128b4f and the global-route stage of f18d198
+     - lmu_top, from synthesis on a0-pass8's routed partitions, eight threads
+     - whole flow and sign-off: SIGNOFF FAIL, 26 passed (hold -2.8 ps at one spare-to-spare scan hop; record)
+     - 60,049
+     - -105.3 (tree), -85.2 (global route), -70.0 (routed), -69.5 (sign-off)
+     - -7,237 (sign-off)
+     - -2.8 (FF, sign-off)
+     - 0
+     - 9 shorts (router, after the ECO stage), DRC pass
+     - 43.4%
+     - :doc:`top-24`
+   * - top-25
+     - cb4c69e
+     - lmu_top, from synthesis on a0-pass8's routed partitions, six threads
+     - whole flow and sign-off (see the README)
+     - 60,486
+     - -38.7 (tree), -53.7 (global route), -55.4 (routed), -55.5 (sign-off)
+     - -6,869 (sign-off)
+     - +2.8 (FF, final database); sign-off passes
+     - 0
+     - 0 (router, after the ECO stage)
+     - 43.5%
+     - :doc:`top-25`
+   * - b0-top-3
+     - B0 scripts of b0-top-2, at cb4c69e
+     - lmu_top B0 on top-24
+     - spare rewiring and scratch route: round 1 clean but 20 markers at the splice, round 2 13 markers; stopped, no B0 top database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13 (scratch route, round 2)
+     - n/a
+     - :doc:`b0-top-3`
 
 The a0-pass2 rows are the routed partitions that the README quotes, built
 from the RTL before the freeze; the freeze-trial rows took the frozen RTL of

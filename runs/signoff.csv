@@ -75,16 +75,16 @@ lmu_top,bench_lane_cycles_per_line,2
 lmu_top,bench_mixed_cycles_per_line,2.243
 lmu_top,bench_mixed_inbound_cycles_per_line,2.257
 lmu_top,bench_outbound_cycles_per_line,2
-lmu_top,cell_area_um2,8404.13
+lmu_top,cell_area_um2,8336.96
 lmu_top,core_area_um2,164025
 lmu_top,die_area_um2,164901
 lmu_top,excepted_endpoints,240
 lmu_top,exceptions,12
-lmu_top,hold_slack_ns,0.002078
+lmu_top,hold_slack_ns,0.002772
 lmu_top,max_delays_ns,10.943
 lmu_top,period_ns,0.943
-lmu_top,power_mw,243.736
-lmu_top,setup_slack_ns,-0.111568
+lmu_top,power_mw,244.066
+lmu_top,setup_slack_ns,-0.055538
 lmu_top,synth_cells,40865
-lmu_top,timed_endpoints,43462
-lmu_top,wire_length_um,1.20998e+06
+lmu_top,timed_endpoints,43454
+lmu_top,wire_length_um,1.21051e+06

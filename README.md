@@ -11,7 +11,7 @@ ASAP7 at 943 ps (1.06 GHz) as three hardened levels: the out-lane partition
 `lmu_inbound`, and the top `lmu_top` with the adapter arbitration, the slice
 command paths and the register ring. There are 25 SRAM macros.
 
-![The top level routed in run top-21 (drawn by flow/picture.py from its final DEF): its own cells in blue, the partitions of run a0-pass7 drawn from their routed layouts in white with their register-file macros, the adapter notch in black](doc/images/lmu_top_final.png)
+![The top level routed in run top-25 (drawn by flow/picture.py from its final DEF): its own cells in blue, the partitions of run a0-pass8 drawn from their routed layouts in white with their register-file macros, the adapter notch in black](doc/images/lmu_top_final.png)
 
 The specification is in [doc/](doc/index.rst): the plan with floorplan,
 clocking and sizes (`doc/plan.rst`), the interface specification
@@ -35,28 +35,38 @@ Its whole sign-off run ends `SIGNOFF PASS` with 28 checks passed (setup
 +3.2 ps, hold +3.3 ps, port skew 36.0 ps), so both partitions as the
 committed flow builds them are signed off.
 
-The top's figures below are still those of run top-21 (flow of commit
-857ffd3, on the a0-pass7 partitions), the last top taken through routing
-and a whole sign-off run: `SIGNOFF OPEN` with 26 checks passed. It misses
-setup by 111.6 ps at SS on the slice requests into the inbound partition,
-output setup by 30.1 ps at four slice outputs behind the core reset,
-breaks the slew limit at 390 pins, drops 2.30% on VDD at the inbound
-partition against 2.25%, and keeps 13 router shorts at the lanes' east
-edges, each with its cause in `signoff/pending`. A trial top on a0-pass8's
-global-routed partitions (run top-23, `runs/top-23.rst`) read -81.9 ps and
-9.4 ns in all at the tree stage (top-21: -83.4 ps and 38.1 ns), with the
-request paths no longer the worst, and -80.0 ps at global route. No top on
-a0-pass8 has been routed or signed off. Stepping B0 on the lane is
-metal-only (GDS XOR empty through M1) and its sign-off run is `OPEN` only
-on the `frozen` check's count of one new V1 cut, a `tool:` row, tried
-again on a0-pass8's lane with the same count (run b0-lane-4). The top's B0
-route reaches one marker in its first round but does not converge (run
-b0-top-2).
+The top's figures below are those of run top-25 (flow of commit cb4c69e,
+on a0-pass8's routed partitions), taken through routing and a whole
+sign-off run: `SIGNOFF FAIL` with 25 checks passed. It failed on two
+checks:
+- the port skew: 48.6 ps against 47.15 ps at 26 late port registers. This
+  is new, and the pending list now names it.
+- the routing check's pending row, which had nothing left to fail under
+  it. The top now routes with no router violation and no short, so the row
+  was taken out.
+
+It misses setup by 55.5 ps at SS (top-21: 111.6 ps), output setup by 25.3 ps
+at five slice write-data outputs, the slew limit at 461 pins, and VDD drop
+(2.30% at the inbound partition against 2.25%). Each has its cause in
+`signoff/pending`. Hold passes in both modes at every corner. The setup
+gain comes from three changes, described under Inputs across the lanes in
+the plan and in `runs/top-24.rst` and `runs/top-25.rst`:
+- input port buffers sized by distance;
+- the response-ready gates moved beside their ports;
+- a second setup repair at the tree stage.
+
+Top-25 ran on six threads beside top-24, while the flow pins eight. Top-24
+(the same partitions with the port buffers only) signed off at -69.5 ps,
+with one 2.8 ps hold miss between two spare flops. Stepping B0 on the lane
+is metal-only (GDS XOR empty through M1). Its sign-off run is `OPEN` only on
+the `frozen` check's count of one new V1 cut, a `tool:` row (run
+b0-lane-4). The top's B0 route missed in a third attempt (run b0-top-3: 13
+router markers at the spare clusters' V1 cuts), so no B0 top exists.
 
 Figures name their runs: a0-pass8 and a0-pass7 (both partitions; a0-pass8
-at commits dcfc71f to c40be39), top-17, top-20 and top-21 (the top; top-21
-at the flow of 857ffd3), the trials a0-inb8, top-22 and top-23,
-b0-lane-3, b0-lane-4 and b0-top-2 (B0 scripts of 38fba2a and e06a442),
+at commits dcfc71f to c40be39), top-17, top-20, top-21, top-24 and top-25 (the top; top-25
+at the flow of cb4c69e), the trials a0-inb8, top-22 and top-23,
+b0-lane-3, b0-lane-4, b0-top-2 and b0-top-3 (B0 scripts of 38fba2a and e06a442),
 and the function checks of commit 03952db, except the out-lane's, which
 are from the bench at 3d1f0cb. `runs/runs.rst` lists every run, and
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
@@ -69,20 +79,20 @@ through it is an estimate.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | PASS, 29 passed (a0-pass8; 30 in a0-pass7, where `record` compared) | PASS, 28 passed (a0-pass8; 29 in a0-pass7) | OPEN, 26 passed, every miss listed in `signoff/pending` | a0-pass7, a0-pass8, top-21 |
-| setup WNS, sign-off | not negative | +2.3 ps | +3.2 ps (a0-pass8) | -111.6 ps at SS (1,033 endpoints), TT and FF pass; output setup -30.1 ps at 4 | a0-pass7, top-21 |
-| hold WNS, sign-off (both modes) | not negative | +5.2 ps | +3.3 ps (a0-pass8) | pass at SS, TT and FF (before the ECO stage: -33.6 ps SS, -8.1 ps FF) | a0-pass7, top-21 |
-| setup / hold after the tree | (flow) | -0.7 / +7.1 ps | -5.9 / +5.7 ps (a0-pass8) | -83.4 / -0.9 ps (fitted wire estimate); -61.8 / +8.2 ps on the trial a0-inb8; -81.9 / +6.2 ps on a0-pass8's global-routed partitions | a0-pass7, top-21, top-22, top-23 |
-| setup WNS at global route | (flow) | -8.7 ps | -2.1 ps (a0-pass8) | -96.7 ps after slew repair there (slew-limited views); -37.4 ps on the trial a0-inb8, -80.0 ps on a0-pass8's, before it | a0-pass7, top-21, top-22, top-23 |
-| global-route overflow, router violations | none | 0, 0 | 0, 276 markers after the ECO stage (a0-pass8; sign-off's routing check and DRC pass) | 0, 13 shorts at the lanes' east edges after the ECO stage | a0-pass7, top-21 |
-| DRC, LVS | no class beyond a stock block's; clean | pass, pass | pass, pass | pass (337 of 1,681 windows), pass | a0-pass7, top-21 |
-| slew, capacitance | sign-off electrical | pass | pass | 390 slews over at SS (81 TT, 61 FF); capacitance and port buffers pass | a0-pass7, top-21 |
-| clock slew / port skew | 60 ps / 47.15 ps | 33.7 / 19.8 ps | 57.1 / 36.0 ps (a0-pass8) | pass / pass | a0-pass7, top-21 |
-| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.71% | 0.68% | 2.30% VDD at the inbound partition, VSS 2.13% (pass); sum 2.97% VDD, 2.84% VSS (pass) | a0-pass7, top-21 |
+| whole sign-off | SIGNOFF PASS | PASS, 29 passed (a0-pass8; 30 in a0-pass7, where `record` compared) | PASS, 28 passed (a0-pass8; 29 in a0-pass7) | FAIL, 25 passed: port skew (now pending) and the stale routing row; setup, electrical and IR open in `signoff/pending` | a0-pass7, a0-pass8, top-25 |
+| setup WNS, sign-off | not negative | +2.3 ps | +3.2 ps (a0-pass8) | -55.5 ps at SS (478 endpoints, 6.9 ns; top-24 -69.5 ps, top-21 -111.6 ps); output setup -25.3 ps at 5 | a0-pass7, top-25 |
+| hold WNS, sign-off (both modes) | not negative | +5.2 ps | +3.3 ps (a0-pass8) | pass at SS, TT and FF (+2.8 ps FF on the final database; before the ECO stage: -20.8 ps SS, -29.9 ps FF) | a0-pass7, top-25 |
+| setup / hold after the tree | (flow) | -0.7 / +7.1 ps | -5.9 / +5.7 ps (a0-pass8) | -38.7 / +8.3 ps (fitted wire estimate; top-24 without the port cones and the second repair -105.3 / +8.1 ps) | a0-pass7, top-24, top-25 |
+| setup WNS at global route | (flow) | -8.7 ps | -2.1 ps (a0-pass8) | -53.7 ps before and after slew repair there (540 to 37 slews) | a0-pass7, top-25 |
+| global-route overflow, router violations | none | 0, 0 | 0, 276 markers after the ECO stage (a0-pass8; sign-off's routing check and DRC pass) | 0, 0 after the ECO stage (top-24: 9 shorts at lane 3's east edge) | a0-pass7, top-24, top-25 |
+| DRC, LVS | no class beyond a stock block's; clean | pass, pass | pass, pass | pass, pass | a0-pass7, top-25 |
+| slew, capacitance | sign-off electrical | pass | pass | 461 slews over at SS (170 TT, 147 FF); capacitance and port buffers pass | a0-pass7, top-25 |
+| clock slew / port skew | 60 ps / 47.15 ps | 33.7 / 19.8 ps | 57.1 / 36.0 ps (a0-pass8) | pass / 48.6 ps at 26 late port registers (fail) | a0-pass7, top-25 |
+| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.71% | 0.68% | 2.30% VDD at the inbound partition (top-25; VSS passes); sum 2.97% VDD, 2.84% VSS (pass, top-21; not rerun) | a0-pass7, top-21, top-25 |
 | die area | 11,900 / 16,100 um2; top box 168,500 um2 | 11,750 um2 | 15,770 um2 | 164,900 um2 (406.08 um square) | a0-pass7, top-13 |
 | partition utilization | 54% within 3 points | 53.7% | 53.7% | n/a | a0-pass7 |
 | plain channels | at most 12 um | n/a | n/a | 11.72 um | top-13 floorplan |
-| SLVT share | at most 25% | 0.8% | 0.3% | 3.7% | a0-pass7, top-21 |
+| SLVT share | at most 25% | 0.8% | 0.3% (a0-pass8, own check) | 3.2% (final database's report; own check not run on top-25) | a0-pass7, a0-pass8, top-25 |
 | spare cells | 2 to 3%, every cell within 30 um | 2.81%, 14.1 um | 2.71%, 17.5 um | 2.69%, 25.4 um | a0-pass5, top-21 |
 | B0 slack reserve (hold and race cones, install grant) | at least 120 ps | 313.4 / 201.6 ps | n/a | 369.5 ps routed (install grant) | a0-pass5, top-21 |
 | scan chains | at most about 1,000 flops | 6 x 864 | 8 x 910 to 911 | 9 core chains and a ring chain | a0-pass5 |
@@ -130,7 +140,7 @@ bench at 3d1f0cb.
   `doc/images/lmu_top_tree.png`, drawn from top-16). Spare flops get a leaf
   buffer, and the top's clock slew passes sign-off (top-16).
 - The top routed to one router violation at its cap of 24 passes, against
-  606 in top-13 (top-17, top-20; top-21 leaves 13, under Open). With the clock trunk's rows filled, LVS passes (the two
+  606 in top-13 (top-17, top-20); top-25 ends its ECO stage with none, and sign-off's routing check passes. With the clock trunk's rows filled, LVS passes (the two
   untapped n-wells of top-16 are joined to their rows' taps) and DRC finds
   no class of error beyond a stock block's (top-17).
 - Top hold: the ECO stage repairs hold only at the top (`ECO_REPAIR=hold`),
@@ -140,7 +150,7 @@ bench at 3d1f0cb.
   committed copy had lost the east VDD column and north row when the
   outline grew, and `make signoff` now stops when the two differ. VDD drops
   2.16% against the top's 2.25% (top-17).
-- Top port skew passes (top-21): the chains' last flops count as port
+- Top port skew passed in top-21 (it misses again in top-25, under Open): the chains' last flops count as port
   registers, as in sign-off, and the ECO stage delays any port register
   more than 45 ps early on the extracted wires. `core_rst_n`'s one-period
   bound now counts from an input delay of 0 (+321 ps, against -27.7 ps in
@@ -179,42 +189,33 @@ bench at 3d1f0cb.
 
 ## Open
 
-- The top (run top-21, `runs/top-21.rst`). Setup misses by 111.6 ps at
-  SS over 1,033 endpoints, all on the slice requests into the inbound
-  partition, whose request flops top-21's partition clocked 30 ps after the
-  mean at FF, so that its hold repair put four buffers (151 ps at SS)
-  behind each request pin. The inbound partition of a0-pass8 clocks them
-  ahead of the mean instead (about 550 buffers remain behind those pins,
-  since the new taps gain less at FF than at SS), and the trial top-23 on
-  it reads -81.9 ps at the tree stage with the worst path now the top's own,
-  from `slice0_rsp_ready` through slice 0's response and command units;
-  5% derates on 550 ps of tree take about 55 ps of it. The global-route
-  stage's slew repair stopped on the router's GRT-0183 in top-22 and again
-  in top-23, and a whole route in the same session then aborted, so the
-  stage now writes the repaired database and routes it whole in a second
-  session. On top-23 that second session routed to no overflow and read
-  -76.6 ps, but the repair had ended after 26 cells, so 578 slews stay at
-  the stage's end (top-21: 40). Output setup misses
-  by 30.1 ps at four slice outputs behind the synchronized core reset; the
-  tree stage now gives that register a tap of its own ahead of its leaf,
-  but in top-23 no tree net within 40 um arrived early enough (2.4 ps), so
-  it stayed on its leaf. The same step as the inbound partition's, on the
-  out-lane's 470 data inputs, cut its hold buffers from 4,568 to 2,552 but
-  moved the lane's mean and spread its port registers beyond the port
-  skew, so the lane is built without it (a0-pass8). 390 pins break the slew limit after routing; the global-route
-  stage's repair on its own parasitics took them from 592 to 40 there, and
-  the rest come with the detailed route. VDD drops 2.30% at the inbound
-  partition's centre against 2.25%; bump maps that bring VDD under put VSS
-  over (runs m9-b, bump-b), so the grid over the inbound partition has to
-  change. The router leaves 13 shorts where top nets pass the lanes' east
-  edges, most of them slice 3's write data in the 4.8 um gap east of lane 3.
-  Flat timing reads setup -155.5 ps (into lane 3) and hold -22.1 ps at SS
-  and -10.0 ps at FF, and the shift-hold run -24.3 ps at SS and -9.8 ps at
-  FF, on paths from top input ports (`dir_cmd_data[28]`, `scan_in[37]`)
-  where sign-off's hold passes; that difference has not been taken apart.
-  The ECO stage's port-register step delays registers one by one (68
-  buffers for 34 registers under one clock gate in top-21), where a delay
-  ahead of their gate would serve.
+- The top (run top-25, `runs/top-25.rst`). Setup misses by 55.5 ps at SS
+  over 478 endpoints (6.9 ns). The worst paths run from the lanes' release
+  outputs and from the inbound partition's `wr_valid` into the slices'
+  response and command units: wires of 150 to 330 um that cross a lane on
+  M7, where no buffer can stand, into capture registers clocked up to 75 ps
+  before the mean.
+  - Output setup misses by 25.3 ps at five slice write-data outputs.
+  - The port skew is 48.6 ps at 26 late port registers. The ECO stage's
+    port-register step delays only early registers, and top-21 passed this
+    check.
+  - 461 pins break the slew limit after routing, on wires between repair
+    buffers that the detailed router laid longer than the global route
+    planned. A slew-only ECO trial on top-24 was stopped before it gave a
+    figure.
+  - VDD drops 2.30% at the inbound partition's centre against 2.25%. Bump
+    maps that bring VDD under put VSS over (runs m9-b, bump-b), so the grid
+    over the inbound partition has to change; no grid change was tried.
+  - Not run on top-25:
+    - flat timing (top-21: setup -155.5 ps into lane 3, hold -22.1 ps at SS
+      and -10.0 ps at FF);
+    - the shift-hold run (top-21: -24.3 ps SS, -9.8 ps FF, on paths from
+      top input ports where sign-off's hold passes);
+    - the other own checks (spares, B0 reserve, scan flush, IR sum).
+  - Top-25 ran on six threads, while the flow pins eight.
+- The top's B0 route did not converge in three attempts (runs b0-top-1,
+  b0-top-2, b0-top-3). The V1 cut shorts at the spare clusters' pins stay.
+  No B0 top database exists.
 - The inbound partition's ECO stage restarts its router after a pin loses
   its access point, and the second session reports 206 markers on tree
   nets against the rails that sign-off's routing check and the DRC deck
