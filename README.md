@@ -262,12 +262,10 @@ misplaced macro or an unconnected supply; the floorplan and scan check on
 the placed out-lane, and the same check on a broken case, which must fail;
 sign-off's early constraint check on every level; and the hand-off
 collection on a broken build folder, which must fail. The flow checks run
-beside the function group, so CI takes the longer of the two: on commits
-c40be39 and 70cec76, each from a clean clone with an empty HOME, all 13
-steps passed in about 13 minutes on 15 cores shared with a partition's ECO
-stage and a top trial, the out-lane's function group (8 minutes) being the
-longest step. Later commits change only the documents and the wording of
-the pending rows.
+beside the function group, so CI takes the longer of the two: on commit
+823540f, from a clean clone with an empty HOME, all 13 steps passed in
+about 22 minutes, the out-lane's function group (12 minutes) being the
+longest step (13 minutes in all on c40be39 and 70cec76).
 
 Other targets:
 
