@@ -2587,6 +2587,12 @@ module lmu_tb;
     wait_idle(6000);
   endtask
 
+  // repair cases, called from the runs below
+  `include "lmu_tb_ends.svh"
+  `include "lmu_tb_answers.svh"
+  `include "lmu_tb_config.svh"
+  `include "lmu_tb_order.svh"
+
   // run selection
   initial begin
     void'($value$plusargs("test=%s", test));

@@ -1,0 +1,1 @@
+// Repair cases: answers
