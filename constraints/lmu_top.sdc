@@ -106,9 +106,8 @@ set_output_delay {*}$ring_outside -min 0 $outputs
 # Both are asynchronous at the pin and enter a two-flop synchronizer in their
 # own domain. Each keeps a bound of one period of that domain from the pin and
 # has no hold check. The bound counts from the pin's input delay, which counts
-# from the mean register arrival, so core_rst_n's input delay is 0: with the
-# test budget of 377 ps on top of the mean arrival (541 ps in run top-20) the
-# bound left 25 ps from the pin to the synchronizer, and sign-off read -27.7 ps.
+# from the mean register arrival, so core_rst_n gets no budget outside: the
+# whole core period is the path from the pin to its synchronizer.
 set_input_delay {*}$core_outside -max 0 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay {*}$ring_outside -max 4000 [get_ports ring_rst_n]

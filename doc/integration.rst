@@ -276,8 +276,8 @@ ports                      clock        outside the LMU                        l
                                         function and 4 ns in shift
 ``scan_in[41]``,           ring_clk     4 ns                                   5.97 ns
 ``scan_out[41]``
-``core_rst_n``             core_clk     377 ps, at most one period to its      (synchronized)
-                                        synchronizer, no hold check
+``core_rst_n``             core_clk     0 (asynchronous, no hold check)        one period to its
+                                                                               synchronizer
 ``ring_rst_n``             ring_clk     4 ns, at most one period to its        (synchronized)
                                         synchronizer, no hold check
 =========================  ===========  =====================================  ===================

@@ -31,8 +31,8 @@ gds = "$flow/b0/lmu_top/6_final.gds"
 start = "$a0/lmu_top/6_final.odb"
 keep = ["logic", "placement", "base_layers", "pins", "outline"]
 layers = ["M1"]
-except = ["u_transmit.*", "u_merge_low.*", "u_merge_high.*", "u_ack_queue.*", "u_lane*"]
-reason = "stepping B0 change 2: spare gates gate the install grant and beat 1's go with two credits, so the last credit is kept for an ack flit; the registers and lane inputs listed follow those two signals"
+except = ["u_transmit.*", "u_merge_low.*", "u_merge_high.*", "u_ack_queue.*", "u_lane*/tx_ready"]
+reason = "stepping B0 change 2: spare gates gate the install grant and beat 1's go with two credits, so the last credit is kept for an ack flit; the registers listed and the lanes' tx_ready inputs, which the pair merges drive, follow those two signals"
 
 [[macro]]
 name = "fakeregfile_64x64"
