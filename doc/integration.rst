@@ -122,8 +122,10 @@ Each slice talks to the LMU over five channels, specified in
   command on ``sliceN_cmd``. This is what lets a passed write reach the line
   before the LMU reads it.
 * It does not apply a request that got ``hold`` until its ``release``. With
-  ``stay`` it retries the request in the same slice, and with ``moved`` it
-  sends the request to the directory, because the line has gone.
+  ``stay`` it offers the request again on ``sliceN_req`` while it holds the
+  line or is about to receive it, and sends it to the directory otherwise.
+  With ``moved`` it sends the request to the directory, because the line has
+  gone.
 * It does not reuse a request tag until the request's final response.
 
 Directory
@@ -167,13 +169,15 @@ Die-to-die adapter
 
 The adapter link is credit-based in both directions (:ref:`interface-adapter`).
 The LMU sends a flit only while it holds a credit, and the adapter returns one
-credit for every cycle that ``d2d_tx_credit`` is high. The adapter sends a
-flit only while it holds a receive credit from ``d2d_rx_credit``, and the LMU
-takes every flit in the cycle it arrives. The adapter routes each flit by the
-destination die in header bits 4:2, and it must deliver the flits from one
-source die in the order that die sent them, because a beat 1 is matched to
-the open beat 0 of its source die. An ack flit may arrive between the two
-beats of an install.
+credit for every cycle that ``d2d_tx_credit`` is high. The adapter must grant
+the LMU at least two credits, since in B0 an install beat leaves only while
+two remain, and at most 63, which is all that the LMU can hold. The adapter
+sends a flit only while it holds a receive credit from ``d2d_rx_credit``, and
+the LMU takes every flit in the cycle it arrives. The adapter routes each
+flit by the destination die in header bits 4:2, and it must deliver the flits
+from one source die in the order that die sent them, because a beat 1 is
+matched to the open beat 0 of its source die. An ack flit may arrive between
+the two beats of an install.
 
 Register ring
 ~~~~~~~~~~~~~

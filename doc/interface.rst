@@ -124,8 +124,10 @@ Ring reset alone
 While the ring domain is in reset, ``ring_in_ready`` and ``ring_out_valid``
 are low and the ring registers return to their defaults. The core domain
 keeps running on the configuration it last took from the ring. The next
-core reset takes the ring's values again. In the first cycle after the ring
-reset ends, ``ring_in_ready`` is high and a request is accepted.
+core reset takes the ring's values again. A flit that the LMU has taken at
+``ring_in`` and not yet passed on at ``ring_out`` when the ring reset takes
+effect is dropped. In the first cycle after the ring reset ends,
+``ring_in_ready`` is high and a request is accepted.
 
 .. _interface-directory:
 
@@ -185,7 +187,8 @@ different lanes are in any order.
 A lane holds up to 16 lines (the tracker depth, ``TRACKER_DEPTH``) and queues 8 more
 commands. A command whose address is already in the lane's tracker
 completes with ``BUSY`` and does not enter it. A timed-out entry counts
-until its ``TIMEOUT`` completion has left the lane.
+until its ``TIMEOUT`` completion has left the lane. A bad command completes
+with ``BAD_COMMAND`` even where this rule would give ``BUSY``.
 
 .. _interface-window:
 
@@ -279,11 +282,13 @@ What the slice must do
   and stores the line.
 * A write or upgrade request that it received ``pass`` for is applied before
   it accepts the next command on ``sliceN_cmd``.
-* A request that got ``hold`` is not applied until its ``release``. With
-  outcome ``stay`` the line is in this slice and the slice sends the
-  request again on ``sliceN_req``; it never applies a request on the strength
-  of its release, since a later migration may have taken the line meanwhile. With outcome ``moved`` the line is not here and the slice
-  sends the request to the directory.
+* A request that got ``hold`` is not applied until its ``release``, and
+  never on the strength of the release alone, since a later migration may
+  have taken the line meanwhile. With outcome ``stay`` the slice takes the
+  request up again. It sends it on ``sliceN_req`` while it holds the line or
+  is about to receive it, and to the directory otherwise. With outcome
+  ``moved`` the line is not here and the slice sends the request to the
+  directory.
 * It does not reuse a request tag until the request's final response (a pass,
   or the release after a hold).
 
@@ -311,11 +316,13 @@ A request is held when its line address matches:
   the old home, or until the migration is abandoned. A request accepted at
   ``sliceN_req`` in the cycle the slice accepts the invalidation, or
   earlier, is held; one accepted in a later cycle is not held by that entry. In
-  stepping A0 a write or upgrade that matches an entry whose install has been
-  sent and not yet acknowledged is passed (the erratum that B0 fixes); in B0
-  it is held too. Reads are held in every state;
+  stepping A0 a write or upgrade is passed (the erratum that B0 fixes) if it
+  is accepted from the cycle before the entry's install beat 1 leaves at
+  ``d2d_tx`` up to the second cycle after the answer to that install arrives
+  at ``d2d_rx``. In B0 it is held too. Reads are held in every state;
 * a landing entry of the inbound side whose line goes to any slice, from
-  shortly after its first beat is received until the slice has accepted
+  the cycle after its beat 0 arrives at ``d2d_rx`` (a request accepted in
+  that cycle or later is held) until the slice has accepted
   both the line's write command and its second beat (commit), or until the
   landing is discarded. A request accepted in the cycle the later of the two
   is accepted, or earlier, is held; one accepted later is not held by that
@@ -332,8 +339,9 @@ entry's.
 
 An entry stops matching at the end of its retire or commit cycle. A request
 decided in that last cycle is held and released in the next cycles with
-that entry's outcome. The entry is not reused before its releases have been
-queued.
+that entry's outcome or, when a lane entry and a landing entry both hold it,
+with the outcome of the later of the two as above. The entry is not reused
+before its releases have been queued.
 
 .. _interface-command-order:
 
@@ -421,6 +429,9 @@ bits     field
 63:61    zero
 =======  ==============================================================
 
+In an ack flit the lane and entry fields, and in either flit the ack slots
+from the number of acks on, carry no meaning.
+
 An ack slot is ``{status, epoch, entry, lane}``:
 
 =======  ==============================================================
@@ -445,15 +456,19 @@ install, and every receiver accepts that. The lanes share the adapter round
 robin, one line at a time, with lanes 0 and 1 and lanes 2 and 3 merged
 first.
 
-Acks owed to a die are queued per die, up to four. They ride free in the
-next install beat 1 to that die. Otherwise they leave as an ack flit when
-four are waiting or the oldest has waited 16 cycles.
+Acks owed to a die are queued per die, up to four. A beat 1 carries the
+acks queued for its die when it leaves. Acks that no beat 1 takes leave as
+an ack flit when four are waiting or the oldest has waited 16 cycles. An ack
+is queued some cycles after its commit, and a nack some cycles after the
+beat that causes it, so which beat 1 first carries an answer is free.
 
 Credits: in stepping A0 any flit leaves while the credit count is at least
 one, and a waiting ack flit goes before a waiting beat 1. In B0 an install
 beat leaves only while at least two credits remain, so one credit is always
 left for an ack flit. The LMU counts, for the ring, every install beat that
-leaves with fewer than two credits (``CREDIT_LOW``).
+leaves with fewer than two credits (``CREDIT_LOW``). The adapter must grant
+the LMU at least two credits, since in B0 an install beat leaves only while
+two remain, and at most 63, which is all that the LMU can hold.
 
 The throughput that these rules give, for one and for several remote dies,
 is stated in the plan (:ref:`plan-throughput`).
@@ -477,10 +492,11 @@ is nacked on its own tag.
 Every word of both beats is checked. Single-bit errors are corrected. An
 uncorrectable word, or a beat with the poison bit, nacks the install. An
 install whose source, lane, entry and epoch equal those of a live landing
-entry is not written again: it gets a second ack once the first one is
-sent. A good install is written to the new slice (rule 2 above); once the
-slice has taken the write command and both beats, the landing entry commits,
-releases its holds with ``stay`` and acks the install.
+entry is not written again, and whatever its own words and poison bits,
+it gets a second ack once the first one is sent. A good install is written
+to the new slice (rule 2 above); once the slice has taken the write command
+and both beats, the landing entry commits, releases its holds with ``stay``
+and acks the install.
 
 .. _interface-migration:
 
@@ -502,17 +518,23 @@ An ack with the entry's lane, entry and epoch enters the invalidation of the
 old home into the slice's queue; the entry retires when the slice accepts
 it, releases its holds with ``moved``, and completes with ``MOVED``. A nack
 replays the install from the buffer, up to ``NACK_LIMIT`` times; the next
-nack abandons the migration with ``NACK_LIMIT``. An ack or nack that matches
-no waiting entry is counted as stale and otherwise ignored.
+nack abandons the migration with ``NACK_LIMIT``. An answer is taken only by
+an entry whose install is sent and not yet answered, or that has timed out.
+Every other answer, such as a second ack for an entry that waits for its
+invalidation, is stale (``STALE_ACKS``) and otherwise ignored.
 
-If neither comes within ``ACK_TIMEOUT`` times 16 cycles of the beat 1
-leaving at ``d2d_tx`` (a
-value of 0 counts as 256), the
-migration completes with ``TIMEOUT``, releases its holds with ``stay`` and
-keeps its old home. The entry stops matching but is not reused until its
-late ack or nack arrives or the core is reset, so a late answer can never
-match another line. An ack that arrives then means the line is at both homes,
-which the directory resolves; the lane counts it (``LATE_ACKS``).
+The lane times the answer in ticks of 16 cycles from its own send (an
+``ACK_TIMEOUT`` of 0 counts as 256). An answer that arrives at ``d2d_rx`` at
+most ``ACK_TIMEOUT`` x 16 - 4 cycles after beat 1 left ``d2d_tx`` is taken,
+and one that arrives more than ``ACK_TIMEOUT`` x 16 + 11 cycles after it
+finds the migration timed out. In between, the phase of the tick decides,
+and either outcome is allowed. A migration that times out completes with
+``TIMEOUT``, releases its holds with ``stay`` and keeps its old home. The
+entry stops matching but is not reused until its late ack or nack arrives
+or the core is reset, so a late answer can never match another line. An ack
+that arrives then means the line is at both homes, which the directory
+resolves. A late ack counts in ``LATE_ACKS``, and a late nack in neither
+counter.
 
 Abandoning a migration releases the entry's holds with ``stay`` and
 completes with its status; the line stays valid at its old home.
@@ -559,18 +581,26 @@ address   name                   type  reset       content
 0x004     ``DIE_ID``             RW    0           bits 2:0, this die
 0x008     ``NACK_LIMIT``         RW    3           bits 3:0
 0x00c     ``ACK_TIMEOUT``        RW    64          bits 7:0, in units of 16 cycles
-0x010     ``STATUS``             RO    --          0 core out of reset, 1 busy, 3:2 epoch
+0x010     ``STATUS``             RO    --          0 core out of reset, 1 busy (work that
+                                                   ``CORE_RESETS_BUSY`` would count is in
+                                                   flight), 3:2 epoch
 0x014     ``CORE_RESETS_BUSY``   RO    0           bits 15:0
-0x100     ``CORRECTED``          RO    0           single-bit errors corrected
+0x100     ``CORRECTED``          RO    0           single-bit errors corrected, one per
+                                                   word checked, a flipped check bit 7 and
+                                                   words of installs nacked afterwards
+                                                   included
 0x104     ``RACE_SENT_WRITE``    RO    0           writes and upgrades that met a sent entry
 0x108     ``CREDIT_LOW``         RO    0           install beats sent on the last credit
 0x10c     ``MIGRATED``           RO    0           completions with ``MOVED``
 0x110     ``ABANDONED``          RO    0           completions with status 3 to 6
-0x114     ``STALE_ACKS``         RO    0           acks and nacks that matched nothing
+0x114     ``STALE_ACKS``         RO    0           acks and nacks that no entry took
 0x118     ``LATE_ACKS``          RO    0           acks after a timeout
 0x11c     ``NACKS_SENT``         RO    0           installs this die nacked
 0x120     ``LANDED``             RO    0           installs committed here
 ========  =====================  ====  ==========  ========================================
+
+A request for any other address, a misaligned one included, gets
+``BAD_ADDRESS``.
 
 ``STATUS`` is read through synchronizers, so each bit shows the core
 domain's state of up to three ring cycles before the read. The epoch in bits
