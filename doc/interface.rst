@@ -152,7 +152,7 @@ bits     field           meaning
 42:40    new die         die of the new home
 44:43    new slice       slice of the new home on that die
 46:45    slice           slice that holds the line here, so the lane
-49:47    opcode          1 = migrate; any other value completes at once
+49:47    opcode          1 = migrate; any other value is refused
 63:50    tag             returned with the completion
 =======  ==============  ==================================================
 
