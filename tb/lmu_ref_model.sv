@@ -101,7 +101,7 @@ package lmu_ref_model;
     int epoch;
     int installs;
     int timeout_cycles;
-    int limit;
+    bit last_send;
     longint tx0_cycle;
     longint tx1_cycle[$];
     int forced_nacks;
@@ -200,7 +200,7 @@ package lmu_ref_model;
     m.epoch = -1;
     m.installs = 0;
     m.timeout_cycles = 0;
-    m.limit = nack_limit;
+    m.last_send = 1'b0;
     m.tx0_cycle = -1;
     m.forced_nacks = 0;
     m.nacks = 0;
@@ -466,12 +466,9 @@ package lmu_ref_model;
         if (migrations[index].inval_cycle < 0) begin
           fail($sformatf("tag %0d completed before its old home was invalidated", migrations[index].tag));
         end
-      end else if (migrations[index].nacks > migrations[index].limit) begin
+      end else if (migrations[index].installs > 0 && migrations[index].nacks >= migrations[index].installs
+          && migrations[index].last_send) begin
         expected = int'(ST_NACK_LIMIT);
-        if (migrations[index].installs != migrations[index].limit + 1) begin
-          fail($sformatf("line %h sent %0d times with a nack limit of %0d", migrations[index].addr,
-            migrations[index].installs, migrations[index].limit));
-        end
       end else if (migrations[index].plan.drop && migrations[index].installs > 0) begin
         expected = int'(ST_TIMEOUT);
         deadline = migrations[index].tx1_cycle[$] + migrations[index].timeout_cycles;
@@ -620,12 +617,13 @@ package lmu_ref_model;
     migrations[index].tx1_cycle.push_back(now);
     trace($sformatf("command %0d install %0d sent, entry %0d epoch %0d", index, migrations[index].installs, entry,
       install_epoch));
-    // the limits in force when an install leaves are the ones it is held to
-    migrations[index].limit = nack_limit;
-    migrations[index].timeout_cycles = 16 * (ack_timeout == 0 ? 256 : ack_timeout);
-    if (migrations[index].installs > nack_limit + 1) begin
-      fail($sformatf("line %h replayed beyond the nack limit", addr));
+    // The limits in force when an install leaves are the ones it is held to. A send whose nacks
+    // so far reach the limit is the last one.
+    if (migrations[index].installs > 1 && migrations[index].last_send) begin
+      fail($sformatf("line %h replayed beyond the nack limit of its last send", addr));
     end
+    migrations[index].last_send = (migrations[index].installs - 1 >= nack_limit);
+    migrations[index].timeout_cycles = 16 * (ack_timeout == 0 ? 256 : ack_timeout);
 
     // tracker depth: an entry is not reused while its install waits for an answer
     if (unanswered[lane].exists(entry) && unanswered[lane][entry] != index) begin

@@ -1842,6 +1842,7 @@ module lmu_tb;
     if (lmu_ref_model::migrations[migration_of(addr)].status != int'(ST_MOVED)) begin
       lmu_ref_model::fail($sformatf("line %h with ACK_TIMEOUT 0 and a 60-cycle round trip did not move", addr));
     end
+    ends_nack_limit_at_send();
   endtask
 
   // the remote holds its credit return low while installs and inbound lines flow

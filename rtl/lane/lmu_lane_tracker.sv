@@ -405,6 +405,7 @@ module lmu_lane_tracker
     logic [2:0]           end_status_d;
     logic [3:0]           nacks_q;
     logic [3:0]           nacks_d;
+    logic                 last_send_q;
     logic [7:0]           deadline_q;
     logic                 lap_q;
     logic                 lap_d;
@@ -487,7 +488,7 @@ module lmu_lane_tracker
             end else if (ack_apply[i]) begin
               state_d = INVALIDATING;
               command_wait_d = 1'b1;
-            end else if (nacks_q == nack_limit) begin
+            end else if (last_send_q) begin
               state_d = ENDED;
               end_wait_d = 1'b1;
               end_status_d = ST_NACK_LIMIT;
@@ -558,9 +559,12 @@ module lmu_lane_tracker
       end
     end
 
+    // NACK_LIMIT, like ACK_TIMEOUT, is taken at the send. A limit lowered below
+    // the nacks already taken makes this send the last.
     always_ff @(posedge core_clk) begin
       if (sent_event && (sent_entry == ENTRY_W'(i))) begin
         deadline_q <= deadline;
+        last_send_q <= (nacks_q >= nack_limit);
       end
     end
 
