@@ -2527,6 +2527,8 @@ module lmu_tb;
     landing_checks_by_bit();
     sweep_double_holds();
     sweep_end_orders();
+    ends_order_sweep();
+    ends_order_behind_completions();
   endtask
 
   // a random mix of everything

@@ -1,5 +1,87 @@
 // Repair cases: ends
 
+  // end_order_across_slices: line L leaves slice 0 and comes straight back to slice 2. Reads from
+  // slice 0 are held by both, and slice 0 takes the invalidation k cycles after slice 2 may take
+  // the returning write. The release follows the later of the retire and the commit.
+  task automatic ends_order_sweep();
+    addr_t addr;
+    longint start;
+    for (int k = -2; k <= 2; k++) begin
+      addr = new_line(0);
+      dir.migrate(0, addr, FAR_DIE, 2, 0);
+      while (migration_of(addr) < 0 || lmu_ref_model::migrations[migration_of(addr)].read_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      settle();
+      slice_block(0, 1'b1, 1'b0, 1'b0);
+      slice_block(2, 1'b1, 1'b1, 1'b0);
+      while (!lmu_ref_model::migrations[migration_of(addr)].acked) begin
+        @(posedge core_clk);
+      end
+      remote.send(remote.make_install(FAR_DIE, addr, 2));
+      while (landing_of(addr) < 0 || lmu_ref_model::landings[landing_of(addr)].beat1_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      for (int i = 0; i < 4; i++) begin
+        slice_issue(0, int'(REQ_READ), addr, 1 + 2 * i);
+      end
+      cycles(30);
+      start = lmu_ref_model::now + 2;
+      fork
+        begin
+          at_cycle(start);
+          slice_block(2, 1'b0, 1'b0, 1'b0);
+        end
+        begin
+          at_cycle(start + 2 + k);
+          slice_block(0, 1'b0, 1'b0, 1'b0);
+        end
+      join
+      drain(600);
+    end
+  endtask
+
+  // end_order_behind_completions: the line comes back to its own slice, so the landing commits
+  // after the retire, while the lane's completions wait for the directory
+  task automatic ends_order_behind_completions();
+    addr_t addr;
+    int found[$];
+    longint since;
+    addr = new_line(3);
+    dir.migrate(3, addr, FAR_DIE, 0, 0);
+    while (migration_of(addr) < 0 || lmu_ref_model::migrations[migration_of(addr)].read_cycle < 0) begin
+      @(posedge core_clk);
+    end
+    settle();
+    slice_block(3, 1'b1, 1'b0, 1'b0);
+    dir.done_stall_pct = 100;
+    for (int i = 0; i < 5; i++) begin
+      dir.raw(0, 3, new_line(3), FAR_DIE, 0, 0);
+    end
+    while (!lmu_ref_model::migrations[migration_of(addr)].acked) begin
+      @(posedge core_clk);
+    end
+    remote.send(remote.make_install(FAR_DIE, addr, 3));
+    while (landing_of(addr) < 0 || lmu_ref_model::landings[landing_of(addr)].beat1_cycle < 0) begin
+      @(posedge core_clk);
+    end
+    since = lmu_ref_model::now;
+    slice_issue(3, int'(REQ_WRITE), addr, 3);
+    cycles(30);
+    settle();
+    slice_block(3, 1'b0, 1'b0, 1'b0);
+    while (!lmu_ref_model::landings[landing_of(addr)].committed) begin
+      @(posedge core_clk);
+    end
+    cycles(40);
+    dir.done_stall_pct = 0;
+    drain(600);
+    requests_of(3, addr, since, found);
+    if (found.size() < 1 || lmu_ref_model::requests[found[0]].outcome != int'(OUTCOME_STAY)) begin
+      lmu_ref_model::fail($sformatf("write to line %h held by both, landing committed last: expected a stay release", addr));
+    end
+  endtask
+
   // nack_limit_at_send: the remote nacks every send, and NACK_LIMIT changes between a send and its
   // nack. The limit of each send decides whether its nack replays.
   task automatic ends_set_nack_limit(input int limit);

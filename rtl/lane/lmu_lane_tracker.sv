@@ -3,8 +3,9 @@
 // passed writes reach the slice first, is captured, sent, and waits for the
 // answer of the new home. An ack leads to the invalidation of the old home
 // and the entry retires when the slice takes it. Every other end abandons the
-// line. Ends leave one a cycle as completions, and an ended entry can be taken
-// again in the cycle its held requests are marked for release.
+// line. Held requests are marked for release as the entry ends, a retiring
+// entry first, and ends leave one a cycle as completions. An ended entry can be
+// taken again once both are done, at the earliest in its marking cycle.
 module lmu_lane_tracker
   import lmu_pkg::*;
 (
@@ -97,6 +98,7 @@ module lmu_lane_tracker
   logic [DEPTH-1:0]      checked_q;
   logic [DEPTH-1:0]      command_wait_q;
   logic [DEPTH-1:0]      end_wait_q;
+  logic [DEPTH-1:0]      mark_wait_q;
   logic [2:0]            end_status [DEPTH];
   logic [ADDR_W-1:0]     address [DEPTH];
   logic [ADDR_W-33:0]    high [DEPTH];
@@ -144,8 +146,13 @@ module lmu_lane_tracker
   // ends
   logic                  end_found;
   logic [DEPTH-1:0]      end_grant;
-  logic [INDEX_W-1:0]    end_index;
   logic                  end_take;
+  logic                  mark_found;
+  logic [DEPTH-1:0]      mark_grant;
+  logic [INDEX_W-1:0]    mark_index;
+  logic                  mark_take;
+  logic                  retire_q;
+  logic [ENTRY_W-1:0]    retire_entry_q;
   logic                  mark_valid_q;
   logic [ENTRY_W-1:0]    mark_entry_q;
   logic                  mark_outcome_q;
@@ -322,7 +329,8 @@ module lmu_lane_tracker
   assign send_high = high[send_index];
   assign send_home = home[send_index];
 
-  // ends, one a cycle, then the release marking
+  // completions, one a cycle
+  /* verilator lint_off PINCONNECTEMPTY */
   lmu_lane_pick #(
     .WIDTH(DEPTH),
     .INDEX_W(INDEX_W)
@@ -333,22 +341,45 @@ module lmu_lane_tracker
     .take(end_take),
     .found(end_found),
     .grant(end_grant),
-    .index(end_index)
+    .index()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign end_take = end_found && done_space;
 
+  // Release marking, two cycles after the end so that requests decided in the
+  // end cycle are recorded. A retirement is marked at once, so its releases and
+  // its end mask keep a fixed distance to the invalidation at the slice port.
+  // Abandoned entries are marked one a cycle in the cycles left over.
+  lmu_lane_pick #(
+    .WIDTH(DEPTH),
+    .INDEX_W(INDEX_W)
+  ) u_mark_pick (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .request(mark_wait_q),
+    .take(mark_take),
+    .found(mark_found),
+    .grant(mark_grant),
+    .index(mark_index)
+  );
+
+  assign mark_take = mark_found && !retire_q;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      retire_q <= 1'b0;
       mark_valid_q <= 1'b0;
     end else begin
-      mark_valid_q <= end_take;
+      retire_q <= slc_inv_done;
+      mark_valid_q <= retire_q || mark_take;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    mark_entry_q <= ENTRY_W'(end_index);
-    mark_outcome_q <= (end_status[end_index] == ST_MOVED) ? OUTCOME_MOVED : OUTCOME_STAY;
+    retire_entry_q <= slc_inv_entry;
+    mark_entry_q <= retire_q ? retire_entry_q : ENTRY_W'(mark_index);
+    mark_outcome_q <= retire_q ? OUTCOME_MOVED : OUTCOME_STAY;
   end
 
   assign mark_valid = mark_valid_q;
@@ -401,6 +432,7 @@ module lmu_lane_tracker
     entry_state_t         state_d;
     logic                 command_wait_d;
     logic                 end_wait_d;
+    logic                 mark_wait_d;
     logic [2:0]           end_status_q;
     logic [2:0]           end_status_d;
     logic [3:0]           nacks_q;
@@ -433,6 +465,7 @@ module lmu_lane_tracker
       state_d = state_q;
       command_wait_d = command_wait_q[i];
       end_wait_d = end_wait_q[i];
+      mark_wait_d = mark_wait_q[i];
       end_status_d = end_status_q;
       nacks_d = nacks_q;
       lap_d = lap_q;
@@ -443,6 +476,9 @@ module lmu_lane_tracker
       end
       if (end_take && end_grant[i]) begin
         end_wait_d = 1'b0;
+      end
+      if (mark_take && mark_grant[i]) begin
+        mark_wait_d = 1'b0;
       end
       if (poison_event && (poison_entry == ENTRY_W'(i))) begin
         buffer_error_d = 1'b1;
@@ -462,6 +498,7 @@ module lmu_lane_tracker
             if (capture_error) begin
               state_d = ENDED;
               end_wait_d = 1'b1;
+              mark_wait_d = 1'b1;
               end_status_d = ST_READ_ERROR;
             end else begin
               state_d = READY;
@@ -484,6 +521,7 @@ module lmu_lane_tracker
             if (buffer_error_q) begin
               state_d = ENDED;
               end_wait_d = 1'b1;
+              mark_wait_d = 1'b1;
               end_status_d = ST_BUFFER_ERROR;
             end else if (ack_apply[i]) begin
               state_d = INVALIDATING;
@@ -491,6 +529,7 @@ module lmu_lane_tracker
             end else if (last_send_q) begin
               state_d = ENDED;
               end_wait_d = 1'b1;
+              mark_wait_d = 1'b1;
               end_status_d = ST_NACK_LIMIT;
             end else begin
               state_d = READY;
@@ -501,6 +540,7 @@ module lmu_lane_tracker
           end else if (tick && (ticks_q == deadline_q)) begin
             state_d = QUARANTINED;
             end_wait_d = 1'b1;
+            mark_wait_d = 1'b1;
             end_status_d = ST_TIMEOUT;
           end
         end
@@ -512,21 +552,17 @@ module lmu_lane_tracker
           end
         end
         QUARANTINED: begin
-          // a late answer frees the entry, after its own release marking
-          if (late_apply[i] && end_wait_q[i]) begin
+          // a late answer frees the entry, after its own completion and release marking
+          if (late_apply[i] && (end_wait_q[i] || mark_wait_q[i])) begin
             state_d = ENDED;
           end else if (late_apply[i]) begin
             state_d = FREE;
           end
         end
         ENDED: begin
-          // free_q is already set in the marking cycle, so a new line may take the entry now
-          if (alloc_grant[i]) begin
-            state_d = READING;
-            command_wait_d = 1'b0;
-            nacks_d = '0;
-            buffer_error_d = 1'b0;
-          end else if (mark_valid_q && (mark_entry_q == ENTRY_W'(i))) begin
+          // free once the completion has left and the holds are marked; a
+          // retirement is marked no later than its completion can leave
+          if (!end_wait_d && !mark_wait_d) begin
             state_d = FREE;
           end
         end
@@ -546,9 +582,10 @@ module lmu_lane_tracker
         checked_q[i] <= 1'b0;
         command_wait_q[i] <= 1'b0;
         end_wait_q[i] <= 1'b0;
+        mark_wait_q[i] <= 1'b0;
       end else begin
         state_q <= state_d;
-        free_q[i] <= (state_d == FREE) || ((state_q == ENDED) && end_take && end_grant[i]);
+        free_q[i] <= (state_d == FREE);
         matchable_q[i] <= (state_d == READING) || (state_d == READY) || (state_d == SENDING)
                           || (state_d == SENT) || (state_d == INVALIDATING);
         sent_q[i] <= (state_d == SENT);
@@ -556,6 +593,7 @@ module lmu_lane_tracker
         checked_q[i] <= (state_d != FREE) && (state_d != ENDED) && (state_d != QUARANTINED);
         command_wait_q[i] <= command_wait_d && !(command_load && command_grant[i]);
         end_wait_q[i] <= end_wait_d;
+        mark_wait_q[i] <= mark_wait_d;
       end
     end
 

@@ -3,8 +3,8 @@
 // in the response queue, whose head drives the slice's response port. We keep
 // per tag whether both hold the request and queue a single release once the
 // last of them lets go, with the outcome of the side that ended last. The
-// sides report their ends as masks a cycle after them, ahead of their
-// releases; ends in one cycle take the inbound outcome.
+// sides report their ends as masks at a fixed distance after them, ahead of
+// their releases; ends in one cycle take the inbound outcome.
 module lmu_top_response
   import lmu_pkg::*;
 #(
@@ -101,15 +101,19 @@ module lmu_top_response
   end
 
   // Order of the two ends. Both ends of a request held by both arrive before
-  // its second release, so the bit is written before it is read.
+  // its second release, so the bit is written before it is read. The lane's
+  // mask arrives four cycles after the slice took the invalidation and the
+  // inbound side's five after the slice took the landed line, so a lane mask
+  // in the same cycle as an inbound one ended a cycle later, and ends in one
+  // cycle arrive inbound last.
   logic [TAGS-1:0] inbound_ended_last;
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
-      if (inbound_rel_end[t]) begin
-        inbound_ended_last[t] <= 1'b1;
-      end else if (lane_rel_end[t]) begin
+      if (lane_rel_end[t]) begin
         inbound_ended_last[t] <= 1'b0;
+      end else if (inbound_rel_end[t]) begin
+        inbound_ended_last[t] <= 1'b1;
       end
     end
   end
