@@ -395,17 +395,15 @@ package lmu_ref_model;
     endcase
   endfunction
 
-  function automatic bit earlier_live(input int index, input bit whole_life);
+  // an earlier command for the line in this lane whose completion the directory had not taken
+  // when this one was accepted, or took in that cycle
+  function automatic bit earlier_live(input int index);
     for (int i = 0; i < index; i++) begin
       if (!migrations[i].bad && !migrations[i].dropped && migrations[i].slice == migrations[index].slice
           && migrations[i].addr == migrations[index].addr && migrations[i].status != int'(ST_BUSY)
-          && migrations[i].cmd_cycle < migrations[index].cmd_cycle) begin
-        if (whole_life && (!migrations[i].done || migrations[i].done_cycle > now)) begin
-          return 1'b1;
-        end
-        if (!whole_life && (!migrations[i].done || migrations[i].done_cycle >= migrations[index].cmd_cycle)) begin
-          return 1'b1;
-        end
+          && migrations[i].cmd_cycle < migrations[index].cmd_cycle
+          && (!migrations[i].done || migrations[i].done_cycle >= migrations[index].cmd_cycle)) begin
+        return 1'b1;
       end
     end
     return 1'b0;
@@ -444,14 +442,14 @@ package lmu_ref_model;
     if (migrations[index].bad) begin
       expected = int'(ST_BAD_COMMAND);
     end else if (status == int'(ST_BUSY)) begin
-      if (!earlier_live(index, 1'b0)) begin
+      if (!earlier_live(index)) begin
         fail($sformatf("tag %0d completed BUSY with no earlier migration of line %h in its lane",
           migrations[index].tag, migrations[index].addr));
       end
       expected = status;
     end else begin
-      if (earlier_live(index, 1'b1)) begin
-        fail($sformatf("tag %0d for line %h was not BUSY while an earlier migration of it stayed in the tracker",
+      if (earlier_live(index)) begin
+        fail($sformatf("tag %0d for line %h was not BUSY, accepted before an earlier migration of it completed",
           migrations[index].tag, migrations[index].addr));
       end
       if (migrations[index].read_double) begin

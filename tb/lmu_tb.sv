@@ -1443,6 +1443,7 @@ module lmu_tb;
       if (lmu_ref_model::landings[i].answer_status == 1) index++;
     end
     $display("FIGURE error_nacks %0d", index);
+    ends_busy_until_taken();
   endtask
 
   // one line of the buffer upset run

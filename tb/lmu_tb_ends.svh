@@ -1,5 +1,56 @@
 // Repair cases: ends
 
+  // busy_until_completion_taken: a second command for a line is accepted after the slice has
+  // taken the first one's invalidation, but before the directory has taken its MOVED completion
+  task automatic ends_busy_until_taken();
+    addr_t addr;
+    addr_t fillers[$];
+    lmu_ref_model::plan_t plan;
+
+    // at once, and while the directory holds its completions back
+    for (int round = 0; round < 3; round++) begin
+      addr = new_line(2);
+      dir.migrate(2, addr, FAR_DIE, 1, 0);
+      while (migration_of(addr) < 0 || lmu_ref_model::migrations[migration_of(addr)].inval_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      if (round == 2) begin
+        dir.done_stall_pct = 100;
+      end
+      dir.migrate(2, addr, OTHER_DIE, 3, round == 2 ? 20 : round);
+      cycles(round == 2 ? 60 : 4);
+      dir.done_stall_pct = 0;
+      wait_idle(300);
+      ends_expect_busy(addr);
+    end
+
+    // The second command waits behind a full tracker, in the lane's queue and then in the
+    // directory port's flops, while the first one completes.
+    plan = plan_trip(160);
+    for (int round = 0; round < 2; round++) begin
+      addr = new_line(2);
+      lmu_ref_model::plans[addr] = plan_trip(12);
+      dir.migrate(2, addr, FAR_DIE, 1, 0);
+      fillers.delete();
+      for (int i = 0; i < TRACKER_DEPTH + 1 + 7 * round; i++) begin
+        fillers.push_back(new_line(2));
+        lmu_ref_model::plans[fillers[i]] = plan;
+        dir.migrate(2, fillers[i], FAR_DIE, i % 4, 0);
+      end
+      dir.migrate(2, addr, OTHER_DIE, 3, 0);
+      wait_idle(800);
+      ends_expect_busy(addr);
+    end
+  endtask
+
+  function automatic void ends_expect_busy(input addr_t addr);
+    int index;
+    index = migration_of(addr);
+    if (index < 0 || lmu_ref_model::migrations[index].status != int'(ST_BUSY)) begin
+      lmu_ref_model::fail($sformatf("second command for line %h taken before the first one's completion: expected BUSY", addr));
+    end
+  endfunction
+
   // end_order_across_slices: line L leaves slice 0 and comes straight back to slice 2. Reads from
   // slice 0 are held by both, and slice 0 takes the invalidation k cycles after slice 2 may take
   // the returning write. The release follows the later of the retire and the commit.

@@ -9,15 +9,22 @@ module lmu_lane_cmd_queue
   input  logic                 in_valid,
   output logic                 in_ready,
   input  logic [DIR_CMD_W-1:0] in_data,
+  input  logic                 in_busy,
+
+  // a completion taken at the directory port, with its line
+  input  logic                 taken_line,
+  input  logic [ADDR_W-1:0]    taken_address,
 
   output logic                 head_valid,
   output logic [DIR_CMD_W-1:0] head_data,
+  output logic                 head_busy,
   input  logic                 head_take
 );
 
   localparam int DEPTH = 8;
 
   logic [DIR_CMD_W-1:0] slot [DEPTH];
+  logic [DEPTH-1:0]     busy_q;
   logic [2:0]           write_ptr_q;
   logic [2:0]           read_ptr_q;
   logic [3:0]           count_q;
@@ -65,10 +72,22 @@ module lmu_lane_cmd_queue
     end
 
     assign slot[i] = command_q;
+
+    // A command queued when the directory takes the completion of an earlier
+    // command for its line was accepted before that, so it completes BUSY.
+    // A stale slot may be marked too, and is cleared when it is written.
+    always_ff @(posedge core_clk) begin
+      if (push && (write_ptr_q == 3'(i))) begin
+        busy_q[i] <= in_busy;
+      end else if (taken_line && (command_q[ADDR_W-1:0] == taken_address)) begin
+        busy_q[i] <= 1'b1;
+      end
+    end
   end
 
   assign in_ready = ready_q;
   assign head_valid = head_valid_q;
   assign head_data = slot[read_ptr_q];
+  assign head_busy = busy_q[read_ptr_q];
 
 endmodule

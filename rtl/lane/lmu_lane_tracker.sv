@@ -19,6 +19,7 @@ module lmu_lane_tracker
 
   input  logic                                 head_valid,
   input  logic [DIR_CMD_W-1:0]                 head_data,
+  input  logic                                 head_held,
   output logic                                 head_take,
 
   input  logic                                 done_space,
@@ -187,7 +188,8 @@ module lmu_lane_tracker
     assign head_match[i] = !free_q[i] && !(quarantined_q[i] && !end_wait_q[i])
                            && (address[i] == head_address);
   end
-  assign head_busy = |head_match;
+  // a line whose completion the directory has not yet taken is still busy
+  assign head_busy = (|head_match) || head_held;
 
   assign any_free = |free_q;
   assign first_free = free_q & (~free_q + 1'b1);

@@ -27,9 +27,11 @@ module lmu_out_lane
   input  logic                     dcmd_valid,
   output logic                     dcmd_ready,
   input  logic [DIR_CMD_W-1:0]     dcmd_data,
+  input  logic                     dcmd_busy,
   output logic                     done_valid,
   input  logic                     done_ready,
   output logic [DONE_W-1:0]        done_data,
+  input  logic                     done_taken,
 
   // install beats, north edge
   output logic                     tx_valid,
@@ -109,7 +111,10 @@ module lmu_out_lane
   // command queue
   logic                 head_valid;
   logic [DIR_CMD_W-1:0] head_data;
+  logic                 head_busy;
   logic                 head_take;
+  logic                 oldest_line;
+  logic [ADDR_W-1:0]    oldest_address;
 
   lmu_lane_cmd_queue u_queue (
     .core_clk(core_clk),
@@ -118,8 +123,12 @@ module lmu_out_lane
     .in_valid(dcmd_valid),
     .in_ready(dcmd_ready),
     .in_data(dcmd_data),
+    .in_busy(dcmd_busy),
+    .taken_line(done_taken && oldest_line),
+    .taken_address(oldest_address),
     .head_valid(head_valid),
     .head_data(head_data),
+    .head_busy(head_busy),
     .head_take(head_take)
   );
 
@@ -128,6 +137,22 @@ module lmu_out_lane
   logic              done_offer;
   logic [DONE_W-1:0] done_push_data;
   logic [1:0]        done_count;
+  logic              outstanding_hit;
+  logic              outstanding_room;
+
+  lmu_lane_outstanding u_outstanding (
+    .core_clk(core_clk),
+    .rst_n(lane_rst_n),
+    .push(done_push),
+    .push_status(done_push_data[ADDR_W+2:ADDR_W]),
+    .push_address(done_push_data[ADDR_W-1:0]),
+    .taken(done_taken),
+    .head_address(head_data[ADDR_W-1:0]),
+    .head_hit(outstanding_hit),
+    .room(outstanding_room),
+    .oldest_line(oldest_line),
+    .oldest_address(oldest_address)
+  );
 
   lmu_lane_fifo #(
     .WIDTH(DONE_W),
@@ -183,8 +208,9 @@ module lmu_out_lane
     .ack_timeout(ack_timeout_q),
     .head_valid(head_valid),
     .head_data(head_data),
+    .head_held(head_busy || outstanding_hit),
     .head_take(head_take),
-    .done_space(done_count < 2'd2),
+    .done_space((done_count < 2'd2) && outstanding_room),
     .done_push(done_push),
     .done_offer(done_offer),
     .done_data(done_push_data),

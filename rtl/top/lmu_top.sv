@@ -330,9 +330,11 @@ module lmu_top
   logic [LANES-1:0]      dcmd_valid;
   logic [LANES-1:0]      dcmd_ready;
   logic [DIR_CMD_W-1:0]  dcmd_data;
+  logic                  dcmd_busy;
   logic [LANES-1:0]      done_valid;
   logic [LANES-1:0]      done_ready;
   logic [DONE_W-1:0]     done_data [LANES];
+  logic [LANES-1:0]      done_taken;
   logic [LANES-1:0]      tx_valid;
   logic [LANES-1:0]      tx_ready;
   logic [LANES-1:0]      tx_beat;
@@ -390,9 +392,11 @@ module lmu_top
     .dcmd_valid(dcmd_valid[0]),
     .dcmd_ready(dcmd_ready[0]),
     .dcmd_data(dcmd_data),
+    .dcmd_busy(dcmd_busy),
     .done_valid(done_valid[0]),
     .done_ready(done_ready[0]),
     .done_data(done_data[0]),
+    .done_taken(done_taken[0]),
     .tx_valid(tx_valid[0]),
     .tx_ready(tx_ready[0]),
     .tx_beat(tx_beat[0]),
@@ -449,9 +453,11 @@ module lmu_top
     .dcmd_valid(dcmd_valid[1]),
     .dcmd_ready(dcmd_ready[1]),
     .dcmd_data(dcmd_data),
+    .dcmd_busy(dcmd_busy),
     .done_valid(done_valid[1]),
     .done_ready(done_ready[1]),
     .done_data(done_data[1]),
+    .done_taken(done_taken[1]),
     .tx_valid(tx_valid[1]),
     .tx_ready(tx_ready[1]),
     .tx_beat(tx_beat[1]),
@@ -508,9 +514,11 @@ module lmu_top
     .dcmd_valid(dcmd_valid[2]),
     .dcmd_ready(dcmd_ready[2]),
     .dcmd_data(dcmd_data),
+    .dcmd_busy(dcmd_busy),
     .done_valid(done_valid[2]),
     .done_ready(done_ready[2]),
     .done_data(done_data[2]),
+    .done_taken(done_taken[2]),
     .tx_valid(tx_valid[2]),
     .tx_ready(tx_ready[2]),
     .tx_beat(tx_beat[2]),
@@ -567,9 +575,11 @@ module lmu_top
     .dcmd_valid(dcmd_valid[3]),
     .dcmd_ready(dcmd_ready[3]),
     .dcmd_data(dcmd_data),
+    .dcmd_busy(dcmd_busy),
     .done_valid(done_valid[3]),
     .done_ready(done_ready[3]),
     .done_data(done_data[3]),
+    .done_taken(done_taken[3]),
     .tx_valid(tx_valid[3]),
     .tx_ready(tx_ready[3]),
     .tx_beat(tx_beat[3]),
@@ -844,9 +854,11 @@ module lmu_top
     .dcmd_valid(dcmd_valid),
     .dcmd_ready(dcmd_ready),
     .dcmd_data(dcmd_data),
+    .dcmd_busy(dcmd_busy),
     .done_valid(done_valid),
     .done_ready(done_ready),
     .done_data(done_data),
+    .done_taken(done_taken),
     .done_moved(done_moved),
     .done_abandoned(done_abandoned),
     .busy(directory_busy)

@@ -1,7 +1,9 @@
 // Directory command and completion paths. Commands wait in two flops at the
 // port and go to the lane named by their slice field; completions of the four
 // lanes are taken round robin into two flops at the port, with the lane number
-// added as the slice.
+// added as the slice. Each lane hears a cycle later that the port took one of
+// its completions, and a command for that line still waiting here is marked
+// to complete BUSY.
 module lmu_top_directory
   import lmu_pkg::*;
 (
@@ -21,9 +23,11 @@ module lmu_top_directory
   output logic [LANES-1:0]       dcmd_valid,
   input  logic [LANES-1:0]       dcmd_ready,
   output logic [DIR_CMD_W-1:0]   dcmd_data,
+  output logic                   dcmd_busy,
   input  logic [LANES-1:0]       done_valid,
   output logic [LANES-1:0]       done_ready,
   input  logic [DONE_W-1:0]      done_data [LANES],
+  output logic [LANES-1:0]       done_taken,
 
   // completion counts, and commands or completions held here
   output logic                   done_moved,
@@ -61,10 +65,13 @@ module lmu_top_directory
 
   logic command_head_clk;
   logic command_second_clk;
+  logic command_head_load;
+
+  assign command_head_load = command_pop | (command_push & !command_valid[0]);
 
   lmu_clock_gate u_command_head_gate (
     .clk(clk),
-    .enable(command_pop | (command_push & !command_valid[0])),
+    .enable(command_head_load),
     .test_enable(test_mode),
     .gated_clk(command_head_clk)
   );
@@ -187,6 +194,57 @@ module lmu_top_directory
     end else begin
       done_moved <= completion_pop & (completion_status == ST_MOVED);
       done_abandoned <= completion_pop & (completion_status >= ST_READ_ERROR) & (completion_status <= ST_TIMEOUT);
+    end
+  end
+
+  // completion taken, and the commands for its line that were accepted by then
+  logic [LANES-1:0]     taken_q;
+  logic                 taken_line_q;
+  logic [1:0]           taken_lane_q;
+  logic [ADDR_W-1:0]    taken_address_q;
+  logic                 head_match;
+  logic                 second_match;
+  logic                 head_busy_q;
+  logic                 second_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken_q <= '0;
+    end else begin
+      taken_q <= completion_pop ? (LANES'(1) << completion_head_lane) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (completion_pop) begin
+      taken_line_q <= (completion_status != ST_BUSY) && (completion_status != ST_BAD_COMMAND);
+      taken_lane_q <= completion_head_lane;
+      taken_address_q <= completion_head[ADDR_W-1:0];
+    end
+  end
+
+  assign done_taken = taken_q;
+  assign head_match = (|taken_q) & taken_line_q & command_valid[0] & (command_head[46:45] == taken_lane_q)
+                    & (command_head[ADDR_W-1:0] == taken_address_q);
+  assign second_match = (|taken_q) & taken_line_q & command_valid[1] & (command_second[46:45] == taken_lane_q)
+                      & (command_second[ADDR_W-1:0] == taken_address_q);
+  assign dcmd_busy = head_busy_q | head_match;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_busy_q <= 1'b0;
+      second_busy_q <= 1'b0;
+    end else begin
+      if (command_head_load) begin
+        head_busy_q <= command_valid[1] & (second_busy_q | second_match);
+      end else begin
+        head_busy_q <= head_busy_q | head_match;
+      end
+      if (command_push & command_valid_next[1]) begin
+        second_busy_q <= 1'b0;
+      end else begin
+        second_busy_q <= second_busy_q | second_match;
+      end
     end
   end
 
