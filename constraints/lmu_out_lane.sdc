@@ -59,7 +59,7 @@ set_output_delay {*}$outside -max $output_max $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Directory commands and completions
-set inputs [get_ports {dcmd_valid dcmd_data[*] done_ready}]
+set inputs [get_ports {dcmd_valid dcmd_data[*] dcmd_busy done_ready done_taken}]
 set outputs [get_ports {dcmd_ready done_valid done_data[*]}]
 set_input_delay {*}$outside -max $input_max $inputs
 set_input_delay {*}$outside -min 0 $inputs

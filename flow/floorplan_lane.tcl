@@ -87,7 +87,7 @@ set north [port_bits {
   rst_n test_mode scan_en scan_in scan_out
   cfg_die_id cfg_nack_limit cfg_ack_timeout cfg_epoch
   stat_busy stat_corrected stat_race_sent_write stat_stale_ack stat_late_ack
-  dcmd_valid dcmd_ready dcmd_data done_valid done_ready done_data
+  dcmd_valid dcmd_ready dcmd_data dcmd_busy done_valid done_ready done_data done_taken
   tx_valid tx_ready tx_beat tx_poison tx_addr tx_die tx_slice tx_entry tx_epoch tx_data
   ack_valid ack_info wchk_valid wchk_addr wchk_busy
 }]
