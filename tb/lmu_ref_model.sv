@@ -101,7 +101,7 @@ package lmu_ref_model;
     int epoch;
     int installs;
     int timeout_cycles;
-    int limit;
+    bit last_send;
     longint tx0_cycle;
     longint tx1_cycle[$];
     int forced_nacks;
@@ -200,7 +200,7 @@ package lmu_ref_model;
     m.epoch = -1;
     m.installs = 0;
     m.timeout_cycles = 0;
-    m.limit = nack_limit;
+    m.last_send = 1'b0;
     m.tx0_cycle = -1;
     m.forced_nacks = 0;
     m.nacks = 0;
@@ -395,17 +395,15 @@ package lmu_ref_model;
     endcase
   endfunction
 
-  function automatic bit earlier_live(input int index, input bit whole_life);
+  // an earlier command for the line in this lane whose completion the directory had not taken
+  // when this one was accepted, or took in that cycle
+  function automatic bit earlier_live(input int index);
     for (int i = 0; i < index; i++) begin
       if (!migrations[i].bad && !migrations[i].dropped && migrations[i].slice == migrations[index].slice
           && migrations[i].addr == migrations[index].addr && migrations[i].status != int'(ST_BUSY)
-          && migrations[i].cmd_cycle < migrations[index].cmd_cycle) begin
-        if (whole_life && (!migrations[i].done || migrations[i].done_cycle > now)) begin
-          return 1'b1;
-        end
-        if (!whole_life && (!migrations[i].done || migrations[i].done_cycle >= migrations[index].cmd_cycle)) begin
-          return 1'b1;
-        end
+          && migrations[i].cmd_cycle < migrations[index].cmd_cycle
+          && (!migrations[i].done || migrations[i].done_cycle >= migrations[index].cmd_cycle)) begin
+        return 1'b1;
       end
     end
     return 1'b0;
@@ -444,14 +442,14 @@ package lmu_ref_model;
     if (migrations[index].bad) begin
       expected = int'(ST_BAD_COMMAND);
     end else if (status == int'(ST_BUSY)) begin
-      if (!earlier_live(index, 1'b0)) begin
+      if (!earlier_live(index)) begin
         fail($sformatf("tag %0d completed BUSY with no earlier migration of line %h in its lane",
           migrations[index].tag, migrations[index].addr));
       end
       expected = status;
     end else begin
-      if (earlier_live(index, 1'b1)) begin
-        fail($sformatf("tag %0d for line %h was not BUSY while an earlier migration of it stayed in the tracker",
+      if (earlier_live(index)) begin
+        fail($sformatf("tag %0d for line %h was not BUSY, accepted before an earlier migration of it completed",
           migrations[index].tag, migrations[index].addr));
       end
       if (migrations[index].read_double) begin
@@ -466,12 +464,9 @@ package lmu_ref_model;
         if (migrations[index].inval_cycle < 0) begin
           fail($sformatf("tag %0d completed before its old home was invalidated", migrations[index].tag));
         end
-      end else if (migrations[index].nacks > migrations[index].limit) begin
+      end else if (migrations[index].installs > 0 && migrations[index].nacks >= migrations[index].installs
+          && migrations[index].last_send) begin
         expected = int'(ST_NACK_LIMIT);
-        if (migrations[index].installs != migrations[index].limit + 1) begin
-          fail($sformatf("line %h sent %0d times with a nack limit of %0d", migrations[index].addr,
-            migrations[index].installs, migrations[index].limit));
-        end
       end else if (migrations[index].plan.drop && migrations[index].installs > 0) begin
         expected = int'(ST_TIMEOUT);
         deadline = migrations[index].tx1_cycle[$] + migrations[index].timeout_cycles;
@@ -620,12 +615,13 @@ package lmu_ref_model;
     migrations[index].tx1_cycle.push_back(now);
     trace($sformatf("command %0d install %0d sent, entry %0d epoch %0d", index, migrations[index].installs, entry,
       install_epoch));
-    // the limits in force when an install leaves are the ones it is held to
-    migrations[index].limit = nack_limit;
-    migrations[index].timeout_cycles = 16 * (ack_timeout == 0 ? 256 : ack_timeout);
-    if (migrations[index].installs > nack_limit + 1) begin
-      fail($sformatf("line %h replayed beyond the nack limit", addr));
+    // The limits in force when an install leaves are the ones it is held to. A send whose nacks
+    // so far reach the limit is the last one.
+    if (migrations[index].installs > 1 && migrations[index].last_send) begin
+      fail($sformatf("line %h replayed beyond the nack limit of its last send", addr));
     end
+    migrations[index].last_send = (migrations[index].installs - 1 >= nack_limit);
+    migrations[index].timeout_cycles = 16 * (ack_timeout == 0 ? 256 : ack_timeout);
 
     // tracker depth: an entry is not reused while its install waits for an answer
     if (unanswered[lane].exists(entry) && unanswered[lane][entry] != index) begin

@@ -1443,6 +1443,7 @@ module lmu_tb;
       if (lmu_ref_model::landings[i].answer_status == 1) index++;
     end
     $display("FIGURE error_nacks %0d", index);
+    ends_busy_until_taken();
   endtask
 
   // one line of the buffer upset run
@@ -1842,6 +1843,7 @@ module lmu_tb;
     if (lmu_ref_model::migrations[migration_of(addr)].status != int'(ST_MOVED)) begin
       lmu_ref_model::fail($sformatf("line %h with ACK_TIMEOUT 0 and a 60-cycle round trip did not move", addr));
     end
+    ends_nack_limit_at_send();
   endtask
 
   // the remote holds its credit return low while installs and inbound lines flow
@@ -2526,6 +2528,8 @@ module lmu_tb;
     landing_checks_by_bit();
     sweep_double_holds();
     sweep_end_orders();
+    ends_order_sweep();
+    ends_order_behind_completions();
   endtask
 
   // a random mix of everything

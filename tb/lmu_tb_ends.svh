@@ -1,1 +1,174 @@
 // Repair cases: ends
+
+  // busy_until_completion_taken: a second command for a line is accepted after the slice has
+  // taken the first one's invalidation, but before the directory has taken its MOVED completion
+  task automatic ends_busy_until_taken();
+    addr_t addr;
+    addr_t fillers[$];
+    lmu_ref_model::plan_t plan;
+
+    // at once, and while the directory holds its completions back
+    for (int round = 0; round < 3; round++) begin
+      addr = new_line(2);
+      dir.migrate(2, addr, FAR_DIE, 1, 0);
+      while (migration_of(addr) < 0 || lmu_ref_model::migrations[migration_of(addr)].inval_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      if (round == 2) begin
+        dir.done_stall_pct = 100;
+      end
+      dir.migrate(2, addr, OTHER_DIE, 3, round == 2 ? 20 : round);
+      cycles(round == 2 ? 60 : 4);
+      dir.done_stall_pct = 0;
+      wait_idle(300);
+      ends_expect_busy(addr);
+    end
+
+    // The second command waits behind a full tracker, in the lane's queue and then in the
+    // directory port's flops, while the first one completes.
+    plan = plan_trip(160);
+    for (int round = 0; round < 2; round++) begin
+      addr = new_line(2);
+      lmu_ref_model::plans[addr] = plan_trip(12);
+      dir.migrate(2, addr, FAR_DIE, 1, 0);
+      fillers.delete();
+      for (int i = 0; i < TRACKER_DEPTH + 1 + 7 * round; i++) begin
+        fillers.push_back(new_line(2));
+        lmu_ref_model::plans[fillers[i]] = plan;
+        dir.migrate(2, fillers[i], FAR_DIE, i % 4, 0);
+      end
+      dir.migrate(2, addr, OTHER_DIE, 3, 0);
+      wait_idle(800);
+      ends_expect_busy(addr);
+    end
+  endtask
+
+  function automatic void ends_expect_busy(input addr_t addr);
+    int index;
+    index = migration_of(addr);
+    if (index < 0 || lmu_ref_model::migrations[index].status != int'(ST_BUSY)) begin
+      lmu_ref_model::fail($sformatf("second command for line %h taken before the first one's completion: expected BUSY", addr));
+    end
+  endfunction
+
+  // end_order_across_slices: line L leaves slice 0 and comes straight back to slice 2. Reads from
+  // slice 0 are held by both, and slice 0 takes the invalidation k cycles after slice 2 may take
+  // the returning write. The release follows the later of the retire and the commit.
+  task automatic ends_order_sweep();
+    addr_t addr;
+    longint start;
+    for (int k = -2; k <= 2; k++) begin
+      addr = new_line(0);
+      dir.migrate(0, addr, FAR_DIE, 2, 0);
+      while (migration_of(addr) < 0 || lmu_ref_model::migrations[migration_of(addr)].read_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      settle();
+      slice_block(0, 1'b1, 1'b0, 1'b0);
+      slice_block(2, 1'b1, 1'b1, 1'b0);
+      while (!lmu_ref_model::migrations[migration_of(addr)].acked) begin
+        @(posedge core_clk);
+      end
+      remote.send(remote.make_install(FAR_DIE, addr, 2));
+      while (landing_of(addr) < 0 || lmu_ref_model::landings[landing_of(addr)].beat1_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      for (int i = 0; i < 4; i++) begin
+        slice_issue(0, int'(REQ_READ), addr, 1 + 2 * i);
+      end
+      cycles(30);
+      start = lmu_ref_model::now + 2;
+      fork
+        begin
+          at_cycle(start);
+          slice_block(2, 1'b0, 1'b0, 1'b0);
+        end
+        begin
+          at_cycle(start + 2 + k);
+          slice_block(0, 1'b0, 1'b0, 1'b0);
+        end
+      join
+      drain(600);
+    end
+  endtask
+
+  // end_order_behind_completions: the line comes back to its own slice, so the landing commits
+  // after the retire, while the lane's completions wait for the directory
+  task automatic ends_order_behind_completions();
+    addr_t addr;
+    int found[$];
+    longint since;
+    addr = new_line(3);
+    dir.migrate(3, addr, FAR_DIE, 0, 0);
+    while (migration_of(addr) < 0 || lmu_ref_model::migrations[migration_of(addr)].read_cycle < 0) begin
+      @(posedge core_clk);
+    end
+    settle();
+    slice_block(3, 1'b1, 1'b0, 1'b0);
+    dir.done_stall_pct = 100;
+    for (int i = 0; i < 5; i++) begin
+      dir.raw(0, 3, new_line(3), FAR_DIE, 0, 0);
+    end
+    while (!lmu_ref_model::migrations[migration_of(addr)].acked) begin
+      @(posedge core_clk);
+    end
+    remote.send(remote.make_install(FAR_DIE, addr, 3));
+    while (landing_of(addr) < 0 || lmu_ref_model::landings[landing_of(addr)].beat1_cycle < 0) begin
+      @(posedge core_clk);
+    end
+    since = lmu_ref_model::now;
+    slice_issue(3, int'(REQ_WRITE), addr, 3);
+    cycles(30);
+    settle();
+    slice_block(3, 1'b0, 1'b0, 1'b0);
+    while (!lmu_ref_model::landings[landing_of(addr)].committed) begin
+      @(posedge core_clk);
+    end
+    cycles(40);
+    dir.done_stall_pct = 0;
+    drain(600);
+    requests_of(3, addr, since, found);
+    if (found.size() < 1 || lmu_ref_model::requests[found[0]].outcome != int'(OUTCOME_STAY)) begin
+      lmu_ref_model::fail($sformatf("write to line %h held by both, landing committed last: expected a stay release", addr));
+    end
+  endtask
+
+  // nack_limit_at_send: the remote nacks every send, and NACK_LIMIT changes between a send and its
+  // nack. The limit of each send decides whether its nack replays.
+  task automatic ends_set_nack_limit(input int limit);
+    ring.write(REG_NACK_LIMIT, limit);
+    cycles(30);
+    lmu_ref_model::nack_limit = limit;
+  endtask
+
+  task automatic ends_nack_limit_at_send();
+    int limit_sent[3] = '{3, 0, 3};
+    int limit_nack[3] = '{0, 3, 0};
+    int sends_before[3] = '{1, 1, 3};
+    int sends[3] = '{2, 1, 4};
+    int index;
+    int kept;
+    lmu_ref_model::plan_t plan;
+    addr_t addr;
+    kept = lmu_ref_model::nack_limit;
+    plan = plan_trip(150);
+    plan.nacks = -1;
+    for (int c = 0; c < 3; c++) begin
+      ends_set_nack_limit(limit_sent[c]);
+      addr = new_line(1);
+      lmu_ref_model::plans[addr] = plan;
+      dir.migrate(1, addr, FAR_DIE, 0, 0);
+      while (migration_of(addr) < 0 || lmu_ref_model::migrations[migration_of(addr)].installs < sends_before[c]) begin
+        @(posedge core_clk);
+      end
+      ends_set_nack_limit(limit_nack[c]);
+      wait_done(addr, 1200);
+      index = migration_of(addr);
+      if (lmu_ref_model::migrations[index].status != int'(ST_NACK_LIMIT)
+          || lmu_ref_model::migrations[index].installs != sends[c]) begin
+        lmu_ref_model::fail($sformatf("NACK_LIMIT %0d at the send and %0d at the nack: line %h sent %0d times, expected %0d and NACK_LIMIT",
+          limit_sent[c], limit_nack[c], addr, lmu_ref_model::migrations[index].installs, sends[c]));
+      end
+    end
+    ends_set_nack_limit(kept);
+  endtask
