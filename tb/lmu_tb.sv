@@ -1233,6 +1233,7 @@ module lmu_tb;
     dir.raw(7, 3, new_line(3), FAR_DIE, 0, 0);
     stream_in(4, FAR_DIE, 0);
     wait_idle(3000);
+    config_one_at_a_time();
   endtask
 
   // corrected and uncorrectable words in slice reads and in received installs, and poison

@@ -20,6 +20,7 @@ module lmu_ring_node
   // configuration to the core domain
   output logic                 cfg_req,
   input  logic                 cfg_ack,
+  output logic [1:0]           cfg_select,
   output logic [DIE_W-1:0]     die_id,
   output logic [3:0]           nack_limit,
   output logic [7:0]           ack_timeout,
@@ -215,6 +216,9 @@ module lmu_ring_node
   always_ff @(posedge clk) begin
     if (start_read) begin
       read_index <= addr[5:2];
+    end
+    if (write_config) begin
+      cfg_select <= addr[3:2];
     end
     if (read_req && read_ack_sync) begin
       read_value <= read_data;

@@ -977,6 +977,7 @@ module lmu_top
   // registers in both domains
   logic                cfg_req;
   logic                cfg_ack;
+  logic [1:0]          cfg_select;
   logic [DIE_W-1:0]    ring_die_id;
   logic [3:0]          ring_nack_limit;
   logic [7:0]          ring_ack_timeout;
@@ -992,6 +993,7 @@ module lmu_top
     .reset(core_reset),
     .cfg_req(cfg_req),
     .cfg_ack(cfg_ack),
+    .cfg_select(cfg_select),
     .ring_die_id(ring_die_id),
     .ring_nack_limit(ring_nack_limit),
     .ring_ack_timeout(ring_ack_timeout),
@@ -1035,6 +1037,7 @@ module lmu_top
     .ring_out_data(ring_out_data),
     .cfg_req(cfg_req),
     .cfg_ack(cfg_ack),
+    .cfg_select(cfg_select),
     .die_id(ring_die_id),
     .nack_limit(ring_nack_limit),
     .ack_timeout(ring_ack_timeout),

@@ -2,8 +2,9 @@
 // counters with the read handshake, the epoch, and the status sent to the ring.
 // The epoch and the count of busy resets are kept as Gray counts, so the ring
 // synchronizes values that change one bit at a time.
-// The configuration is taken from the ring at each handshake and in every
-// cycle of core reset, so a ring reset alone leaves the core's copy in place.
+// Each handshake carries one configuration register, the one the ring wrote,
+// and the core takes that one alone. All three are taken in every cycle of
+// core reset, so a ring reset alone leaves the core's copy in place.
 module lmu_top_registers
   import lmu_pkg::*;
 (
@@ -13,6 +14,7 @@ module lmu_top_registers
   // configuration from the ring domain, held while cfg_req is high
   input  logic                 cfg_req,
   output logic                 cfg_ack,
+  input  logic [1:0]           cfg_select,
   input  logic [DIE_W-1:0]     ring_die_id,
   input  logic [3:0]           ring_nack_limit,
   input  logic [7:0]           ring_ack_timeout,
@@ -58,11 +60,19 @@ module lmu_top_registers
     .sync_out(cfg_req_sync)
   );
 
+  logic cfg_take;
+
+  assign cfg_take = cfg_req_sync & !cfg_ack;
+
   always_ff @(posedge clk) begin
     cfg_ack <= cfg_req_sync;
-    if ((cfg_req_sync && !cfg_ack) || reset) begin
+    if (reset || (cfg_take && cfg_select == 2'd1)) begin
       cfg_die_id <= ring_die_id;
+    end
+    if (reset || (cfg_take && cfg_select == 2'd2)) begin
       cfg_nack_limit <= ring_nack_limit;
+    end
+    if (reset || (cfg_take && cfg_select == 2'd3)) begin
       cfg_ack_timeout <= ring_ack_timeout;
     end
   end
