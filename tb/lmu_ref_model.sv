@@ -914,9 +914,10 @@ package lmu_ref_model;
   // core reset drops every entry, landing, queue and held request
   //
   // CORE_RESETS_BUSY counts a reset taken while a command, migration, landing, queued answer or
-  // timed-out entry is in flight. Events within a few cycles of the reset may fall either side.
+  // timed-out entry is in flight. Work taken at a port in any cycle before the reset's first is
+  // counted; work that ends within a few cycles of the reset may fall either side.
   function automatic void in_flight(input longint start, input longint finish, inout bit sure, inout bit maybe);
-    if (start <= now - 3 && (finish < 0 || finish > now + 1)) begin
+    if (start <= now - 1 && (finish < 0 || finish > now + 1)) begin
       sure = 1'b1;
     end
     if (start <= now + 1 && (finish < 0 || finish >= now - 4)) begin

@@ -1035,6 +1035,7 @@ module lmu_tb;
     end
     core_reset(4);
     check_busy_count("one timed-out entry waiting");
+    busy_count_windows();
   endtask
 
   // STATUS read back to back across core resets. The epoch reaches the ring node through

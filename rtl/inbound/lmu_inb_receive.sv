@@ -54,7 +54,7 @@ module lmu_inb_receive
   output logic [1:0][DIE_W-1:0]                 nack_die,
   output logic [1:0][ACK_TAG_W-1:0]             nack_tag,
 
-  output logic                                  open_busy,
+  output logic                                  receive_busy,
   output logic [2:0]                            stat_corrected
 );
 
@@ -323,7 +323,8 @@ module lmu_inb_receive
     end
   end
 
-  assign open_busy = |open_valid;
+  // a beat counts from its input flop until it has reached an entry or a nack
+  assign receive_busy = rx_valid_q | (|open_valid) | land_valid | drop_valid | (|nack_push) | buffer_write;
 
   // landing buffer write, one cycle after the check
   always_ff @(posedge clk) begin

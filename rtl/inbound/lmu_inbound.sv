@@ -142,7 +142,7 @@ module lmu_inbound
   logic [1:0][DIE_W-1:0]                  nack_die;
   logic [1:0][ACK_TAG_W-1:0]              nack_tag;
 
-  logic                                   open_busy;
+  logic                                   receive_busy;
   logic                                   answer_busy;
   logic                                   check_busy;
   logic                                   write_busy;
@@ -185,7 +185,7 @@ module lmu_inbound
     .nack_push(nack_push),
     .nack_die(nack_die),
     .nack_tag(nack_tag),
-    .open_busy(open_busy),
+    .receive_busy(receive_busy),
     .stat_corrected(stat_corrected)
   );
 
@@ -349,12 +349,13 @@ module lmu_inbound
     .stat_landed(stat_landed)
   );
 
-  // busy while any install, answer, check or write is in flight
+  // Busy while any install, answer, check or write is in flight. A beat on
+  // rx_valid is counted now, so the flop shows it from the cycle it is held.
   always_ff @(posedge core_clk) begin
     if (!inbound_rst_n) begin
       stat_busy <= 1'b0;
     end else begin
-      stat_busy <= entry_busy | open_busy | answer_busy | check_busy | write_busy;
+      stat_busy <= rx_valid | entry_busy | receive_busy | answer_busy | check_busy | write_busy;
     end
   end
 

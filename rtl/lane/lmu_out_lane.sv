@@ -225,7 +225,7 @@ module lmu_out_lane
     .wchk_valid(wchk_valid),
     .wchk_addr(wchk_addr),
     .wchk_busy(wchk_busy),
-    .queue_pending(head_valid || done_valid),
+    .queue_pending(head_valid || done_valid || (dcmd_valid && dcmd_ready)),
     .stat_busy(stat_busy)
   );
 

@@ -1016,7 +1016,7 @@ module lmu_top
     .inbound_landed(inbound_landed),
     .lane_busy(lane_busy),
     .inbound_busy(inbound_busy),
-    .top_busy(directory_busy | ack_busy),
+    .top_busy(directory_busy | ack_busy | rx_valid),
     .epoch_gray(epoch_gray),
     .busy(core_busy),
     .busy_resets_gray(busy_resets_gray)

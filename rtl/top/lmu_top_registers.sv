@@ -100,9 +100,15 @@ module lmu_top_registers
   end
 
   // The ring takes the difference between its samples of this count, so
-  // resets closer than a ring cycle are each counted.
+  // resets closer than a ring cycle are each counted. A reset counts when
+  // work is held in its first cycle, so the busy flags are used here before
+  // their flop.
+  logic busy_now;
+
+  assign busy_now = (|lane_busy) | inbound_busy | top_busy;
+
   always_ff @(posedge clk) begin
-    if (reset_start && busy) begin
+    if (reset_start && busy_now) begin
       case (busy_resets_gray)
         3'b000: busy_resets_gray <= 3'b001;
         3'b001: busy_resets_gray <= 3'b011;
@@ -120,7 +126,7 @@ module lmu_top_registers
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= (|lane_busy) | inbound_busy | top_busy;
+      busy <= busy_now;
     end
   end
 
