@@ -989,6 +989,7 @@ module lmu_top
   // registers in both domains
   logic                cfg_req;
   logic                cfg_ack;
+  logic [1:0]          cfg_select;
   logic [DIE_W-1:0]    ring_die_id;
   logic [3:0]          ring_nack_limit;
   logic [7:0]          ring_ack_timeout;
@@ -1004,6 +1005,7 @@ module lmu_top
     .reset(core_reset),
     .cfg_req(cfg_req),
     .cfg_ack(cfg_ack),
+    .cfg_select(cfg_select),
     .ring_die_id(ring_die_id),
     .ring_nack_limit(ring_nack_limit),
     .ring_ack_timeout(ring_ack_timeout),
@@ -1026,7 +1028,7 @@ module lmu_top
     .inbound_landed(inbound_landed),
     .lane_busy(lane_busy),
     .inbound_busy(inbound_busy),
-    .top_busy(directory_busy | ack_busy),
+    .top_busy(directory_busy | ack_busy | rx_valid),
     .epoch_gray(epoch_gray),
     .busy(core_busy),
     .busy_resets_gray(busy_resets_gray)
@@ -1047,6 +1049,7 @@ module lmu_top
     .ring_out_data(ring_out_data),
     .cfg_req(cfg_req),
     .cfg_ack(cfg_ack),
+    .cfg_select(cfg_select),
     .die_id(ring_die_id),
     .nack_limit(ring_nack_limit),
     .ack_timeout(ring_ack_timeout),
