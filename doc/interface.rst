@@ -111,8 +111,10 @@ The ring domain keeps running. Its registers keep their values, it counts
 the core resets taken while anything was in flight (``CORE_RESETS_BUSY``:
 a command, migration, landing, queued ack or nack, or a timed-out entry
 waiting for its late answer), and it answers a read of a core-domain register
-with status ``CORE_RESET`` while the core is in reset. Every such reset is
-counted once, however close it comes to the one before, and a read gives
+with status ``CORE_RESET`` while the core is in reset. A reset counts when
+anything is in flight in its first cycle, a command accepted at
+``dir_cmd`` or an install beat taken at ``d2d_rx`` in the cycle before
+included. Every such reset is counted once, however close it comes to the one before, and a read gives
 the count of up to four ring cycles before it. The count
 saturates at 0xffff and returns to zero only at a ring reset.
 
@@ -123,8 +125,9 @@ Ring reset alone
 
 While the ring domain is in reset, ``ring_in_ready`` and ``ring_out_valid``
 are low and the ring registers return to their defaults. The core domain
-keeps running on the configuration it last took from the ring. The next
-core reset takes the ring's values again. A flit that the LMU has taken at
+keeps running on the configuration it last took from the ring, register by
+register, until that register is written again or the next core reset
+takes the ring's values. A flit that the LMU has taken at
 ``ring_in`` and not yet passed on at ``ring_out`` when the ring reset takes
 effect is dropped. In the first cycle after the ring reset ends,
 ``ring_in_ready`` is high and a request is accepted.
@@ -185,10 +188,14 @@ of one lane leave in the order the lane finishes them; completions of
 different lanes are in any order.
 
 A lane holds up to 16 lines (the tracker depth, ``TRACKER_DEPTH``) and queues 8 more
-commands. A command whose address is already in the lane's tracker
-completes with ``BUSY`` and does not enter it. A timed-out entry counts
-until its ``TIMEOUT`` completion has left the lane. A bad command completes
-with ``BAD_COMMAND`` even where this rule would give ``BUSY``.
+commands. A command for a line whose earlier command in the same lane has
+not yet had its completion taken at ``dir_done`` completes with ``BUSY`` and
+does not enter the tracker. This holds whatever the earlier command's status,
+``TIMEOUT`` included, for every command accepted at ``dir_cmd`` up to and
+including the cycle in which that completion is taken. A bad command
+completes with ``BAD_COMMAND`` even where this rule would give ``BUSY``.
+Refused commands complete from the head of the lane's queue in their turn,
+and only while the lane has a free tracker entry.
 
 .. _interface-window:
 
@@ -330,7 +337,7 @@ A request is held when its line address matches:
 
 Every hold is followed by exactly one release with the same tag, unless a core reset drops it. The lane
 releases with ``moved`` when its entry retires and with ``stay`` when the
-migration is abandoned. The inbound side releases with ``stay`` at commit
+migration is abandoned, whatever the state of the completion path. The inbound side releases with ``stay`` at commit
 and with ``moved`` when the landing is discarded (the line is not here).
 A request held by both a lane entry and a landing entry gets one hold and,
 after both have released it, one release with the outcome of the later of
@@ -518,7 +525,11 @@ An ack with the entry's lane, entry and epoch enters the invalidation of the
 old home into the slice's queue; the entry retires when the slice accepts
 it, releases its holds with ``moved``, and completes with ``MOVED``. A nack
 replays the install from the buffer, up to ``NACK_LIMIT`` times; the next
-nack abandons the migration with ``NACK_LIMIT``. An answer is taken only by
+nack abandons the migration with ``NACK_LIMIT``. Each send takes the
+``NACK_LIMIT`` in force when it leaves: a nack of a send at which the nacks
+already taken had reached that limit abandons the migration, and any other
+nack replays. A limit lowered below the nacks taken makes the next send the
+last. An answer is taken only by
 an entry whose install is sent and not yet answered, or that has timed out.
 Every other answer, such as a second ack for an entry that waits for its
 invalidation, is stale (``STALE_ACKS``) and otherwise ignored.
@@ -611,6 +622,8 @@ every read during and after the next core reset gives 1 or 2.
 
 Counters at 0x100 and above are 16 bits, live in the core domain, saturate,
 and return to zero at a core reset. Writes to RO registers and to unused
-bits are ignored. ``DIE_ID``, ``NACK_LIMIT`` and ``ACK_TIMEOUT`` take effect
-in the core domain a few cycles after the write; the value used while an
-install is in flight is the one at its send.
+bits are ignored. Each of ``DIE_ID``, ``NACK_LIMIT`` and ``ACK_TIMEOUT``
+takes effect in the core domain a few cycles after a write of that
+register, and a write of one leaves the values that the core uses for the
+other two unchanged. The value used while an install is in flight is the
+one at its send.

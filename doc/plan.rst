@@ -198,9 +198,16 @@ clock          pin edge    period                     drives
 
 The two clocks are asynchronous. The partitions see ``core_clk`` only, and
 every crossing between the domains sits in the top's register block behind
-the synchronizer wrapper ``lmu_sync``. A ring write reaches the core side by
-a four-phase request and acknowledge, with the data held still while the
-request is up, and a ring read of a core register does the same in the other
+the synchronizer wrapper ``lmu_sync``. A ring write of ``DIE_ID``,
+``NACK_LIMIT`` or ``ACK_TIMEOUT`` reaches the core side by a four-phase
+request and acknowledge that names the register written, with the data held
+still while the request is up, and the core takes that register alone. The
+core also takes all three in every cycle of a core reset, without the
+request. The ring changes a value only in the ring cycle that raises the
+request (or at a ring reset, after which software writes all three again),
+so only a write that meets the last cycle of a core reset can be sampled
+torn, and its own handshake loads the register again within three core
+cycles. A ring read of a core register uses the same handshake in the other
 direction.
 
 ======  ===========================  ===========================  ===========================
@@ -270,7 +277,7 @@ same: the synchronizer could then start from a binary flop.
 
 The resets that start while the unit is busy reach ``CORE_RESETS_BUSY`` the
 same way. The core keeps a 3-bit Gray count of them, with no reset, that
-steps in the first cycle of a busy reset. The ring node synchronizes it,
+steps when any stage holds work in the first cycle of a reset. The ring node synchronizes it,
 decodes it and adds the difference from its previous sample to the 16-bit
 register, which saturates and is cleared by a ring reset. A core reset lasts
 at least three cycles and the core is out of reset for at least one before
