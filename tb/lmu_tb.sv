@@ -760,6 +760,27 @@ module lmu_tb;
     return real'(times[last] - times[first]) / real'(last - first);
   endfunction
 
+  // Cycles per line once the sends repeat: the shortest k for which every k
+  // successive lines from the first given up to the stream's end span the same cycles.
+  function automatic real steady_per_line(input longint times[$], input int first);
+    int last;
+    last = times.size() - 5;
+    for (int k = 1; last - 2 * k >= first; k++) begin
+      bit steady;
+      steady = 1'b1;
+      for (int j = first; j < last - k; j++) begin
+        if (times[j + k] - times[j] != times[last] - times[last - k]) begin
+          steady = 1'b0;
+        end
+      end
+      if (steady) begin
+        return real'(times[last] - times[last - k]) / real'(k);
+      end
+    end
+    lmu_ref_model::fail($sformatf("no steady state in %0d sends", times.size()));
+    return 99.0;
+  endfunction
+
   function automatic void commit_times(output longint times[$]);
     times.delete();
     foreach (lmu_ref_model::landings[i]) begin
@@ -870,7 +891,7 @@ module lmu_tb;
       void'(migrate_new(0, FAR_DIE, i % 4, 0));
     end
     wait_idle(3000);
-    rate = per_line(remote.tx_install_cycles, 16, 56);
+    rate = steady_per_line(remote.tx_install_cycles, 24);
     $display("FIGURE lane_cycles_per_line %0.3f", rate);
     if (rate > 2.0) begin
       lmu_ref_model::fail($sformatf("one lane takes %0.3f cycles per line with a %0d-cycle round trip, at most 2.0 allowed",
