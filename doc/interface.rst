@@ -223,23 +223,27 @@ invalidation accepted                  entry taken by the next command        3
 
 R is the slice's own read latency, so the lane's cycles are 23 + R. One lane
 alone streams at one line every two cycles while the round trip is at most
-9 - R cycles, which is 4 cycles with R = 5. Each cycle beyond that lengthens
-every entry's life by one, and the lane then sends 16 lines and waits, at
-about (23 + R + round trip) / 16 cycles per line.
-
-The specification gives the ack window as 32 to 64 cycles for depths of 16
-to 32, and asks that a lane keep streaming while its acks return within 64
-cycles. We read that window as the entry's life, 2 x ``TRACKER_DEPTH``
-cycles, which is 32 cycles at the depth of 16 (:ref:`plan-throughput`). As
-a round trip at the adapter ports it leaves 4 cycles:
+9 - R cycles, which is 4 cycles with R = 5. Beyond that the lane sends 16
+lines and waits, at about (23 + R + round trip) / 16 cycles per line in
+steady state:
 
 ==============  ========================  =====================================
 round trip      cycles per line           run
 ==============  ========================  =====================================
 4 cycles        2.000                     bench ``lane_window`` (R = 5)
-5 cycles        2.075, fails              ``lane_window`` with ``+round_trip=5``
-64 cycles       5.75 in steady state      ``lane_window`` with ``+round_trip=64``
+5 cycles        2.083                     ``lane_window`` with ``+round_trip=5``
+32 cycles       3.750                     ``lane_window`` with ``+round_trip=32``
+64 cycles       5.750                     ``lane_window`` with ``+round_trip=64``
 ==============  ========================  =====================================
+
+The requirements ask that a lane keep streaming while its acks return within
+64 cycles, and accept a depth of 16 for an ack window of 32 cycles. At the
+depth of 16 the lane meets that only up to a 4-cycle round trip, and gives
+3.750 cycles per line at 32 cycles. A 32-cycle round trip needs an entry life
+of about 60 cycles, so 30 or more entries, and the lane synthesized at a
+depth of 32 had 40,921 cells against 28,587 at 16 (run record on the
+tracker depth), well beyond the lane's die-area limit. The README lists
+this as a miss.
 
 The run record on the lane window gives the whole sweep.
 

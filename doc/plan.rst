@@ -165,25 +165,28 @@ The lane's window
 A tracker entry lives from its allocation until the slice accepts the
 invalidation of the old home. A lane streaming one line every two cycles
 takes a new entry every two cycles, so with ``TRACKER_DEPTH`` entries an
-entry's life must be at most 2 x ``TRACKER_DEPTH`` cycles. That is 64 cycles
-at the planned depth of 32, and 32 cycles at the smallest accepted depth of
-16. The hand-off sheet asks that a lane keep streaming while its acks return
-within 64 cycles, and we read that as this life, because the migration
-buffer holds 32 lines and cannot also cover a 64-cycle round trip at the
-adapter ports on top of the lane's own cycles.
+entry's life must be at most 2 x ``TRACKER_DEPTH`` cycles: 64 cycles at the
+planned depth of 32, and 32 cycles at the smallest accepted depth of 16.
 
 The first synthesis set the depth to 16 (see the table above and the run
-record on the tracker depth), so an entry may live 32 cycles. The lane's own
-cycles are 23 + R, where R is the slice's read latency from accepting the
-read to beat 0 (allocation to the read 5, capture and buffer write, send and
-the top's two stages out, the top's two stages back, the invalidation and
-the release marking). One lane alone therefore streams at one line every two
-cycles while the remote round trip at the adapter ports is at most 9 - R
-cycles, 4 cycles with the bench's R of 5. A longer round trip lowers one
-lane's rate to about (23 + R + round trip) / 16 cycles per line; four lanes
+record on the tracker depth). The lane's own cycles are 23 + R, where R is
+the slice's read latency from accepting the read to beat 0 (allocation to
+the read 5, capture and buffer write, send and the top's two stages out, the
+top's two stages back, the invalidation and the release marking). One lane
+alone therefore streams at one line every two cycles while the remote round
+trip at the adapter ports is at most 9 - R cycles, 4 cycles with the bench's
+R of 5. A longer round trip lowers one lane's rate to about
+(23 + R + round trip) / 16 cycles per line in steady state; four lanes
 streaming together still fill the adapter while each one's life is at most
-128 cycles. The interface specification states the figure, and the bench's
-``lane_window`` run measures it.
+128 cycles.
+
+The requirements' ack window of 32 cycles at a depth of 16 counts the round
+trip alone, which needs an entry life of 28 + 32 cycles and so about 30
+entries. The lane at a depth of 32 synthesized to 40,921 cells against
+28,587 at 16, beyond the lane's die-area limit, so one lane alone misses
+the window: 3.750 cycles per line with acks 32 cycles after beat 1. The
+interface specification states the figures, and the bench's
+``lane_window`` run measures them.
 
 Clocks, modes and corners
 -------------------------
