@@ -1035,6 +1035,7 @@ module lmu_tb;
     end
     core_reset(4);
     check_busy_count("one timed-out entry waiting");
+    answer_after_epoch_wrap();
   endtask
 
   // STATUS read back to back across core resets. The epoch reaches the ring node through
@@ -1842,6 +1843,7 @@ module lmu_tb;
     if (lmu_ref_model::migrations[migration_of(addr)].status != int'(ST_MOVED)) begin
       lmu_ref_model::fail($sformatf("line %h with ACK_TIMEOUT 0 and a 60-cycle round trip did not move", addr));
     end
+    lost_answers_free_entries();
   endtask
 
   // the remote holds its credit return low while installs and inbound lines flow

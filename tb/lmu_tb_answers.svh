@@ -1,1 +1,90 @@
 // Repair cases: answers
+
+  // An answer held back across four core resets, which bring the epoch round to the one it names,
+  // arrives while a new line of lane 0 waits in the same entry. It must match nothing, and the new
+  // line waits for its own ack.
+  task automatic answer_after_epoch_wrap();
+    lmu_ref_model::plan_t plan;
+    addr_t held;
+    addr_t addr;
+    int held_entry;
+    int held_epoch;
+    int entry;
+    int index;
+    logic [ACK_TAG_W-1:0] slots[$];
+    plan = lmu_ref_model::plan_of('0);
+    plan.drop = 1'b1;
+    held = new_line(0);
+    lmu_ref_model::plans[held] = plan;
+    dir.migrate(0, held, FAR_DIE, 1, 0);
+    while (migration_of(held) < 0 || lmu_ref_model::migrations[migration_of(held)].installs == 0) begin
+      @(posedge core_clk);
+    end
+    held_entry = lmu_ref_model::migrations[migration_of(held)].entry;
+    held_epoch = lmu_ref_model::migrations[migration_of(held)].epoch;
+    cycles(2);
+
+    for (int i = 0; i < 4; i++) begin
+      core_reset(1);
+      cycles(3);
+    end
+    cycles(4);
+    if (lmu_ref_model::epoch != held_epoch) begin
+      lmu_ref_model::fail($sformatf("epoch %0d after four core resets, expected %0d", lmu_ref_model::epoch, held_epoch));
+    end
+
+    // new lines until one takes the held install's entry
+    index = -1;
+    for (int i = 0; i < TRACKER_DEPTH && index < 0; i++) begin
+      addr = new_line(0);
+      lmu_ref_model::plans[addr] = plan_trip(60);
+      dir.migrate(0, addr, FAR_DIE, i % 4, 0);
+      while (migration_of(addr) < 0 || lmu_ref_model::migrations[migration_of(addr)].installs == 0) begin
+        @(posedge core_clk);
+      end
+      entry = lmu_ref_model::migrations[migration_of(addr)].entry;
+      if (entry % TRACKER_DEPTH == held_entry % TRACKER_DEPTH) begin
+        index = migration_of(addr);
+      end
+    end
+    if (index < 0) begin
+      lmu_ref_model::fail($sformatf("no new line of lane 0 took entry %0d", held_entry));
+    end
+
+    slots.push_back(ack_slot(1'b0, held_epoch, held_entry, 0));
+    remote.send_acks(FAR_DIE, slots);
+    wait_idle(400);
+    if (lmu_ref_model::migrations[index].status != int'(ST_MOVED)
+        || lmu_ref_model::migrations[index].done_cycle < lmu_ref_model::migrations[index].ack_cycle) begin
+      lmu_ref_model::fail($sformatf("line %h in entry %0d did not wait for its own ack",
+        lmu_ref_model::migrations[index].addr, held_entry));
+    end
+  endtask
+
+  // Sixteen installs of lane 0 whose answers are lost time out, then every lane takes new commands.
+  // Each must complete, because entries kept for lost answers must not stop the lane.
+  task automatic lost_answers_free_entries();
+    lmu_ref_model::plan_t plan;
+    addr_t lost[$];
+    addr_t fresh[$];
+    configure(3, 1);
+    plan = lmu_ref_model::plan_of('0);
+    plan.drop = 1'b1;
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      lost.push_back(new_line(0));
+      lmu_ref_model::plans[lost[i]] = plan;
+      dir.migrate(0, lost[i], FAR_DIE, i % 4, 0);
+    end
+    foreach (lost[i]) begin
+      wait_done(lost[i], 200);
+    end
+
+    for (int i = 0; i < 4 * LANES; i++) begin
+      fresh.push_back(new_line(i / 4));
+      dir.migrate(i / 4, fresh[i], FAR_DIE, i % 4, 0);
+    end
+    foreach (fresh[i]) begin
+      wait_done(fresh[i], 300);
+    end
+    wait_idle(300);
+  endtask
