@@ -74,8 +74,8 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $output_max $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
-# Configuration and status
-set inputs [get_ports cfg_*]
+# Configuration, status and the power-up reset
+set inputs [get_ports {cfg_* power_rst_n}]
 set outputs [get_ports stat_*]
 set_input_delay {*}$outside -max $input_max $inputs
 set_input_delay {*}$outside -min 0 $inputs

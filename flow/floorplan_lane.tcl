@@ -84,7 +84,7 @@ place_edge_pins [lrange $south 0 [expr {$half - 1}]] south $margin [expr {$centr
 place_edge_pins [lrange $south $half end] south [expr {$centre + 1.0}] [expr {$die_width - $margin}]
 
 set north [port_bits {
-  rst_n test_mode scan_en scan_in scan_out
+  rst_n power_rst_n test_mode scan_en scan_in scan_out
   cfg_die_id cfg_nack_limit cfg_ack_timeout cfg_epoch
   stat_busy stat_corrected stat_race_sent_write stat_stale_ack stat_late_ack
   dcmd_valid dcmd_ready dcmd_data done_valid done_ready done_data

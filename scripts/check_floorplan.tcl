@@ -25,7 +25,7 @@ switch $level {
   lmu_out_lane {
     set pin_edges {
       south {slc_* core_clk}
-      north {dcmd_* done_* tx_* ack_* cfg_* stat_* wchk_* rst_n test_mode scan_*}
+      north {dcmd_* done_* tx_* ack_* cfg_* stat_* wchk_* rst_n power_rst_n test_mode scan_*}
     }
     set macro_rules {{west MY} {east R0}}
   }

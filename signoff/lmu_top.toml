@@ -77,6 +77,13 @@ to = ["u_ring_reset_sync.meta_reg"]
 reason = "ring_rst_n is asynchronous at the pin and is synchronized in the ring domain, then used as a synchronous reset"
 
 [[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_core_sync.meta_reg"]
+reason = "ring_rst_n is also synchronized in the core domain, where it joins the core reset as the power-up reset of the lanes' answer records"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.busy_reg", "u_registers.cfg_ack_reg", "u_registers.read_ack_reg", "core_up_reg"]
 reason = "core-domain handshake acknowledges, busy and the registered held core reset into the ring node, each through a two-flop lmu_sync"

@@ -545,6 +545,7 @@ package lmu_ref_model;
     int entry;
     int install_epoch;
     int attempt;
+    int live;
     bit [1:0] upset;
     plan_t plan;
     answer = 2;
@@ -627,18 +628,25 @@ package lmu_ref_model;
       fail($sformatf("line %h replayed beyond the nack limit", addr));
     end
 
-    // tracker depth: an entry is not reused while its install waits for an answer
+    // An entry field is not sent again while its install waits for an answer. A timed-out install
+    // keeps its entry field but gives up its tracker entry, so only live lines count against the depth.
     if (unanswered[lane].exists(entry) && unanswered[lane][entry] != index) begin
       fail($sformatf("lane %0d entry %0d sent line %h while its install of line %h is unanswered", lane, entry,
         addr, migrations[unanswered[lane][entry]].addr));
     end
     unanswered[lane][entry] = index;
-    if (unanswered[lane].num() > TRACKER_DEPTH) begin
-      fail($sformatf("lane %0d has %0d unanswered installs, it holds %0d lines", lane, unanswered[lane].num(),
+    live = 0;
+    foreach (unanswered[lane][e]) begin
+      if (!migrations[unanswered[lane][e]].done) begin
+        live++;
+      end
+    end
+    if (live > TRACKER_DEPTH) begin
+      fail($sformatf("lane %0d has %0d unanswered installs of live lines, it holds %0d lines", lane, live,
         TRACKER_DEPTH));
     end
-    if (unanswered[lane].num() > most_unanswered[lane]) begin
-      most_unanswered[lane] = unanswered[lane].num();
+    if (live > most_unanswered[lane]) begin
+      most_unanswered[lane] = live;
     end
 
     plan = migrations[index].plan;

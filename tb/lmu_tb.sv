@@ -1002,7 +1002,7 @@ module lmu_tb;
     slice_hold_cmd(3, 1'b0);
     cycles(16);
 
-    // remote_reset_loses_entry, as the sending die: no answer comes, the entry times out and waits
+    // remote_reset_loses_entry, as the sending die: no answer comes, the entry times out and its tag waits
     configure(3, 8);
     plan = lmu_ref_model::plan_of('0);
     plan.drop = 1'b1;
@@ -1021,7 +1021,7 @@ module lmu_tb;
       lmu_ref_model::fail($sformatf("line %h coming back waited for its timed-out entry", addr));
     end
 
-    // the lane works on with one entry fewer
+    // the lane works on with every entry, the timed-out one under its other generation
     lmu_ref_model::most_unanswered[2] = 0;
     for (int i = 0; i < TRACKER_DEPTH; i++) begin
       addr = new_line(2);
@@ -1030,7 +1030,7 @@ module lmu_tb;
     end
     drain(600);
     if (lmu_ref_model::most_unanswered[2] != TRACKER_DEPTH) begin
-      lmu_ref_model::fail($sformatf("lane 2 had at most %0d installs out beside a timed-out entry, expected %0d",
+      lmu_ref_model::fail($sformatf("lane 2 had at most %0d lines out after a timeout, expected %0d",
         lmu_ref_model::most_unanswered[2], TRACKER_DEPTH));
     end
     core_reset(4);

@@ -2,7 +2,8 @@
 // beat a cycle, and every read word is checked again. Beat 0's header takes
 // the low address bits from the buffer and the upper bits and the new home
 // from the tracker. Reads are issued only against free output slots, so
-// tx_ready low never loses a beat.
+// tx_ready low never loses a beat. The header's entry field carries the
+// entry's generation in the bit above the entry number.
 module lmu_lane_send
   import lmu_pkg::*;
 (
@@ -13,6 +14,7 @@ module lmu_lane_send
 
   input  logic                      send_request,
   input  logic [ENTRY_W-1:0]        send_entry,
+  input  logic                      send_generation,
   input  logic [ADDR_W-33:0]        send_high,
   input  logic [DIE_W+SLICE_W-1:0]  send_home,
   output logic                      send_start,
@@ -42,11 +44,13 @@ module lmu_lane_send
   localparam int SLOTS = 4;
   localparam int HIGH_W = ADDR_W - 32;
   localparam int HOME_W = DIE_W + SLICE_W;
+  localparam int INDEX_W = $clog2(TRACKER_DEPTH);
   localparam int FLIT_W = 2 + ENTRY_W + ADDR_W + DIE_W + SLICE_W + BEAT_W;
 
   // read sequencing
   logic               second_q;
   logic [ENTRY_W-1:0] line_entry_q;
+  logic               line_generation_q;
   logic [HIGH_W-1:0]  line_high_q;
   logic [HOME_W-1:0]  line_home_q;
   logic [2:0]         used_q;
@@ -68,6 +72,7 @@ module lmu_lane_send
   logic               queue_valid;
   logic [FLIT_W-1:0]  queue_flit;
   logic               pop;
+  logic [ENTRY_W-1:0] flit_entry;
   logic [2:0]         unused_queue_count;
 
   logic               sent_q;
@@ -103,6 +108,7 @@ module lmu_lane_send
   always_ff @(posedge core_clk) begin
     if (send_start) begin
       line_entry_q <= send_entry;
+      line_generation_q <= send_generation;
       line_high_q <= send_high;
       line_home_q <= send_home;
     end
@@ -138,7 +144,8 @@ module lmu_lane_send
 
   // output queue, flit = {beat, poison, entry, address, die, slice, data}
   assign push = read_valid_q;
-  assign push_flit = {read_odd_q, |word_bad, read_entry_q, line_high_q, read_low,
+  assign flit_entry = ENTRY_W'({line_generation_q, read_entry_q[INDEX_W-1:0]});
+  assign push_flit = {read_odd_q, |word_bad, flit_entry, line_high_q, read_low,
                       line_home_q[SLICE_W +: DIE_W], line_home_q[SLICE_W-1:0], fixed_check, fixed_data};
 
   lmu_lane_fifo #(
@@ -177,7 +184,7 @@ module lmu_lane_send
   end
 
   always_ff @(posedge core_clk) begin
-    sent_entry_q <= tx_entry;
+    sent_entry_q <= ENTRY_W'(tx_entry[INDEX_W-1:0]);
     poison_entry_q <= read_entry_q;
   end
 

@@ -4,7 +4,9 @@
 // answer of the new home. An ack leads to the invalidation of the old home
 // and the entry retires when the slice takes it. Every other end abandons the
 // line. Ends leave one a cycle as completions, and an ended entry can be taken
-// again in the cycle its held requests are marked for release.
+// again in the cycle its held requests are marked for release. Each entry
+// sends under one of two generations, so that the tag of an install whose
+// answer may still come is never reused while the entry itself is.
 module lmu_lane_tracker
   import lmu_pkg::*;
 (
@@ -28,7 +30,11 @@ module lmu_lane_tracker
   output logic [TRACKER_DEPTH-1:0][ADDR_W-1:0] entry_address,
   output logic [TRACKER_DEPTH-1:0]             entry_matchable,
   output logic [TRACKER_DEPTH-1:0]             entry_sent,
-  output logic [TRACKER_DEPTH-1:0]             entry_quarantined,
+  output logic [TRACKER_DEPTH-1:0]             entry_unanswered,
+  output logic [TRACKER_DEPTH-1:0]             entry_timeout,
+  output logic [TRACKER_DEPTH-1:0]             entry_generation,
+  input  logic [TRACKER_DEPTH-1:0]             entry_usable,
+  input  logic [TRACKER_DEPTH-1:0]             entry_next_generation,
 
   output logic                                 mark_valid,
   output logic [ENTRY_W-1:0]                   mark_entry,
@@ -36,7 +42,6 @@ module lmu_lane_tracker
 
   input  logic [TRACKER_DEPTH-1:0]             ack_apply,
   input  logic [TRACKER_DEPTH-1:0]             nack_apply,
-  input  logic [TRACKER_DEPTH-1:0]             late_apply,
 
   output logic                                 slc_cmd_valid,
   input  logic                                 slc_cmd_ready,
@@ -57,6 +62,7 @@ module lmu_lane_tracker
 
   output logic                                 send_request,
   output logic [ENTRY_W-1:0]                   send_entry,
+  output logic                                 send_generation,
   output logic [ADDR_W-33:0]                   send_high,
   output logic [DIE_W+SLICE_W-1:0]             send_home,
   input  logic                                 send_start,
@@ -84,7 +90,6 @@ module lmu_lane_tracker
     SENDING,
     SENT,
     INVALIDATING,
-    QUARANTINED,
     ENDED
   } entry_state_t;
 
@@ -93,7 +98,8 @@ module lmu_lane_tracker
   logic [DEPTH-1:0]      free_q;
   logic [DEPTH-1:0]      matchable_q;
   logic [DEPTH-1:0]      sent_q;
-  logic [DEPTH-1:0]      quarantined_q;
+  logic [DEPTH-1:0]      unanswered_q;
+  logic [DEPTH-1:0]      generation;
   logic [DEPTH-1:0]      checked_q;
   logic [DEPTH-1:0]      command_wait_q;
   logic [DEPTH-1:0]      end_wait_q;
@@ -111,6 +117,7 @@ module lmu_lane_tracker
   logic                  head_busy;
   logic [DEPTH-1:0]      head_match;
 
+  logic [DEPTH-1:0]      usable_free;
   logic                  any_free;
   logic [DEPTH-1:0]      first_free;
   logic [DEPTH-1:0]      alloc_grant;
@@ -175,15 +182,15 @@ module lmu_lane_tracker
 
   assign unused_head_slice = |head_data[46:45];
 
-  // a timed-out entry that has completed no longer holds its line
   for (genvar i = 0; i < DEPTH; i++) begin : g_head_match
-    assign head_match[i] = !free_q[i] && !(quarantined_q[i] && !end_wait_q[i])
-                           && (address[i] == head_address);
+    assign head_match[i] = !free_q[i] && (address[i] == head_address);
   end
   assign head_busy = |head_match;
 
-  assign any_free = |free_q;
-  assign first_free = free_q & (~free_q + 1'b1);
+  // an entry both of whose tags wait for lost answers is not taken
+  assign usable_free = free_q & entry_usable;
+  assign any_free = |usable_free;
+  assign first_free = usable_free & (~usable_free + 1'b1);
   assign alloc_grant = (head_valid && any_free && !head_bad && !head_busy) ? first_free : '0;
   assign alloc = |alloc_grant;
 
@@ -319,6 +326,7 @@ module lmu_lane_tracker
 
   // the upper address bits and the new home of beat 0's header
   assign send_entry = ENTRY_W'(send_index);
+  assign send_generation = generation[send_index];
   assign send_high = high[send_index];
   assign send_home = home[send_index];
 
@@ -396,6 +404,7 @@ module lmu_lane_tracker
     logic [ADDR_W-1:0]    address_q;
     logic [CMD_TAG_W-1:0] tag_q;
     logic [HOME_W-1:0]    home_q;
+    logic                 generation_q;
 
     entry_state_t         state_q;
     entry_state_t         state_d;
@@ -410,11 +419,12 @@ module lmu_lane_tracker
     logic                 lap_d;
     logic                 buffer_error_q;
     logic                 buffer_error_d;
+    logic                 timed_out;
 
-    // Address, tag and new home load at allocation. The gate opens for the
-    // first free entry whenever a command waits, before the command is known
-    // to be good and new, to keep the tracker-wide address compare off the
-    // enable. A free entry's fields are never read.
+    // Address, tag, new home and generation load at allocation. The gate
+    // opens for the first free entry whenever a command waits, before the
+    // command is known to be good and new, to keep the tracker-wide address
+    // compare off the enable. A free entry's fields are never read.
     lmu_clock_gate u_gate (
       .clk(core_clk),
       .enable(head_valid && first_free[i]),
@@ -426,6 +436,7 @@ module lmu_lane_tracker
       address_q <= head_address;
       tag_q <= head_tag;
       home_q <= head_home;
+      generation_q <= entry_next_generation[i];
     end
 
     always_comb begin
@@ -436,6 +447,7 @@ module lmu_lane_tracker
       nacks_d = nacks_q;
       lap_d = lap_q;
       buffer_error_d = buffer_error_q;
+      timed_out = 1'b0;
 
       if (delay_valid_q[2] && (delay_entry_q[2] == ENTRY_W'(i))) begin
         command_wait_d = 1'b1;
@@ -498,9 +510,10 @@ module lmu_lane_tracker
           end else if (tick && lap_q) begin
             lap_d = 1'b0;
           end else if (tick && (ticks_q == deadline_q)) begin
-            state_d = QUARANTINED;
+            state_d = ENDED;
             end_wait_d = 1'b1;
             end_status_d = ST_TIMEOUT;
+            timed_out = 1'b1;
           end
         end
         INVALIDATING: begin
@@ -508,14 +521,6 @@ module lmu_lane_tracker
             state_d = ENDED;
             end_wait_d = 1'b1;
             end_status_d = ST_MOVED;
-          end
-        end
-        QUARANTINED: begin
-          // a late answer frees the entry, after its own release marking
-          if (late_apply[i] && end_wait_q[i]) begin
-            state_d = ENDED;
-          end else if (late_apply[i]) begin
-            state_d = FREE;
           end
         end
         ENDED: begin
@@ -541,7 +546,7 @@ module lmu_lane_tracker
         free_q[i] <= 1'b1;
         matchable_q[i] <= 1'b0;
         sent_q[i] <= 1'b0;
-        quarantined_q[i] <= 1'b0;
+        unanswered_q[i] <= 1'b0;
         checked_q[i] <= 1'b0;
         command_wait_q[i] <= 1'b0;
         end_wait_q[i] <= 1'b0;
@@ -551,8 +556,8 @@ module lmu_lane_tracker
         matchable_q[i] <= (state_d == READING) || (state_d == READY) || (state_d == SENDING)
                           || (state_d == SENT) || (state_d == INVALIDATING);
         sent_q[i] <= (state_d == SENT);
-        quarantined_q[i] <= (state_d == QUARANTINED);
-        checked_q[i] <= (state_d != FREE) && (state_d != ENDED) && (state_d != QUARANTINED);
+        unanswered_q[i] <= (state_d == SENDING) || (state_d == SENT);
+        checked_q[i] <= (state_d != FREE) && (state_d != ENDED);
         command_wait_q[i] <= command_wait_d && !(command_load && command_grant[i]);
         end_wait_q[i] <= end_wait_d;
       end
@@ -577,12 +582,15 @@ module lmu_lane_tracker
     assign high[i] = address_q[ADDR_W-1:32];
     assign tag[i] = tag_q;
     assign home[i] = home_q;
+    assign generation[i] = generation_q;
     assign entry_address[i] = address_q;
+    assign entry_timeout[i] = timed_out;
   end
 
   assign entry_matchable = matchable_q;
   assign entry_sent = sent_q;
-  assign entry_quarantined = quarantined_q;
+  assign entry_unanswered = unanswered_q;
+  assign entry_generation = generation;
 
   // landing check against entries that may still invalidate their old home
   // The check is registered at the pins, so the 40-bit compare against every

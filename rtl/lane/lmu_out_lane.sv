@@ -7,6 +7,7 @@ module lmu_out_lane
 (
   input  logic                     core_clk,
   input  logic                     rst_n,
+  input  logic                     power_rst_n,
   input  logic                     test_mode,
   input  logic                     scan_en,
   input  logic [LANE_CHAINS-1:0]   scan_in,
@@ -87,6 +88,13 @@ module lmu_out_lane
     lane_rst_n <= rst_n;
   end
 
+  // power-up reset, taken only by the answer records
+  logic lane_power_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    lane_power_rst_n <= power_rst_n;
+  end
+
   // configuration, registered at the partition edge
   logic [DIE_W-1:0]   die_id_q;
   logic [3:0]         nack_limit_q;
@@ -149,13 +157,16 @@ module lmu_out_lane
   logic [TRACKER_DEPTH-1:0][ADDR_W-1:0] entry_address;
   logic [TRACKER_DEPTH-1:0]             entry_matchable;
   logic [TRACKER_DEPTH-1:0]             entry_sent;
-  logic [TRACKER_DEPTH-1:0]             entry_quarantined;
+  logic [TRACKER_DEPTH-1:0]             entry_unanswered;
+  logic [TRACKER_DEPTH-1:0]             entry_timeout;
+  logic [TRACKER_DEPTH-1:0]             entry_generation;
+  logic [TRACKER_DEPTH-1:0]             entry_usable;
+  logic [TRACKER_DEPTH-1:0]             entry_next_generation;
   logic                                 mark_valid;
   logic [ENTRY_W-1:0]                   mark_entry;
   logic                                 mark_outcome;
   logic [TRACKER_DEPTH-1:0]             ack_apply;
   logic [TRACKER_DEPTH-1:0]             nack_apply;
-  logic [TRACKER_DEPTH-1:0]             late_apply;
   logic                                 read_space;
   logic                                 read_offer;
   logic                                 read_issue;
@@ -166,6 +177,7 @@ module lmu_out_lane
   logic                                 capture_error;
   logic                                 send_request;
   logic [ENTRY_W-1:0]                   send_entry;
+  logic                                 send_generation;
   logic [ADDR_W-33:0]                   send_high;
   logic [DIE_W+SLICE_W-1:0]             send_home;
   logic                                 send_start;
@@ -173,6 +185,8 @@ module lmu_out_lane
   logic [ENTRY_W-1:0]                   sent_entry;
   logic                                 poison_event;
   logic [ENTRY_W-1:0]                   poison_entry;
+  logic                                 tracker_busy;
+  logic                                 answer_waiting;
 
   lmu_lane_tracker u_tracker (
     .core_clk(core_clk),
@@ -191,13 +205,16 @@ module lmu_out_lane
     .entry_address(entry_address),
     .entry_matchable(entry_matchable),
     .entry_sent(entry_sent),
-    .entry_quarantined(entry_quarantined),
+    .entry_unanswered(entry_unanswered),
+    .entry_timeout(entry_timeout),
+    .entry_generation(entry_generation),
+    .entry_usable(entry_usable),
+    .entry_next_generation(entry_next_generation),
     .mark_valid(mark_valid),
     .mark_entry(mark_entry),
     .mark_outcome(mark_outcome),
     .ack_apply(ack_apply),
     .nack_apply(nack_apply),
-    .late_apply(late_apply),
     .slc_cmd_valid(slc_cmd_valid),
     .slc_cmd_ready(slc_cmd_ready),
     .slc_cmd_op(slc_cmd_op),
@@ -215,6 +232,7 @@ module lmu_out_lane
     .capture_error(capture_error),
     .send_request(send_request),
     .send_entry(send_entry),
+    .send_generation(send_generation),
     .send_high(send_high),
     .send_home(send_home),
     .send_start(send_start),
@@ -226,7 +244,7 @@ module lmu_out_lane
     .wchk_addr(wchk_addr),
     .wchk_busy(wchk_busy),
     .queue_pending(head_valid || done_valid),
-    .stat_busy(stat_busy)
+    .stat_busy(tracker_busy)
   );
 
   // racing requests
@@ -271,17 +289,24 @@ module lmu_out_lane
   lmu_lane_ack u_ack (
     .core_clk(core_clk),
     .rst_n(lane_rst_n),
+    .power_rst_n(lane_power_rst_n),
     .epoch(epoch_q),
     .ack_valid(ack_valid),
     .ack_info(ack_info),
     .entry_sent(entry_sent),
-    .entry_quarantined(entry_quarantined),
+    .entry_unanswered(entry_unanswered),
+    .entry_timeout(entry_timeout),
+    .entry_generation(entry_generation),
+    .entry_usable(entry_usable),
+    .entry_next_generation(entry_next_generation),
     .ack_apply(ack_apply),
     .nack_apply(nack_apply),
-    .late_apply(late_apply),
+    .stat_waiting(answer_waiting),
     .stat_stale_ack(stat_stale_ack),
     .stat_late_ack(stat_late_ack)
   );
+
+  assign stat_busy = tracker_busy || answer_waiting;
 
   // slice read capture and migration buffer
   logic            buffer_write;
@@ -332,6 +357,7 @@ module lmu_out_lane
     .epoch(epoch_q),
     .send_request(send_request),
     .send_entry(send_entry),
+    .send_generation(send_generation),
     .send_high(send_high),
     .send_home(send_home),
     .send_start(send_start),

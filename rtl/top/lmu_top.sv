@@ -208,6 +208,22 @@ module lmu_top
     .rst_n_out(inbound_rst_n)
   );
 
+  // Power-up reset: the core and ring resets together. Only the lanes' answer
+  // records take it, because they must outlive a core reset alone. The ring
+  // reset pin gets a synchronizer of its own in the core domain for it.
+  logic ring_rst_n_core;
+  logic power_rst_n;
+
+  lmu_sync u_ring_reset_core_sync (
+    .clk(core_clk),
+    .async_in(ring_rst_n),
+    .sync_out(ring_rst_n_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    power_rst_n <= core_rst_n_sync | ring_rst_n_core;
+  end
+
   // slice ports as arrays
   logic [LANES-1:0]      slice_cmd_valid;
   logic [LANES-1:0]      slice_cmd_ready;
@@ -374,6 +390,7 @@ module lmu_top
   lmu_out_lane u_lane0 (
     .core_clk(core_clk),
     .rst_n(lane0_rst_n),
+    .power_rst_n(power_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[0*LANE_CHAINS +: LANE_CHAINS]),
@@ -433,6 +450,7 @@ module lmu_top
   lmu_out_lane u_lane1 (
     .core_clk(core_clk),
     .rst_n(lane1_rst_n),
+    .power_rst_n(power_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[1*LANE_CHAINS +: LANE_CHAINS]),
@@ -492,6 +510,7 @@ module lmu_top
   lmu_out_lane u_lane2 (
     .core_clk(core_clk),
     .rst_n(lane2_rst_n),
+    .power_rst_n(power_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[2*LANE_CHAINS +: LANE_CHAINS]),
@@ -551,6 +570,7 @@ module lmu_top
   lmu_out_lane u_lane3 (
     .core_clk(core_clk),
     .rst_n(lane3_rst_n),
+    .power_rst_n(power_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[3*LANE_CHAINS +: LANE_CHAINS]),
