@@ -62,12 +62,15 @@
   endtask
 
   // Sixteen installs of lane 0 whose answers are lost time out, then every lane takes new commands.
-  // Each must complete, because entries kept for lost answers must not stop the lane.
+  // Each must complete, because entries kept for lost answers must not stop the lane. Between the
+  // two, sixteen more lines of lane 0 time out and get late acks: all sixteen entries must be out at
+  // once, and each late ack must be counted late.
   task automatic lost_answers_free_entries();
     lmu_ref_model::plan_t plan;
     addr_t lost[$];
+    addr_t late[$];
     addr_t fresh[$];
-    configure(3, 1);
+    configure(3, 4);
     plan = lmu_ref_model::plan_of('0);
     plan.drop = 1'b1;
     for (int i = 0; i < TRACKER_DEPTH; i++) begin
@@ -76,7 +79,23 @@
       dir.migrate(0, lost[i], FAR_DIE, i % 4, 0);
     end
     foreach (lost[i]) begin
-      wait_done(lost[i], 200);
+      wait_done(lost[i], 300);
+    end
+
+    lmu_ref_model::most_unanswered[0] = 0;
+    plan.late = 20;
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      late.push_back(new_line(0));
+      lmu_ref_model::plans[late[i]] = plan;
+      dir.migrate(0, late[i], FAR_DIE, i % 4, 0);
+    end
+    foreach (late[i]) begin
+      wait_done(late[i], 300);
+    end
+    wait_idle(200);
+    if (lmu_ref_model::most_unanswered[0] != TRACKER_DEPTH) begin
+      lmu_ref_model::fail($sformatf("lane 0 had at most %0d lines out beside %0d lost answers, expected %0d",
+        lmu_ref_model::most_unanswered[0], TRACKER_DEPTH, TRACKER_DEPTH));
     end
 
     for (int i = 0; i < 4 * LANES; i++) begin
