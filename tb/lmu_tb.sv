@@ -1023,7 +1023,7 @@ module lmu_tb;
     slice_hold_cmd(3, 1'b0);
     cycles(16);
 
-    // remote_reset_loses_entry, as the sending die: no answer comes, the entry times out and waits
+    // remote_reset_loses_entry, as the sending die: no answer comes, the entry times out and its tag waits
     configure(3, 8);
     plan = lmu_ref_model::plan_of('0);
     plan.drop = 1'b1;
@@ -1042,7 +1042,7 @@ module lmu_tb;
       lmu_ref_model::fail($sformatf("line %h coming back waited for its timed-out entry", addr));
     end
 
-    // the lane works on with one entry fewer
+    // the lane works on with every entry, the timed-out one under its other generation
     lmu_ref_model::most_unanswered[2] = 0;
     for (int i = 0; i < TRACKER_DEPTH; i++) begin
       addr = new_line(2);
@@ -1051,12 +1051,13 @@ module lmu_tb;
     end
     drain(600);
     if (lmu_ref_model::most_unanswered[2] != TRACKER_DEPTH) begin
-      lmu_ref_model::fail($sformatf("lane 2 had at most %0d installs out beside a timed-out entry, expected %0d",
+      lmu_ref_model::fail($sformatf("lane 2 had at most %0d lines out after a timeout, expected %0d",
         lmu_ref_model::most_unanswered[2], TRACKER_DEPTH));
     end
     core_reset(4);
     check_busy_count("one timed-out entry waiting");
     busy_count_windows();
+    answer_after_epoch_wrap();
   endtask
 
   // STATUS read back to back across core resets. The epoch reaches the ring node through
@@ -1867,6 +1868,7 @@ module lmu_tb;
       lmu_ref_model::fail($sformatf("line %h with ACK_TIMEOUT 0 and a 60-cycle round trip did not move", addr));
     end
     ends_nack_limit_at_send();
+    lost_answers_free_entries();
   endtask
 
   // the remote holds its credit return low while installs and inbound lines flow
