@@ -199,12 +199,14 @@ ECO ?= $(or $(ECO_$(LEVEL)),1)
 ECO_REPAIR_lmu_top := hold
 ECO_REPAIR ?= $(or $(ECO_REPAIR_$(LEVEL)),all)
 export ECO_REPAIR
+ECO_DEPS_lmu_top := flow/eco_port_registers.tcl flow/top_clock_report.tcl flow/top_clock_tree.tcl
+ECO_DEPS ?= $(ECO_DEPS_$(LEVEL))
 ifeq ($(ECO),0)
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb
 	cp $< $@
 else
 $(FLOW_BUILD)/5_eco.sha: $(FLOW_BUILD)/5_route.odb flow_force
-	$(call flow_stamp,$@,$< $(FLOW_LATE) flow/extract.tcl flow/eco.tcl,$(OPENROAD) -version; echo repair $(ECO_REPAIR))
+	$(call flow_stamp,$@,$< $(FLOW_LATE) flow/extract.tcl flow/eco.tcl $(ECO_DEPS),$(OPENROAD) -version; echo repair $(ECO_REPAIR))
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.sha
 	@mkdir -p $(FLOW_LOGS)
