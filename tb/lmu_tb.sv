@@ -2526,6 +2526,7 @@ module lmu_tb;
     landing_checks_by_bit();
     sweep_double_holds();
     sweep_end_orders();
+    command_over_landing();
   endtask
 
   // a random mix of everything

@@ -717,6 +717,9 @@ module lmu_top
     write_load[wr_slice] = wr_valid & wr_ready;
   end
 
+  // checks answered without a lane entry, one a cycle
+  logic [LANES-1:0] write_promised;
+
   // per slice: response merge, ordered commands, write buffer
   for (genvar n = 0; n < LANES; n++) begin : gen_slice
     logic [3:0]         passes_queued;
@@ -768,6 +771,7 @@ module lmu_top
       .write_room(write_room[n]),
       .write_taken(write_taken),
       .write_taken_entry(write_taken_entry),
+      .write_promised(write_promised[n]),
       .passes_queued(passes_queued),
       .pass_accepted(pass_accepted),
       .cmd_valid(slice_cmd_valid[n]),
@@ -814,10 +818,13 @@ module lmu_top
       chk_valid_q <= 1'b0;
       chk_wait <= 1'b0;
       chk_rsp_valid <= 1'b0;
+      write_promised <= '0;
     end else begin
       chk_valid_q <= chk_valid;
       chk_wait <= chk_valid_q;
       chk_rsp_valid <= chk_wait;
+      write_promised <= '0;
+      write_promised[chk_wait_slice] <= chk_wait & !wchk_busy[chk_wait_slice];
     end
   end
 

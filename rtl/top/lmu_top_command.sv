@@ -28,6 +28,7 @@ module lmu_top_command
   output logic                write_room,
   output logic                write_taken,
   output logic [ENTRY_W-1:0]  write_taken_entry,
+  input  logic                write_promised,
 
   // pass accounting from the response merge
   input  logic [3:0]          passes_queued,
@@ -180,7 +181,27 @@ module lmu_top_command
     end
   end
 
-  assign lane_ready = room_q & !reset;
+  // A landed line whose check found no lane entry comes some cycles later,
+  // and a lane entry taken meanwhile would not be seen by that check. Lane
+  // commands wait until every checked write has entered, so the write goes
+  // to the slice ahead of such an entry's read.
+  logic [5:0] promised;
+  logic [5:0] promised_next;
+  logic       lane_open_q;
+
+  assign promised_next = promised + 6'(write_promised) - 6'(write_valid);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      promised <= '0;
+      lane_open_q <= 1'b1;
+    end else begin
+      promised <= promised_next;
+      lane_open_q <= promised_next == 6'd0;
+    end
+  end
+
+  assign lane_ready = room_q & lane_open_q & !reset;
   assign write_room = room_q;
 
 endmodule
