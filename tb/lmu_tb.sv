@@ -2555,6 +2555,7 @@ module lmu_tb;
     sweep_end_orders();
     ends_order_sweep();
     ends_order_behind_completions();
+    command_over_landing();
   endtask
 
   // a random mix of everything
