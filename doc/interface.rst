@@ -368,13 +368,14 @@ order they arrive at it. Three rules protect the data.
    that read to the slice only after the slice has accepted every pass
    response that was queued before the read entered, or in the same cycle. So a write that was
    passed before the line became matchable is in the slice before the read.
-2. Invalidate before returning write. A landed line is not entered into the
-   queue while lane N has a live entry for the same address (a timed-out
-   entry waiting for its late answer does not count: it sends no
-   invalidation). So when a line
-   moves away and comes straight back, its old home's invalidation always
-   reaches the slice before the write of the returning line. Writes of other
-   lines overtake it.
+2. Invalidate before returning write. A landed line is checked against
+   lane N's live entries, and while one holds the same address its write is
+   not entered into the queue. So when a line moves away and comes straight
+   back, its old home's invalidation always reaches the slice before the
+   write of the returning line. Once a landed line has passed its check,
+   lane N enters no command into the queue until that write has entered, so
+   an entry that lane N takes for the line after the check reads the landed
+   copy. Writes of other lines overtake it.
 3. Retire after invalidate. A lane entry retires in the cycle the slice
    accepts its invalidation, and only then sends its releases with ``moved``.
 
