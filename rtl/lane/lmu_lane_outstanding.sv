@@ -1,5 +1,5 @@
 // Completions that have left the tracker and that the directory has not yet
-// taken, oldest first. The line of such a completion still counts as
+// taken, in a ring, oldest at the read pointer. The line of such a completion still counts as
 // migrating, so the command at the queue head is compared against every one.
 // The directory port reports each completion of this lane that it hands over.
 module lmu_lane_outstanding
@@ -23,44 +23,51 @@ module lmu_lane_outstanding
 );
 
   localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int INDEX_W = $clog2(DEPTH);
 
   logic [COUNT_W-1:0] count_q;
+  logic [INDEX_W-1:0] write_q;
+  logic [INDEX_W-1:0] read_q;
+  logic [DEPTH-1:0]   valid_q;
   logic [DEPTH-1:0]   line_q;
   logic [ADDR_W-1:0]  address_q [DEPTH];
   logic               push_line;
-  logic [COUNT_W-1:0] push_slot;
 
   // refused commands have no line of their own in flight
   assign push_line = (push_status != ST_BUSY) && (push_status != ST_BAD_COMMAND);
-  assign push_slot = count_q - COUNT_W'(taken);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       count_q <= '0;
+      write_q <= '0;
+      read_q <= '0;
+      valid_q <= '0;
     end else begin
       count_q <= count_q + COUNT_W'(push) - COUNT_W'(taken);
+      if (push) begin
+        write_q <= write_q + INDEX_W'(1);
+      end
+      if (taken) begin
+        read_q <= read_q + INDEX_W'(1);
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push && (write_q == INDEX_W'(i))) begin
+          valid_q[i] <= 1'b1;
+        end else if (taken && (read_q == INDEX_W'(i))) begin
+          valid_q[i] <= 1'b0;
+        end
+      end
     end
   end
 
-  // slot 0 is the oldest; a take shifts every slot down
+  // The free slot at the write pointer takes the offered completion in every
+  // cycle with room, so the BUSY compare behind push stays off the 40-bit load
+  // enables; push only sets the slot's valid bit.
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-    logic shift_in;
-    logic load;
-
-    if (i < DEPTH - 1) begin : g_shift
-      assign shift_in = taken && (count_q > COUNT_W'(i + 1));
-    end else begin : g_tail
-      assign shift_in = 1'b0;
-    end
-    assign load = push && (push_slot == COUNT_W'(i));
-
     always_ff @(posedge core_clk) begin
-      if (load) begin
+      if (room && (write_q == INDEX_W'(i))) begin
         line_q[i] <= push_line;
         address_q[i] <= push_address;
-      end else if (shift_in) begin
-        line_q[i] <= line_q[(i + 1) % DEPTH];
-        address_q[i] <= address_q[(i + 1) % DEPTH];
       end
     end
   end
@@ -68,12 +75,12 @@ module lmu_lane_outstanding
   always_comb begin
     head_hit = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      head_hit = head_hit | ((COUNT_W'(i) < count_q) && line_q[i] && (address_q[i] == head_address));
+      head_hit = head_hit | (valid_q[i] && line_q[i] && (address_q[i] == head_address));
     end
   end
 
   assign room = (count_q < COUNT_W'(DEPTH));
-  assign oldest_line = line_q[0];
-  assign oldest_address = address_q[0];
+  assign oldest_line = line_q[read_q];
+  assign oldest_address = address_q[read_q];
 
 endmodule
