@@ -29,8 +29,9 @@ name. A run marked *not yet run* has no result so far.
      - blocking
      - The adapter's credit state is reset with the core domain. Installs and
        acks carry lane, entry and a 2-bit epoch that changes at every core
-       reset, so a stale ack matches nothing. An unanswered entry times out
-       and keeps its old home, a duplicate install is acked again and not
+       reset, and no tag is sent again while an answer to it may still come,
+       so a stale ack matches nothing. An unanswered entry times out and
+       keeps its old home, a duplicate install is acked again and not
        written twice, and recovering lines caught in flight is the
        directory's job (:doc:`integration`).
      - ``core_reset``, and ``model/migration.m`` with a core reset of one
@@ -180,10 +181,13 @@ name. A run marked *not yet run* has no result so far.
        ring reset that returned the epoch to its default would let an epoch
        repeat while old acks are in flight.
      - serious
-     - A timed-out entry is quarantined until its late answer or a core
-       reset. The epoch lives in the core domain without a reset and advances
-       at every core reset.
-     - ``nack_timeout``, ``ring_reset``, ``core_reset``
+     - The tag of every install that times out, or is in flight at a core
+       reset, is recorded until its answer arrives or power-up, and a
+       recorded tag is not sent again, so the entry is reused at once under
+       its other generation. The epoch lives in the core domain without a
+       reset and advances at every core reset.
+     - ``nack_timeout``, ``ring_reset``, ``core_reset``, and
+       ``model/migration.m`` with one epoch
    * - DR-15
      - A core reset leaves slice transfers half done: read beats not yet
        delivered, write commands without their beats, and holds without a

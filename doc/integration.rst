@@ -98,7 +98,7 @@ slice's wires run straight down.
 Inside the top the partitions' pins follow the same names without the slice
 index (:doc:`partitions`). A lane has ``slc_*`` on its south edge and
 ``dcmd_``, ``done_``, ``tx_``, ``ack_``, ``wchk_``, ``cfg_`` and ``stat_`` on
-its north edge, 1,060 signal pins in all. The inbound partition has ``rx_``
+its north edge, 1,063 signal pins in all. The inbound partition has ``rx_``
 on its east edge and ``wr_``, ``wdone_``, ``req_``, ``dec_hold``, ``rel_``,
 ``ack_tx_`` and ``chk_`` on its south edge, 1,286 signal pins in all. The
 partitions' clock, reset, test and scan pins face the strip.
@@ -283,7 +283,7 @@ ports                      clock        outside the LMU                        l
 ``core_rst_n``             core_clk     0 (asynchronous, no hold check)        one period to its
                                                                                synchronizer
 ``ring_rst_n``             ring_clk     4 ns, at most one period to its        (synchronized)
-                                        synchronizer, no hold check
+                                        two synchronizers, no hold check
 =========================  ===========  =====================================  ===================
 
 The slice requests are the one input group that is not registered at the
@@ -353,7 +353,20 @@ pin             what the chip provides
                 needs to see it.
 ``ring_rst_n``  Active low, asynchronous. It must stay low across at least
                 two rising edges of ``ring_clk``.
+power-up        Both pins low together for at least 10 cycles of
+                ``core_clk``.
 ==============  ===========================================================
+
+The power-up reset is the one reset that clears the lanes' records of
+installs whose answer may still come (:ref:`interface-records`). The records
+have no other reset, so the chip must give it at every power-up. The top
+samples ``ring_rst_n`` a second time in the core domain and takes the
+power-up reset when both core-domain synchronizers show reset in the same
+cycle. That needs the two pins low together across three rising edges
+of ``core_clk`` at the synchronizers, so that the middle edge meets neither
+pin's transition. The top's constraints let ``ring_rst_n`` reach its
+synchronizer up to 6 ns later than ``core_rst_n`` reaches its own, so at the
+pins we ask for three core cycles plus 6 ns, rounded up to 10 cycles.
 
 Each domain can be reset alone, at any time, and the interface specification
 gives what each reset does at the ports and in the first cycle after it

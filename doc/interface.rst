@@ -68,6 +68,11 @@ pin that is low at one rising edge only holds the core in reset from the
 second edge after it falls to the fifth, so the first cycle after the reset
 is the fourth after it took effect. The clock must run during reset. "In reset"
 below means the synchronized reset with this minimum length.
+
+A power-up reset is a core reset with ``ring_rst_n`` low at the same time,
+for as long as the integration notes require. It is the only reset that
+clears the lanes' records of unanswered installs (:ref:`interface-records`).
+A core reset alone or a ring reset alone leaves them.
 ``test_mode`` and ``scan_en`` are static in function and are not further
 described here.
 
@@ -88,8 +93,10 @@ While the core domain is in reset:
   ``d2d_tx_credit`` during reset are ignored (the adapter's credit state is
   reset with the core domain, see :doc:`integration`);
 * the epoch advances by one (modulo 4) in the first cycle of reset. The
-  epoch is carried in every install and every ack, so an ack or nack for an
-  install sent before the reset matches no entry afterwards.
+  epoch is carried in every install and every ack, and the tag of every
+  install being sent or waiting for its answer is recorded
+  (:ref:`interface-records`), so an ack or nack for an install sent before
+  the reset matches no entry afterwards, however many resets later it comes.
 
 The slice interfaces of the LMU are reset together with the LMU: a slice
 drops read beats it has not delivered, write commands whose beats it has
@@ -109,9 +116,9 @@ adapter returns credits on ``d2d_tx_credit``.
 
 The ring domain keeps running. Its registers keep their values, it counts
 the core resets taken while anything was in flight (``CORE_RESETS_BUSY``:
-a command, migration, landing, queued ack or nack, or a timed-out entry
-waiting for its late answer), and it answers a read of a core-domain register
-with status ``CORE_RESET`` while the core is in reset. A reset counts when
+a command, migration, landing, queued ack or nack, or an install of the
+current epoch that timed out and has had no answer yet), and it answers a
+read of a core-domain register with status ``CORE_RESET`` while the core is in reset. A reset counts when
 anything is in flight in its first cycle, a command accepted at
 ``dir_cmd`` or an install beat taken at ``d2d_rx`` in the cycle before
 included. Every such reset is counted once, however close it comes to the one before, and a read gives
@@ -195,7 +202,8 @@ does not enter the tracker. This holds whatever the earlier command's status,
 including the cycle in which that completion is taken. A bad command
 completes with ``BAD_COMMAND`` even where this rule would give ``BUSY``.
 Refused commands complete from the head of the lane's queue in their turn,
-and only while the lane has a free tracker entry.
+and only while the lane has a free tracker entry that it may take
+(:ref:`interface-records`).
 
 .. _interface-window:
 
@@ -369,9 +377,9 @@ order they arrive at it. Three rules protect the data.
    response that was queued before the read entered, or in the same cycle. So a write that was
    passed before the line became matchable is in the slice before the read.
 2. Invalidate before returning write. A landed line is not entered into the
-   queue while lane N has a live entry for the same address (a timed-out
-   entry waiting for its late answer does not count: it sends no
-   invalidation). So when a line
+   queue while lane N has a live entry for the same address (an entry that
+   has timed out does not count, since it sends no invalidation). So when a
+   line
    moves away and comes straight back, its old home's invalidation always
    reaches the slice before the write of the returning line. Writes of other
    lines overtake it.
@@ -419,7 +427,8 @@ bits     field
 47:8     line address
 49:48    new slice
 51:50    source lane
-56:52    entry
+56       generation
+55:52    tracker entry
 58:57    epoch
 59       poison
 63:60    zero
@@ -435,13 +444,14 @@ bits     field
          filled from slot 0)
 51       poison (beat 1 only)
 53:52    source lane
-58:54    entry
+58       generation
+57:54    tracker entry
 60:59    epoch (beat 1 only; zero in an ack flit)
 63:61    zero
 =======  ==============================================================
 
-In an ack flit the lane and entry fields, and in either flit the ack slots
-from the number of acks on, carry no meaning.
+In an ack flit the lane, generation and tracker entry fields, and in either
+flit the ack slots from the number of acks on, carry no meaning.
 
 An ack slot is ``{status, epoch, entry, lane}``:
 
@@ -450,11 +460,15 @@ bits     field
 =======  ==============================================================
 9        status, 0 for ack and 1 for nack
 8:7      epoch
-6:2      entry
+6        generation
+5:2      tracker entry
 1:0      lane
 =======  ==============================================================
 
-An ack names the install it answers by the sender's lane, entry and epoch.
+An ack names the install it answers by the sender's lane, entry field and
+epoch, the install's tag. The entry field is the generation and the tracker
+entry together (:ref:`interface-records`), and the receiver copies and
+compares it as one 5-bit value.
 
 .. _interface-sending:
 
@@ -514,29 +528,31 @@ and acks the install.
 Migration in a lane
 -------------------
 
-A lane takes the next command from its queue when it has a free entry. The
-entry matches requests from the next cycle on. Four cycles later the lane
-enters the read into the slice's queue. It checks both beats, corrects
-single-bit errors, and writes the line with fresh check bits to the migration
-buffer. An uncorrectable word abandons the migration with ``READ_ERROR``.
+A lane takes the next command from its queue when it has a free entry that
+it may take (:ref:`interface-records`). The entry matches requests from the
+next cycle on. Four cycles later the lane enters the read into the slice's
+queue. It checks both beats, corrects single-bit errors, and writes the line
+with fresh check bits to the migration buffer. An uncorrectable word
+abandons the migration with ``READ_ERROR``.
 
 Once both beats are in the buffer the install is sent. Each buffer read is
 checked again: a single-bit error is corrected, an uncorrectable word is sent
 with the poison bit, and when that install is answered the migration is
 abandoned with ``BUFFER_ERROR`` instead of being replayed.
 
-An ack with the entry's lane, entry and epoch enters the invalidation of the
-old home into the slice's queue; the entry retires when the slice accepts
-it, releases its holds with ``moved``, and completes with ``MOVED``. A nack
+An ack with the install's lane, entry field and epoch enters the
+invalidation of the old home into the slice's queue; the entry retires when
+the slice accepts it, releases its holds with ``moved``, and completes with
+``MOVED``. A nack
 replays the install from the buffer, up to ``NACK_LIMIT`` times; the next
 nack abandons the migration with ``NACK_LIMIT``. Each send takes the
 ``NACK_LIMIT`` in force when it leaves: a nack of a send at which the nacks
 already taken had reached that limit abandons the migration, and any other
 nack replays. A limit lowered below the nacks taken makes the next send the
-last. An answer is taken only by
-an entry whose install is sent and not yet answered, or that has timed out.
-Every other answer, such as a second ack for an entry that waits for its
-invalidation, is stale (``STALE_ACKS``) and otherwise ignored.
+last. An answer is taken only by an entry whose install with that entry
+field is sent and not yet answered, or as the late answer to an install
+that timed out in the current epoch. Every other answer, such as a second
+ack for an entry that waits for its invalidation, is stale (``STALE_ACKS``) and otherwise ignored.
 
 The lane times the answer in ticks of 16 cycles from its own send (an
 ``ACK_TIMEOUT`` of 0 counts as 256). An answer that arrives at ``d2d_rx`` at
@@ -545,14 +561,39 @@ and one that arrives more than ``ACK_TIMEOUT`` x 16 + 11 cycles after it
 finds the migration timed out. In between, the phase of the tick decides,
 and either outcome is allowed. A migration that times out completes with
 ``TIMEOUT``, releases its holds with ``stay`` and keeps its old home. The
-entry stops matching but is not reused until its late ack or nack arrives
-or the core is reset, so a late answer can never match another line. An ack
-that arrives then means the line is at both homes, which the directory
-resolves. A late ack counts in ``LATE_ACKS``, and a late nack in neither
-counter.
+entry ends as it does for any other status and can take a new command at
+once. An ack that arrives later means the line is at both homes, which the
+directory resolves. A late ack counts in ``LATE_ACKS`` and a late nack in
+neither counter, but a late answer that comes after a core reset counts in
+``STALE_ACKS``.
 
 Abandoning a migration releases the entry's holds with ``stay`` and
 completes with its status; the line stays valid at its old home.
+
+.. _interface-records:
+
+Installs whose answer may still come
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The entry field of an install is its tracker entry (bits 3:0) with a
+generation bit above it, so each entry has two tags in each epoch. A lane
+records the tag of every install that times out and, in the first cycle of
+a core reset, of every install being sent or waiting for its answer. A
+recorded tag is not sent again until an ack or nack with that tag arrives,
+which clears the record, so a late or old answer never matches another
+line. A free entry is taken under generation 0 unless that tag is recorded
+in the current epoch, and then under generation 1. The records survive core
+resets and ring resets alone and are cleared only by a power-up reset.
+
+A tag whose answer never comes, such as one lost in a core reset of either
+die, stays recorded until power-up. An entry both of whose tags are
+recorded in the current epoch is not taken. A lane with all 32 tags of the
+current epoch recorded takes no command until the next core reset moves the
+epoch on. Its commands wait in its queue, and once that is full, the next
+command for it stops ``dir_cmd`` for every lane. With 128 such lost answers
+spread over the four epochs the lane takes no command until power-up. A
+power-up reset clears the records, so an answer to an install sent before
+it could match a new install again after four more core resets.
 
 .. _interface-ring:
 

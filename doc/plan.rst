@@ -265,7 +265,9 @@ The epoch that tags installs and acks is a 2-bit register in the core domain
 with no reset. It advances in the first cycle of every core reset and feeds
 the lanes' ``cfg_epoch`` pins and the ``STATUS`` register. A ring reset does
 not touch it, so a ring reset can never bring back an epoch that is still in
-flight. Its value at power-up does not matter.
+flight. Four core resets do bring it back, and then the lanes' answer
+records (Units, Out-lane partition) keep an old answer off the new
+installs. Its value at power-up does not matter.
 
 The register counts in Gray code (00, 01, 11, 10), and the lanes get its
 binary value through one XOR. The ring node synchronizes the Gray bits, one
@@ -291,6 +293,15 @@ flip it back, and the ring sees neither. For example, in the bench's
 ``epoch_reads`` run, which ends with five one-cycle resets seven cycles
 apart, a toggle counted 10 of the 12 busy resets (sign-off's bench at commit
 2d7c0b2).
+
+The answer records must outlive a core reset alone, so they take the
+power-up reset, in which ``core_rst_n`` and ``ring_rst_n`` are low together.
+The top synchronizes ``ring_rst_n`` a second time, in the core domain
+(``u_ring_reset_core_sync``), and drives ``power_rst_n`` low from one flop
+while both synchronized resets are low. Like ``rst_n`` it reaches the lane's
+logic two flops after the synchronizers, so the clear covers the first cycle
+of a power-up reset, in which a core reset alone would record the installs
+in flight. Nothing else takes ``power_rst_n``.
 
 A core reset alone also resets the adapter's credit state toward the LMU and
 the slices' LMU interfaces. Both are requirements on the chip, and the
@@ -363,8 +374,16 @@ Out-lane partition
   on a nack up to ``NACK_LIMIT`` times, puts the invalidation of the old home
   into the slice's queue only after the ack, retires the entry when the slice
   accepts it, and reports on ``done``. An entry whose ack does not come in
-  time completes with ``TIMEOUT`` and is quarantined until its late answer or
-  a core reset.
+  time completes with ``TIMEOUT`` and ends like any other.
+* Answer records. Each entry sends under one of two generations, carried in
+  bit 4 of the header's entry field, so the lane has 32 tags per epoch. The
+  ack stage keeps one bit per tag and epoch (4 x 32), set for every install
+  that times out and, in the first cycle of a core reset, for every install
+  being sent or waiting for its answer. A recorded tag is not sent again
+  until its answer clears it, so a timed-out entry is reused at once under
+  its other generation, and an entry with both tags recorded in the current
+  epoch is skipped. The interface specification gives the limit that lost
+  answers put on a lane (:ref:`interface-records`).
 
 Inbound partition
 ~~~~~~~~~~~~~~~~~
