@@ -11,7 +11,7 @@ or wrong, the model takes a decision, which is listed at the end of this
 document.
 
 Each run generates the checker with rumur, compiles it with
-``cc -O2 -mcx16`` and runs it with at most two threads and a limit of five
+``cc -O2 -mcx16`` and runs it with at most three threads and a limit of ten
 minutes. Idle fields are undefined so that they do not multiply the states.
 Variants of a model differ only in the constants at its top, which the script
 overrides. A run either passes, or it must fail with the error that the script
@@ -35,7 +35,9 @@ beat 1, the ack flit's wait) may expire at any time.
 item                           model                       design
 =============================  ==========================  ===========================
 dies                           2                           8
-lane entries per die           1                           4 lanes of 32
+lane entries per die           1                           4 lanes of 16
+tags per entry and epoch       2                           2
+epochs                         4 (1 in two runs)           4
 landing entries per die        1                           32
 adapter credits per direction  2 (3 in one run)            adapter grant, 4 receive
 answers queued per die         2                           4 acks per die, nack queue
@@ -48,8 +50,13 @@ core resets, faults            1 each                      unbounded
 
 A lane entry goes through reading, captured, sending (beat 0 out), sent,
 acked (invalidation queued) and back to free when the slice accepts the
-invalidation. An ack timeout moves a sent entry to quarantine, where it
-neither matches nor is reused until its late answer arrives. The receiver
+invalidation. Each install carries its epoch and the entry's generation.
+An ack timeout frees a sent entry and records its tag, and a core reset
+records the tag of an entry that is sending or sent under the epoch it
+carried. A recorded tag is not sent again until an answer with that tag
+clears it, so the entry is taken under its other generation, or not at all
+while both tags of the epoch are recorded. An answer to a tag recorded at a
+reset, or from another epoch, is stale. The receiver
 opens a landing entry at beat 0, lands the line at a good beat 1, enters the
 write into the slice queue once the lane has no live entry for the line,
 commits when the slice accepts the write, and then queues its ack. Requests at
@@ -82,8 +89,11 @@ The model checks:
 * Order. The write of a returning line never reaches the slice while the
   lane still has an entry for the line past its read.
 * Deadlock. This is rumur's check, in which every state but quiescence must
-  have a successor. A quarantined entry whose answer was lost may stay at
-  quiescence, but only when a reset was counted.
+  have a successor. A tag whose answer was lost may stay recorded at
+  quiescence, and a command may wait for an entry whose two tags are both
+  recorded, but only when a reset was counted.
+* Records. No install leaves under a recorded tag, and no answer reaches an
+  entry that waits for none, so an old answer never matches a later line.
 * Coverage. Each passing run must reach every case listed under "cases the
   run must reach" in the model, such as a line that comes back before its old home
   was invalidated.
@@ -133,29 +143,40 @@ From every state the lane must be able to drain.
 Results
 -------
 
-``model/run.sh`` gave these results:
+``model/run.sh`` gave these results, on a machine shared with other jobs:
 
 ================================  ========  ==========  =======  ==========================================
 run                               result    states      seconds  note
 ================================  ========  ==========  =======  ==========================================
-migration-b0                      pass      9,887,437   102      two homes at quiescence in 3,720 states,
-                                                                 entry lost to a reset in 1,484 states
-migration-b0-three-commands       pass      9,923,614   92       no faults, one request
-migration-b0-three-credits        pass      4,345,590   43       one request
-migration-a0-credits              expected  3,768       0        deadlock, trace of 18 steps
+migration-b0                      pass      11,121,181  194      two homes at quiescence in 4,524 states,
+                                                                 answer lost to a reset in 2,684 states
+migration-b0-three-commands       pass      25,844,892  286      no faults, one request, three threads
+migration-b0-three-credits        pass      4,863,576   77       one request
+migration-a0-credits              expected  4,086       0        deadlock, trace of 18 steps
 migration-a0-sent-write           expected  799         0        write lost, trace of 15 steps
 migration-beat1-timeout-nack      expected  3,539       0        unexpected answer, trace of 8 steps
-migration-narrow-busy-count       expected  11,780      0        uncounted lost entry, trace of 10 steps
-tracker-b0                        pass      117,401     44
-tracker-read-after-two-cycles     pass      37,363      7        one entry
-tracker-a0                        expected  52,802      5        write after read, trace of 10 cycles
+migration-narrow-busy-count       expected  11,781      0        uncounted lost answer, trace of 10 steps
+migration-epoch-comes-back        pass      8,294,128   130      one epoch, two homes at quiescence in
+                                                                 3,660 states
+migration-epoch-no-records        expected  16,839      0        one epoch and no records kept over a
+                                                                 reset: unexpected answer, trace of 11
+                                                                 steps
+tracker-b0                        pass      117,401     61
+tracker-read-after-two-cycles     pass      37,363      12       one entry
+tracker-a0                        expected  52,802      8        write after read, trace of 10 cycles
 tracker-read-after-one-cycle      expected  6,907       0        write after read, trace of 5 cycles
-tracker-read-ignores-passes       expected  20,977      2        write after read, trace of 8 cycles
+tracker-read-ignores-passes       expected  20,977      3        write after read, trace of 8 cycles
 tracker-release-in-retire-cycle   expected  19,027      2        orphan hold, trace of 8 cycles
 ================================  ========  ==========  =======  ==========================================
 
-The generated C takes about a minute to compile for each migration run, so
-the whole script takes about nine minutes with two compiles at a time.
+The generated C takes two to three minutes to compile for each migration
+run, so the whole script takes about 25 minutes with two compiles at a time.
+
+With one epoch a core reset brings back the epoch that the installs in
+flight carried, as the fourth core reset does in the design. The run passes
+with the records. Without records kept over the reset, the nack of an
+install sent before the reset reaches the lane after it as an answer of the
+current epoch, with no entry waiting for it.
 
 Stepping A0 fails both models, as expected. With the A0 credit rule the two
 dies deadlock. Each die sends beat 0 and beat 1 of an install to the other
@@ -164,10 +185,10 @@ and ends up with an answer for the other die. In the trace it is the nack
 for a beat 1 that arrived after the receiver's beat-1 limit had expired, and
 an ack after a commit gives the same state.
 While that answer waits, the receiver keeps the credits of the flits it took,
-so neither die has a credit left for its ack flit. Both lanes time out and
-wait in quarantine for answers that can never leave, and the adapter stays
-full until a core reset. The B0 rule keeps the last credit for the ack flit,
-and all three B0 runs are free of deadlock. With the A0 hold rule a write
+so neither die has a credit left for its ack flit. Both lanes time out
+with their answers stuck, and the adapter stays full until a core reset.
+The B0 rule keeps the last credit for the ack flit, and all four B0 runs
+are free of deadlock. With the A0 hold rule a write
 that meets a sent install is passed and applied at the old home, and the
 invalidation after the ack destroys it. That is the erratum, and in B0 the
 write is held and released as moved.
@@ -206,12 +227,13 @@ specification with the decisions below, unless the test says otherwise.
 ``reset_drops_queued_answer`` (migration-narrow-busy-count)
   A lane's ack timeout expires. Its beat 1 then arrives corrupted, and the
   receiver queues a nack but takes a core reset before sending it. The
-  entry waits in quarantine for an answer that was lost, and no counter shows
-  it, because no migration or landing was in flight at the receiver. A queued
-  ack lost the same way leaves two homes that nobody counts. The model
-  assumes that ``CORE_RESETS_BUSY`` also counts a reset taken while an ack or
-  nack is queued or an entry is in quarantine. The test resets the receiving
-  core with one answer queued and expects the counter to step.
+  install's tag stays recorded for an answer that was lost, and no counter
+  shows it, because no migration or landing was in flight at the receiver.
+  A queued ack lost the same way leaves two homes that nobody counts. The
+  model assumes that ``CORE_RESETS_BUSY`` also counts a reset taken while an
+  ack or nack is queued or a timed-out install waits for its answer. The
+  test resets the receiving core with one answer queued and expects the
+  counter to step.
 
 ``pass_in_merge_flop_at_read`` (tracker-read-after-one-cycle)
   A write is accepted in cycle 0 and decided in cycle 1, before the new
@@ -248,14 +270,24 @@ specification with the decisions below, unless the test says otherwise.
 ``late_ack_two_homes`` (flagged case of migration-b0)
   An ack arrives after the lane's timeout. The line is valid at both dies,
   ``dir_done`` reported ``TIMEOUT`` and ``LATE_ACKS`` counts one. The model
-  reached two homes at quiescence in 3,720 states, each of them counted by
+  reached two homes at quiescence in 4,524 states, each of them counted by
   ``LATE_ACKS`` or ``CORE_RESETS_BUSY``.
 
 ``remote_reset_loses_entry`` (flagged case of migration-b0)
   Die B takes a core reset after it received both beats of die A's install.
-  No answer will ever come, so die A's entry stays in quarantine until die
-  A's own core reset, and the lane has one entry fewer until then. The
-  test checks ``CORE_RESETS_BUSY`` on die B and the timeout on die A.
+  No answer will ever come, so die A's tag stays recorded until power-up,
+  and the entry is taken again under its other generation. The test checks
+  ``CORE_RESETS_BUSY`` on die B and the timeout on die A.
+
+``answer_after_epoch_wrap`` (migration-epoch-no-records)
+  A lane sends a line whose answer the remote holds back, and four core
+  resets bring the epoch back to the one that install carried. New lines
+  follow until one takes the same tracker entry. Without the records the
+  held ack is taken as the new line's, and its old home is invalidated before
+  its new home has the line. With them the new line goes out under the other
+  generation, the held ack is stale, and the new line waits for its own ack.
+  The model's run with one epoch lets a single core reset bring the epoch
+  back.
 
 ``stay_release_after_remigration`` (coverage point of tracker-b0)
   A migration is abandoned and its stay release waits at the port while a
@@ -271,11 +303,12 @@ specification, which the models do not change.
 
 1. The beat-1 limit of 256 cycles discards the open install without a nack.
    The specification nacks it, which gives the cases above.
-2. ``CORE_RESETS_BUSY`` counts a reset taken while any entry (quarantined
-   ones too), landing entry, open install or queued ack or nack exists.
-3. A quarantined entry whose answer was lost in the other die's reset is
-   kept until this die's core reset, as the specification says. The models
-   accept this, but the lane loses that entry until then.
+2. ``CORE_RESETS_BUSY`` counts a reset taken while any entry, timed-out
+   install still waiting for its answer, landing entry, open install or
+   queued ack or nack exists.
+3. A tag whose answer was lost in the other die's reset stays recorded until
+   power-up, as the specification says. The lane loses an entry for an epoch
+   only when both its tags are lost in that epoch.
 4. The outcome of a release describes the line when the release is queued.
    After ``stay`` the slice offers the request again on ``sliceN_req``
    instead of applying it, because a later migration may have taken the line
@@ -287,8 +320,9 @@ specification, which the models do not change.
    does not repeat.
 6. A landing entry that commits while the ack queue is full releases its
    holds at commit and keeps its slot until its ack is queued.
-7. A quarantined entry holds back neither a returning line's write nor a new
-   command for the line, and a command waits for a free entry.
+7. A timed-out entry has ended, so it holds back neither a returning line's
+   write nor a new command for the line, and a command waits for a free
+   entry that is not skipped.
 8. A write meets a sent install, for the A0 erratum, from the time beat 0
    leaves until the ack arrives.
 
@@ -304,12 +338,14 @@ die, a third die and its acks (so the mixed-destination ack flits are not
 checked), the pair merges and round-robin arbitration, the directory
 command queue beyond one command and the ``BUSY`` status, upgrades (which
 behave as writes here), the separate ack and nack queues (one answer queue
-stands for both), SEC-DED beyond one fault per run, the register ring and a
-ring reset. Two homes are flagged and counted but not resolved, since that is
+stands for both), SEC-DED beyond one fault per run, the register ring, a
+ring reset and the power-up reset, so a record is cleared only by its
+answer. Two homes are flagged and counted but not resolved, since that is
 the directory's job. Resets and faults are limited to one each. The runs with
 three commands or three credits have one request, and the one with three
-commands has no faults, because three commands with one request and a fault
-already took 272 seconds for 25.8 million states, too close to the limit.
+commands has no faults. Even so it reaches 25.8 million states, because a
+timed-out entry now goes on to its next line while the late answer is still
+on its way, so it runs on three threads.
 
 The tracker model leaves out the inbound partition, so holds by landing
 entries, the merge of two holders and the write check of a returning line

@@ -6,6 +6,7 @@ const
   B0_CREDIT_RULE : true;
   NACK_ON_BEAT1_TIMEOUT : false;
   WIDE_BUSY_RESET : true;
+  RESET_RECORDS : true;
 
   -- sizes
   LINES : 2;
@@ -14,6 +15,8 @@ const
   STALL_AT : 1;
   NACK_LIMIT : 1;
   COMMAND_DEPTH : 2;
+  -- 4 in the design, 1 for a core reset that brings the epoch straight back
+  EPOCHS : 4;
 
   -- what the environment may do
   COMMANDS : 2;
@@ -24,11 +27,13 @@ const
 type
   die_t : 0..1;
   line_t : 0..LINES-1;
-  epoch_t : 0..3;
+  epoch_t : 0..EPOCHS-1;
+  generation_t : 0..1;
   version_t : 0..REQUESTS;
 
   answer_t : record
     epoch : epoch_t;
+    generation : generation_t;
     nack : boolean;
   end;
 
@@ -44,6 +49,7 @@ type
     line : line_t;
     version : version_t;
     epoch : epoch_t;
+    generation : generation_t;
     poison : boolean;
     answers : answers_t;
   end;
@@ -53,12 +59,13 @@ type
     slot : array [0..CREDITS-1] of flit_t;
   end;
 
-  entry_state_t : enum { FREE, READING, CAPTURED, SENDING, SENT, ACKED, QUARANTINE };
+  entry_state_t : enum { FREE, READING, CAPTURED, SENDING, SENT, ACKED };
 
   entry_t : record
     state : entry_state_t;
     line : line_t;
     epoch : epoch_t;
+    generation : generation_t;
     version : version_t;
     nacks : 0..NACK_LIMIT;
     poison : boolean;
@@ -70,6 +77,7 @@ type
     state : landing_state_t;
     line : line_t;
     epoch : epoch_t;
+    generation : generation_t;
     version : version_t;
     poison : boolean;
   end;
@@ -79,6 +87,7 @@ type
   rx_t : record
     state : rx_state_t;
     epoch : epoch_t;
+    generation : generation_t;
   end;
 
   command_kind_t : enum { READ, INVALIDATE, WRITE };
@@ -119,6 +128,9 @@ type
 var
   epoch : array [die_t] of epoch_t;
   entry : array [die_t] of entry_t;
+  -- tags whose answer may still come: timed out in this epoch, and recorded per epoch
+  timed_out : array [die_t] of array [generation_t] of boolean;
+  recorded : array [die_t] of array [epoch_t] of array [generation_t] of boolean;
   landing : array [die_t] of landing_t;
   rx : array [die_t] of rx_t;
   answers : array [die_t] of answers_t;
@@ -162,7 +174,24 @@ end;
 
 function live(d : die_t) : boolean;
 begin
-  return entry[d].state != FREE & entry[d].state != QUARANTINE;
+  return entry[d].state != FREE;
+end;
+
+function waiting(d : die_t; g : generation_t) : boolean;
+begin
+  return timed_out[d][g] | recorded[d][epoch[d]][g];
+end;
+
+function usable(d : die_t) : boolean;
+begin
+  return !(waiting(d, 0) & waiting(d, 1));
+end;
+
+function unanswered(d : die_t) : boolean;
+begin
+  return exists g : generation_t do
+    timed_out[d][g] | exists e : epoch_t do recorded[d][e][g] end
+  end;
 end;
 
 function lane_holds(d : die_t; l : line_t; write : boolean) : boolean;
@@ -207,11 +236,11 @@ begin
     if request[d].state != R_IDLE then
       return false;
     end;
-    -- a quarantined entry whose answer was lost stays until this die's own reset
     if live(d) then
       return false;
     end;
-    if directory[d].queued & entry[d].state != QUARANTINE then
+    -- a command may wait for good when both tags of the epoch lost their answers
+    if directory[d].queued & usable(d) then
       return false;
     end;
   end;
@@ -236,10 +265,11 @@ begin
   channel[d].count := channel[d].count - 1;
 end;
 
-procedure push_answer(d : die_t; e : epoch_t; nack : boolean);
+procedure push_answer(d : die_t; e : epoch_t; g : generation_t; nack : boolean);
 begin
   assert answers[d].count < ANSWER_DEPTH "answer queue overflow";
   answers[d].slot[answers[d].count].epoch := e;
+  answers[d].slot[answers[d].count].generation := g;
   answers[d].slot[answers[d].count].nack := nack;
   answers[d].count := answers[d].count + 1;
 end;
@@ -303,33 +333,31 @@ begin
   undefine directory[d].line;
 end;
 
-procedure abandon(d : die_t; quarantine : boolean);
+procedure abandon(d : die_t; timeout : boolean);
 begin
   assert copy[d][entry[d].line].valid "abandoned line is not at its old home";
   release(d, entry[d].line, true, false);
   complete(d);
-  if quarantine then
+  if timeout then
     -- the install may still land, so the directory may have to choose a home
     two_homes_possible[entry[d].line] := true;
-    entry[d].state := QUARANTINE;
-    undefine entry[d].line;
-    undefine entry[d].version;
-    undefine entry[d].nacks;
-    undefine entry[d].poison;
-  else
-    undefine entry[d];
-    entry[d].state := FREE;
+    timed_out[d][entry[d].generation] := true;
   end;
+  undefine entry[d];
+  entry[d].state := FREE;
 end;
 
 procedure take_answer(d : die_t; a : answer_t);
+var was_recorded : boolean;
 begin
-  if a.epoch != epoch[d] then
+  -- every answer clears its tag's record
+  was_recorded := recorded[d][a.epoch][a.generation];
+  recorded[d][a.epoch][a.generation] := false;
+  if a.epoch != epoch[d] | was_recorded then
     cover "stale answer after a core reset" true;
     return;
   end;
-  switch entry[d].state
-  case SENT:
+  if entry[d].state = SENT & entry[d].generation = a.generation then
     if a.nack then
       if entry[d].poison then
         abandon(d, false);
@@ -348,13 +376,13 @@ begin
       entry[d].state := ACKED;
       push_command(d, INVALIDATE, entry[d].line);
     end;
-  case QUARANTINE:
+  elsif timed_out[d][a.generation] then
     if !a.nack then
       cover "late ack after a timeout" true;
       late_ack := true;
     end;
-    undefine entry[d];
-    entry[d].state := FREE;
+    cover "late answer while the entry has a new line" live(d);
+    timed_out[d][a.generation] := false;
   else
     error "answer reached an entry that waits for none";
   end;
@@ -384,7 +412,7 @@ begin
     discard_landing(d);
   end;
   if nack then
-    push_answer(d, rx[d].epoch, true);
+    push_answer(d, rx[d].epoch, rx[d].generation, true);
   end;
   undefine rx[d];
   rx[d].state := RX_IDLE;
@@ -399,14 +427,17 @@ begin
     landing[d].state := OPEN;
     landing[d].line := f.line;
     landing[d].epoch := f.epoch;
+    landing[d].generation := f.generation;
     landing[d].version := f.version;
     landing[d].poison := f.poison;
     rx[d].state := RX_LANDING;
   else
-    assert landing[d].epoch != f.epoch "install repeats a live landing";
+    assert landing[d].epoch != f.epoch | landing[d].generation != f.generation
+      "install repeats a live landing";
     rx[d].state := RX_FULL;
   end;
   rx[d].epoch := f.epoch;
+  rx[d].generation := f.generation;
 end;
 
 procedure take_beat1(d : die_t; f : flit_t; corrupt : boolean);
@@ -414,13 +445,13 @@ begin
   take_answers(d, f.answers);
   if rx[d].state = RX_IDLE then
     cover "beat 1 without its beat 0 nacked" true;
-    push_answer(d, f.epoch, true);
-  elsif rx[d].epoch != f.epoch then
+    push_answer(d, f.epoch, f.generation, true);
+  elsif rx[d].epoch != f.epoch | rx[d].generation != f.generation then
     drop_open(d, true);
-    push_answer(d, f.epoch, true);
+    push_answer(d, f.epoch, f.generation, true);
   elsif rx[d].state = RX_FULL then
     cover "install nacked for a full landing buffer" true;
-    push_answer(d, f.epoch, true);
+    push_answer(d, f.epoch, f.generation, true);
     undefine rx[d];
     rx[d].state := RX_IDLE;
   elsif corrupt | f.poison | landing[d].poison then
@@ -434,18 +465,29 @@ end;
 
 procedure core_reset(d : die_t);
 begin
-  -- Queued answers and quarantined entries count as in flight, or a lost ack or a
+  -- Queued answers and timed-out installs count as in flight, or a lost ack or a
   -- late ack turned stale would leave two homes that no counter shows.
   if live(d) | landing[d].state != EMPTY | rx[d].state != RX_IDLE then
     busy_reset := true;
   end;
-  if WIDE_BUSY_RESET & (entry[d].state = QUARANTINE | answers[d].count > 0) then
+  if WIDE_BUSY_RESET & (timed_out[d][0] | timed_out[d][1] | answers[d].count > 0) then
     busy_reset := true;
   end;
   if entry[d].state = SENDING | entry[d].state = SENT | entry[d].state = ACKED then
     two_homes_possible[entry[d].line] := true;
   end;
-  epoch[d] := (epoch[d] + 1) % 4;
+
+  -- record every tag whose answer may still come, under the epoch it carried
+  for g : generation_t do
+    if RESET_RECORDS & timed_out[d][g] then
+      recorded[d][epoch[d]][g] := true;
+    end;
+    timed_out[d][g] := false;
+  end;
+  if RESET_RECORDS & (entry[d].state = SENDING | entry[d].state = SENT) then
+    recorded[d][entry[d].epoch][entry[d].generation] := true;
+  end;
+  epoch[d] := (epoch[d] + 1) % EPOCHS;
   undefine entry[d];
   entry[d].state := FREE;
   undefine landing[d];
@@ -484,6 +526,12 @@ begin
   for d : die_t do
     epoch[d] := 0;
     entry[d].state := FREE;
+    for g : generation_t do
+      timed_out[d][g] := false;
+      for e : epoch_t do
+        recorded[d][e][g] := false;
+      end;
+    end;
     landing[d].state := EMPTY;
     rx[d].state := RX_IDLE;
     answers[d].count := 0;
@@ -531,13 +579,15 @@ end;
 
 ruleset d : die_t do
   rule "lane takes the command"
-    directory[d].queued & entry[d].state = FREE
+    directory[d].queued & entry[d].state = FREE & usable(d)
   ==>
   begin
     directory[d].queued := false;
+    cover "entry taken under its other generation" waiting(d, 0);
     entry[d].state := READING;
     entry[d].line := directory[d].line;
     entry[d].epoch := epoch[d];
+    entry[d].generation := waiting(d, 0) ? 1 : 0;
     entry[d].nacks := 0;
     entry[d].poison := false;
     push_command(d, READ, entry[d].line);
@@ -559,7 +609,9 @@ ruleset d : die_t; bad : boolean do
     f.line := entry[d].line;
     f.version := entry[d].version;
     f.epoch := entry[d].epoch;
+    f.generation := entry[d].generation;
     f.poison := entry[d].poison;
+    assert !waiting(d, f.generation) "a tag whose answer may still come is sent again";
     push_flit(d, f);
     entry[d].state := SENDING;
   end;
@@ -574,6 +626,7 @@ ruleset d : die_t do
     undefine f;
     f.kind := BEAT1;
     f.epoch := entry[d].epoch;
+    f.generation := entry[d].generation;
     f.poison := entry[d].poison;
     f.answers := answers[d];
     push_flit(d, f);
@@ -661,7 +714,7 @@ ruleset d : die_t do
     landing[d].state = COMMITTED & answers[d].count < ANSWER_DEPTH
   ==>
   begin
-    push_answer(d, landing[d].epoch, false);
+    push_answer(d, landing[d].epoch, landing[d].generation, false);
     undefine landing[d];
     landing[d].state := EMPTY;
   end;
@@ -790,10 +843,10 @@ invariant "no write lost"
       end
     end;
 
-invariant "quarantined entry left only by a counted reset"
+invariant "unanswered tag left only by a counted reset"
   quiescent() ->
     forall d : die_t do
-      entry[d].state = QUARANTINE -> busy_reset
+      unanswered(d) -> busy_reset
     end;
 
 invariant "every hold has a holder"
@@ -835,6 +888,6 @@ cover "ack flit between the beats of an install"
 cover "two homes at quiescence"
   quiescent() & exists l : line_t do owners(l) = 2 end;
 
-cover "entry lost to a reset of the other die"
-  quiescent() & exists d : die_t do entry[d].state = QUARANTINE end;
+cover "answer lost to a reset of the other die"
+  quiescent() & exists d : die_t do unanswered(d) end;
 

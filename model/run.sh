@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${MODEL_BUILD:-$root/build/model}
-limit=300
+limit=600
 mkdir -p "$build"
 
 if ! command -v rumur > /dev/null; then
@@ -17,7 +17,7 @@ fi
 runs=(
   # migration protocol, stepping B0
   "migration-b0|migration|pass|2|"
-  "migration-b0-three-commands|migration|pass|2|COMMANDS=3 REQUESTS=1 FAULTS=0"
+  "migration-b0-three-commands|migration|pass|3|COMMANDS=3 REQUESTS=1 FAULTS=0"
   "migration-b0-three-credits|migration|pass|2|CREDITS=3 REQUESTS=1"
   # the two A0 errata, each alone and with no resets, faults or extra requests
   "migration-a0-credits|migration|deadlock|1|B0_CREDIT_RULE=false RESETS=0 FAULTS=0 REQUESTS=0"
@@ -25,6 +25,9 @@ runs=(
   # the specification as written, where the model needed a decision
   "migration-beat1-timeout-nack|migration|answer reached an entry that waits for none|1|NACK_ON_BEAT1_TIMEOUT=true"
   "migration-narrow-busy-count|migration|counted|1|WIDE_BUSY_RESET=false"
+  # one epoch, so that a core reset brings it back as four do in the design
+  "migration-epoch-comes-back|migration|pass|2|EPOCHS=1"
+  "migration-epoch-no-records|migration|answer reached an entry that waits for none|1|EPOCHS=1 RESET_RECORDS=false"
   # tracker pipeline
   "tracker-b0|tracker|pass|2|"
   "tracker-read-after-two-cycles|tracker|pass|2|READ_DELAY=2 ENTRIES=1"
@@ -98,7 +101,7 @@ for run in "${runs[@]}"; do
     elif [ "$expect" = pass ]; then
       if [ $rc -eq 0 ] && grep -q 'No error found' "$output"; then
         result=pass
-        note=$(sed -n 's/^[[:space:]]*cover "\(two homes at quiescence\|entry lost to a reset of the other die\)" hit \([0-9]*\) times/\1 in \2 states/p' "$output" \
+        note=$(sed -n 's/^[[:space:]]*cover "\(two homes at quiescence\|answer lost to a reset of the other die\)" hit \([0-9]*\) times/\1 in \2 states/p' "$output" \
                | paste -sd ';' | sed 's/;/, /g')
       else
         result=FAIL
