@@ -1058,6 +1058,7 @@ module lmu_tb;
     check_busy_count("one timed-out entry waiting");
     busy_count_windows();
     answer_after_epoch_wrap();
+    answered_records_cleared();
   endtask
 
   // STATUS read back to back across core resets. The epoch reaches the ring node through
@@ -1868,6 +1869,7 @@ module lmu_tb;
       lmu_ref_model::fail($sformatf("line %h with ACK_TIMEOUT 0 and a 60-cycle round trip did not move", addr));
     end
     ends_nack_limit_at_send();
+    ends_nack_limit_five();
     lost_answers_free_entries();
   endtask
 
@@ -1924,6 +1926,7 @@ module lmu_tb;
     reg_read(REG_CREDIT_LOW, value);
     $display("FIGURE credit_low_beats %0d", value);
     $display("FIGURE acks_between_beats %0d", remote.acks_between_beats);
+    ends_completions_in_ring();
   endtask
 
   // a racing write at every cycle offset around the slice read, requests in the last cycle of
@@ -2077,6 +2080,7 @@ module lmu_tb;
     stay_release_after_remigration();
     sweep_mixed_holds(1'b0);
     sweep_mixed_holds(1'b1);
+    ends_timeouts_together();
   endtask
 
   // Every request tag of every slice gets a hold and a release from a lane entry and from a
@@ -2556,6 +2560,7 @@ module lmu_tb;
     ends_order_sweep();
     ends_order_behind_completions();
     command_over_landing();
+    order_lane_releases_first();
   endtask
 
   // a random mix of everything

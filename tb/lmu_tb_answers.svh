@@ -107,3 +107,65 @@
     end
     wait_idle(300);
   endtask
+
+  // Every entry of lane 2 has an install out when the core resets, and the answers arrive one a
+  // flit in the next epoch, so the records of those tags are cleared. Three more resets bring the
+  // epoch back. Each entry then sends an install that times out, and a new line must still leave
+  // at once, under the tag that the answered record had kept.
+  task automatic answered_records_cleared();
+    lmu_ref_model::plan_t plan;
+    addr_t lines[$];
+    addr_t addr;
+    int index;
+    int first_epoch;
+    logic [ACK_TAG_W-1:0] slots[$];
+    configure(3, 8);
+    plan = lmu_ref_model::plan_of('0);
+    plan.drop = 1'b1;
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      lines.push_back(new_line(2));
+      lmu_ref_model::plans[lines[i]] = plan;
+      dir.migrate(2, lines[i], FAR_DIE, i % 4, 0);
+    end
+    foreach (lines[i]) begin
+      while (migration_of(lines[i]) < 0 || lmu_ref_model::migrations[migration_of(lines[i])].installs == 0) begin
+        @(posedge core_clk);
+      end
+    end
+    cycles(2);
+    first_epoch = lmu_ref_model::epoch;
+    core_reset(1);
+    cycles(8);
+    foreach (lines[i]) begin
+      index = migration_of(lines[i]);
+      slots.delete();
+      slots.push_back(ack_slot(1'b0, first_epoch, lmu_ref_model::migrations[index].entry, 2));
+      remote.send_acks(FAR_DIE, slots);
+    end
+    cycles(40);
+    for (int i = 0; i < 3; i++) begin
+      core_reset(1);
+      cycles(8);
+    end
+    if (lmu_ref_model::epoch != first_epoch) begin
+      lmu_ref_model::fail($sformatf("epoch %0d after four core resets, expected %0d", lmu_ref_model::epoch, first_epoch));
+    end
+
+    // timeouts in every entry, answered late
+    configure(3, 2);
+    plan.late = 200;
+    lines.delete();
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      lines.push_back(new_line(2));
+      lmu_ref_model::plans[lines[i]] = plan;
+      dir.migrate(2, lines[i], FAR_DIE, i % 4, 0);
+    end
+    foreach (lines[i]) begin
+      wait_done(lines[i], 300);
+    end
+    addr = new_line(2);
+    lmu_ref_model::plans[addr] = plan_trip(12);
+    dir.migrate(2, addr, FAR_DIE, 0, 0);
+    wait_done(addr, 100);
+    wait_idle(600);
+  endtask

@@ -172,3 +172,98 @@
     end
     ends_set_nack_limit(kept);
   endtask
+
+  // NACK_LIMIT 5, so that bit 2 of the limit counts. Entries 0 to 3 of every lane each take a
+  // line that is acked after five nacks or nacked until the limit, the two kinds alternating, and
+  // the round trips of 11 to 13 cycles put the nacks an odd and an even number of cycles after
+  // their sends.
+  task automatic ends_nack_limit_five();
+    addr_t lines[$];
+    int nacks[$];
+    int kept;
+    int index;
+    lmu_ref_model::plan_t plan;
+    kept = lmu_ref_model::nack_limit;
+    ends_set_nack_limit(5);
+    for (int i = 0; i < 4 * LANES; i++) begin
+      plan = plan_trip(11 + (i % LANES + i / LANES) % 3);
+      plan.nacks = ((i + i / LANES) % 2 == 0) ? 5 : -1;
+      lines.push_back(new_line(i % LANES));
+      nacks.push_back(plan.nacks);
+      lmu_ref_model::plans[lines[i]] = plan;
+      dir.migrate(i % LANES, lines[i], FAR_DIE, i % 4, 0);
+    end
+    foreach (lines[i]) begin
+      wait_done(lines[i], 1500);
+      index = migration_of(lines[i]);
+      if (lmu_ref_model::migrations[index].installs != 6
+          || lmu_ref_model::migrations[index].status != int'(nacks[i] < 0 ? ST_NACK_LIMIT : ST_MOVED)) begin
+        lmu_ref_model::fail($sformatf("NACK_LIMIT 5: line %h of lane %0d with %0d nacks planned was sent %0d times and completed %s",
+          lines[i], i % LANES, nacks[i], lmu_ref_model::migrations[index].installs,
+          lmu_ref_model::status_name(lmu_ref_model::migrations[index].status)));
+      end
+    end
+    wait_idle(300);
+    ends_set_nack_limit(kept);
+  endtask
+
+  // Six lines of one lane time out within a tick or two, each with a read held, so their stay
+  // releases are marked one a cycle. Every read must be released once its entry has ended.
+  task automatic ends_timeouts_together();
+    lmu_ref_model::plan_t plan;
+    addr_t lines[$];
+    int kept_limit;
+    int kept_timeout;
+    kept_limit = lmu_ref_model::nack_limit;
+    kept_timeout = lmu_ref_model::ack_timeout;
+    configure(kept_limit, 2);
+    plan = lmu_ref_model::plan_of('0);
+    plan.drop = 1'b1;
+    plan.late = 30;
+    for (int n = LANES - 1; n >= 0; n--) begin
+      lines.delete();
+      for (int i = 0; i < 6; i++) begin
+        lines.push_back(new_line(n));
+        lmu_ref_model::plans[lines[i]] = plan;
+        dir.migrate(n, lines[i], FAR_DIE, i % 4, 0);
+        slice_issue(n, int'(REQ_READ), lines[i], 14 + i);
+      end
+      foreach (lines[i]) begin
+        wait_done(lines[i], 200);
+      end
+      drain(200);
+    end
+    wait_idle(200);
+    configure(kept_limit, kept_timeout);
+  endtask
+
+  // Five lines of every lane complete while the directory takes no completion, so each lane's
+  // completions fill its ring and one more waits in the tracker. A second command for each line
+  // is accepted meanwhile and must complete BUSY. The ring has wrapped by the time the
+  // directory takes the first completions, and the later ones are taken while it is full.
+  task automatic ends_completions_in_ring();
+    addr_t lines[$];
+    int index;
+    dir.done_stall_pct = 100;
+    for (int i = 0; i < 5 * LANES; i++) begin
+      lines.push_back(new_line(i % LANES));
+      lmu_ref_model::plans[lines[i]] = plan_trip(10);
+      dir.migrate(i % LANES, lines[i], FAR_DIE, i % 4, 0);
+    end
+    foreach (lines[i]) begin
+      while (migration_of(lines[i]) < 0 || lmu_ref_model::migrations[migration_of(lines[i])].inval_cycle < 0) begin
+        @(posedge core_clk);
+      end
+    end
+    cycles(10);
+    foreach (lines[i]) begin
+      dir.migrate(i % LANES, lines[i], OTHER_DIE, (i + 1) % 4, 0);
+    end
+    cycles(40);
+    dir.done_stall_pct = 50;
+    wait_idle(600);
+    dir.done_stall_pct = 0;
+    foreach (lines[i]) begin
+      ends_expect_busy(lines[i]);
+    end
+  endtask

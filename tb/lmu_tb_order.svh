@@ -36,3 +36,70 @@
       end
     end
   endtask
+
+  // The lane ends after the landing but releases first. Line L leaves slice 0 and comes straight
+  // back to slice 2 behind another landed line M. Slice 0 holds three reads of L, held by both
+  // sides, and sixteen of M, so the inbound side releases the reads of M before those of L.
+  // Slice 2 opens first and slice 0 takes the invalidation k cycles later. Each read of L gets
+  // one release, moved, since the lane ended last. The same three tags are released with stay
+  // by an abandoned migration just before.
+  task automatic order_lane_releases_first();
+    addr_t addr;
+    addr_t abandoned;
+    remote_install_t other;
+    lmu_ref_model::plan_t plan;
+    longint start;
+    plan = plan_trip(10);
+    plan.nacks = -1;
+    for (int k = 4; k <= 8; k += 4) begin
+      abandoned = new_line(0);
+      lmu_ref_model::plans[abandoned] = plan;
+      dir.migrate(0, abandoned, FAR_DIE, 1, 0);
+      while (migration_of(abandoned) < 0 || lmu_ref_model::migrations[migration_of(abandoned)].installs == 0) begin
+        @(posedge core_clk);
+      end
+      slices[0].model.offer_tag = 40;
+      for (int i = 0; i < 3; i++) begin
+        slice_issue(0, int'(REQ_READ), abandoned, 1 + i);
+      end
+      drain(400);
+
+      addr = new_line(0);
+      dir.migrate(0, addr, FAR_DIE, 2, 0);
+      while (migration_of(addr) < 0 || lmu_ref_model::migrations[migration_of(addr)].read_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      settle();
+      slice_block(0, 1'b1, 1'b0, 1'b0);
+      slice_block(2, 1'b1, 1'b1, 1'b0);
+      while (!lmu_ref_model::migrations[migration_of(addr)].acked) begin
+        @(posedge core_clk);
+      end
+      other = remote.make_install(FAR_DIE, fresh_addr(), 2);
+      remote.send(other);
+      remote.send(remote.make_install(FAR_DIE, addr, 2));
+      while (landing_of(addr) < 0 || lmu_ref_model::landings[landing_of(addr)].beat1_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      slices[0].model.offer_tag = 24;
+      for (int i = 0; i < 16; i++) begin
+        slice_issue(0, int'(REQ_READ), other.addr, 1 + i);
+      end
+      for (int i = 0; i < 3; i++) begin
+        slice_issue(0, int'(REQ_READ), addr, 17 + i);
+      end
+      cycles(30);
+      start = lmu_ref_model::now + 2;
+      fork
+        begin
+          at_cycle(start);
+          slice_block(2, 1'b0, 1'b0, 1'b0);
+        end
+        begin
+          at_cycle(start + 2 + k);
+          slice_block(0, 1'b0, 1'b0, 1'b0);
+        end
+      join
+      drain(600);
+    end
+  endtask
