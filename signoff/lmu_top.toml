@@ -107,7 +107,7 @@ reason = "ring-domain configuration and read requests into the core domain, each
 scheme = "qualified"
 from = ["u_ring.die_id[*]_reg", "u_ring.nack_limit[*]_reg", "u_ring.ack_timeout[*]_reg", "u_ring.cfg_select[*]_reg"]
 to = ["u_registers.cfg_die_id[*]_reg", "u_registers.cfg_nack_limit[*]_reg", "u_registers.cfg_ack_timeout[*]_reg"]
-reason = "configuration and the select of the register written, held in the ring node while cfg_req is high; the core side loads the selected register on the synchronized cfg_req's rising edge and acknowledges. It also loads all three in every cycle of core reset, without the request. The ring node changes a value only in the ring cycle that raises cfg_req for it, or at a ring reset, after which software writes all three again, so only a write that meets the last cycle of a core reset can be sampled torn, and its own handshake loads that register again within three core cycles. Nothing is sent in those cycles; the only use is the own-die check of a command taken in the first cycle after a core_rst_n pulse of one or two cycles, which a torn DIE_ID can only refuse with BAD_COMMAND"
+reason = "configuration and the select of the register written, held in the ring node while cfg_req is high; the core side loads the selected register on the synchronized cfg_req's rising edge and acknowledges. It also loads all three in every cycle of core reset, without the request. The ring node changes a value only in the ring cycle that raises cfg_req for it, or at a ring reset, after which software writes all three again, so only a write that meets the last cycle of a core reset can be sampled torn, and its own handshake loads that register again within three core cycles. Nothing is sent in those cycles; the only use is the own-die check of a command taken in the first cycle after a core_rst_n pulse of one or two cycles, which a torn DIE_ID can misjudge (a good command refused with BAD_COMMAND, or one for this die taken)"
 
 [[crossing]]
 scheme = "qualified"
