@@ -2,6 +2,11 @@
 module lmu_lane_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
+  // Widest group of a slot's bits behind one clock gate. A wide slot gets
+  // several gates on the same enable, so that each gated branch is short
+  // and its gate sits late enough in the tree for an enable that arrives
+  // late in the cycle.
+  parameter int GATE_W = WIDTH,
   parameter int COUNT_W = $clog2(DEPTH + 1)
 ) (
   input  logic               clk,
@@ -41,13 +46,15 @@ module lmu_lane_fifo #(
   // muxes. The gates open on push_offer, which holds whenever push does and
   // is known earlier. A word loaded without a push lands in a slot beyond
   // the count and is never read.
+  localparam int GATES = (WIDTH + GATE_W - 1) / GATE_W;
+  localparam int GROUP_W = (WIDTH + GATES - 1) / GATES;
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-    logic             gated_clk;
     logic             from_next;
     logic             load_on_pop;
     logic             load_on_stay;
     logic             load;
-    logic [WIDTH-1:0] slot_q;
+    logic [WIDTH-1:0] slot_next;
 
     if (i < DEPTH - 1) begin : g_shift
       assign from_next = (count_q > COUNT_W'(i + 1));
@@ -58,19 +65,27 @@ module lmu_lane_fifo #(
     assign load_on_pop = from_next || (push_offer && (count_q == COUNT_W'(i + 1)));
     assign load_on_stay = push_offer && (count_q == COUNT_W'(i));
     assign load = pop ? load_on_pop : load_on_stay;
+    assign slot_next = from_next ? slot[(i + 1) % DEPTH] : push_data;
 
-    lmu_clock_gate u_gate (
-      .clk(clk),
-      .enable(load),
-      .test_enable(test_mode),
-      .gated_clk(gated_clk)
-    );
+    for (genvar g = 0; g < GATES; g++) begin : g_group
+      localparam int LO = g * GROUP_W;
+      localparam int W = (LO + GROUP_W > WIDTH) ? WIDTH - LO : GROUP_W;
+      logic         gated_clk;
+      logic [W-1:0] group_q;
 
-    always_ff @(posedge gated_clk) begin
-      slot_q <= from_next ? slot[(i + 1) % DEPTH] : push_data;
+      lmu_clock_gate u_gate (
+        .clk(clk),
+        .enable(load),
+        .test_enable(test_mode),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        group_q <= slot_next[LO +: W];
+      end
+
+      assign slot[i][LO +: W] = group_q;
     end
-
-    assign slot[i] = slot_q;
   end
 
   assign out_valid = valid_q;

@@ -150,7 +150,8 @@ module lmu_lane_send
 
   lmu_lane_fifo #(
     .WIDTH(FLIT_W),
-    .DEPTH(SLOTS)
+    .DEPTH(SLOTS),
+    .GATE_W(48)
   ) u_queue (
     .clk(core_clk),
     .rst_n(rst_n),
