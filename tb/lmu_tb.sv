@@ -2559,6 +2559,9 @@ module lmu_tb;
     sweep_end_orders();
     ends_order_sweep();
     ends_order_behind_completions();
+    if ($test$plusargs("known_misses")) begin
+      ends_order_two_commits();
+    end
     command_over_landing();
     order_lane_releases_first();
   endtask

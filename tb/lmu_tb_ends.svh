@@ -133,6 +133,58 @@
     end
   endtask
 
+  // ends_order_two_commits (a listed miss, run only with +known_misses): line L leaves slice 0 and
+  // comes straight back to slice 2, while line M lands at slice 1 on the lower landing entry. Both
+  // commit in one cycle, and slice 0 takes the invalidation of L k cycles after them. Reads of L
+  // from slice 0 are held by both. The inbound side marks one landing entry a cycle, so the second
+  // commit's end mask reaches the response merge a cycle late and a lane retirement in the cycle
+  // after the commits is taken as the earlier end: the reads are released with stay, not moved.
+  task automatic ends_order_two_commits();
+    addr_t addr;
+    addr_t other;
+    longint start;
+    for (int k = 0; k <= 2; k++) begin
+      addr = new_line(0);
+      other = fresh_addr();
+      dir.migrate(0, addr, FAR_DIE, 2, 0);
+      while (migration_of(addr) < 0 || lmu_ref_model::migrations[migration_of(addr)].read_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      settle();
+      slice_block(0, 1'b1, 1'b0, 1'b0);
+      slice_block(1, 1'b1, 1'b1, 1'b0);
+      slice_block(2, 1'b1, 1'b1, 1'b0);
+      while (!lmu_ref_model::migrations[migration_of(addr)].acked) begin
+        @(posedge core_clk);
+      end
+      remote.send(remote.make_install(FAR_DIE, other, 1));
+      remote.send(remote.make_install(FAR_DIE, addr, 2));
+      while (landing_of(addr) < 0 || lmu_ref_model::landings[landing_of(addr)].beat1_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      for (int i = 0; i < 4; i++) begin
+        slice_issue(0, int'(REQ_READ), addr, 1 + 2 * i);
+      end
+      cycles(30);
+      start = lmu_ref_model::now + 2;
+      fork
+        begin
+          at_cycle(start);
+          slice_block(1, 1'b0, 1'b0, 1'b0);
+          slice_block(2, 1'b0, 1'b0, 1'b0);
+        end
+        begin
+          at_cycle(start + 2 + k);
+          slice_block(0, 1'b0, 1'b0, 1'b0);
+        end
+      join
+      drain(600);
+      $display("ends_order_two_commits k=%0d: commits %0d and %0d, invalidation %0d", k,
+        lmu_ref_model::landings[landing_of(other)].commit_cycle, lmu_ref_model::landings[landing_of(addr)].commit_cycle,
+        lmu_ref_model::migrations[migration_of(addr)].inval_cycle);
+    end
+  endtask
+
   // nack_limit_at_send: the remote nacks every send, and NACK_LIMIT changes between a send and its
   // nack. The limit of each send decides whether its nack replays.
   task automatic ends_set_nack_limit(input int limit);
