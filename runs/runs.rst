@@ -913,6 +913,42 @@ macros over the core.
      - 13 (scratch route, round 2)
      - n/a
      - :doc:`b0-top-3`
+   * - a0-pass9
+     - c111ba8 (flow of a0-pass8)
+     - lmu_out_lane, repaired RTL, from an empty build folder
+     - through routing; the machine was lost in the ECO stage (send queue's gate enable from tx_ready)
+     - not read
+     - -26.4 (tree), -18.1 (global route), -23.5 (routed)
+     - -157.9 (global route), -705.7 (routed)
+     - +2.4 (FF, routed)
+     - 0
+     - 0 (router)
+     - 47.6% (placed)
+     - :doc:`a0-pass9`
+   * - a0-pass9
+     - 38ee557
+     - lmu_out_lane, repaired RTL, send queue gates split, from an empty build folder
+     - through routing; ECO stage not ended at the record
+     - not read
+     - -10.9 (tree), -12.8 (global route), -17.4 (routed)
+     - -22.4 (tree), -155.2 (global route), -324.3 (routed)
+     - +7.7 (FF, tree), +7.8 (FF, routed)
+     - 0
+     - 0 (router)
+     - 48.0% (placed)
+     - :doc:`a0-pass9`
+   * - a0-pass9
+     - 38ee557 (inbound RTL of c111ba8)
+     - lmu_inbound, repaired RTL, from an empty build folder
+     - through the ECO stage and the final database; no sign-off run
+     - 49,755
+     - -0.2 (tree), -2.3 (global route), -45.1 (routed), -60.3 (ECO stage, final)
+     - -4.3 (global route), -769.4 (routed), -1,183 (final)
+     - -1.3 (FF, routed), +3.0 (FF, final)
+     - 0
+     - 0 (router)
+     - 49.1% (placed), 53.9% (final)
+     - :doc:`a0-pass9`
 
 The a0-pass2 rows are the routed partitions that the README quotes, built
 from the RTL before the freeze; the freeze-trial rows took the frozen RTL of

@@ -11,7 +11,7 @@ ASAP7 at 943 ps (1.06 GHz) as three hardened levels: the out-lane partition
 `lmu_inbound`, and the top `lmu_top` with the adapter arbitration, the slice
 command paths and the register ring. There are 25 SRAM macros.
 
-![The top level routed in run top-25 (drawn by flow/picture.py from its final DEF): its own cells in blue, the partitions of run a0-pass8 drawn from their routed layouts in white with their register-file macros, the adapter notch in black](doc/images/lmu_top_final.png)
+![The top level routed in run top-25, on the RTL before the repairs (drawn by flow/picture.py from its final DEF): its own cells in blue, the partitions of run a0-pass8 drawn from their routed layouts in white with their register-file macros, the adapter notch in black](doc/images/lmu_top_final.png)
 
 The specification is in [doc/](doc/index.rst): the plan with floorplan,
 clocking and sizes (`doc/plan.rst`), the interface specification
@@ -21,107 +21,132 @@ integration notes and the design review table. Run records are in
 
 ## Status
 
-**The design is not signed off, and release 1.0 is not declared.** The
-build folder was lost with its machine, so both partitions were rebuilt
-from an empty folder as run a0-pass8. The out-lane, built by the same flow
-as a0-pass7, gave the same figures and ends `SIGNOFF PASS` with 29 checks
-passed (`record` only wrote its figures, which equal a0-pass7's). The
-inbound partition's tree stage now clocks the 348 registers behind its
-request pins about 28 ps ahead of the mean register arrival, inside its
-port window's earliest arrival of 0, which cuts the hold buffers behind
-those pins from 893 to 557 and raises their worst setup slack at that
-stage from 81.5 to 112.3 ps (commit dcfc71f; runs/a0-pass8.rst).
-Its whole sign-off run ends `SIGNOFF PASS` with 28 checks passed (setup
-+3.2 ps, hold +3.3 ps, port skew 36.0 ps), so both partitions as the
-committed flow builds them are signed off.
+**The design is not signed off, and release 1.0 is not declared.** Eight
+function faults seen at the ports of `lmu_top` are repaired in the RTL of
+both steppings, each with a bench case that failed before its repair and
+passes after it (listed under Closed). Their repair changes both
+partitions, so both were laid out again from synthesis in run a0-pass9
+(`runs/a0-pass9.rst`), on the committed flow, six threads each:
 
-The top's figures below are those of run top-25 (flow of commit cb4c69e,
-on a0-pass8's routed partitions), taken through routing and a whole
-sign-off run: `SIGNOFF FAIL` with 25 checks passed. It failed on two
-checks:
-- the port skew: 48.6 ps against 47.15 ps at 26 late port registers. This
-  is new, and the pending list now names it.
-- the routing check's pending row, which had nothing left to fail under
-  it. The top now routes with no router violation and no short, so the row
-  was taken out.
+- The out-lane routes with no overflow and no router violation, and reads
+  -17.4 ps of setup (TNS -324.3 ps) at SS and +7.8 ps of hold at FF on
+  its extracted routed database. Its ECO stage (183 cells, 3,712 nets
+  rerouted) had not ended when these figures were taken, so it has no
+  final database, GDS or views.
+- The inbound partition routes with no overflow and no router violation,
+  and its final database reads -60.3 ps of setup at SS (TNS -1,183 ps, all
+  32 endpoints the entry table's `match` registers, from the `wdone_entry`
+  pins), where its global route read -2.3 ps and its routed database
+  -45.1 ps; hold +3.0 ps at FF, no slew miss. The ECO stage made setup
+  worse. The cause is read from the path (under Open); no sign-off run
+  was made on it.
+- Sign-off has not been run on either partition of a0-pass9, so neither
+  is signed off on the repaired RTL.
 
-It misses setup by 55.5 ps at SS (top-21: 111.6 ps), output setup by 25.3 ps
-at five slice write-data outputs, the slew limit at 461 pins, and VDD drop
-(2.30% at the inbound partition against 2.25%). Each has its cause in
-`signoff/pending`. Hold passes in both modes at every corner. The setup
-gain comes from three changes, described under Inputs across the lanes in
-the plan and in `runs/top-24.rst` and `runs/top-25.rst`:
-- input port buffers sized by distance;
-- the response-ready gates moved beside their ports;
-- a second setup repair at the tree stage.
+The top has not been laid out on the repaired RTL. Its figures in the table
+below are those of run top-25, on the partitions of run a0-pass8 and the RTL
+before the repairs (commit cb4c69e); they show where the top stood, not what
+the repaired design gives. Stepping B0's patches apply to the repaired RTL
+and `make b0-bench` passes on both B0 levels (commit 98c9d64, 15 and 16
+items); `make b0-synth` has synthesized their patched RTL. B0 has not been
+rebuilt on a repaired A0 layout, since none is final.
 
-Top-25 ran on six threads beside top-24, while the flow pins eight. Top-24
-(the same partitions with the port buffers only) signed off at -69.5 ps,
-with one 2.8 ps hold miss between two spare flops. Stepping B0 on the lane
-is metal-only (GDS XOR empty through M1). Its sign-off run is `OPEN` only on
-the `frozen` check's count of one new V1 cut, a `tool:` row (run
-b0-lane-4). The top's B0 route missed in a third attempt (run b0-top-3: 13
-router markers at the spare clusters' V1 cuts), so no B0 top exists.
-
-Figures name their runs: a0-pass8 and a0-pass7 (both partitions; a0-pass8
-at commits dcfc71f to c40be39), top-17, top-20, top-21, top-24 and top-25 (the top; top-25
-at the flow of cb4c69e), the trials a0-inb8, top-22 and top-23,
-b0-lane-3, b0-lane-4, b0-top-2 and b0-top-3 (B0 scripts of 38fba2a and e06a442),
-and the function checks of commit 03952db, except the out-lane's, which
-are from the bench at 3d1f0cb. `runs/runs.rst` lists every run, and
-`runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+Figures name their runs. Run a0-pass9 is at commit 38ee557; the
+function figures (bench, coverage, mutants) are from sign-off's function
+group on the lane at 38ee557 and on the top at 98c9d64, and from CI at
+cf7d2f9 for the inbound partition, whose RTL has not changed since; top-25
+is at the flow of cb4c69e on a0-pass8's partitions (a0-pass8 at commits
+dcfc71f to c40be39), and the B0 records b0-lane-3, b0-lane-4, b0-top-2 and
+b0-top-3 are on the RTL before the repairs. `runs/runs.rst` lists every
+run, and `runs/signoff.csv` holds the figures that `signoff run --record`
+wrote.
 
 ## Targets and results
 
 Setup is at SS (0.63 V, 100 C) with 5% OCV and 28 ps uncertainty, hold at
 FF. The register file has a typical-only timing view, so every figure
-through it is an estimate.
+through it is an estimate. The partitions' columns give run a0-pass9 (the
+repaired RTL) where it has reached a figure, and otherwise say which
+earlier run, on the RTL before the repairs, gave it. The top's column is
+run top-25 and earlier, all on the RTL before the repairs.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | PASS, 29 passed (a0-pass8; 30 in a0-pass7, where `record` compared) | PASS, 28 passed (a0-pass8; 29 in a0-pass7) | FAIL, 25 passed: port skew (now pending) and the stale routing row; setup, electrical and IR open in `signoff/pending` | a0-pass7, a0-pass8, top-25 |
-| setup WNS, sign-off | not negative | +2.3 ps | +3.2 ps (a0-pass8) | -55.5 ps at SS (478 endpoints, 6.9 ns; top-24 -69.5 ps, top-21 -111.6 ps); output setup -25.3 ps at 5 | a0-pass7, top-25 |
-| hold WNS, sign-off (both modes) | not negative | +5.2 ps | +3.3 ps (a0-pass8) | pass at SS, TT and FF (+2.8 ps FF on the final database; before the ECO stage: -20.8 ps SS, -29.9 ps FF) | a0-pass7, top-25 |
-| setup / hold after the tree | (flow) | -0.7 / +7.1 ps | -5.9 / +5.7 ps (a0-pass8) | -38.7 / +8.3 ps (fitted wire estimate; top-24 without the port cones and the second repair -105.3 / +8.1 ps) | a0-pass7, top-24, top-25 |
-| setup WNS at global route | (flow) | -8.7 ps | -2.1 ps (a0-pass8) | -53.7 ps before and after slew repair there (540 to 37 slews) | a0-pass7, top-25 |
-| global-route overflow, router violations | none | 0, 0 | 0, 276 markers after the ECO stage (a0-pass8; sign-off's routing check and DRC pass) | 0, 0 after the ECO stage (top-24: 9 shorts at lane 3's east edge) | a0-pass7, top-24, top-25 |
-| DRC, LVS | no class beyond a stock block's; clean | pass, pass | pass, pass | pass, pass | a0-pass7, top-25 |
-| slew, capacitance | sign-off electrical | pass | pass | 461 slews over at SS (170 TT, 147 FF); capacitance and port buffers pass | a0-pass7, top-25 |
-| clock slew / port skew | 60 ps / 47.15 ps | 33.7 / 19.8 ps | 57.1 / 36.0 ps (a0-pass8) | pass / 48.6 ps at 26 late port registers (fail) | a0-pass7, top-25 |
-| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.71% | 0.68% | 2.30% VDD at the inbound partition (top-25; VSS passes); sum 2.97% VDD, 2.84% VSS (pass, top-21; not rerun) | a0-pass7, top-21, top-25 |
-| die area | 11,900 / 16,100 um2; top box 168,500 um2 | 11,750 um2 | 15,770 um2 | 164,900 um2 (406.08 um square) | a0-pass7, top-13 |
-| partition utilization | 54% within 3 points | 53.7% | 53.7% | n/a | a0-pass7 |
-| plain channels | at most 12 um | n/a | n/a | 11.72 um | top-13 floorplan |
-| SLVT share | at most 25% | 0.8% | 0.3% (a0-pass8, own check) | 3.2% (final database's report; own check not run on top-25) | a0-pass7, a0-pass8, top-25 |
-| spare cells | 2 to 3%, every cell within 30 um | 2.81%, 14.1 um | 2.71%, 17.5 um | 2.69%, 25.4 um | a0-pass5, top-21 |
-| B0 slack reserve (hold and race cones, install grant) | at least 120 ps | 313.4 / 201.6 ps | n/a | 369.5 ps routed (install grant) | a0-pass5, top-21 |
-| scan chains | at most about 1,000 flops | 6 x 864 | 8 x 910 to 911 | 9 core chains and a ring chain | a0-pass5 |
-| scan shift simulation | no miscompare | pass (5,184 flops) | pass (7,286 flops) | pass (42 chains, 8,715 flops) | a0-pass5, a0-pass6, top-21 |
-| shift hold, scan_en 1, test_mode free | no miss, no unclocked scan flop | +17.8 ps SS, +3.9 ps FF | +17.7 ps SS, +4.7 ps FF | -24.3 ps SS (27 endpoints, dir_cmd_data[28] input), -9.8 ps FF (14, scan_in[37] input) | a0-pass5, a0-pass6, top-21 |
-| flat timing, three netlists in one session | no negative slack | | | setup -155.5 ps (func SS, into lane 3), hold -22.1 ps SS, -10.0 ps FF, shift -3.8 ps SS, -7.9 ps FF | top-21 |
-| four-state simulation | no unknown control output after reset | | | pass (RTL, 23,386 samples) | commit 03952db |
-| line / branch coverage | 90% | 99.1 / 98.8% | 99.6 / 98.3% | 99.0 / 98.3% | a0-pass5, 03952db |
-| mutants, all / control | 85% / 70% | 29 of 30 / 17 of 20 (bench at 3d1f0cb) | 28 of 30 / 20 of 20 | 28 of 30 / 18 of 20 | a0-pass5, 03952db |
+| whole sign-off | SIGNOFF PASS | not run on a0-pass9 (a0-pass8: PASS, 29 passed) | not run on a0-pass9 (a0-pass8: PASS, 28 passed) | not run on the repaired RTL (top-25: FAIL, 25 passed) | a0-pass8, top-25 |
+| setup WNS | not negative | -17.4 ps, TNS -324.3 ps (routed, flow; ECO stage not ended) | -60.3 ps, TNS -1,183 ps (final database, flow; routed -45.1 ps) | -55.5 ps at SS, 478 endpoints (top-25) | a0-pass9, top-25 |
+| hold WNS | not negative | +7.8 ps FF (routed, flow) | +3.0 ps FF (final database, flow) | pass at SS, TT and FF (top-25, sign-off) | a0-pass9, top-25 |
+| setup / hold after the tree | (flow) | -10.9 / +7.7 ps | -0.2 / +5.5 ps | -38.7 / +8.3 ps (top-25) | a0-pass9, top-25 |
+| setup at global route | (flow) | -12.8 ps (TNS -155.2 ps) | -2.3 ps (TNS -4.3 ps) | -53.7 ps (top-25) | a0-pass9, top-25 |
+| global-route overflow, router violations | none | 0, 0 (routed) | 0, 0 (routed) | 0, 0 after the ECO stage (top-25) | a0-pass9, top-25 |
+| DRC, LVS | no class beyond a stock block's; clean | not run on a0-pass9 (a0-pass8: pass, pass) | not run on a0-pass9 (a0-pass8: pass, pass) | pass, pass (top-25) | a0-pass8, top-25 |
+| slew, capacitance | sign-off electrical | routed (flow): 0 slew, 0 capacitance | final (flow): 0 slew, 0 capacitance | 461 slews over at SS (top-25) | a0-pass9, top-25 |
+| clock slew / port skew | 60 ps / 47.15 ps | not run on a0-pass9 (a0-pass8: 33.7 / 19.8 ps) | not run on a0-pass9 (a0-pass8: 57.1 / 36.0 ps) | pass / 48.6 ps (fail, top-25) | a0-pass8, top-25 |
+| static IR drop | 0.75% per partition, 2.25% top, 3% in all | not run on a0-pass9 (a0-pass7: 0.71%) | not run on a0-pass9 (a0-pass8: 0.68%) | 2.30% VDD (fail, top-25); sum 2.97% / 2.84% (top-21) | a0-pass7, a0-pass8, top-21, top-25 |
+| die area | 11,900 / 16,100 um2; top box 168,500 um2 | 11,750 um2 (outline unchanged) | 15,770 um2 (outline unchanged) | 164,900 um2 | floorplans |
+| placed utilization | 47.2% / 48.6% within 3 points (floorplan check) | 48.0% | 49.1% | n/a | a0-pass9 |
+| SLVT share | at most 25% | not read on a0-pass9 (a0-pass8: 0.8%) | not read on a0-pass9 (a0-pass8: 0.3%) | 3.2% (top-25) | a0-pass8, top-25 |
+| spare cells | 2 to 3%, every cell within 30 um | not read on a0-pass9 (a0-pass5: 2.81%, 14.1 um) | not read on a0-pass9 (a0-pass5: 2.71%, 17.5 um) | 2.69%, 25.4 um (top-21) | a0-pass5, top-21 |
+| B0 slack reserve | at least 120 ps | not read on a0-pass9 (a0-pass8: 313.4 / 201.6 ps) | n/a | 369.5 ps routed (top-21) | a0-pass8, top-21 |
+| scan chains | at most about 1,000 flops | not read on a0-pass9 (a0-pass5: 6 x 864) | not read on a0-pass9 (a0-pass5: 8 x 910 to 911) | 9 core chains and a ring chain | a0-pass5 |
+| scan shift simulation | no miscompare | not run on a0-pass9 | not run on a0-pass9 | pass (top-21) | top-21 |
+| shift hold, scan_en 1, test_mode free | no miss | not run on a0-pass9 | not run on a0-pass9 | -24.3 ps SS, -9.8 ps FF (fail, top-21) | top-21 |
+| flat timing | no negative slack | | | setup -155.5 ps, hold -22.1 ps SS (fail, top-21) | top-21 |
+| four-state simulation | no unknown control output after reset | | | pass (RTL, 23,386 samples) | commit 98c9d64 |
+| line / branch coverage | 90% | 98.9 / 98.5% | 99.6 / 98.3% | 99.0 / 98.2% | lane 38ee557, top 98c9d64, inbound cf7d2f9 (CI) |
+| mutants, all / control | 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 20 of 20 | 27 of 30 / 20 of 20 | lane 38ee557, top 98c9d64, inbound cf7d2f9 (CI) |
 | outbound / inbound, one line every | 2.0 cycles | | | 2.0 / 2.0 | bench `workload` |
-| one lane at the edge of its window | 2.0 cycles | | | 2.0 at a 4-cycle round trip, 2.075 at 5 | bench `lane_window`, run lane-window |
+| one lane, acks back within 32 cycles of beat 1 | 2.0 cycles (64-cycle window; 32 at depth 16) | | | **miss**: 2.0 only up to a 4-cycle round trip; 2.083 at 5, 3.750 at 32, 5.750 at 64 | bench `lane_window`, commit 216cb8c |
 | mixed destinations | 2.29 cycles | | | 2.243 outbound, 2.257 inbound | bench `mixed` |
-
-The a0-pass7 databases equal a0-pass5's (out-lane) and a0-pass6's
-(inbound) in every sign-off figure, so the rows that cite those runs hold
-for a0-pass7 too; the own checks behind them were not run again. The bench
-figures are unchanged from the frozen RTL (commit 32bd1a9) through the
-bench at 3d1f0cb.
 
 ## Closed
 
+- The eight function faults at the ports are repaired in the RTL of both
+  steppings, each with a bench case that failed before the repair and
+  passes after it (the bench's run in brackets; the failing lines are in
+  the commit messages):
+  1. A line stays BUSY until the directory takes its completion at
+     `dir_done`: the lane keeps its completions in flight in a ring
+     (`lmu_lane_outstanding`) that the BUSY compare reads, and the top
+     tells it when `dir_done` takes one (`ends_busy_until_taken` in
+     `errors`, `ends_completions_in_ring` in `credits`).
+  2. A landed line is not entered into a slice's queue behind the read of a
+     migration of the same line: each slice counts its checked writes not
+     yet entered, and lane commands for that slice wait while any is
+     (`command_over_landing` in `move_back`).
+  3. An answer to an install sent before four or more core resets matches
+     no later install: each lane records every tag whose answer may still
+     come, through core resets, and a recorded tag is not sent again until
+     its answer clears the record (`answer_after_epoch_wrap` in
+     `core_reset`; interface specification, Installs whose answer may
+     still come).
+  4. Entries whose answers were lost are freed: an entry is taken under its
+     other generation while one tag is recorded, so a lane stops only with
+     all 32 tags of an epoch lost (`lost_answers_free_entries` in
+     `nack_timeout`, `answered_records_cleared` in `core_reset`).
+  5. A ring write hands the core the register written and no other
+     (`config_one_at_a_time` in `ring_reset`).
+  6. A request held by both a lane entry and a landing entry is released
+     with the outcome of the side that ended later, in the order of the
+     retirement and commit cycles (`ends_order_sweep`,
+     `ends_order_behind_completions` and `order_lane_releases_first` in
+     `move_back`, `ends_timeouts_together` in `races`); one case of two commits in one cycle is still open
+     (under Open).
+  7. `NACK_LIMIT` is taken at each send, and a nack count above a lowered
+     limit abandons (`ends_nack_limit_at_send`, `ends_nack_limit_five` in
+     `nack_timeout`).
+  8. `CORE_RESETS_BUSY` counts a reset that meets work in any stage, from
+     the cycle the stage holds it (`busy_count_windows` in `core_reset`).
+- The Murphi models follow the repaired design (answer records in place of
+  a held entry): `make model` gives every run its expected result
+  (commit 98c9d64; 15 runs, the longest 285 s).
 - Partition outlines sized for 54% after routing from the growth that
   a0-pass4 measured, with the lane's aspect taken from the top's L (plan,
   Sizes and margins); both partitions are inside their die-area limits.
 - The lane registers its landing check at the pins, which removed the
-  -47.7 ps path of a0-pass4; with the ECO stage, now converging on the lane
-  too, the lane is signed off (a0-pass5, and again from an empty build
-  folder in a0-pass7).
-- The inbound partition is signed off (a0-pass6, a0-pass7): the tree stage
+  -47.7 ps path of a0-pass4; on the RTL before the repairs the lane was
+  signed off (a0-pass5, a0-pass7, a0-pass8).
+- On the RTL before the repairs the inbound partition was signed off
+  (a0-pass6, a0-pass7, a0-pass8): the tree stage
   moves registers off branching clock nets, which took its clock slew from
   65.0 to 59.2 ps and its port skew from 54.0 to 33.4 ps.
 - The epoch and the busy-reset count cross to the ring as Gray counts, and
@@ -181,15 +206,73 @@ bench at 3d1f0cb.
 - Scan chains of at most about 1,000 flops (eight inbound, nine top core
   chains); the shift hold run with `test_mode` free (DR-17,
   `scripts/shift_hold.tcl`) is one of the project's own checks.
-- The lane window is measured: one lane streams at 2 cycles a line up to a
-  4-cycle ack round trip at depth 16 (runs/lane-window.rst, interface
-  specification, Ack window of a lane).
 - Stepping B0's patches, bench and models: both A0 errata pass on B0, every
   other run still passes, and the A0 bench still shows them as errata.
 
 ## Open
 
-- The top (run top-25, `runs/top-25.rst`). Setup misses by 55.5 ps at SS
+- Run a0-pass9 has not reached sign-off on either partition, and the top
+  has not been laid out on the repaired RTL, so nothing of the repaired
+  design is signed off; B0 has not been rebuilt on the repaired A0 layout
+  (its B0 scripts of e06a442 are at the commits their records name).
+- Inbound setup on a0-pass9: -60.3 ps on its final database. Every
+  failing path runs from a `wdone_entry` pin through its port buffer, which
+  drives 29 fF and eight loads (65 ps of wire to the first decoder, 198 ps
+  slew), into the landing entries' `match` registers, which the tree clocks
+  about 54 ps before the mean that the pin's budget counts from (225.6 ps
+  against 279.5 ps). The same RTL and flow met timing in a0-pass8, whose
+  figures for this wire were not read. The flow's ECO
+  stage upsized the buffer and lost more on the rerouted wire. A change
+  that buffers the pin's wire before the tree, or keeps the `match`
+  registers off the early taps, is still to make and lay out.
+- The out-lane's a0-pass9 ECO stage had not ended at these figures; its
+  routed paths are the answer records' generation bit into the ack match
+  and the tracker's end wait, and `slc_rel_ready` into the hold table's
+  pick, with capture registers some 50 ps before their launch.
+- The requirements' ack window of a lane is not met: one lane alone streams
+  at one line every 2 cycles only up to a 4-cycle ack round trip (beat 1 at
+  `d2d_tx` to its ack at `d2d_rx`) at tracker depth 16, and gives 2.083
+  cycles a line at 5 cycles, 3.750 at 32 and 5.750 at 64, in steady state
+  (bench `lane_window` with `+round_trip=N`, commit 216cb8c;
+  `runs/lane-window.rst`). Each entry lives 23 cycles of the lane's own
+  besides the round trip, so a 32-cycle window needs about 28 entries; the
+  depth-32 trial synthesized to 40,921 cells (`runs/lane-depth.rst`),
+  beyond the lane's outline, and the depth stays 16.
+- Ends in one cycle on the inbound side (fault 6, in part): when two
+  landings commit in one cycle at two slices, the inbound side marks one
+  landing entry a cycle, so the second one's end mask reaches the response
+  merge a cycle late, and a lane retirement in the cycle after the commits
+  is taken as the earlier end; a request held by both is then released
+  with stay where moved was due. Lane abandons, marked one a cycle in the
+  cycles a retirement leaves over, can fall behind in the same way. The
+  bench case `ends_order_two_commits` fails on the design and is kept
+  behind `+known_misses` (`make known-misses`, which reports "still
+  fails"). The mend that marks every ended entry at once grew the inbound
+  partition's synthesis from 6,822 to 9,276 um2, beyond its outline, and was
+  not taken.
+- Answer records bound the lane, not the fault: a tag whose answer never
+  comes stays recorded until power-up, so 128 answers lost in a lane (32
+  in each of the four epochs) stop it until the next power-up reset, and an
+  answer to an install sent before a power-up reset could match a new
+  install after four more core resets (interface specification, Installs
+  whose answer may still come). No bench run loses 128 answers.
+- The own-die check can misjudge a command in the first core cycle after a
+  core reset shorter than the ring's handshake, when a ring write of
+  `DIE_ID` lands in that reset's last cycle (a torn value; the
+  configuration crossing's waiver in `signoff/lmu_top.toml`). The bench
+  does not provoke it.
+- A repeat of a live landing whose words carry an uncorrectable error or
+  poison gets a second ack once the first one is sent (interface
+  specification, Receiving); the bench sends no such repeat, so this is
+  not tested.
+- The bench's twelve runs take 53 to 91 s (sign-off's note: over 40 s makes
+  gatesim and mutants slow); no run was shortened.
+- The lane's mutant check (38ee557) has a new survivor, a clock
+  gate's test enable stuck at 0 in the send queue (`lmu_clock_gate.sv:9`).
+  `test_mode` is 0 in function and 1 only in scan; the RTL has no scan
+  chains, so no bench run can tell the two apart, and the netlist's scan
+  flush (`scripts/scan_flush.sh`) is the check that meets such a gate.
+- The top on the RTL before the repairs (run top-25, `runs/top-25.rst`). Setup misses by 55.5 ps at SS
   over 478 endpoints (6.9 ns). The worst paths run from the lanes' release
   outputs and from the inbound partition's `wr_valid` into the slices'
   response and command units: wires of 150 to 330 um that cross a lane on
@@ -234,15 +317,21 @@ bench at 3d1f0cb.
   but the splice finds 8 M3 corner-spacing markers and the third round
   stopped at 13 after 54 passes (run b0-top-2). No B0 top database exists,
   and `make b0-stub-case`, which needs one, has not been run.
-- Lane mutant survivors (bench at 3d1f0cb): an invalidation pick bit, the
-  tracker's prescaler (two) and a `lap` term. The pick bit only changes the
-  order of invalidations that wait together, and the specification gives
-  them none. One prescaler mutant ticks in the same cycles as the design,
-  and the other two cycles earlier against reset with the same 16-cycle
-  period, so every timeout stays in its window. The `lap` term changes the
-  flag only before the entry's beat 1 has left, when it is not read. No test
-  from the specification tells these apart from the design. The top's
-  survivors are in the response merge and the lane tracker.
+- Mutant survivors. Lane (38ee557): an invalidation pick bit, the tracker's
+  prescaler (two) and a `lap` term, besides the clock-gate survivor above.
+  The pick bit only changes the order of invalidations that wait together,
+  and the specification gives them none. One prescaler mutant ticks in the
+  same cycles as the design, and the other two cycles earlier against reset
+  with the same 16-cycle period, so every timeout stays in its window. The
+  `lap` term changes the flag only before the entry's beat 1 has left, when
+  it is not read. No test from the specification tells these apart from
+  the design. Top (98c9d64): a command-queue `op_next` term, a response
+  merge `decision_slot` compare, and the data-bit flip of the ECC
+  correction in lane 0's send queue, which only an upset in the lane's
+  buffer reaches; the top's bench has no upset hook (the lane's bench
+  defines one, run `buffer_upsets`), and a better test for it is still to
+  write. Inbound (cf7d2f9): a syndrome bit in the package and a hold-slot
+  constant.
 - A BUFFER_ERROR abort cannot be provoked from the ports, so the bench does
   not test it. The inbound writer's skid holds beat 0 only when the top
   stalls beat 1, which the top never does, so those lines are not covered.
@@ -263,15 +352,19 @@ the placed out-lane, and the same check on a broken case, which must fail;
 sign-off's early constraint check on every level; and the hand-off
 collection on a broken build folder, which must fail. The flow checks run
 beside the function group, so CI takes the longer of the two: on commit
-823540f, from a clean clone with an empty HOME, all 13 steps passed in
-about 22 minutes, the out-lane's function group (12 minutes) being the
-longest step (13 minutes in all on c40be39 and 70cec76).
+cf7d2f9, from a clean clone with an empty HOME, all 13 steps passed in 68
+minutes on a loaded machine. Later commits change the lane's send queue
+(38ee557) and the bench (98c9d64); on them sign-off's function group
+passed on the lane and the top (lock, design, bench, coverage, mutants),
+and the lane's global placement and floorplan check passed, each run alone,
+not as CI.
 
 Other targets:
 
 | command | what it does |
 |---|---|
-| `make model` | the Murphi protocol models with rumur (about 9 minutes, outside CI) |
+| `make model` | the Murphi protocol models with rumur (about 13 minutes, outside CI) |
+| `make known-misses` | bench cases that fail on the design as it stands, kept behind `+known_misses` (listed under Open; outside CI) |
 | `make bench` | sign-off's design and bench checks at every level |
 | `make -f flow/flow.mk LEVEL=lmu_out_lane place` | one partition through placement; stages are redone when their inputs' content changes |
 | `make top` | both partitions to their views, the top through placement and its back end |
