@@ -155,6 +155,13 @@ those of its global route: the answer-record generation bit into the ack
 match and the tracker's end wait, and ``slc_rel_ready`` into the hold
 table's pick, with the capture registers some 50 ps before their launch.
 
+.. figure:: ../doc/images/lmu_inbound_a0pass9_final.png
+   :width: 400
+
+   The inbound partition's final database of a0-pass9, drawn by
+   flow/picture.py from its final DEF: cells in blue, the landing buffer's
+   register files in red, M6 supply straps in gold.
+
 Function checks on the repaired RTL
 -----------------------------------
 
