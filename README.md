@@ -356,8 +356,9 @@ cf7d2f9, from a clean clone with an empty HOME, all 13 steps passed in 68
 minutes on a loaded machine. Later commits change the lane's send queue
 (38ee557) and the bench (98c9d64); on them sign-off's function group
 passed on the lane and the top (lock, design, bench, coverage, mutants),
-and the lane's global placement and floorplan check passed, each run alone,
-not as CI.
+and the lane's global placement and floorplan check and the early
+constraint checks of the lane and the top passed, each run alone, not as
+CI.
 
 Other targets:
 
