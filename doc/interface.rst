@@ -197,9 +197,11 @@ different lanes are in any order.
 A lane holds up to 16 lines (the tracker depth, ``TRACKER_DEPTH``) and queues 8 more
 commands. A command for a line whose earlier command in the same lane has
 not yet had its completion taken at ``dir_done`` completes with ``BUSY`` and
-does not enter the tracker. This holds whatever the earlier command's status,
-``TIMEOUT`` included, for every command accepted at ``dir_cmd`` up to and
-including the cycle in which that completion is taken. A bad command
+does not enter the tracker. This holds whatever the status of an earlier
+command that entered the tracker, ``TIMEOUT`` included; a command completed
+with ``BUSY`` or ``BAD_COMMAND`` does not count. It holds for every command
+accepted at ``dir_cmd`` up to and including the cycle in which that
+completion is taken. A bad command
 completes with ``BAD_COMMAND`` even where this rule would give ``BUSY``.
 Refused commands complete from the head of the lane's queue in their turn,
 and only while the lane has a free tracker entry that it may take
