@@ -300,6 +300,16 @@ if {[info exists ::env(CTS_PORT_REGISTERS)] && $::env(CTS_PORT_REGISTERS) ne ""}
   source flow/cts_port_registers.tcl
 }
 
+# Scan chains by clock arrival (flow/scan_reorder.tcl), for a level whose
+# flow asks for it: stitched by location, a chain hops between branches
+# whose arrivals differ by up to 41 ps, and each hop into a later branch
+# needs hold buffers (3,158 on the out-lane's scan inputs in run a0-pass11).
+if {[info exists ::env(CTS_SCAN_REORDER)] && $::env(CTS_SCAN_REORDER)} {
+  estimate_parasitics -placement
+  source flow/scan_reorder.tcl
+  lappend gate_report {*}$::scan_reorder_report
+}
+
 # Port budgets against the built tree, then setup and hold repair
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -142,8 +142,15 @@ FINAL_TCL ?= flow/final.tcl
 CTS_PORT_REGISTERS_lmu_inbound := req_*
 CTS_PORT_REGISTERS ?= $(CTS_PORT_REGISTERS_$(LEVEL))
 export CTS_PORT_REGISTERS
+# Levels whose tree stage reorders the scan chains by clock arrival
+# (flow/scan_reorder.tcl), before hold repair
+CTS_SCAN_REORDER_lmu_out_lane := 1
+CTS_SCAN_REORDER_lmu_inbound := 1
+CTS_SCAN_REORDER ?= $(or $(CTS_SCAN_REORDER_$(LEVEL)),0)
+export CTS_SCAN_REORDER
 # Scripts that a level's own stage script sources, for the stamps
-CTS_DEPS_lmu_inbound := flow/cts_port_registers.tcl
+CTS_DEPS_lmu_inbound := flow/cts_port_registers.tcl flow/scan_reorder.tcl
+CTS_DEPS_lmu_out_lane := flow/scan_reorder.tcl
 CTS_DEPS ?= $(CTS_DEPS_$(LEVEL))
 GRT_DEPS ?=
 # Scripts that the grid script sources
@@ -153,7 +160,7 @@ FLOW_LATE := $(FLOW_COMMON) flow/corners.tcl flow/top_libs.tcl $(FLOW_SDC_FILES)
 
 # Clock tree, hold and setup repair
 $(FLOW_BUILD)/5_cts.sha: $(FLOW_BUILD)/4_dft.odb flow_force
-	$(call flow_stamp,$@,$< $(FLOW_LATE) $(CTS_TCL) $(CTS_DEPS),$(OPENROAD) -version)
+	$(call flow_stamp,$@,$< $(FLOW_LATE) $(CTS_TCL) $(CTS_DEPS),$(OPENROAD) -version; echo scan reorder $(CTS_SCAN_REORDER))
 
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.sha
 	@mkdir -p $(FLOW_LOGS)

@@ -13,7 +13,7 @@ stage=${2:-4_dft}
 [ -n "$level" ] || fail "usage: scripts/scan_flush.sh LEVEL [4_dft or 6_final]"
 builds=${FLOW_BUILDS:-build}
 work=${SCAN_DIR:-build/checks/scan_flush/$level}
-# After the tree the top's chains are reordered by clock arrival.
+# After the tree the chains are reordered by clock arrival.
 chains=$builds/$level/4_dft.chains
 if [ "$stage" != 4_dft ] && [ -f "$builds/$level/5_cts.chains" ]; then
   chains=$builds/$level/5_cts.chains
@@ -57,8 +57,12 @@ partitions=()
 sources=("${netlists[@]}")
 if [ "$level" = lmu_top ]; then
   for name in lmu_out_lane lmu_inbound; do
-    [ -f "$builds/$name/4_dft.chains" ] || fail "no chain description $builds/$name/4_dft.chains"
-    partitions+=(--partition "$name=$builds/$name/4_dft.chains")
+    inner=$builds/$name/4_dft.chains
+    if [ "$stage" != 4_dft ] && [ -f "$builds/$name/5_cts.chains" ]; then
+      inner=$builds/$name/5_cts.chains
+    fi
+    [ -f "$inner" ] || fail "no chain description $inner"
+    partitions+=(--partition "$name=$inner")
     if [ "${PARTITIONS:-model}" != netlist ]; then
       partitions+=(--model "$name=$work/$name.v")
     fi
