@@ -107,7 +107,12 @@ if {$eco_repair eq "all"} {
   repair_design -slew_margin 5 -cap_margin 5
   # Pin swaps and gate clones move pins between nets of unchanged cells, so
   # they are left out; every other change shows in the nets' pins below.
-  repair_timing -setup -repair_tns 100 -setup_margin 2 -skip_pin_swap -skip_gate_cloning
+  # Setup repair only sizes and swaps cells. A buffer it adds or removes
+  # makes a net that has no parasitics yet and is judged on wire-load
+  # models (EST-0027): in run a0-pass11 a split decode net took the lane
+  # from -17.4 to -31.4 ps once routed.
+  repair_timing -setup -repair_tns 100 -setup_margin 2 -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal
 } elseif {$eco_repair ne "hold"} {
   error "eco: ECO_REPAIR is all or hold, not $eco_repair"
 }
