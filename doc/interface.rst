@@ -385,7 +385,10 @@ order they arrive at it. Three rules protect the data.
    write of the returning line. Once a landed line has passed its check,
    lane N enters no command into the queue until that write has entered, so
    an entry that lane N takes for the line after the check reads the landed
-   copy. Writes of other lines overtake it.
+   copy. While a command of lane N waits for such writes, a landed line for
+   slice N fails its check as if lane N held its address and is checked
+   again later, so the command waits only for the writes whose lines passed
+   their checks before it.
 3. Retire after invalidate. A lane entry retires in the cycle the slice
    accepts its invalidation, and only then sends its releases with ``moved``.
 

@@ -2565,6 +2565,7 @@ module lmu_tb;
     command_over_landing();
     command_third_in_queue();
     order_lane_releases_first();
+    lane_beside_landings();
   endtask
 
   // a random mix of everything
@@ -2631,6 +2632,7 @@ module lmu_tb;
   `include "lmu_tb_answers.svh"
   `include "lmu_tb_config.svh"
   `include "lmu_tb_order.svh"
+  `include "lmu_tb_landing_stream.svh"
 
   // run selection
   initial begin

@@ -747,8 +747,10 @@ module lmu_top
     write_load[wr_slice] = wr_valid & wr_ready;
   end
 
-  // checks answered without a lane entry, one a cycle
+  // checks answered without a lane entry, one a cycle, and the slices
+  // whose lane command waits for such writes
   logic [LANES-1:0] write_promised;
+  logic [LANES-1:0] checks_held;
 
   // per slice: response merge, ordered commands, write buffer
   for (genvar n = 0; n < LANES; n++) begin : gen_slice
@@ -802,6 +804,7 @@ module lmu_top
       .write_taken(write_taken),
       .write_taken_entry(write_taken_entry),
       .write_promised(write_promised[n]),
+      .checks_held(checks_held[n]),
       .passes_queued(passes_queued),
       .pass_accepted(pass_accepted),
       .cmd_valid(slice_cmd_valid[n]),
@@ -843,7 +846,7 @@ module lmu_top
   always_ff @(posedge core_clk) begin
     chk_slice_q <= chk_slice;
     chk_wait_slice <= chk_slice_q;
-    chk_rsp_busy <= wchk_busy[chk_wait_slice];
+    chk_rsp_busy <= wchk_busy[chk_wait_slice] | checks_held[chk_wait_slice];
     if (core_reset) begin
       chk_valid_q <= 1'b0;
       chk_wait <= 1'b0;
@@ -854,7 +857,7 @@ module lmu_top
       chk_wait <= chk_valid_q;
       chk_rsp_valid <= chk_wait;
       write_promised <= '0;
-      write_promised[chk_wait_slice] <= chk_wait & !wchk_busy[chk_wait_slice];
+      write_promised[chk_wait_slice] <= chk_wait & !wchk_busy[chk_wait_slice] & !checks_held[chk_wait_slice];
     end
   end
 

@@ -29,6 +29,7 @@ module lmu_top_command
   output logic                write_taken,
   output logic [ENTRY_W-1:0]  write_taken_entry,
   input  logic                write_promised,
+  output logic                checks_held,
 
   // pass accounting from the response merge
   input  logic [3:0]          passes_queued,
@@ -184,7 +185,9 @@ module lmu_top_command
   // A landed line whose check found no lane entry comes some cycles later,
   // and a lane entry taken meanwhile would not be seen by that check. Lane
   // commands wait until every checked write has entered, so the write goes
-  // to the slice ahead of such an entry's read.
+  // to the slice ahead of such an entry's read. While a lane command waits,
+  // the slice's checks are answered busy and retried later, because writes
+  // checked every two cycles would otherwise keep the count above zero.
   logic [5:0] promised;
   logic [5:0] promised_next;
   logic       lane_open_q;
@@ -195,9 +198,11 @@ module lmu_top_command
     if (reset) begin
       promised <= '0;
       lane_open_q <= 1'b1;
+      checks_held <= 1'b0;
     end else begin
       promised <= promised_next;
       lane_open_q <= promised_next == 6'd0;
+      checks_held <= lane_valid & !lane_fire & (promised_next != 6'd0);
     end
   end
 
