@@ -1059,6 +1059,7 @@ module lmu_tb;
     busy_count_windows();
     answer_after_epoch_wrap();
     answered_records_cleared();
+    reset_meets_ack_flit();
   endtask
 
   // STATUS read back to back across core resets. The epoch reaches the ring node through
@@ -2633,6 +2634,7 @@ module lmu_tb;
   `include "lmu_tb_config.svh"
   `include "lmu_tb_order.svh"
   `include "lmu_tb_landing_stream.svh"
+  `include "lmu_tb_reset_flits.svh"
 
   // run selection
   initial begin

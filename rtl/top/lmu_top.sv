@@ -948,6 +948,7 @@ module lmu_top
   logic                            ack_pop;
   logic [DIE_W-1:0]                ack_read_die;
   logic                            credit_low;
+  logic                            transmit_busy;
 
   lmu_top_ack_queue u_ack_queue (
     .clk(core_clk),
@@ -990,7 +991,8 @@ module lmu_top
     .d2d_tx_header(d2d_tx_header),
     .d2d_tx_data(d2d_tx_data),
     .d2d_tx_credit(d2d_tx_credit),
-    .credit_low(credit_low)
+    .credit_low(credit_low),
+    .busy(transmit_busy)
   );
 
   // receive
@@ -1058,7 +1060,7 @@ module lmu_top
     .inbound_landed(inbound_landed),
     .lane_busy(lane_busy),
     .inbound_busy(inbound_busy),
-    .top_busy(directory_busy | ack_busy | rx_valid),
+    .top_busy(directory_busy | ack_busy | transmit_busy | rx_valid),
     .epoch_gray(epoch_gray),
     .busy(core_busy),
     .busy_resets_gray(busy_resets_gray)

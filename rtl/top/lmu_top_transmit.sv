@@ -36,7 +36,8 @@ module lmu_top_transmit
   output logic [BEAT_W-1:0]       d2d_tx_data,
   input  logic                    d2d_tx_credit,
 
-  output logic                    credit_low
+  output logic                    credit_low,
+  output logic                    busy
 );
 
   localparam int DIES = 1 << DIE_W;
@@ -130,9 +131,12 @@ module lmu_top_transmit
     d2d_tx_data <= beat_data;
   end
 
+  // A flit in the output flop has left its queue, so it counts as work in
+  // flight until the adapter has it.
   logic tx_valid_q;
 
   assign d2d_tx_valid = tx_valid_q & !reset;
+  assign busy = tx_valid_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
