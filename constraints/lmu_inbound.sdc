@@ -84,7 +84,7 @@ set_output_delay {*}$outside -min 0 $outputs
 
 # Racing requests and releases
 set inputs [get_ports {req_* rel_ready[*]}]
-set outputs [get_ports {dec_hold[*] rel_valid[*] rel_tag[*] rel_outcome[*] rel_end[*]}]
+set outputs [get_ports {dec_hold[*] rel_valid[*] rel_tag[*] rel_outcome[*] rel_end[*] rel_end_late[*]}]
 set_input_delay {*}$outside -max $input_max $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $output_max $outputs

@@ -86,11 +86,13 @@ name. A run marked *not yet run* has no result so far.
        invalidations and the inbound's writes in arrival order. A request held
        by both units gets one hold and, after both have released it, one
        release with the outcome of the unit that ended later. Releases can
-       queue in a partition, so each partition also reports its ends as a tag
-       mask in the next cycle, and the top orders the two ends by those masks.
+       queue in a partition, so each partition also reports its ends as tag
+       masks, the inbound one with the cycles it waited behind other marks,
+       and the top orders the two ends by those masks.
      - ``model/migration.m`` with a line moved away and back, and
        ``move_back`` (which failed while the top took the outcome of the
-       release that arrived last)
+       release that arrived last, and in ``ends_order_two_commits`` while it
+       took a late inbound mask as the later end)
    * - DR-6
      - With ``test_mode`` held at 1 in shift, OpenSTA passes no edge through
        the clock gates, so the flow never repairs hold on scan hops into gated

@@ -59,13 +59,25 @@ hold the request, and sends one release after the last of them.
 
 A release can wait many cycles behind others in its partition, so the order
 in which the two releases of a request held by both arrive says nothing about
-which holder ended last. Each partition therefore also reports its ends
-without delay: in the cycle after an entry ends, ``slc_rel_end`` (lane) and
-``rel_end`` (inbound, 64 bits per slice) carry a mask of the tags that
-received their outcome in that cycle. The top keeps, per tag, which side
-reported last and gives the single release that side's outcome. Ends reported
-in the same cycle count as the inbound side's, as the interface
-specification requires.
+which holder ended last. Each partition therefore also reports its ends ahead
+of the releases: ``slc_rel_end`` (lane) and ``rel_end`` (inbound, 64 bits per
+slice) carry a mask of the tags that received their outcome in the cycle
+before. A lane's mask for a retiring entry comes four cycles after the slice
+accepted the invalidation. Abandoned entries are marked one a cycle in the
+cycles that retirements leave over. The inbound partition's mask comes five
+cycles after the slice took the landed line, but it marks one ended landing
+entry a cycle, lowest entry first, so when several end together the later
+masks come late. ``rel_end_late`` (2 bits, for all slices) gives, in step with
+``rel_end``, how many cycles that mask waited, with 3 standing for three or
+more.
+
+The top keeps, per tag, which side ended last and gives the single release
+that side's outcome. An inbound mask counts from its own cycle less
+``rel_end_late``, so the top also keeps the age of each tag's lane mask for
+three cycles. Ends in the same cycle count as the inbound side's, as the
+interface specification requires. An inbound end whose mark waited four or
+more cycles is ordered as if it had waited three, and an abandon is ordered
+from the cycle of its mask.
 
 .. _partitions-commands:
 

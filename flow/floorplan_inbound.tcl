@@ -72,7 +72,7 @@ set south [port_bits {
   ack_tx_valid ack_tx_ready ack_tx_die ack_tx_tag
   wr_valid wr_ready wr_slice wr_beat wr_addr wr_entry wr_data wdone_valid wdone_entry
   chk_valid chk_slice chk_addr chk_rsp_valid chk_rsp_busy
-  req_valid req_op req_addr req_tag dec_hold rel_valid rel_ready rel_tag rel_outcome rel_end
+  req_valid req_op req_addr req_tag dec_hold rel_valid rel_ready rel_tag rel_outcome rel_end rel_end_late
 }]
 set half [expr {[llength $south] / 2}]
 place_edge_pins [lrange $south 0 [expr {$half - 1}]] south $margin [expr {$centre - 1.0}]

@@ -65,7 +65,8 @@ module lmu_inb_entry_table
   // release marking, one entry a cycle
   output logic                                    mark_valid,
   output logic [ENTRY_W-1:0]                      mark_entry,
-  output logic                                    mark_outcome
+  output logic                                    mark_outcome,
+  output logic [1:0]                              mark_late
 );
 
   localparam logic [2:0] ST_FREE = 3'd0;
@@ -94,10 +95,12 @@ module lmu_inb_entry_table
   end
 
   // release marking
-  logic [LANDING_DEPTH-1:0] mark_pending;
-  logic                     mark_found;
-  logic [ENTRY_W-1:0]       mark_index;
-  logic [LANDING_DEPTH-1:0] mark_grant;
+  logic [LANDING_DEPTH-1:0]       mark_pending;
+  logic                           mark_found;
+  logic [ENTRY_W-1:0]             mark_index;
+  logic [LANDING_DEPTH-1:0]       mark_grant;
+  logic [LANDING_DEPTH-1:0][1:0]  mark_waited;
+  logic [1:0]                     grant_waited;
 
   lmu_inb_priority #(.WIDTH(LANDING_DEPTH)) u_mark (
     .request(mark_pending),
@@ -114,9 +117,19 @@ module lmu_inb_entry_table
     end
   end
 
+  // The cycles an entry waited for its mark, up to three, go with the mark,
+  // so the top can order its end against the lane's from the end cycle.
+  always_comb begin
+    grant_waited = '0;
+    for (int k = 0; k < LANDING_DEPTH; k++) begin
+      grant_waited = grant_waited | (mark_grant[k] ? mark_waited[k] : 2'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     mark_entry <= mark_index;
     mark_outcome <= |(entry_nack & mark_grant);
+    mark_late <= grant_waited;
   end
 
   logic [LANDING_DEPTH-1:0] probe_match;
@@ -255,6 +268,17 @@ module lmu_inb_entry_table
       end
     end
 
+    // cycles waited for the mark
+    logic [1:0] waited;
+
+    always_ff @(posedge clk) begin
+      if (finish || expiry) begin
+        waited <= 2'd0;
+      end else if (pending && waited != 2'd3) begin
+        waited <= waited + 2'd1;
+      end
+    end
+
     // address and tag, loaded at allocation only
     logic               gated_clk;
     logic [ADDR_W-1:0]  addr;
@@ -300,6 +324,7 @@ module lmu_inb_entry_table
     assign entry_nack[k] = nack;
     assign entry_match[k] = match;
     assign mark_pending[k] = pending;
+    assign mark_waited[k] = waited;
     assign entry_addr[k] = addr;
     assign entry_slice[k] = slice;
     assign entry_die[k] = die;

@@ -65,7 +65,8 @@ module lmu_inbound
   input  logic [LANES-1:0]           rel_ready,
   output logic [LANES*REQ_TAG_W-1:0] rel_tag,
   output logic [LANES-1:0]           rel_outcome,
-  output logic [LANES*REQ_TAGS-1:0]  rel_end
+  output logic [LANES*REQ_TAGS-1:0]  rel_end,
+  output logic [1:0]                 rel_end_late
 );
 
   // The reset pin drives one flop, and that flop the rest of the partition,
@@ -126,6 +127,7 @@ module lmu_inbound
   logic                                   mark_valid;
   logic [ENTRY_W-1:0]                     mark_entry;
   logic                                   mark_outcome;
+  logic [1:0]                             mark_late;
 
   // landing buffer ports
   logic                                   buffer_write;
@@ -244,7 +246,8 @@ module lmu_inbound
     .entry_epoch(entry_epoch),
     .mark_valid(mark_valid),
     .mark_entry(mark_entry),
-    .mark_outcome(mark_outcome)
+    .mark_outcome(mark_outcome),
+    .mark_late(mark_late)
   );
 
   // one hold decision and hold table per slice; the op does not matter,
@@ -277,6 +280,13 @@ module lmu_inbound
       .rel_outcome(rel_outcome[n]),
       .rel_end(rel_end[n*REQ_TAGS +: REQ_TAGS])
     );
+  end
+
+  // Ended landing entries are marked one a cycle, so an end mask can come
+  // cycles late. rel_end_late gives that delay, up to three, in step with
+  // rel_end of every slice.
+  always_ff @(posedge core_clk) begin
+    rel_end_late <= mark_late;
   end
 
   lmu_inb_lane_check u_check (

@@ -677,6 +677,7 @@ module lmu_top
   logic [LANES*REQ_TAG_W-1:0] inbound_rel_tag;
   logic [LANES-1:0]           inbound_rel_outcome;
   logic [LANES*REQ_TAGS-1:0]  inbound_rel_end;
+  logic [1:0]                 inbound_rel_end_late;
   logic [INB_CHAINS-1:0]      inbound_scan_out;
 
   lmu_inbound u_inbound (
@@ -728,7 +729,8 @@ module lmu_top
     .rel_ready(inbound_rel_ready),
     .rel_tag(inbound_rel_tag),
     .rel_outcome(inbound_rel_outcome),
-    .rel_end(inbound_rel_end)
+    .rel_end(inbound_rel_end),
+    .rel_end_late(inbound_rel_end_late)
   );
 
   // scan: the partitions' chains come first, the top's own are stitched later
@@ -775,6 +777,7 @@ module lmu_top
       .inbound_rel_outcome(inbound_rel_outcome[n]),
       .lane_rel_end(lane_rel_end[n]),
       .inbound_rel_end(inbound_rel_end[n*REQ_TAGS +: REQ_TAGS]),
+      .inbound_rel_end_late(inbound_rel_end_late),
       .rsp_valid(slice_rsp_valid[n]),
       .rsp_ready(slice_rsp_ready[n]),
       .rsp_kind(slice_rsp_kind[n]),

@@ -3,8 +3,9 @@
 // in the response queue, whose head drives the slice's response port. We keep
 // per tag whether both hold the request and queue a single release once the
 // last of them lets go, with the outcome of the side that ended last. The
-// sides report their ends as masks at a fixed distance after them, ahead of
-// their releases; ends in one cycle take the inbound outcome.
+// sides report their ends as masks ahead of their releases, the inbound side
+// with how many cycles its mask came late. Ends in one cycle take the inbound
+// outcome.
 module lmu_top_response
   import lmu_pkg::*;
 #(
@@ -33,6 +34,7 @@ module lmu_top_response
   input  logic                  inbound_rel_outcome,
   input  logic [REQ_TAGS-1:0]   lane_rel_end,
   input  logic [REQ_TAGS-1:0]   inbound_rel_end,
+  input  logic [1:0]            inbound_rel_end_late,
 
   // slice response port
   output logic                  rsp_valid,
@@ -105,15 +107,29 @@ module lmu_top_response
   // mask arrives four cycles after the slice took the invalidation and the
   // inbound side's five after the slice took the landed line, so a lane mask
   // in the same cycle as an inbound one ended a cycle later, and ends in one
-  // cycle arrive inbound last.
-  logic [TAGS-1:0] inbound_ended_last;
+  // cycle arrive inbound last. An inbound mask that waited behind other marks
+  // says by how many cycles, up to three. A lane mask that arrived within that
+  // many cycles before it still belongs to the later end, so each tag keeps
+  // the age of its lane mask for three cycles.
+  logic [TAGS-1:0]       inbound_ended_last;
+  logic [TAGS-1:0][1:0]  lane_end_age;
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (lane_rel_end[t]) begin
+        lane_end_age[t] <= 2'd1;
+      end else if (lane_end_age[t] != 2'd0) begin
+        lane_end_age[t] <= lane_end_age[t] + 2'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
       if (lane_rel_end[t]) begin
         inbound_ended_last[t] <= 1'b0;
       end else if (inbound_rel_end[t]) begin
-        inbound_ended_last[t] <= 1'b1;
+        inbound_ended_last[t] <= lane_end_age[t] == 2'd0 || lane_end_age[t] > inbound_rel_end_late;
       end
     end
   end
