@@ -8,12 +8,11 @@ PARTITIONS := lmu_out_lane lmu_inbound
 JOBS ?= 4
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: help ci bench known-misses early model place-all top signoff own-checks handoff handoff-case b0-src b0-bench b0-synth b0-eco b0-xor b0-xor-case b0-splice-case b0-stub-case
+.PHONY: help ci bench early model place-all top signoff own-checks handoff handoff-case b0-src b0-bench b0-synth b0-eco b0-xor b0-xor-case b0-splice-case b0-stub-case
 
 help:
 	@echo "make ci                 the checks that CI runs (about 30 minutes)"
 	@echo "make bench              signoff lock, design and bench on every level"
-	@echo "make known-misses       bench cases that fail on the design as it stands (listed misses, outside CI)"
 	@echo "make model              the Murphi protocol models (rumur, outside CI)"
 	@echo "make -f flow/flow.mk LEVEL=lmu_out_lane place   one partition through placement"
 	@echo "make top                both partitions, their abstracts and the top through placement"
@@ -39,9 +38,6 @@ bench:
 
 model:
 	bash model/run.sh
-
-known-misses:
-	bash scripts/known_misses.sh
 
 place-all:
 	for level in $(PARTITIONS); do $(MAKE) -f flow/flow.mk LEVEL=$$level place check || exit 1; done

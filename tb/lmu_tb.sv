@@ -2559,9 +2559,7 @@ module lmu_tb;
     sweep_end_orders();
     ends_order_sweep();
     ends_order_behind_completions();
-    if ($test$plusargs("known_misses")) begin
-      ends_order_two_commits();
-    end
+    ends_order_two_commits();
     command_over_landing();
     command_third_in_queue();
     order_lane_releases_first();

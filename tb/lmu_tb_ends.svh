@@ -133,31 +133,41 @@
     end
   endtask
 
-  // ends_order_two_commits (a listed miss, run only with +known_misses): line L leaves slice 0 and
-  // comes straight back to slice 2, while line M lands at slice 1 on the lower landing entry. Both
-  // commit in one cycle, and slice 0 takes the invalidation of L k cycles after them. Reads of L
-  // from slice 0 are held by both. The inbound side marks one landing entry a cycle, so the second
-  // commit's end mask reaches the response merge a cycle late and a lane retirement in the cycle
-  // after the commits is taken as the earlier end: the reads are released with stay, not moved.
+  // ends_order_two_commits: line L leaves slice 0 and comes straight back to slice 2, while other
+  // lines land at slice 1 (and slice 3) on lower landing entries. All commit in one cycle, so the
+  // inbound side marks L's entry last, and slice 0 takes the invalidation of L k cycles after the
+  // commits. Reads of L from slice 0 are held by both and must be released with moved whenever
+  // the invalidation comes after the commits.
   task automatic ends_order_two_commits();
+    ends_order_commits(1);
+    ends_order_commits(2);
+  endtask
+
+  task automatic ends_order_commits(input int others);
     addr_t addr;
-    addr_t other;
+    addr_t other[$];
     longint start;
-    for (int k = 0; k <= 2; k++) begin
+    for (int k = 0; k <= others + 1; k++) begin
       addr = new_line(0);
-      other = fresh_addr();
+      other.delete();
+      for (int i = 0; i < others; i++) begin
+        other.push_back(fresh_addr());
+      end
       dir.migrate(0, addr, FAR_DIE, 2, 0);
       while (migration_of(addr) < 0 || lmu_ref_model::migrations[migration_of(addr)].read_cycle < 0) begin
         @(posedge core_clk);
       end
       settle();
       slice_block(0, 1'b1, 1'b0, 1'b0);
-      slice_block(1, 1'b1, 1'b1, 1'b0);
-      slice_block(2, 1'b1, 1'b1, 1'b0);
+      for (int n = 1; n < 4; n++) begin
+        slice_block(n, 1'b1, 1'b1, 1'b0);
+      end
       while (!lmu_ref_model::migrations[migration_of(addr)].acked) begin
         @(posedge core_clk);
       end
-      remote.send(remote.make_install(FAR_DIE, other, 1));
+      foreach (other[i]) begin
+        remote.send(remote.make_install(FAR_DIE, other[i], 2 * i + 1));
+      end
       remote.send(remote.make_install(FAR_DIE, addr, 2));
       while (landing_of(addr) < 0 || lmu_ref_model::landings[landing_of(addr)].beat1_cycle < 0) begin
         @(posedge core_clk);
@@ -170,8 +180,9 @@
       fork
         begin
           at_cycle(start);
-          slice_block(1, 1'b0, 1'b0, 1'b0);
-          slice_block(2, 1'b0, 1'b0, 1'b0);
+          for (int n = 1; n < 4; n++) begin
+            slice_block(n, 1'b0, 1'b0, 1'b0);
+          end
         end
         begin
           at_cycle(start + 2 + k);
@@ -179,9 +190,16 @@
         end
       join
       drain(600);
-      $display("ends_order_two_commits k=%0d: commits %0d and %0d, invalidation %0d", k,
-        lmu_ref_model::landings[landing_of(other)].commit_cycle, lmu_ref_model::landings[landing_of(addr)].commit_cycle,
-        lmu_ref_model::migrations[migration_of(addr)].inval_cycle);
+      foreach (other[i]) begin
+        if (lmu_ref_model::landings[landing_of(other[i])].commit_cycle
+            != lmu_ref_model::landings[landing_of(addr)].commit_cycle) begin
+          lmu_ref_model::fail($sformatf("ends_order_commits: line %h committed in cycle %0d, line %h in cycle %0d, expected one cycle",
+            other[i], lmu_ref_model::landings[landing_of(other[i])].commit_cycle,
+            addr, lmu_ref_model::landings[landing_of(addr)].commit_cycle));
+        end
+      end
+      $display("ends_order_commits %0d others, k=%0d: commits in cycle %0d, invalidation in cycle %0d", others, k,
+        lmu_ref_model::landings[landing_of(addr)].commit_cycle, lmu_ref_model::migrations[migration_of(addr)].inval_cycle);
     end
   endtask
 
