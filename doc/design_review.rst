@@ -182,10 +182,12 @@ name. A run marked *not yet run* has no result so far.
        repeat while old acks are in flight.
      - serious
      - The tag of every install that times out, or is in flight at a core
-       reset, is recorded until its answer arrives or power-up, and a
-       recorded tag is not sent again, so the entry is reused at once under
-       its other generation. The epoch lives in the core domain without a
-       reset and advances at every core reset.
+       reset, is recorded until its answer arrives or the record ages out,
+       and a recorded tag is not sent again, so the entry is reused at once
+       under its other generation. Records last longer than the answer time
+       that the integration must keep, and a power-up reset records every
+       tag. The epoch lives in the core domain without a reset and advances
+       at every core reset.
      - ``nack_timeout``, ``ring_reset``, ``core_reset``, and
        ``model/migration.m`` with one epoch
    * - DR-15

@@ -162,7 +162,8 @@ invalidate one of them.
   was in flight.
 
 A core reset of the remote die drops its landing entries without an ack, and
-this die then sees ``TIMEOUT`` as above.
+this die then sees ``TIMEOUT`` as above. The lane sends under that install's
+tag again once its record has aged out (:ref:`interface-records`).
 
 Die-to-die adapter
 ~~~~~~~~~~~~~~~~~~
@@ -178,6 +179,16 @@ flit by the destination die in header bits 4:2, and it must deliver the flits
 from one source die in the order that die sent them, because a beat 1 is
 matched to the open beat 0 of its source die. An ack flit may arrive between
 the two beats of an install.
+
+The interface specification bounds the time in which an ack or nack may
+reach ``d2d_rx`` after its install left (:ref:`interface-records`). The lanes
+reuse an install's tag once that time has passed, so the adapter and the
+other dies must drop an answer that they cannot deliver in time. For another
+die of this design the time covers its landing, its slice's acceptance of
+the write, its ack queue and both crossings of the adapter. A landing that
+waits behind that die's own lane entry for the same line can wait for that
+entry's ``ACK_TIMEOUT``, so the dies' ``ACK_TIMEOUT`` values must leave room
+for it.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -357,9 +368,10 @@ power-up        Both pins low together for at least 10 cycles of
                 ``core_clk``.
 ==============  ===========================================================
 
-The power-up reset is the one reset that clears the lanes' records of
-installs whose answer may still come (:ref:`interface-records`). The records
-have no other reset, so the chip must give it at every power-up. The top
+The power-up reset sets the lanes' records of installs whose answer may
+still come (:ref:`interface-records`), so every lane waits after it before
+it takes a directory command. The records have no other
+reset, so the chip must give it at every power-up. The top
 samples ``ring_rst_n`` a second time in the core domain and takes the
 power-up reset when both core-domain synchronizers show reset in the same
 cycle. That needs the two pins low together across three rising edges

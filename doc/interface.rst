@@ -70,9 +70,9 @@ is the fourth after it took effect. The clock must run during reset. "In reset"
 below means the synchronized reset with this minimum length.
 
 A power-up reset is a core reset with ``ring_rst_n`` low at the same time,
-for as long as the integration notes require. It is the only reset that
-clears the lanes' records of unanswered installs (:ref:`interface-records`).
-A core reset alone or a ring reset alone leaves them.
+for as long as the integration notes require. After it the lanes take no
+directory command for 4,096 cycles (:ref:`interface-records`). A core reset
+alone or a ring reset alone has no such wait.
 ``test_mode`` and ``scan_en`` are static in function and are not further
 described here.
 
@@ -96,7 +96,7 @@ While the core domain is in reset:
   epoch is carried in every install and every ack, and the tag of every
   install being sent or waiting for its answer is recorded
   (:ref:`interface-records`), so an ack or nack for an install sent before
-  the reset matches no entry afterwards, however many resets later it comes.
+  the reset matches no entry afterwards, however many resets come before it.
 
 The slice interfaces of the LMU are reset together with the LMU: a slice
 drops read beats it has not delivered, write commands whose beats it has
@@ -117,7 +117,7 @@ adapter returns credits on ``d2d_tx_credit``.
 The ring domain keeps running. Its registers keep their values, it counts
 the core resets taken while anything was in flight (``CORE_RESETS_BUSY``:
 a command, migration, landing, queued ack or nack, or an install of the
-current epoch that timed out and has had no answer yet), and it answers a
+current epoch that timed out and whose tag is still recorded), and it answers a
 read of a core-domain register with status ``CORE_RESET`` while the core is in reset. A reset counts when
 anything is in flight in its first cycle, a command accepted at
 ``dir_cmd`` or an install beat taken at ``d2d_rx`` in the cycle before
@@ -554,7 +554,8 @@ already taken had reached that limit abandons the migration, and any other
 nack replays. A limit lowered below the nacks taken makes the next send the
 last. An answer is taken only by an entry whose install with that entry
 field is sent and not yet answered, or as the late answer to an install
-that timed out in the current epoch. Every other answer, such as a second
+that timed out in the current epoch and whose tag is still recorded
+(:ref:`interface-records`). Every other answer, such as a second
 ack for an entry that waits for its invalidation, is stale (``STALE_ACKS``) and otherwise ignored.
 
 The lane times the answer in ticks of 16 cycles from its own send (an
@@ -579,24 +580,38 @@ Installs whose answer may still come
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The entry field of an install is its tracker entry (bits 3:0) with a
-generation bit above it, so each entry has two tags in each epoch. A lane
-records the tag of every install that times out and, in the first cycle of
-a core reset, of every install being sent or waiting for its answer. A
-recorded tag is not sent again until an ack or nack with that tag arrives,
-which clears the record, so a late or old answer never matches another
-line. A free entry is taken under generation 0 unless that tag is recorded
-in the current epoch, and then under generation 1. The records survive core
-resets and ring resets alone and are cleared only by a power-up reset.
+generation bit above it, so each entry has two tags in each epoch.
 
-A tag whose answer never comes, such as one lost in a core reset of either
-die, stays recorded until power-up. An entry both of whose tags are
-recorded in the current epoch is not taken. A lane with all 32 tags of the
-current epoch recorded takes no command until the next core reset moves the
-epoch on. Its commands wait in its queue, and once that is full, the next
-command for it stops ``dir_cmd`` for every lane. With 128 such lost answers
-spread over the four epochs the lane takes no command until power-up. A
-power-up reset clears the records, so an answer to an install sent before
-it could match a new install again after four more core resets.
+Every ack or nack must reach ``d2d_rx`` within 4,096 cycles after the last
+beat of the install it answers left ``d2d_tx``, or never. Cycles in which
+this die's core is in reset do not count. This is a rule of the integration:
+an adapter or a remote die that cannot deliver an answer in that time must
+drop it, and the install then ends as if its answer had been lost.
+
+A lane records the tag of every install that times out and, in the first
+cycle of a core reset, of every install being sent or waiting for its
+answer. A recorded tag is not sent again until an ack or nack with that tag
+arrives or the record ages out, so a late or old answer never matches
+another line. A free entry is taken under generation 0 unless that tag is
+recorded in the current epoch, and then under generation 1. An entry both of
+whose tags are recorded in the current epoch is not taken.
+
+Records age with the lane's count of 16-cycle ticks, which starts from zero
+when a core reset ends and wraps every 4,096 cycles. The timeouts of the
+current epoch form one set of records, and the records of each epoch another.
+A set is cleared at the second wrap after a record was last added to it, so a
+record lasts at least 4,096 cycles out of reset. A tag whose answer never
+comes, such as one lost in a core reset of either die, is free again after at
+most 8,192 cycles out of reset once no more records join its set. A lane
+whose tags of the current epoch are all recorded sends no install, so it
+takes commands again within that time.
+
+A power-up reset records every tag of every epoch, because the answers to
+installs sent before it are not known, and these records are cleared at the
+first wrap. A lane therefore takes no command for 4,096 cycles after a
+power-up reset ends, except into an entry one of whose tags has been answered
+in the meantime. Its commands wait in its queue, and once that is full, the
+next command for it holds ``dir_cmd_ready`` low for every lane.
 
 .. _interface-ring:
 

@@ -19,9 +19,9 @@ The top synchronizes ``core_rst_n`` and passes the result to each partition
 on ``rst_n`` through one flop near the partition. Partitions use it as a
 synchronous reset. A lane also gets ``power_rst_n``, low only while the core
 and ring resets are both in reset, from one top flop behind both
-synchronizers, so it arrives in step with ``rst_n``. It clears nothing but
-the lane's records of installs whose answer may still come, which must
-outlive a core reset alone. The lane's ``cfg_*`` pins come from the top's
+synchronizers, so it arrives in step with ``rst_n``. It sets the lane's
+records of installs whose answer may still come, which must outlive a core
+reset alone, and nothing else. The lane's ``cfg_*`` pins come from the top's
 register block in the core domain and change only while the core is in reset
 or a few cycles after a ring write. ``cfg_epoch`` changes only in reset.
 

@@ -296,12 +296,13 @@ apart, a toggle counted 10 of the 12 busy resets (sign-off's bench at commit
 
 The answer records must outlive a core reset alone, so they take the
 power-up reset, in which ``core_rst_n`` and ``ring_rst_n`` are low together.
-The top synchronizes ``ring_rst_n`` a second time, in the core domain
-(``u_ring_reset_core_sync``), and drives ``power_rst_n`` low from one flop
-while both synchronized resets are low. Like ``rst_n`` it reaches the lane's
-logic two flops after the synchronizers, so the clear covers the first cycle
-of a power-up reset, in which a core reset alone would record the installs
-in flight. Nothing else takes ``power_rst_n``.
+It sets every record, since nothing is known then of the answers still on
+their way. The top synchronizes ``ring_rst_n`` a second time, in the core
+domain (``u_ring_reset_core_sync``), and drives ``power_rst_n`` low from one
+flop while both synchronized resets are low. Like ``rst_n`` it reaches the
+lane's logic two flops after the synchronizers, so it acts from the first
+cycle of a power-up reset, in which a core reset alone would record only the
+installs in flight. Nothing else takes ``power_rst_n``.
 
 A core reset alone also resets the adapter's credit state toward the LMU and
 the slices' LMU interfaces. Both are requirements on the chip, and the
@@ -380,10 +381,14 @@ Out-lane partition
   ack stage keeps one bit per tag and epoch (4 x 32), set for every install
   that times out and, in the first cycle of a core reset, for every install
   being sent or waiting for its answer. A recorded tag is not sent again
-  until its answer clears it, so a timed-out entry is reused at once under
-  its other generation, and an entry with both tags recorded in the current
-  epoch is skipped. The interface specification gives the limit that lost
-  answers put on a lane (:ref:`interface-records`).
+  until its answer clears it or the record ages out, so a timed-out entry is
+  reused at once under its other generation, and an entry with both tags
+  recorded in the current epoch is skipped. Records age in sets, one for the
+  timeouts of the current epoch and one per epoch, each with an aged flag.
+  At every wrap of the tracker's tick count (4,096 cycles) an aged set is
+  cleared and a set with records is marked aged, and adding a record clears
+  the flag. The interface specification gives the answer time that this
+  rests on and the wait after a power-up reset (:ref:`interface-records`).
 
 Inbound partition
 ~~~~~~~~~~~~~~~~~

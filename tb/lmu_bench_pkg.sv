@@ -51,6 +51,9 @@ package lmu_bench_pkg;
   // receiver's limit for an open install's beat 1
   localparam int BEAT1_LIMIT = 256;
 
+  // latest arrival of an answer after its install, and the lanes' wait after a power-up reset
+  localparam int ANSWER_LIFE = 4096;
+
   // code position of every data bit: the i-th position from 3 up that is not a power of two
   function automatic logic [6:0][63:0] check_masks();
     logic [6:0][63:0] masks;

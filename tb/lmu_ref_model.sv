@@ -626,6 +626,11 @@ package lmu_ref_model;
 
     // An entry field is not sent again while its install waits for an answer. A timed-out install
     // keeps its entry field but gives up its tracker entry, so only live lines count against the depth.
+    // An install whose answer has not come within ANSWER_LIFE has lost it.
+    if (unanswered[lane].exists(entry) && unanswered[lane][entry] != index
+        && now - migrations[unanswered[lane][entry]].tx1_cycle[$] > ANSWER_LIFE) begin
+      unanswered[lane].delete(entry);
+    end
     if (unanswered[lane].exists(entry) && unanswered[lane][entry] != index) begin
       fail($sformatf("lane %0d entry %0d sent line %h while its install of line %h is unanswered", lane, entry,
         addr, migrations[unanswered[lane][entry]].addr));
@@ -944,7 +949,15 @@ package lmu_ref_model;
         migrations[i].dropped = 1'b1;
         migrations[i].drop_cycle = now;
       end else if (migrations[i].status == int'(ST_TIMEOUT)) begin
-        in_flight(migrations[i].tx1_cycle[$], migrations[i].late_cycle, sure, maybe);
+        // a lost answer keeps its record for ANSWER_LIFE to twice that after the timeout
+        if (migrations[i].late_cycle >= 0) begin
+          in_flight(migrations[i].tx1_cycle[$], migrations[i].late_cycle, sure, maybe);
+        end else begin
+          bit unsure;
+          unsure = 1'b0;
+          in_flight(migrations[i].tx1_cycle[$], migrations[i].done_cycle + ANSWER_LIFE, sure, unsure);
+          in_flight(migrations[i].tx1_cycle[$], -1, unsure, maybe);
+        end
         migrations[i].cleared = 1'b1;
       end else begin
         in_flight(migrations[i].cmd_cycle, migrations[i].done_cycle, sure, maybe);

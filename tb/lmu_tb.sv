@@ -644,6 +644,9 @@ module lmu_tb;
     settle();
     core_rst_n = 1'b1;
     cycles(4);
+    // the lanes take no command until the answers to installs sent before the reset have come
+    watchdog_cycles += ANSWER_LIFE + 8;
+    cycles(ANSWER_LIFE + 8);
   endtask
 
   task automatic core_reset(input int length);
@@ -652,6 +655,28 @@ module lmu_tb;
     cycles(length);
     settle();
     core_rst_n = 1'b1;
+  endtask
+
+  // Power-up reset of this die alone: both pins low together, the ring released first so that
+  // DIE_ID is written before the core leaves reset. The ring reset clears CORE_RESETS_BUSY, so the
+  // power-up's own core reset may or may not stay counted.
+  task automatic power_up_reset(input int length);
+    settle();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    cycles(length);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    ring.write(REG_DIE_ID, OWN_DIE);
+    lmu_ref_model::die_id = OWN_DIE;
+    lmu_ref_model::nack_limit = 3;
+    lmu_ref_model::ack_timeout = 64;
+    lmu_ref_model::core_resets_busy_min = 0;
+    lmu_ref_model::core_resets_busy_max = 1;
+    settle();
+    core_rst_n = 1'b1;
+    cycles(4);
   endtask
 
   // the count crosses into the ring domain after the reset, so it is read a while later
@@ -1258,6 +1283,7 @@ module lmu_tb;
     stream_in(4, FAR_DIE, 0);
     wait_idle(3000);
     config_one_at_a_time();
+    answer_across_power_up();
   endtask
 
   // corrected and uncorrectable words in slice reads and in received installs, and poison
@@ -1871,6 +1897,7 @@ module lmu_tb;
     ends_nack_limit_at_send();
     ends_nack_limit_five();
     lost_answers_free_entries();
+    lost_answers_age_out();
   endtask
 
   // the remote holds its credit return low while installs and inbound lines flow

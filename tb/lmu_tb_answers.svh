@@ -169,3 +169,119 @@
     wait_done(addr, 100);
     wait_idle(600);
   endtask
+
+  // ACK_TIMEOUT 1. Sixteen installs of lane 0 lose their answers in a reset of the remote die and
+  // time out, then sixteen more. This die is not reset. With the sixteen lost in the case before,
+  // every tag of lane 0 in this epoch is recorded after the first sixteen, so the second sixteen
+  // leave only once those records have aged out. Sixteen new lines of lane 0 and twelve of the
+  // other lanes must then complete.
+  task automatic lost_answers_age_out();
+    lmu_ref_model::plan_t plan;
+    addr_t lost[$];
+    addr_t fresh[$];
+    watchdog_cycles += 3 * ANSWER_LIFE;
+    configure(3, 1);
+    plan = lmu_ref_model::plan_of('0);
+    plan.drop = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      lost.delete();
+      for (int i = 0; i < TRACKER_DEPTH; i++) begin
+        lost.push_back(new_line(0));
+        lmu_ref_model::plans[lost[i]] = plan;
+        dir.migrate(0, lost[i], FAR_DIE, i % 4, 0);
+      end
+      foreach (lost[i]) begin
+        wait_done(lost[i], 2 * ANSWER_LIFE + 400);
+      end
+    end
+
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      fresh.push_back(new_line(0));
+      dir.migrate(0, fresh[i], OTHER_DIE, i % 4, 0);
+    end
+    for (int i = 0; i < 12; i++) begin
+      fresh.push_back(new_line(1 + i / 4));
+      dir.migrate(1 + i / 4, fresh[$], OTHER_DIE, i % 4, 0);
+    end
+    foreach (fresh[i]) begin
+      wait_done(fresh[i], 2 * ANSWER_LIFE + 600);
+    end
+    wait_idle(600);
+  endtask
+
+  // Both resets low together for 16 cycles while the remote holds back the ack of line A, then
+  // three core resets bring the epoch back to the one A carried. New lines of lane 0 take every
+  // entry. The held ack arrives within ANSWER_LIFE of A's beat 1, before a new line in A's entry
+  // has had its own ack, and must match nothing.
+  task automatic answer_across_power_up();
+    lmu_ref_model::plan_t plan;
+    addr_t held;
+    addr_t lines[$];
+    int held_entry;
+    int held_epoch;
+    longint held_sent;
+    int index;
+    bit ack_sent;
+    watchdog_cycles += 2 * ANSWER_LIFE;
+    plan = lmu_ref_model::plan_of('0);
+    plan.drop = 1'b1;
+    held = new_line(0);
+    lmu_ref_model::plans[held] = plan;
+    dir.migrate(0, held, FAR_DIE, 1, 0);
+    while (migration_of(held) < 0 || lmu_ref_model::migrations[migration_of(held)].installs == 0) begin
+      @(posedge core_clk);
+    end
+    held_entry = lmu_ref_model::migrations[migration_of(held)].entry;
+    held_epoch = lmu_ref_model::migrations[migration_of(held)].epoch;
+    held_sent = lmu_ref_model::migrations[migration_of(held)].tx1_cycle[$];
+    cycles(2);
+
+    power_up_reset(16);
+    for (int i = 0; i < 3; i++) begin
+      core_reset(1);
+      cycles(3);
+    end
+    cycles(4);
+    if (lmu_ref_model::epoch != held_epoch) begin
+      lmu_ref_model::fail($sformatf("epoch %0d after a power-up and three core resets, expected %0d",
+        lmu_ref_model::epoch, held_epoch));
+    end
+
+    for (int i = 0; i < TRACKER_DEPTH; i++) begin
+      lines.push_back(new_line(0));
+      lmu_ref_model::plans[lines[i]] = plan_trip(60);
+      dir.migrate(0, lines[i], FAR_DIE, i % 4, 0);
+    end
+
+    // the held ack leaves once a new line sends from A's entry, or at the latest time it may come
+    index = -1;
+    ack_sent = 1'b0;
+    while (!ack_sent) begin
+      @(posedge core_clk);
+      foreach (lines[i]) begin
+        int m;
+        m = migration_of(lines[i]);
+        if (m >= 0 && lmu_ref_model::migrations[m].installs > 0
+            && lmu_ref_model::migrations[m].entry % TRACKER_DEPTH == held_entry % TRACKER_DEPTH) begin
+          index = m;
+        end
+      end
+      if (index >= 0 || lmu_ref_model::now >= held_sent + ANSWER_LIFE - 64) begin
+        logic [ACK_TAG_W-1:0] slots[$];
+        slots.push_back(ack_slot(1'b0, held_epoch, held_entry, 0));
+        remote.send_acks(FAR_DIE, slots);
+        ack_sent = 1'b1;
+      end
+    end
+
+    foreach (lines[i]) begin
+      wait_done(lines[i], ANSWER_LIFE + 600);
+      index = migration_of(lines[i]);
+      if (lmu_ref_model::migrations[index].status != int'(ST_MOVED)
+          || lmu_ref_model::migrations[index].done_cycle < lmu_ref_model::migrations[index].ack_cycle) begin
+        lmu_ref_model::fail($sformatf("line %h in entry %0d did not wait for its own ack",
+          lmu_ref_model::migrations[index].addr, lmu_ref_model::migrations[index].entry));
+      end
+    end
+    wait_idle(400);
+  endtask

@@ -8,10 +8,11 @@
 // We keep a record of every tag (epoch, generation and entry) whose install
 // may still be answered: installs that timed out, and installs on their way
 // out when a core reset came. A recorded tag is not sent again until its
-// answer arrives, so an old answer never matches a later line, and the entry
-// goes on under its other generation. The records outlive core resets and
-// are cleared only at power-up, when the core and ring resets are low
-// together.
+// answer arrives or the record ages out, and the entry goes on under its
+// other generation. An answer comes within 4,096 cycles of its install or
+// never, so a record is dropped at the second wrap of the tick count after it
+// was last added to. A power-up reset records every tag, since the answers
+// to installs sent before it are unknown.
 module lmu_lane_ack
   import lmu_pkg::*;
 (
@@ -29,6 +30,7 @@ module lmu_lane_ack
   input  logic [TRACKER_DEPTH-1:0] entry_generation,
   output logic [TRACKER_DEPTH-1:0] entry_usable,
   output logic [TRACKER_DEPTH-1:0] entry_next_generation,
+  input  logic                     answer_sweep,
 
   output logic [TRACKER_DEPTH-1:0] ack_apply,
   output logic [TRACKER_DEPTH-1:0] nack_apply,
@@ -68,7 +70,10 @@ module lmu_lane_ack
 
   // tag records, tag = {generation, entry}
   logic [TAGS-1:0]        timed_out_q;
+  logic                   timed_out_aged_q;
   logic [TAGS-1:0]        recorded_q [EPOCHS];
+  logic [EPOCHS-1:0]      recorded_aged_q;
+  logic [TAGS-1:0]        recorded_new;
   logic [TAGS-1:0]        timed_out_set;
   logic [TAGS-1:0]        timed_out_answered;
   logic [TAGS-1:0]        recorded_answered [EPOCHS];
@@ -181,22 +186,45 @@ module lmu_lane_ack
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       timed_out_q <= '0;
+    end else if (answer_sweep && timed_out_aged_q) begin
+      timed_out_q <= timed_out_set;
     end else begin
       timed_out_q <= (timed_out_q | timed_out_set) & ~timed_out_answered;
+    end
+  end
+
+  // A record set since the last wrap is kept through the next one.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      timed_out_aged_q <= 1'b0;
+    end else if (|timed_out_set) begin
+      timed_out_aged_q <= 1'b0;
+    end else if (answer_sweep) begin
+      timed_out_aged_q <= !timed_out_aged_q && (|timed_out_q);
     end
   end
 
   // In the first cycle of a core reset the entries still show what was in
   // flight, and the epoch is still the one those installs carried. Every
   // unanswered tag is recorded under that epoch then.
+  assign recorded_new = (timed_out_q & ~timed_out_answered) | in_flight;
+
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < EPOCHS; e++) begin
       if (!power_rst_n) begin
-        recorded_q[e] <= '0;
+        recorded_q[e] <= '1;
+        recorded_aged_q[e] <= 1'b1;
       end else if (!rst_n && (epoch == EPOCH_W'(e))) begin
-        recorded_q[e] <= (recorded_q[e] & ~recorded_answered[e]) | (timed_out_q & ~timed_out_answered) | in_flight;
+        recorded_q[e] <= (recorded_q[e] & ~recorded_answered[e]) | recorded_new;
+        recorded_aged_q[e] <= recorded_aged_q[e] && !(|recorded_new);
+      end else if (answer_sweep && recorded_aged_q[e]) begin
+        recorded_q[e] <= '0;
+        recorded_aged_q[e] <= 1'b0;
       end else begin
         recorded_q[e] <= recorded_q[e] & ~recorded_answered[e];
+        if (answer_sweep) begin
+          recorded_aged_q[e] <= |recorded_q[e];
+        end
       end
     end
   end
