@@ -447,7 +447,7 @@ install beat with one credit left           sent, counted in ``CREDIT_LOW``     
 ==========================================  ==================================  ==========================
 
 What the A0 credit rule allows between two dies is recorded with the protocol
-models (:doc:`protocol_models`). Over the bench runs, A0 sends 106 install
+models (:doc:`protocol_models`). Over the bench runs, A0 sends 104 install
 beats with one credit left and stalls once in the credit case, with its last
 credit spent on an install beat (``credit_deadlocks`` 1), while B0 does
 neither.

@@ -601,10 +601,11 @@ when a core reset ends and wraps every 4,096 cycles. The timeouts of the
 current epoch form one set of records, and the records of each epoch another.
 A set is cleared at the second wrap after a record was last added to it, so a
 record lasts at least 4,096 cycles out of reset. A tag whose answer never
-comes, such as one lost in a core reset of either die, is free again after at
-most 8,192 cycles out of reset once no more records join its set. A lane
-whose tags of the current epoch are all recorded sends no install, so it
-takes commands again within that time.
+comes, such as one lost in a core reset of either die, is free again within
+8,192 cycles once no more records join its set, unless a core reset of this
+die comes in between and starts the count again. A lane whose tags of the
+current epoch are all recorded sends no install, so no record joins the set
+of its timeouts, and it takes commands again within that time.
 
 A power-up reset records every tag of every epoch, because the answers to
 installs sent before it are not known, and these records are cleared at the
