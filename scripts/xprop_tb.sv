@@ -5,7 +5,8 @@ module xprop_tb;
   import lmu_pkg::*;
 
   localparam int RESET_RING_CYCLES = 8;
-  localparam int IDLE_CYCLES = 300;
+  // the lanes take no command in the first 4,096 cycles after a power-up reset
+  localparam int IDLE_CYCLES = 4200;
   localparam int TRAFFIC_CYCLES = 600;
   localparam logic [DIE_W-1:0] REMOTE_DIE = 3'd1;
 
