@@ -26,7 +26,8 @@ entry, one slice, a slice command queue, a queue of acks and nacks owed to the
 other die, and the adapter in both directions. There are two lines, one
 starting on each die. The environment is a directory per die that commands
 migrations of lines its slice holds, racing read and write requests at either
-slice, one core reset of either die and one fault. A fault is a read error at
+slice, one core reset of either die (in two runs a power-up reset instead)
+and one fault. A fault is a read error at
 the slice, a poisoned buffer read, or a beat 1 that arrives with an
 uncorrectable word. Every timer (the ack timeout, the receiver's limit for
 beat 1, the ack flit's wait) may expire at any time.
@@ -46,6 +47,7 @@ nack limit                     1                           ``NACK_LIMIT``, 3 at 
 directory commands             2 (3 in one run)            unbounded
 racing requests                2 (1 in two runs)           unbounded
 core resets, faults            1 each                      unbounded
+power-up resets                0 (1 in two runs)           unbounded
 =============================  ==========================  ===========================
 
 A lane entry goes through reading, captured, sending (beat 0 out), sent,
@@ -53,10 +55,14 @@ acked (invalidation queued) and back to free when the slice accepts the
 invalidation. Each install carries its epoch and the entry's generation.
 An ack timeout frees a sent entry and records its tag, and a core reset
 records the tag of an entry that is sending or sent under the epoch it
-carried. A recorded tag is not sent again until an answer with that tag
-clears it, so the entry is taken under its other generation, or not at all
-while both tags of the epoch are recorded. An answer to a tag recorded at a
-reset, or from another epoch, is stale. The receiver
+carried. A power-up reset records every tag of every epoch. A recorded tag
+is not sent again until an answer with that tag clears it or the record ages
+out, so the entry is taken under its other generation, or not at all while
+both tags of the epoch are recorded. The model has no time, so it stands for
+the bound on the answer time by letting a die's records age out whenever no
+answer for that die can still come: none in the adapter, in a landing or
+open install of the other die, or in its answer queue. An answer to a tag
+recorded at a reset, or from another epoch, is stale. The receiver
 opens a landing entry at beat 0, lands the line at a good beat 1, enters the
 write into the slice queue once the lane has no live entry for the line,
 commits when the slice accepts the write, and then queues its ack. Requests at
@@ -90,8 +96,8 @@ The model checks:
   lane still has an entry for the line past its read.
 * Deadlock. This is rumur's check, in which every state but quiescence must
   have a successor. A tag whose answer was lost may stay recorded at
-  quiescence, and a command may wait for an entry whose two tags are both
-  recorded, but only when a reset was counted.
+  quiescence, but only when a reset was counted or after a power-up reset,
+  and a command that waits for records to age out is not quiescent.
 * Records. No install leaves under a recorded tag, and no answer reaches an
   entry that waits for none, so an old answer never matches a later line.
 * Coverage. Each passing run must reach every case listed under "cases the
@@ -145,29 +151,34 @@ Results
 
 ``model/run.sh`` gave these results, on a machine shared with other jobs:
 
-================================  ========  ==========  =======  ==========================================
-run                               result    states      seconds  note
-================================  ========  ==========  =======  ==========================================
-migration-b0                      pass      11,121,181  194      two homes at quiescence in 4,524 states,
-                                                                 answer lost to a reset in 2,684 states
-migration-b0-three-commands       pass      25,844,892  286      no faults, one request, three threads
-migration-b0-three-credits        pass      4,863,576   77       one request
-migration-a0-credits              expected  4,086       0        deadlock, trace of 18 steps
-migration-a0-sent-write           expected  799         0        write lost, trace of 15 steps
-migration-beat1-timeout-nack      expected  3,539       0        unexpected answer, trace of 8 steps
-migration-narrow-busy-count       expected  11,781      0        uncounted lost answer, trace of 10 steps
-migration-epoch-comes-back        pass      8,294,128   130      one epoch, two homes at quiescence in
-                                                                 3,660 states
-migration-epoch-no-records        expected  16,839      0        one epoch and no records kept over a
-                                                                 reset: unexpected answer, trace of 11
-                                                                 steps
-tracker-b0                        pass      117,401     61
-tracker-read-after-two-cycles     pass      37,363      12       one entry
-tracker-a0                        expected  52,802      8        write after read, trace of 10 cycles
-tracker-read-after-one-cycle      expected  6,907       0        write after read, trace of 5 cycles
-tracker-read-ignores-passes       expected  20,977      3        write after read, trace of 8 cycles
-tracker-release-in-retire-cycle   expected  19,027      2        orphan hold, trace of 8 cycles
-================================  ========  ==========  =======  ==========================================
+==================================  ========  ==========  =======  ==========================================
+run                                 result    states      seconds  note
+==================================  ========  ==========  =======  ==========================================
+migration-b0                        pass      11,290,967  185      two homes at quiescence in 5,112 states,
+                                                                   answer lost to a reset in 2,852 states
+migration-b0-three-commands         pass      26,840,970  287      no faults, one request, three threads
+migration-b0-three-credits          pass      4,912,614   74       one request
+migration-a0-credits                expected  4,086       0        deadlock, trace of 18 steps
+migration-a0-sent-write             expected  799         0        write lost, trace of 15 steps
+migration-beat1-timeout-nack        expected  3,539       0        unexpected answer, trace of 8 steps
+migration-narrow-busy-count         expected  11,845      0        uncounted lost answer, trace of 10 steps
+migration-epoch-comes-back          pass      8,311,006   128      one epoch, two homes at quiescence in
+                                                                   3,900 states
+migration-epoch-no-records          expected  16,839      0        one epoch and no records kept over a
+                                                                   reset: unexpected answer, trace of 11
+                                                                   steps
+migration-power-up                  pass      10,130,156  164      one epoch, a power-up reset in place of
+                                                                   the core reset
+migration-power-up-clears-records   expected  16,839      0        the same with records cleared at
+                                                                   power-up: unexpected answer, trace of
+                                                                   11 steps
+tracker-b0                          pass      117,401     55
+tracker-read-after-two-cycles       pass      37,363      9        one entry
+tracker-a0                          expected  52,802      7        write after read, trace of 10 cycles
+tracker-read-after-one-cycle        expected  6,907       0        write after read, trace of 5 cycles
+tracker-read-ignores-passes         expected  20,977      2        write after read, trace of 8 cycles
+tracker-release-in-retire-cycle     expected  19,027      3        orphan hold, trace of 8 cycles
+==================================  ========  ==========  =======  ==========================================
 
 The generated C takes two to three minutes to compile for each migration
 run, so the whole script takes about 25 minutes with two compiles at a time.
@@ -176,7 +187,9 @@ With one epoch a core reset brings back the epoch that the installs in
 flight carried, as the fourth core reset does in the design. The run passes
 with the records. Without records kept over the reset, the nack of an
 install sent before the reset reaches the lane after it as an answer of the
-current epoch, with no entry waiting for it.
+current epoch, with no entry waiting for it. A power-up reset that cleared the records gives the same trace. Setting
+every record at power-up, and letting records age out only once no answer
+for the die is on its way, passes.
 
 Stepping A0 fails both models, as expected. With the A0 credit rule the two
 dies deadlock. Each die sends beat 0 and beat 1 of an install to the other
@@ -275,9 +288,12 @@ specification with the decisions below, unless the test says otherwise.
 
 ``remote_reset_loses_entry`` (flagged case of migration-b0)
   Die B takes a core reset after it received both beats of die A's install.
-  No answer will ever come, so die A's tag stays recorded until power-up,
-  and the entry is taken again under its other generation. The test checks
-  ``CORE_RESETS_BUSY`` on die B and the timeout on die A.
+  No answer will ever come, so die A's tag stays recorded until it ages out,
+  and the entry is taken again under its other generation meanwhile. The
+  test checks ``CORE_RESETS_BUSY`` on die B and the timeout on die A.
+  ``lost_answers_age_out`` loses the answers of both tags of every entry of
+  lane 0 this way, and the lane must take its commands again once the
+  records have aged out.
 
 ``answer_after_epoch_wrap`` (migration-epoch-no-records)
   A lane sends a line whose answer the remote holds back, and four core
@@ -288,6 +304,15 @@ specification with the decisions below, unless the test says otherwise.
   generation, the held ack is stale, and the new line waits for its own ack.
   The model's run with one epoch lets a single core reset bring the epoch
   back.
+
+``answer_across_power_up`` (migration-power-up-clears-records)
+  Lane 0 sends line A and the remote holds back its ack. Both resets go low
+  together for 16 cycles, and three core resets bring the epoch back to the
+  one A carried. New lines of lane 0 take every entry. If the power-up reset
+  cleared the records, the line in A's entry would go out under A's tag at
+  once and take A's ack as its own. With every tag recorded at power-up the
+  lane waits until A's ack can no longer come, the ack is stale and every
+  new line waits for its own ack.
 
 ``stay_release_after_remigration`` (coverage point of tracker-b0)
   A migration is abandoned and its stay release waits at the port while a
@@ -307,8 +332,8 @@ specification, which the models do not change.
    install still waiting for its answer, landing entry, open install or
    queued ack or nack exists.
 3. A tag whose answer was lost in the other die's reset stays recorded until
-   power-up, as the specification says. The lane loses an entry for an epoch
-   only when both its tags are lost in that epoch.
+   it ages out. The lane skips an entry for that time only when both its tags
+   are recorded in the current epoch.
 4. The outcome of a release describes the line when the release is queued.
    After ``stay`` the slice offers the request again on ``sliceN_req``
    instead of applying it, because a later migration may have taken the line
@@ -339,8 +364,9 @@ checked), the pair merges and round-robin arbitration, the directory
 command queue beyond one command and the ``BUSY`` status, upgrades (which
 behave as writes here), the separate ack and nack queues (one answer queue
 stands for both), SEC-DED beyond one fault per run, the register ring, a
-ring reset and the power-up reset, so a record is cleared only by its
-answer. Two homes are flagged and counted but not resolved, since that is
+ring reset alone, and time. Records age out only once no answer for their
+die is on its way, which is what the bound on the answer time guarantees
+and not how the lane times it. Two homes are flagged and counted but not resolved, since that is
 the directory's job. Resets and faults are limited to one each. The runs with
 three commands or three credits have one request, and the one with three
 commands has no faults. Even so it reaches 25.8 million states, because a

@@ -7,6 +7,7 @@ const
   NACK_ON_BEAT1_TIMEOUT : false;
   WIDE_BUSY_RESET : true;
   RESET_RECORDS : true;
+  POWER_UP_RECORDS : true;
 
   -- sizes
   LINES : 2;
@@ -22,6 +23,7 @@ const
   COMMANDS : 2;
   REQUESTS : 2;
   RESETS : 1;
+  POWER_UPS : 0;
   FAULTS : 1;
 
 type
@@ -145,7 +147,9 @@ var
   two_homes_possible : array [line_t] of boolean;
   late_ack : boolean;
   busy_reset : boolean;
+  powered_up : boolean;
   resets : 0..RESETS;
+  power_ups : 0..POWER_UPS;
   faults : 0..FAULTS;
   commands : 0..COMMANDS;
 
@@ -194,6 +198,14 @@ begin
   end;
 end;
 
+-- Every answer for die d that the other die or the adapter may still deliver
+function answer_on_way(d : die_t) : boolean;
+begin
+  return channel[d].count > 0 | channel[other(d)].count > 0
+         | landing[other(d)].state != EMPTY | rx[other(d)].state != RX_IDLE
+         | answers[other(d)].count > 0;
+end;
+
 function lane_holds(d : die_t; l : line_t; write : boolean) : boolean;
 begin
   if !live(d) then
@@ -239,8 +251,8 @@ begin
     if live(d) then
       return false;
     end;
-    -- a command may wait for good when both tags of the epoch lost their answers
-    if directory[d].queued & usable(d) then
+    -- a command that waits for records to age out has not finished
+    if directory[d].queued then
       return false;
     end;
   end;
@@ -554,7 +566,9 @@ begin
   end;
   late_ack := false;
   busy_reset := false;
+  powered_up := false;
   resets := 0;
+  power_ups := 0;
   faults := 0;
   commands := 0;
   requests := 0;
@@ -820,6 +834,42 @@ ruleset d : die_t do
   end;
 end;
 
+-- A power-up reset of one die while the other runs. It records every tag,
+-- since the answers still on their way are not known.
+ruleset d : die_t do
+  rule "power-up reset"
+    power_ups < POWER_UPS
+  ==>
+  begin
+    power_ups := power_ups + 1;
+    powered_up := true;
+    core_reset(d);
+    for e : epoch_t do
+      for g : generation_t do
+        recorded[d][e][g] := POWER_UP_RECORDS;
+      end;
+    end;
+  end;
+end;
+
+-- An answer comes within 4,096 cycles of its install or never, and a record
+-- lasts at least that long, so records age out only when no answer for the
+-- die is still on its way.
+ruleset d : die_t do
+  rule "records age out"
+    unanswered(d) & !answer_on_way(d)
+  ==>
+  begin
+    cover "records aged out" true;
+    for g : generation_t do
+      timed_out[d][g] := false;
+      for e : epoch_t do
+        recorded[d][e][g] := false;
+      end;
+    end;
+  end;
+end;
+
 -- Quiescence is the one state allowed to stand still, so it is not a deadlock.
 rule "quiescent"
   quiescent()
@@ -843,10 +893,10 @@ invariant "no write lost"
       end
     end;
 
-invariant "unanswered tag left only by a counted reset"
+invariant "unanswered tag left only by a counted reset or a power-up"
   quiescent() ->
     forall d : die_t do
-      unanswered(d) -> busy_reset
+      unanswered(d) -> (busy_reset | powered_up)
     end;
 
 invariant "every hold has a holder"

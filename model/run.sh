@@ -28,6 +28,9 @@ runs=(
   # one epoch, so that a core reset brings it back as four do in the design
   "migration-epoch-comes-back|migration|pass|2|EPOCHS=1"
   "migration-epoch-no-records|migration|answer reached an entry that waits for none|1|EPOCHS=1 RESET_RECORDS=false"
+  # a power-up reset of one die, with one epoch so that it brings the epoch straight back
+  "migration-power-up|migration|pass|2|EPOCHS=1 POWER_UPS=1 RESETS=0"
+  "migration-power-up-clears-records|migration|answer reached an entry that waits for none|1|EPOCHS=1 POWER_UPS=1 RESETS=0 POWER_UP_RECORDS=false"
   # tracker pipeline
   "tracker-b0|tracker|pass|2|"
   "tracker-read-after-two-cycles|tracker|pass|2|READ_DELAY=2 ENTRIES=1"
