@@ -566,10 +566,21 @@ RTL (runs a0-pass9 to a0-pass11) the lane's answer records raise its
 synthesized cell area to 4,568 um2, and the same rule gives a core of
 91.96 x 133.92 um and a die of 94.12 x 136.08 um (12,808 um2), over the
 lane's limit of 11,900 um2. The inbound partition stays within its limit.
-The lane's miss is open, and the top has not been laid out on the wider
-lane, whose south edge would need 4 x 94.12 + 40 = 416.5 um; rounded as
-below, that is a box of 419.04 um square (175,594 um2), over the top's
-limit of 168,500 um2.
+The top has not been laid out on the wider lane, whose south edge would
+need 4 x 94.12 + 40 = 416.5 um; rounded as below, that is a box of
+419.04 um square (175,594 um2), over the top's limit of 168,500 um2.
+
+Working back from the lane's limit, a die of 11,900 um2 in the aspect below
+is 91.22 x 130.45 um, with a core of 11,425 um2. At 54% that holds
+6,170 um2 of cells and macros, so at most 5,000 um2 of routed cells, and at
+57% (the floorplan check's tolerance of 3 points) at most 5,342 um2. The
+routed lane of a0-pass11 has 5,487 um2: 1,981 um2 of flops, 2,421 um2 of
+logic, 420 um2 of hold buffers, 290 um2 of repair and port buffers,
+183 um2 of clock buffers, 130 um2 of spares and 62 um2 of taps and ties.
+Reordering the scan chains by clock arrival (run scan-reorder) takes
+1,500 hold buffers out, and the lane reads 5,377 um2 at global route. The
+outline therefore stays over its limit at any utilization within the
+tolerance, and the miss is open.
 
 The lane's aspect follows from the top. The top's bounding box is smallest
 when the south edge (four lanes, three 12 um channels and two 2 um edge
