@@ -22,7 +22,7 @@ module fakeregfile_64x64 (
     end
   end
 
-  // Only the lane's bench defines LMU_BENCH_UPSETS. Synthesis and the Icarus
+  // Only the benches define LMU_BENCH_UPSETS. Synthesis and the Icarus
   // scripts read this model without the bench package that the hook needs.
   always_ff @(posedge wclk) begin
 `ifdef LMU_BENCH_UPSETS
