@@ -1009,6 +1009,42 @@ macros over the core.
      - 0 markers on the rewired nets; frozen open (tool row, 3 V1 cuts); GDS XOR 23 layers equal
      - 54.1%
      - :doc:`a0-pass11`
+   * - b0-lane-5r
+     - signoff 1.6d on b0-lane-5's databases
+     - lmu_out_lane-b0
+     - frozen check alone
+     - 39,272
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - frozen open (tool row, the same 3 V1 cuts)
+     - 54.1%
+     - :doc:`a0-pass11`
+   * - scan-reorder
+     - flow 609b4be on a0-pass11's placed database (RTL 38ee557)
+     - lmu_out_lane
+     - tree stage and global route; a detailed route was started and stopped 13 minutes in, to leave the cores to the function checks
+     - 37,762 (global route, taps aside)
+     - -9.1 (tree), -18.4 (global route)
+     - -22.6 (tree), -424.6 (global route)
+     - +3.6 (FF, global route)
+     - 0
+     - n/a
+     - 53.2% (global route)
+     - :doc:`scan-reorder`
+   * - scan-reorder
+     - flow 609b4be on a0-pass11's placed database (RTL 38ee557)
+     - lmu_inbound
+     - tree stage
+     - n/a
+     - -0.6 (tree)
+     - -0.6 (tree)
+     - +5.0 (FF, tree)
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`scan-reorder`
 
 The a0-pass2 rows are the routed partitions that the README quotes, built
 from the RTL before the freeze; the freeze-trial rows took the frozen RTL of
