@@ -42,5 +42,8 @@ flop's clock to output at FF. The lane's cell area falls by about 2%, which
 does not bring its outline within the die-area limit at 54% (see the plan,
 Sizes and margins).
 
-Not run: detailed routing, the ECO stage and sign-off on these trials. The
-next layout pass of both partitions takes the step.
+A detailed route of the lane's trial was started on eight threads and
+stopped 13 minutes into its first pass, to leave the cores to the function
+checks of the RTL repairs; it gave no figure. Not run: detailed routing,
+the ECO stage and sign-off on these trials. The next layout pass of both
+partitions takes the step.
