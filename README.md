@@ -22,74 +22,72 @@ integration notes and the design review table. Run records are in
 ## Status
 
 **The design is not signed off, and release 1.0 is not declared.** Eight
-function faults seen at the ports of `lmu_top` are repaired in the RTL of
-both steppings, each with a bench case that failed before its repair and
-passes after it (listed under Closed). Their repair changes both
-partitions, so both were laid out again from synthesis in run a0-pass9
-(`runs/a0-pass9.rst`). Run a0-pass11 (`runs/a0-pass11.rst`) took a0-pass9's
-routed databases through the ECO stage with its clock-slew step, its
-router in sessions of its own, and, for the inbound partition, a second
-round for hold (flow of 47fc374):
+function faults seen at the ports of `lmu_top` were repaired in the RTL of
+both steppings, and five more faults that those repairs left or caused are
+repaired since (listed under Closed), each with a bench case that failed
+before its repair and passes after it. The RTL of this commit has not been
+laid out. Every level needs the new layout pass, since the repairs change
+all three: the lane's answer records, the inbound partition's end marks and
+a new output pin (`rel_end_late`), and the top's command, response and
+transmit units. Sign-off's function group (design, bench, coverage,
+mutants) is what this RTL has been through at every level.
 
-- The inbound partition is signed off on the repaired RTL: its whole
-  sign-off run on a0-pass11's final database ends `SIGNOFF PASS` with 28
-  checks passed (commit 763d68a, which removed its clock-slew row from
-  `signoff/pending` after a first whole run had passed every check and
-  failed only on that row). Setup passes at +0.06 ps (SS), hold at +4.9 ps (FF),
+The layout figures below are from runs a0-pass9 to a0-pass11 on the RTL of
+38ee557, before the last five repairs (`runs/a0-pass11.rst`):
+
+- The inbound partition was signed off on that RTL: its whole sign-off run
+  on a0-pass11's final database ends `SIGNOFF PASS` with 28 checks passed
+  (commit 763d68a). Setup passes at +0.06 ps (SS), hold at +4.9 ps (FF),
   clock slew at 54.4 ps (TT) and port skew at 25.5 ps; DRC, LVS, IR drop,
   equivalence, gate-level simulation, coverage and mutants pass.
-- The out-lane reached a final database, GDS and views, but its ECO stage
-  made setup worse (-31.4 ps at SS, from -17.4 ps routed): setup repair
-  split a decode net's loads and judged the split on wire-load models. Its
-  whole sign-off run on that database: `SIGNOFF FAIL`, 27 passed, with
-  `slack` failed (setup -31.4 ps at SS, 72 of 11,494 endpoints) and
-  `goals` failed (die area 12,808 um2 against 11,900 um2, now in
-  `signoff/pending`); clock slew (52.9 ps at TT), port skew (32.9 ps),
-  hold (+2.4 ps at FF), DRC, LVS, IR drop, equivalence, gate-level
-  simulation, coverage, mutants and the fault runs pass. The flow now
-  follows the ECO stage with a threshold-voltage round for the lane
-  (`flow/eco_vt.tcl`, commit 190100f), which swaps the failing paths'
-  cells to SLVT without moving a cell or a wire; on the ECO database it
-  gives +3.7 ps of setup at SS and +2.4 ps of hold at FF on the final
-  stage's own extraction (346 cells to SLVT; SLVT share 2.1%). The whole
-  sign-off run on that final database ends `SIGNOFF FAIL` with 28 checks
-  passed and only `goals` failed: setup +1.6 ps at SS and hold +2.4 ps at
-  FF pass, and the die area fails. That miss was added to
-  `signoff/pending` during the run, so a run now ends `SIGNOFF OPEN`; it
-  keeps the lane from `SIGNOFF PASS` (under Open).
+- The out-lane's whole sign-off run on its final database, after the ECO
+  stage and a threshold-voltage round (`flow/eco_vt.tcl`, 346 cells to
+  SLVT), ends `SIGNOFF FAIL` with 28 checks passed and only `goals`
+  failed: setup +1.6 ps at SS and hold +2.4 ps at FF pass, and the die
+  area (12,808 um2 against 11,900 um2) fails. That miss is a row of
+  `signoff/pending`, so a run now ends `SIGNOFF OPEN`. Before the round,
+  the ECO stage had taken setup from -17.4 ps routed to -31.4 ps, since
+  its setup repair split a decode net and judged it on wire-load models;
+  the stage's setup repair now only sizes and swaps cells (d07f44c).
+- The partitions' tree stage now reorders the scan chains by clock arrival
+  before hold repair (609b4be). On a0-pass11's placed databases it cut the
+  tree stage's hold buffers from 4,621 to 3,627 in the lane and from 4,393
+  to 2,993 in the inbound partition, and the lane's cell area at global
+  route from 5,484 to 5,377 um2 (`runs/scan-reorder.rst`). Even so, no
+  lane outline within its utilization target meets the die-area limit on
+  the repaired RTL (plan, Sizes and margins).
 
 The top has not been laid out on the repaired RTL. Its figures in the table
 below are those of run top-25, on the partitions of run a0-pass8 and the RTL
 before the repairs (commit cb4c69e); they show where the top stood, not what
-the repaired design gives. Stepping B0's patches apply to the repaired RTL
-and `make b0-bench` passes on both B0 levels (bench of d6dda64, 15 and 16
-items). The lane's B0 was rebuilt on a0-pass11's lane (run b0-lane-5) for
-the `frozen` check alone, which still counts V1 cuts as M1 changes (its
-`tool:` row in `signoff/pending`); its whole sign-off was not run, since
-that A0 lane misses its die area.
+the repaired design gives. Stepping B0's patches apply to this RTL and
+`make b0-bench` passes on both B0 levels. The lane's B0 was rebuilt on
+a0-pass11's lane (run b0-lane-5) for the `frozen` check alone, which still
+counts V1 cuts as M1 changes (its `tool:` row in `signoff/pending`, tried
+again as b0-lane-5r); its whole sign-off was not run, since that A0 lane
+misses its die area.
 
 Figures name their runs. Runs a0-pass9 to a0-pass11 are on the RTL of
 38ee557; a0-pass11's inbound partition has the flow of 47fc374 and its
-lane that of c733f56 (the same ECO stage for a level of one round) with
-the threshold-voltage round of 190100f, with the bench of d6dda64 at
-sign-off. The lane's ECO stage ran on eight
-threads and the inbound partition's on six, while the flow pins six for a
-partition. The function figures of the top (bench, coverage, mutants) are
-from sign-off's function group at d6dda64, and so are the lane's. Top-25
-is at the flow of cb4c69e on a0-pass8's partitions (a0-pass8 at commits
-dcfc71f to c40be39), and the B0 records b0-lane-3, b0-lane-4, b0-top-2 and
-b0-top-3 are on the RTL before the repairs. `runs/runs.rst` lists every
-run, and `runs/signoff.csv` holds the figures that `signoff run --record`
-wrote.
+lane that of c733f56 with the threshold-voltage round of 190100f, with the
+bench of d6dda64 at sign-off. The lane's ECO stage ran on eight threads and
+the inbound partition's on six, while the flow pins six for a partition.
+The function figures in the table (bench, coverage, mutants) are from
+sign-off's function group on this commit's RTL. Top-25 is at the flow of
+cb4c69e on a0-pass8's partitions (a0-pass8 at commits dcfc71f to c40be39),
+and the B0 records b0-lane-3, b0-lane-4, b0-top-2 and b0-top-3 are on the
+RTL before the repairs. `runs/runs.rst` lists every run, and
+`runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 ## Targets and results
 
 Setup is at SS (0.63 V, 100 C) with 5% OCV and 28 ps uncertainty, hold at
 FF. The register file has a typical-only timing view, so every figure
 through it is an estimate. The partitions' columns give runs a0-pass9 to
-a0-pass11 (the repaired RTL); their sign-off figures are from the whole
-runs on a0-pass11. The top's column is run top-25 and earlier, all on the
-RTL before the repairs.
+a0-pass11 (the RTL of 38ee557, before the last five repairs); their
+sign-off figures are from the whole runs on a0-pass11. The top's column is
+run top-25 and earlier, all on the RTL before the repairs. Bench, coverage
+and mutant figures are sign-off's function group on this commit's RTL.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
@@ -112,17 +110,18 @@ RTL before the repairs.
 | scan shift simulation | no miscompare | pass (5,611 flops) | pass (7,286 flops) | pass (top-21) | a0-pass11, top-21 |
 | shift hold, scan_en 1, test_mode free | no miss | not run on the repaired RTL | not run on the repaired RTL | -24.3 ps SS, -9.8 ps FF (fail, top-21) | top-21 |
 | flat timing | no negative slack | | | setup -155.5 ps, hold -22.1 ps SS (fail, top-21) | top-21 |
-| four-state simulation | no unknown control output after reset | | | pass (RTL, 23,386 samples) | commit 98c9d64 |
+| four-state simulation | no unknown control output after reset | | | pass (RTL, 117,698 samples, traffic after the lanes' wait after power-up) | commit 4837f96 |
 | line / branch coverage | 90% | 98.9 / 98.5% | 99.6 / 98.3% | 99.4 / 98.5% | a0-pass11 (bench of d6dda64), top d6dda64 |
 | mutants, all / control | 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | a0-pass11 (bench of d6dda64), top d6dda64 |
 | outbound / inbound, one line every | 2.0 cycles | | | 2.0 / 2.0 | bench `workload` |
 | one lane, acks back within 32 cycles of beat 1 | 2.0 cycles (64-cycle window; 32 at depth 16) | | | **miss**: 2.0 only up to a 4-cycle round trip; 2.083 at 5, 3.750 at 32, 5.750 at 64 | bench `lane_window`, commit 216cb8c |
-| mixed destinations | 2.29 cycles | | | 2.243 outbound, 2.257 inbound | bench `mixed` |
+| mixed destinations | 2.29 cycles | | | 2.257 outbound, 2.257 inbound | bench `mixed` |
 
 ## Closed
 
-- The inbound partition is signed off on the repaired RTL: `SIGNOFF PASS`,
-  28 checks passed, on run a0-pass11's final database (commit 763d68a).
+- On the RTL of 38ee557 the inbound partition was signed off:
+  `SIGNOFF PASS`, 28 checks passed, on run a0-pass11's final database
+  (commit 763d68a).
 - The eight function faults at the ports are repaired in the RTL of both
   steppings, each with a bench case that failed before the repair and
   passes after it (the bench's run in brackets; the failing lines are in
@@ -135,16 +134,25 @@ RTL before the repairs.
   2. A landed line is not entered into a slice's queue behind the read of a
      migration of the same line: each slice counts its checked writes not
      yet entered, and lane commands for that slice wait while any is
-     (`command_over_landing` in `move_back`).
-  3. An answer to an install sent before four or more core resets matches
-     no later install: each lane records every tag whose answer may still
-     come, through core resets, and a recorded tag is not sent again until
-     its answer clears the record (`answer_after_epoch_wrap` in
-     `core_reset`; interface specification, Installs whose answer may
-     still come).
+     (`command_over_landing` in `move_back`). While a lane command waits,
+     the slice's landing checks answer busy and are tried again later, so
+     landed writes streamed into the slice no longer hold its lane back
+     for good (`lane_beside_landings` in `move_back`: 240 installs into
+     slice 0 and 16 migrations out of it, all done by cycle 4,612).
+  3. An answer to an install sent before four or more core resets, or
+     before a power-up reset of this die alone, matches no later install:
+     each lane records every tag whose answer may still come, through core
+     resets, and a recorded tag is not sent again until its answer clears
+     the record or the record ages out. Every answer comes within 4,096
+     core cycles of its install or never, a rule of the integration, and a
+     power-up reset records every tag, so the lanes take no command for
+     4,096 cycles after it (`answer_after_epoch_wrap` in `core_reset`,
+     `answer_across_power_up` in `ring_reset`; interface specification,
+     Installs whose answer may still come).
   4. Entries whose answers were lost are freed: an entry is taken under its
-     other generation while one tag is recorded, so a lane stops only with
-     all 32 tags of an epoch lost (`lost_answers_free_entries` in
+     other generation while one tag is recorded, and records age out after
+     the answer time, so lost answers hold a lane for at most about 8,192
+     cycles (`lost_answers_free_entries` and `lost_answers_age_out` in
      `nack_timeout`, `answered_records_cleared` in `core_reset`).
   5. A ring write hands the core the register written and no other
      (`config_one_at_a_time` in `ring_reset`).
@@ -152,13 +160,17 @@ RTL before the repairs.
      with the outcome of the side that ended later, in the order of the
      retirement and commit cycles (`ends_order_sweep`,
      `ends_order_behind_completions` and `order_lane_releases_first` in
-     `move_back`, `ends_timeouts_together` in `races`); one case of two commits in one cycle is still open
-     (under Open).
+     `move_back`, `ends_timeouts_together` in `races`). The inbound
+     partition's end masks carry the cycles their mark waited
+     (`rel_end_late`), so two landings that commit in one cycle are ordered
+     against a lane retirement in the next (`ends_order_two_commits` in
+     `move_back`, with one and with two other landings).
   7. `NACK_LIMIT` is taken at each send, and a nack count above a lowered
      limit abandons (`ends_nack_limit_at_send`, `ends_nack_limit_five` in
      `nack_timeout`).
   8. `CORE_RESETS_BUSY` counts a reset that meets work in any stage, from
-     the cycle the stage holds it (`busy_count_windows` in `core_reset`).
+     the cycle the stage holds it, the transmit flop included
+     (`busy_count_windows` and `reset_meets_ack_flit` in `core_reset`).
 - Inbound setup on the repaired RTL: the final database of a0-pass9 missed
   by 60.3 ps on paths from `wdone_entry` and `wdone_valid` into the landing
   entries' `match` registers. Hold buffers stood between those pins and
@@ -193,9 +205,10 @@ RTL before the repairs.
   that bit stuck in slice 1 alone: `move_back` passed before the case and
   fails with it. Sign-off's mutant check on the top at d6dda64: 29 of 30
   and 20 of 20.
-- The Murphi models follow the repaired design (answer records in place of
-  a held entry): `make model` gives every run its expected result
-  (commit 98c9d64; 15 runs, the longest 285 s).
+- The Murphi models follow the repaired design (answer records that age
+  out, and a power-up reset that records every tag): `make model` gives
+  every run its expected result (commit 37e7f3c; 17 runs, the longest
+  287 s).
 - Partition outlines sized for 54% after routing from the growth that
   a0-pass4 measured, with the lane's aspect taken from the top's L (plan,
   Sizes and margins). On the RTL before the repairs both partitions were
@@ -270,19 +283,25 @@ RTL before the repairs.
 
 ## Open
 
-- The out-lane and the top are not signed off on the repaired RTL: the
-  out-lane's whole run on a0-pass11 gives FAIL, 27 passed: `slack` (setup) and `goals` (die area), on the ECO stage's final database, and the top
-  has not been laid out on the repaired RTL. B0 has not been rebuilt on a
-  signed-off A0 layout (run b0-lane-5 built the lane's B0 on a0-pass11's
-  lane for the `frozen` check alone).
+- No level is laid out or signed off on this commit's RTL. Both
+  partitions and the top need the new layout pass, then B0 on the new A0
+  databases and a whole sign-off run at every level (Status). On the RTL
+  of 38ee557 the inbound partition was signed off, the out-lane's whole
+  run ended with only its die area failing, and the top was not laid out.
+  The last repairs add about 340 um2 to the top's own cells, most of it
+  512 age flops in the response merges, whose paths held the top's worst
+  setup in top-25; their timing has not been read.
 - Out-lane die area (a0-pass11, `signoff/pending`): 12,808 um2 against
   11,900 um2. The lane's floorplan sizes its core from the synthesized cell
   area (54% after 20% growth; plan, Sizes and margins), and the repaired
   RTL's answer records grew it, so the outline grew from a0-pass8's
-  11,750 um2 when a0-pass9 laid the lane out again. The README stated the
-  old outline until this run's sign-off read the new one. Within 11,900 um2
-  the lane needs about 58% of its core after routing in place of 54%, or
-  less logic; neither was tried.
+  11,750 um2 when a0-pass9 laid the lane out again. A die of 11,900 um2
+  holds at most 5,000 um2 of routed cells at 54% and 5,342 um2 at 57%, the
+  floorplan check's tolerance. The routed lane of a0-pass11 has 5,487 um2,
+  and with its scan chains reordered by clock arrival it reads 5,377 um2
+  at global route (`runs/scan-reorder.rst`), so no outline within the
+  utilization target meets the limit on the repaired RTL; only less logic
+  would.
   The top's outline follows the lane's width: four such lanes give a box of
   419.04 um square (175,594 um2) against the top's 168,500 um2 (plan, Sizes
   and margins), so the top cannot be laid out within its limit on this
@@ -297,8 +316,9 @@ RTL before the repairs.
   190100f): 346 cells of the failing paths swapped to SLVT, no cell
   moved and no wire changed, +3.7 ps of setup at SS and +2.4 ps of hold
   at FF on the final stage's own extraction. Its whole sign-off
-  run ends `SIGNOFF FAIL`, setup +1.6 ps at SS, hold +2.4 ps at FF. Restricting the ECO
-  stage's setup repair to moves that make no net is still to do.
+  run ends `SIGNOFF FAIL`, setup +1.6 ps at SS, hold +2.4 ps at FF. The
+  ECO stage's setup repair now only sizes and swaps cells (d07f44c); no
+  layout has run with it yet.
 - The out-lane's ECO router loses the access points of the same two scan
   pins in each build (`u_holds/u_pick.above_q[40]_reg/SI`, then
   `u_send/u_queue.g_slot[2].g_group[3].group_q[8]_reg/SE`), each in the
@@ -314,24 +334,21 @@ RTL before the repairs.
   besides the round trip, so a 32-cycle window needs about 28 entries; the
   depth-32 trial synthesized to 40,921 cells (`runs/lane-depth.rst`),
   beyond the lane's outline, and the depth stays 16.
-- Ends in one cycle on the inbound side (fault 6, in part): when two
-  landings commit in one cycle at two slices, the inbound side marks one
-  landing entry a cycle, so the second one's end mask reaches the response
-  merge a cycle late, and a lane retirement in the cycle after the commits
-  is taken as the earlier end; a request held by both is then released
-  with stay where moved was due. Lane abandons, marked one a cycle in the
-  cycles a retirement leaves over, can fall behind in the same way. The
-  bench case `ends_order_two_commits` fails on the design and is kept
-  behind `+known_misses` (`make known-misses`, which reports "still
-  fails"). The mend that marks every ended entry at once grew the inbound
-  partition's synthesis from 6,822 to 9,276 um2, beyond its outline, and was
-  not taken.
-- Answer records bound the lane, not the fault: a tag whose answer never
-  comes stays recorded until power-up, so 128 answers lost in a lane (32
-  in each of the four epochs) stop it until the next power-up reset, and an
-  answer to an install sent before a power-up reset could match a new
-  install after four more core resets (interface specification, Installs
-  whose answer may still come). No bench run loses 128 answers.
+- Every ack or nack must reach `d2d_rx` within 4,096 core cycles of its
+  install's last beat, or never (interface specification, Installs whose
+  answer may still come). The LMU does not enforce it: a remote die of
+  this design can break it through a slice that stalls its landed write or
+  an `ACK_TIMEOUT` that leaves no room, and no bench run breaks it. After a
+  power-up reset the lanes take no command for 4,096 cycles. During that
+  wait an answer frees its entry early, which relies on one answer a send;
+  the second ack of a repeated live landing (below) breaks that.
+- While a lane command waits for a slice's checked writes, that slice's
+  landing checks answer busy, and a landed line waits for the inbound
+  partition's next try (every 32 cycles). No bench run measures that delay;
+  throughput in every run is unchanged.
+- An inbound end whose mark waited four or more cycles (five or more ends
+  marked in a row) is ordered as if it waited three; no bench case makes
+  one.
 - The own-die check can misjudge a command in the first core cycle after a
   core reset shorter than the ring's handshake, when a ring write of
   `DIE_ID` lands in that reset's last cycle (a torn value; the
@@ -341,8 +358,9 @@ RTL before the repairs.
   poison gets a second ack once the first one is sent (interface
   specification, Receiving); the bench sends no such repeat, so this is
   not tested.
-- The bench's twelve runs take 53 to 91 s (sign-off's note: over 40 s makes
-  gatesim and mutants slow); no run was shortened.
+- The bench's twelve runs take 53 to 91 s, and each now waits 4,096 cycles
+  after its power-up reset (sign-off's note: over 40 s makes gatesim and
+  mutants slow); no run was shortened.
 - The lane's mutant check (38ee557, again at d6dda64) has a survivor, a clock
   gate's test enable stuck at 0 in the send queue (`lmu_clock_gate.sv:9`).
   `test_mode` is 0 in function and 1 only in scan; the RTL has no scan
@@ -442,7 +460,6 @@ Other targets:
 | command | what it does |
 |---|---|
 | `make model` | the Murphi protocol models with rumur (about 13 minutes, outside CI) |
-| `make known-misses` | bench cases that fail on the design as it stands, kept behind `+known_misses` (listed under Open; outside CI) |
 | `make bench` | sign-off's design and bench checks at every level |
 | `make -f flow/flow.mk LEVEL=lmu_out_lane place` | one partition through placement; stages are redone when their inputs' content changes |
 | `make top` | both partitions to their views, the top through placement and its back end |
