@@ -135,23 +135,53 @@
 
   // ends_order_two_commits: line L leaves slice 0 and comes straight back to slice 2, while other
   // lines land at slice 1 (and slice 3) on lower landing entries. All commit in one cycle, so the
-  // inbound side marks L's entry last, and slice 0 takes the invalidation of L k cycles after the
-  // commits. Reads of L from slice 0 are held by both and must be released with moved whenever
+  // inbound side marks L's entry last, and slice 0 takes the invalidation of L k + 1 cycles after
+  // the commits. Reads of L from slice 0 are held by both and must be released with moved whenever
   // the invalidation comes after the commits.
+  // The last sweep moves the race up the landing entries. Filler lines land at slice 3 first and
+  // take every entry below it, and slice 3 takes them only once L has landed. The other line
+  // leaves slice 0 as well, so its reads are held by both too, and slice 0 takes its invalidation
+  // in the cycle of the commits and L's one cycle later. Each entry is thus marked once without a
+  // wait, with stay due, and once a cycle late, with moved due.
   task automatic ends_order_two_commits();
-    ends_order_commits(1);
-    ends_order_commits(2);
+    ends_order_commits(1, 0, 0, 0, 2);
+    ends_order_commits(2, 0, 0, 0, 3);
+    watchdog_cycles += 200 * LANDING_DEPTH;
+    for (int fillers = 0; fillers <= LANDING_DEPTH - 2; fillers++) begin
+      ends_order_commits(1, 1, fillers, -1, -1);
+    end
   endtask
 
-  task automatic ends_order_commits(input int others);
+  task automatic ends_order_commits(input int others, input bit racing, input int fillers, input int k_first,
+                                    input int k_last);
     addr_t addr;
     addr_t other[$];
+    addr_t filler[$];
     longint start;
-    for (int k = 0; k <= others + 1; k++) begin
+    int index;
+    for (int k = k_first; k <= k_last; k++) begin
       addr = new_line(0);
       other.delete();
       for (int i = 0; i < others; i++) begin
-        other.push_back(fresh_addr());
+        other.push_back(racing ? new_line(0) : fresh_addr());
+      end
+      filler.delete();
+      for (int i = 0; i < fillers; i++) begin
+        filler.push_back(fresh_addr());
+      end
+
+      // fillers take the lowest entries and wait for slice 3
+      if (fillers > 0) begin
+        settle();
+        slice_block(3, 1'b1, 1'b1, 1'b0);
+      end
+      foreach (filler[i]) begin
+        remote.send(remote.make_install(FAR_DIE, filler[i], 3));
+      end
+
+      // both racing lines read, sent and acked, and slice 0 holds their invalidations
+      if (racing) begin
+        dir.migrate(0, other[0], FAR_DIE, 1, 0);
       end
       dir.migrate(0, addr, FAR_DIE, 2, 0);
       while (migration_of(addr) < 0 || lmu_ref_model::migrations[migration_of(addr)].read_cycle < 0) begin
@@ -162,9 +192,12 @@
       for (int n = 1; n < 4; n++) begin
         slice_block(n, 1'b1, 1'b1, 1'b0);
       end
-      while (!lmu_ref_model::migrations[migration_of(addr)].acked) begin
+      while (!lmu_ref_model::migrations[migration_of(addr)].acked
+          || (racing && !lmu_ref_model::migrations[migration_of(other[0])].acked)) begin
         @(posedge core_clk);
       end
+
+      // landings above the fillers, L last
       foreach (other[i]) begin
         remote.send(remote.make_install(FAR_DIE, other[i], 2 * i + 1));
       end
@@ -172,10 +205,26 @@
       while (landing_of(addr) < 0 || lmu_ref_model::landings[landing_of(addr)].beat1_cycle < 0) begin
         @(posedge core_clk);
       end
+      if (fillers > 0) begin
+        settle();
+        slice_block(3, 1'b0, 1'b0, 1'b0);
+        foreach (filler[i]) begin
+          while (!lmu_ref_model::landings[landing_of(filler[i])].committed) begin
+            @(posedge core_clk);
+          end
+        end
+      end
+
+      // held reads, then the commits and the invalidations
       for (int i = 0; i < 4; i++) begin
         slice_issue(0, int'(REQ_READ), addr, 1 + 2 * i);
       end
-      cycles(30);
+      if (racing) begin
+        for (int i = 0; i < 2; i++) begin
+          slice_issue(0, int'(REQ_READ), other[0], 2 + 2 * i);
+        end
+      end
+      cycles(fillers > 0 ? 20 : 30);
       start = lmu_ref_model::now + 2;
       fork
         begin
@@ -190,16 +239,27 @@
         end
       join
       drain(600);
+
+      // all in one cycle, and no filler left below L
+      index = landing_of(addr);
       foreach (other[i]) begin
-        if (lmu_ref_model::landings[landing_of(other[i])].commit_cycle
-            != lmu_ref_model::landings[landing_of(addr)].commit_cycle) begin
+        if (lmu_ref_model::landings[landing_of(other[i])].commit_cycle != lmu_ref_model::landings[index].commit_cycle) begin
           lmu_ref_model::fail($sformatf("ends_order_commits: line %h committed in cycle %0d, line %h in cycle %0d, expected one cycle",
             other[i], lmu_ref_model::landings[landing_of(other[i])].commit_cycle,
-            addr, lmu_ref_model::landings[landing_of(addr)].commit_cycle));
+            addr, lmu_ref_model::landings[index].commit_cycle));
         end
       end
-      $display("ends_order_commits %0d others, k=%0d: commits in cycle %0d, invalidation in cycle %0d", others, k,
-        lmu_ref_model::landings[landing_of(addr)].commit_cycle, lmu_ref_model::migrations[migration_of(addr)].inval_cycle);
+      foreach (filler[i]) begin
+        if (lmu_ref_model::landings[landing_of(filler[i])].commit_cycle <= lmu_ref_model::landings[index].beat0_cycle) begin
+          lmu_ref_model::fail($sformatf("ends_order_commits: filler line %h committed in cycle %0d, before line %h landed in cycle %0d",
+            filler[i], lmu_ref_model::landings[landing_of(filler[i])].commit_cycle,
+            addr, lmu_ref_model::landings[index].beat0_cycle));
+        end
+      end
+      $display("ends_order_commits %0d others, %0d fillers, k=%0d: commits in cycle %0d, invalidations in cycles %0d and %0d",
+        others, fillers, k, lmu_ref_model::landings[index].commit_cycle,
+        racing ? lmu_ref_model::migrations[migration_of(other[0])].inval_cycle : -1,
+        lmu_ref_model::migrations[migration_of(addr)].inval_cycle);
     end
   endtask
 
