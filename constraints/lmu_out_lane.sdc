@@ -52,7 +52,7 @@ set output_max [expr {0.40 * $period}]
 
 # Slice commands, read beats and racing requests
 set inputs [get_ports {slc_cmd_ready slc_rd_valid slc_rd_data[*] slc_req_* slc_rel_ready}]
-set outputs [get_ports {slc_cmd_valid slc_cmd_op[*] slc_cmd_addr[*] slc_cmd_entry[*] slc_rd_ready slc_dec_hold slc_rel_valid slc_rel_tag[*] slc_rel_outcome slc_rel_end[*]}]
+set outputs [get_ports {slc_cmd_valid slc_cmd_op[*] slc_cmd_addr[*] slc_cmd_entry[*] slc_rd_ready slc_dec_hold slc_rel_valid slc_rel_tag[*] slc_rel_outcome slc_rel_end[*] slc_rel_end_late[*]}]
 set_input_delay {*}$outside -max $input_max $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $output_max $outputs

@@ -87,12 +87,13 @@ name. A run marked *not yet run* has no result so far.
        by both units gets one hold and, after both have released it, one
        release with the outcome of the unit that ended later. Releases can
        queue in a partition, so each partition also reports its ends as tag
-       masks, the inbound one with the cycles it waited behind other marks,
-       and the top orders the two ends by those masks.
+       masks, each with the cycles it waited behind other marks, and the top
+       orders the two ends by those masks.
      - ``model/migration.m`` with a line moved away and back, and
        ``move_back`` (which failed while the top took the outcome of the
-       release that arrived last, and in ``ends_order_two_commits`` while it
-       took a late inbound mask as the later end)
+       release that arrived last, and in ``ends_order_two_commits`` and
+       ``ends_order_abandon_behind_retirements`` while it took a late inbound
+       or lane mask as the later end)
    * - DR-6
      - With ``test_mode`` held at 1 in shift, OpenSTA passes no edge through
        the clock gates, so the flow never repairs hold on scan hops into gated

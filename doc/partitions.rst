@@ -63,21 +63,22 @@ which holder ended last. Each partition therefore also reports its ends ahead
 of the releases: ``slc_rel_end`` (lane) and ``rel_end`` (inbound, 64 bits per
 slice) carry a mask of the tags that received their outcome in the cycle
 before. A lane's mask for a retiring entry comes four cycles after the slice
-accepted the invalidation. Abandoned entries are marked one a cycle in the
-cycles that retirements leave over. The inbound partition's mask comes five
-cycles after the slice took the landed line, but it marks one ended landing
-entry a cycle, lowest entry first, so when several end together the later
-masks come late. ``rel_end_late`` (2 bits, for all slices) gives, in step with
-``rel_end``, how many cycles that mask waited, with 3 standing for three or
-more.
+accepted the invalidation, and for an abandoned entry four cycles after the
+last cycle in which it still held new requests. The lane marks a retirement
+at once, but abandoned entries one a cycle in the cycles that retirements
+leave over, so their masks can come late. The inbound partition's mask comes
+five cycles after the slice took the landed line, but it marks one ended
+landing entry a cycle, lowest entry first, so when several end together the
+later masks come late. ``slc_rel_end_late`` and ``rel_end_late`` (2 bits
+each, the inbound one for all slices) give, in step with the masks, how many
+cycles a mask waited, with 3 standing for three or more.
 
 The top keeps, per tag, which side ended last and gives the single release
-that side's outcome. An inbound mask counts from its own cycle less
-``rel_end_late``, so the top also keeps the age of each tag's lane mask for
+that side's outcome. Each mask counts from its own cycle less its wait, so
+the top also keeps, per tag, how long ago the first of the two ends was, for
 three cycles. Ends in the same cycle count as the inbound side's, as the
-interface specification requires. An inbound end whose mark waited four or
-more cycles is ordered as if it had waited three, and an abandon is ordered
-from the cycle of its mask.
+interface specification requires. An end whose mark waited four or more
+cycles is ordered as if it had waited three.
 
 .. _partitions-commands:
 

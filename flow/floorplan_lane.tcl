@@ -77,7 +77,7 @@ set south [port_bits {
   slc_cmd_valid slc_cmd_ready slc_cmd_op slc_cmd_addr slc_cmd_entry slc_inv_done slc_inv_entry
   slc_rd_valid slc_rd_ready slc_rd_data
   slc_req_valid slc_req_op slc_req_addr slc_req_tag slc_dec_hold
-  slc_rel_valid slc_rel_ready slc_rel_tag slc_rel_outcome slc_rel_end
+  slc_rel_valid slc_rel_ready slc_rel_tag slc_rel_outcome slc_rel_end slc_rel_end_late
 }]
 set half [expr {[llength $south] / 2}]
 place_edge_pins [lrange $south 0 [expr {$half - 1}]] south $margin [expr {$centre - 1.0}]

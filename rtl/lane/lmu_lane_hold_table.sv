@@ -1,7 +1,7 @@
 // Held requests, one slot per request tag. When an entry ends, every slot
 // that names it is marked with the outcome, and marked slots leave as
 // releases one a cycle. The marked slots are also reported in the cycle after
-// the end as a mask.
+// the marking as a mask, with how many cycles the marking waited.
 module lmu_lane_hold_table
   import lmu_pkg::*;
 (
@@ -15,12 +15,14 @@ module lmu_lane_hold_table
   input  logic                 mark_valid,
   input  logic [ENTRY_W-1:0]   mark_entry,
   input  logic                 mark_outcome,
+  input  logic [1:0]           mark_late,
 
   output logic                 slc_rel_valid,
   input  logic                 slc_rel_ready,
   output logic [REQ_TAG_W-1:0] slc_rel_tag,
   output logic                 slc_rel_outcome,
-  output logic [REQ_TAGS-1:0]  slc_rel_end
+  output logic [REQ_TAGS-1:0]  slc_rel_end,
+  output logic [1:0]           slc_rel_end_late
 );
 
   localparam int SLOTS = 1 << REQ_TAG_W;
@@ -105,6 +107,10 @@ module lmu_lane_hold_table
     end else begin
       slc_rel_end <= marking;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    slc_rel_end_late <= mark_late;
   end
 
   // release output register

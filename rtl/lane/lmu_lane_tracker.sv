@@ -42,6 +42,7 @@ module lmu_lane_tracker
   output logic                                 mark_valid,
   output logic [ENTRY_W-1:0]                   mark_entry,
   output logic                                 mark_outcome,
+  output logic [1:0]                           mark_late,
 
   input  logic [TRACKER_DEPTH-1:0]             ack_apply,
   input  logic [TRACKER_DEPTH-1:0]             nack_apply,
@@ -107,6 +108,7 @@ module lmu_lane_tracker
   logic [DEPTH-1:0]      command_wait_q;
   logic [DEPTH-1:0]      end_wait_q;
   logic [DEPTH-1:0]      mark_wait_q;
+  logic [1:0]            mark_waited [DEPTH];
   logic [2:0]            end_status [DEPTH];
   logic [ADDR_W-1:0]     address [DEPTH];
   logic [ADDR_W-33:0]    high [DEPTH];
@@ -165,6 +167,8 @@ module lmu_lane_tracker
   logic                  mark_valid_q;
   logic [ENTRY_W-1:0]    mark_entry_q;
   logic                  mark_outcome_q;
+  logic [1:0]            mark_late_q;
+  logic [1:0]            grant_waited;
 
   // sending
   logic [DEPTH-1:0]      send_grant;
@@ -361,7 +365,9 @@ module lmu_lane_tracker
   // Release marking, two cycles after the end so that requests decided in the
   // end cycle are recorded. A retirement is marked at once, so its releases and
   // its end mask keep a fixed distance to the invalidation at the slice port.
-  // Abandoned entries are marked one a cycle in the cycles left over.
+  // Abandoned entries are marked one a cycle in the cycles left over, and
+  // each takes along how many cycles it waited, up to three, so the top can
+  // order its end against the inbound side's from the end cycle.
   lmu_lane_pick #(
     .WIDTH(DEPTH),
     .INDEX_W(INDEX_W)
@@ -377,6 +383,13 @@ module lmu_lane_tracker
 
   assign mark_take = mark_found && !retire_q;
 
+  always_comb begin
+    grant_waited = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      grant_waited = grant_waited | (mark_grant[i] ? mark_waited[i] : 2'd0);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       retire_q <= 1'b0;
@@ -391,11 +404,13 @@ module lmu_lane_tracker
     retire_entry_q <= slc_inv_entry;
     mark_entry_q <= retire_q ? retire_entry_q : ENTRY_W'(mark_index);
     mark_outcome_q <= retire_q ? OUTCOME_MOVED : OUTCOME_STAY;
+    mark_late_q <= retire_q ? 2'd0 : grant_waited;
   end
 
   assign mark_valid = mark_valid_q;
   assign mark_entry = mark_entry_q;
   assign mark_outcome = mark_outcome_q;
+  assign mark_late = mark_late_q;
 
   // completions
   assign done_push = end_take || refuse;
@@ -459,6 +474,7 @@ module lmu_lane_tracker
     logic                 buffer_error_q;
     logic                 buffer_error_d;
     logic                 timed_out;
+    logic [1:0]           waited_q;
 
     // Address, tag, new home and generation load at allocation. The gate
     // opens for the first free entry whenever a command waits, before the
@@ -608,6 +624,15 @@ module lmu_lane_tracker
       end
     end
 
+    // cycles waited for the mark
+    always_ff @(posedge core_clk) begin
+      if (!mark_wait_q[i]) begin
+        waited_q <= 2'd0;
+      end else if (waited_q != 2'd3) begin
+        waited_q <= waited_q + 2'd1;
+      end
+    end
+
     // NACK_LIMIT, like ACK_TIMEOUT, is taken at the send. A limit lowered below
     // the nacks already taken makes this send the last.
     always_ff @(posedge core_clk) begin
@@ -631,6 +656,7 @@ module lmu_lane_tracker
     assign tag[i] = tag_q;
     assign home[i] = home_q;
     assign generation[i] = generation_q;
+    assign mark_waited[i] = waited_q;
     assign entry_address[i] = address_q;
     assign entry_timeout[i] = timed_out;
   end

@@ -79,7 +79,8 @@ module lmu_out_lane
   input  logic                     slc_rel_ready,
   output logic [REQ_TAG_W-1:0]     slc_rel_tag,
   output logic                     slc_rel_outcome,
-  output logic [REQ_TAGS-1:0]      slc_rel_end
+  output logic [REQ_TAGS-1:0]      slc_rel_end,
+  output logic [1:0]               slc_rel_end_late
 );
 
   // The reset pin drives one flop, and that flop the rest of the lane, so
@@ -191,6 +192,7 @@ module lmu_out_lane
   logic                                 mark_valid;
   logic [ENTRY_W-1:0]                   mark_entry;
   logic                                 mark_outcome;
+  logic [1:0]                           mark_late;
   logic [TRACKER_DEPTH-1:0]             ack_apply;
   logic [TRACKER_DEPTH-1:0]             nack_apply;
   logic                                 read_space;
@@ -241,6 +243,7 @@ module lmu_out_lane
     .mark_valid(mark_valid),
     .mark_entry(mark_entry),
     .mark_outcome(mark_outcome),
+    .mark_late(mark_late),
     .ack_apply(ack_apply),
     .nack_apply(nack_apply),
     .slc_cmd_valid(slc_cmd_valid),
@@ -306,11 +309,13 @@ module lmu_out_lane
     .mark_valid(mark_valid),
     .mark_entry(mark_entry),
     .mark_outcome(mark_outcome),
+    .mark_late(mark_late),
     .slc_rel_valid(slc_rel_valid),
     .slc_rel_ready(slc_rel_ready),
     .slc_rel_tag(slc_rel_tag),
     .slc_rel_outcome(slc_rel_outcome),
-    .slc_rel_end(slc_rel_end)
+    .slc_rel_end(slc_rel_end),
+    .slc_rel_end_late(slc_rel_end_late)
   );
 
   // acks and nacks

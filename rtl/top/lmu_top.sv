@@ -382,6 +382,7 @@ module lmu_top
   logic [REQ_TAG_W-1:0]  lane_rel_tag [LANES];
   logic [LANES-1:0]      lane_rel_outcome;
   logic [REQ_TAGS-1:0]   lane_rel_end [LANES];
+  logic [1:0]            lane_rel_end_late [LANES];
   logic [LANE_CHAINS-1:0] lane_scan_out [LANES];
 
   // read beats go straight to the lane's capture flops at the slice edge
@@ -448,7 +449,8 @@ module lmu_top
     .slc_rel_ready(lane_rel_ready[0]),
     .slc_rel_tag(lane_rel_tag[0]),
     .slc_rel_outcome(lane_rel_outcome[0]),
-    .slc_rel_end(lane_rel_end[0])
+    .slc_rel_end(lane_rel_end[0]),
+    .slc_rel_end_late(lane_rel_end_late[0])
   );
 
   lmu_out_lane u_lane1 (
@@ -510,7 +512,8 @@ module lmu_top
     .slc_rel_ready(lane_rel_ready[1]),
     .slc_rel_tag(lane_rel_tag[1]),
     .slc_rel_outcome(lane_rel_outcome[1]),
-    .slc_rel_end(lane_rel_end[1])
+    .slc_rel_end(lane_rel_end[1]),
+    .slc_rel_end_late(lane_rel_end_late[1])
   );
 
   lmu_out_lane u_lane2 (
@@ -572,7 +575,8 @@ module lmu_top
     .slc_rel_ready(lane_rel_ready[2]),
     .slc_rel_tag(lane_rel_tag[2]),
     .slc_rel_outcome(lane_rel_outcome[2]),
-    .slc_rel_end(lane_rel_end[2])
+    .slc_rel_end(lane_rel_end[2]),
+    .slc_rel_end_late(lane_rel_end_late[2])
   );
 
   lmu_out_lane u_lane3 (
@@ -634,7 +638,8 @@ module lmu_top
     .slc_rel_ready(lane_rel_ready[3]),
     .slc_rel_tag(lane_rel_tag[3]),
     .slc_rel_outcome(lane_rel_outcome[3]),
-    .slc_rel_end(lane_rel_end[3])
+    .slc_rel_end(lane_rel_end[3]),
+    .slc_rel_end_late(lane_rel_end_late[3])
   );
 
   // inbound pins
@@ -778,6 +783,7 @@ module lmu_top
       .inbound_rel_tag(inbound_rel_tag[n*REQ_TAG_W +: REQ_TAG_W]),
       .inbound_rel_outcome(inbound_rel_outcome[n]),
       .lane_rel_end(lane_rel_end[n]),
+      .lane_rel_end_late(lane_rel_end_late[n]),
       .inbound_rel_end(inbound_rel_end[n*REQ_TAGS +: REQ_TAGS]),
       .inbound_rel_end_late(inbound_rel_end_late),
       .rsp_valid(slice_rsp_valid[n]),

@@ -3,9 +3,8 @@
 // in the response queue, whose head drives the slice's response port. We keep
 // per tag whether both hold the request and queue a single release once the
 // last of them lets go, with the outcome of the side that ended last. The
-// sides report their ends as masks ahead of their releases, the inbound side
-// with how many cycles its mask came late. Ends in one cycle take the inbound
-// outcome.
+// sides report their ends as masks ahead of their releases, each with how
+// many cycles its mask came late. Ends in one cycle take the inbound outcome.
 module lmu_top_response
   import lmu_pkg::*;
 #(
@@ -33,6 +32,7 @@ module lmu_top_response
   input  logic [REQ_TAG_W-1:0]  inbound_rel_tag,
   input  logic                  inbound_rel_outcome,
   input  logic [REQ_TAGS-1:0]   lane_rel_end,
+  input  logic [1:0]            lane_rel_end_late,
   input  logic [REQ_TAGS-1:0]   inbound_rel_end,
   input  logic [1:0]            inbound_rel_end_late,
 
@@ -103,33 +103,52 @@ module lmu_top_response
   end
 
   // Order of the two ends. Both ends of a request held by both arrive before
-  // its second release, so the bit is written before it is read. The lane's
-  // mask arrives four cycles after the slice took the invalidation and the
-  // inbound side's five after the slice took the landed line, so a lane mask
-  // in the same cycle as an inbound one ended a cycle later, and ends in one
-  // cycle arrive inbound last. An inbound mask that waited behind other marks
-  // says by how many cycles, up to three. A lane mask that arrived within that
-  // many cycles before it still belongs to the later end, so each tag keeps
-  // the age of its lane mask for three cycles.
+  // its second release, so the bit is written before it is read. A lane mask
+  // comes four cycles after its end and an inbound one five, each later by the
+  // cycles it waited behind other marks, up to three. We count a mask's
+  // distance past the fourth cycle after its end: the lane's wait, or the
+  // inbound wait plus one. Each tag keeps that distance for the first end to
+  // arrive, advancing it for three cycles, and the second end is the later
+  // one when its own distance is smaller. Equal distances are ends in one
+  // cycle, which take the inbound outcome.
   logic [TAGS-1:0]       inbound_ended_last;
-  logic [TAGS-1:0][1:0]  lane_end_age;
+  logic [TAGS-1:0][1:0]  end_age;
+  logic [1:0]            inbound_age;
+
+  // an inbound mask that waited two cycles or more is past three the next cycle
+  assign inbound_age = inbound_rel_end_late[1] ? 2'd0 : inbound_rel_end_late + 2'd2;
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
       if (lane_rel_end[t]) begin
-        lane_end_age[t] <= 2'd1;
-      end else if (lane_end_age[t] != 2'd0) begin
-        lane_end_age[t] <= lane_end_age[t] + 2'd1;
+        end_age[t] <= lane_rel_end_late + 2'd1;
+      end else if (inbound_rel_end[t]) begin
+        end_age[t] <= inbound_age;
+      end else if (end_age[t] != 2'd0) begin
+        end_age[t] <= end_age[t] + 2'd1;
       end
+    end
+  end
+
+  // the verdict for each age of the first end, alike for every tag
+  logic [3:0] lane_later;
+  logic [3:0] inbound_later;
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      lane_later[a] = a == 0 || 2'(a) > lane_rel_end_late;
+      inbound_later[a] = a == 0 || 2'(a) > inbound_rel_end_late;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
-      if (lane_rel_end[t]) begin
-        inbound_ended_last[t] <= 1'b0;
+      if (lane_rel_end[t] && inbound_rel_end[t]) begin
+        inbound_ended_last[t] <= inbound_rel_end_late < lane_rel_end_late;
+      end else if (lane_rel_end[t]) begin
+        inbound_ended_last[t] <= !lane_later[end_age[t]];
       end else if (inbound_rel_end[t]) begin
-        inbound_ended_last[t] <= lane_end_age[t] == 2'd0 || lane_end_age[t] > inbound_rel_end_late;
+        inbound_ended_last[t] <= inbound_later[end_age[t]];
       end
     end
   end
