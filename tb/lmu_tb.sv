@@ -2588,6 +2588,7 @@ module lmu_tb;
     ends_order_sweep();
     ends_order_behind_completions();
     ends_order_two_commits();
+    ends_order_abandon_behind_retirements();
     command_over_landing();
     command_third_in_queue();
     order_lane_releases_first();

@@ -337,3 +337,82 @@
       ends_expect_busy(lines[i]);
     end
   endtask
+
+  // ends_order_abandon_behind_retirements: lane 0 holds line L, whose answer the remote keeps
+  // back, and twelve other lines whose invalidations slice 0 keeps back. L also comes back from
+  // another die to slice 2, but its beat 1 comes too late, so that landing ends with moved when
+  // it expires. The nack for L (NACK_LIMIT 0) arrives as slice 0 starts to take the
+  // invalidations one a cycle, so lane 0 marks L's abandon twelve cycles late, after the landing
+  // has expired. Reads of L from slice 0 are held by both and must be released with moved.
+  task automatic ends_order_abandon_behind_retirements();
+    localparam int OTHERS = 12;
+    localparam int TRIP = 300;
+    addr_t addr;
+    addr_t first;
+    addr_t others[$];
+    remote_install_t landing;
+    lmu_ref_model::plan_t plan;
+    int kept;
+    longint nack_at;
+    longint nack;
+    longint expiry;
+    longint done;
+    kept = lmu_ref_model::nack_limit;
+    ends_set_nack_limit(0);
+    settle();
+
+    // The first line's completion leaves lane 0's completion pick pointing just below L's
+    // entry, so L's completion goes out at once and the reference model can order its end.
+    first = new_line(0);
+    lmu_ref_model::plans[first] = plan_trip(40);
+    dir.migrate(0, first, FAR_DIE, 1, 0);
+    addr = new_line(0);
+    plan = plan_trip(TRIP);
+    plan.nacks = -1;
+    lmu_ref_model::plans[addr] = plan;
+    dir.migrate(0, addr, FAR_DIE, 1, 0);
+    for (int i = 0; i < OTHERS; i++) begin
+      others.push_back(new_line(0));
+      lmu_ref_model::plans[others[i]] = plan_trip(120);
+      dir.migrate(0, others[i], FAR_DIE, 1, 0);
+    end
+    while (migration_of(first) < 0 || lmu_ref_model::migrations[migration_of(first)].inval_cycle < 0) begin
+      @(posedge core_clk);
+    end
+    settle();
+    slice_hold_cmd(0, 1'b1);
+
+    // the nack waits four cycles behind the open landing, and the landing expires 11 cycles after it
+    nack_at = lmu_ref_model::migrations[migration_of(addr)].tx1_cycle[$] + TRIP + 5;
+    landing = remote.make_install(FAR_DIE, addr, 2);
+    landing.gap = BEAT1_LIMIT + 20;
+    landing.not_before = nack_at + 10 - BEAT1_LIMIT;
+    remote.send(landing);
+    while (landing_of(addr) < 0 || lmu_ref_model::landings[landing_of(addr)].beat0_cycle < 0) begin
+      @(posedge core_clk);
+    end
+    for (int i = 0; i < 4; i++) begin
+      slice_issue(0, int'(REQ_READ), addr, 1 + 2 * i);
+    end
+    at_cycle(nack_at);
+    slice_hold_cmd(0, 1'b0);
+    drain(800);
+    ends_set_nack_limit(kept);
+
+    // the case holds only if the retirements follow the nack without a gap and L completes early
+    nack = lmu_ref_model::migrations[migration_of(addr)].answer_cycle[$];
+    done = lmu_ref_model::migrations[migration_of(addr)].done_cycle;
+    expiry = lmu_ref_model::landings[landing_of(addr)].beat0_cycle + BEAT1_LIMIT;
+    foreach (others[i]) begin
+      if (lmu_ref_model::migrations[migration_of(others[i])].inval_cycle != nack + 2 + i) begin
+        lmu_ref_model::fail($sformatf("ends_order_abandon_behind_retirements: invalidation %0d in cycle %0d, expected %0d",
+          i, lmu_ref_model::migrations[migration_of(others[i])].inval_cycle, nack + 2 + i));
+      end
+    end
+    if (expiry <= done + 3) begin
+      lmu_ref_model::fail($sformatf("ends_order_abandon_behind_retirements: landing expired in cycle %0d, L completed in cycle %0d",
+        expiry, done));
+    end
+    $display("ends_order_abandon_behind_retirements: nack in cycle %0d, invalidations in cycles %0d to %0d, completion in cycle %0d, expiry in cycle %0d",
+      nack, nack + 2, nack + 1 + OTHERS, done, expiry);
+  endtask
