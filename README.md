@@ -164,7 +164,12 @@ and mutant figures are sign-off's function group on this commit's RTL.
      partition's end masks carry the cycles their mark waited
      (`rel_end_late`), so two landings that commit in one cycle are ordered
      against a lane retirement in the next (`ends_order_two_commits` in
-     `move_back`, with one and with two other landings).
+     `move_back`, with one and with two other landings, and swept over
+     every landing entry). The lane's end masks carry the cycles an
+     abandon's mark waited behind retirements (`slc_rel_end_late`), and
+     the response merge orders either side's late mask from its end cycle
+     (`ends_order_abandon_behind_retirements` in `move_back`, 12
+     retirements). Waits beyond three cycles are open.
   7. `NACK_LIMIT` is taken at each send, and a nack count above a lowered
      limit abandons (`ends_nack_limit_at_send`, `ends_nack_limit_five` in
      `nack_timeout`).
@@ -288,9 +293,12 @@ and mutant figures are sign-off's function group on this commit's RTL.
   databases and a whole sign-off run at every level (Status). On the RTL
   of 38ee557 the inbound partition was signed off, the out-lane's whole
   run ended with only its die area failing, and the top was not laid out.
-  The last repairs add about 340 um2 to the top's own cells, most of it
-  512 age flops in the response merges, whose paths held the top's worst
-  setup in top-25; their timing has not been read.
+  The last repairs take the top's own synthesized cells from 5,484 to
+  6,101 um2, most of it 512 age flops and the ordering logic of the
+  response merges, whose paths held the top's worst setup in top-25; their
+  timing has not been read. The lane's synthesized area goes from 5,318 to
+  5,403 um2 and the inbound partition's from 6,822 to 6,882 um2 (flow
+  synthesis).
 - Out-lane die area (a0-pass11, `signoff/pending`): 12,808 um2 against
   11,900 um2. The lane's floorplan sizes its core from the synthesized cell
   area (54% after 20% growth; plan, Sizes and margins), and the repaired
@@ -346,9 +354,17 @@ and mutant figures are sign-off's function group on this commit's RTL.
   landing checks answer busy, and a landed line waits for the inbound
   partition's next try (every 32 cycles). No bench run measures that delay;
   throughput in every run is unchanged.
-- An inbound end whose mark waited four or more cycles (five or more ends
-  marked in a row) is ordered as if it waited three; no bench case makes
-  one.
+- End marks that waited four or more cycles, on either side, are ordered
+  as if they waited three. A lane abandon whose mark waits behind 14
+  retirements in a row still gets stay where moved is due: a variant of
+  `ends_order_abandon_behind_retirements` fails with 14 and passes with 11
+  to 13 (with 11 to 13 it failed before the mend). That variant is not in
+  the bench, and the bench's reference model judges an abandon's end from
+  its completion with a 3-cycle margin, so it sees such misorders only from
+  about 10 cycles on. An inbound mark that waits four or more cycles (five
+  or more ends marked in a row) is made by no bench case. Marking ended
+  entries oldest first, or a wider count (about 512 more flops in the top),
+  would close both; neither was built.
 - The own-die check can misjudge a command in the first core cycle after a
   core reset shorter than the ring's handshake, when a ring write of
   `DIE_ID` lands in that reset's last cycle (a torn value; the
