@@ -111,8 +111,8 @@ and mutant figures are sign-off's function group on this commit's RTL.
 | shift hold, scan_en 1, test_mode free | no miss | not run on the repaired RTL | not run on the repaired RTL | -24.3 ps SS, -9.8 ps FF (fail, top-21) | top-21 |
 | flat timing | no negative slack | | | setup -155.5 ps, hold -22.1 ps SS (fail, top-21) | top-21 |
 | four-state simulation | no unknown control output after reset | | | pass (RTL, 117,698 samples, traffic after the lanes' wait after power-up) | commit 4837f96 |
-| line / branch coverage | 90% | 98.9 / 98.5% | 99.6 / 98.3% | 99.4 / 98.5% | a0-pass11 (bench of d6dda64), top d6dda64 |
-| mutants, all / control | 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | a0-pass11 (bench of d6dda64), top d6dda64 |
+| line / branch coverage | 90% | 98.9 / 98.6% | 99.6 / 98.3% | 99.4 / 98.7% | function group, commit 4293d16 |
+| mutants, all / control | 85% / 70% | 27 of 30 / 17 of 20 | 27 of 30 / 19 of 20 | 28 of 30 / 20 of 20 | function group, commit 4293d16 |
 | outbound / inbound, one line every | 2.0 cycles | | | 2.0 / 2.0 | bench `workload` |
 | one lane, acks back within 32 cycles of beat 1 | 2.0 cycles (64-cycle window; 32 at depth 16) | | | **miss**: 2.0 only up to a 4-cycle round trip; 2.083 at 5, 3.750 at 32, 5.750 at 64 | bench `lane_window`, commit 216cb8c |
 | mixed destinations | 2.29 cycles | | | 2.257 outbound, 2.257 inbound | bench `mixed` |
@@ -374,9 +374,10 @@ and mutant figures are sign-off's function group on this commit's RTL.
   poison gets a second ack once the first one is sent (interface
   specification, Receiving); the bench sends no such repeat, so this is
   not tested.
-- The bench's twelve runs take 53 to 91 s, and each now waits 4,096 cycles
-  after its power-up reset (sign-off's note: over 40 s makes gatesim and
-  mutants slow); no run was shortened.
+- The bench's runs took 173 to 187 s in all at each level in sign-off's
+  function group at 4293d16 (on a machine also running a detailed route),
+  and each run now waits 4,096 cycles after its power-up reset (sign-off's
+  note: over 40 s makes gatesim and mutants slow); no run was shortened.
 - The lane's mutant check (38ee557, again at d6dda64) has a survivor, a clock
   gate's test enable stuck at 0 in the send queue (`lmu_clock_gate.sv:9`).
   `test_mode` is 0 in function and 1 only in scan; the RTL has no scan
@@ -425,7 +426,20 @@ and mutant figures are sign-off's function group on this commit's RTL.
   but the splice finds 8 M3 corner-spacing markers and the third round
   stopped at 13 after 54 passes (run b0-top-2). No B0 top database exists,
   and `make b0-stub-case`, which needs one, has not been run.
-- Mutant survivors. Lane (d6dda64, as at 38ee557): an invalidation pick bit, the tracker's
+- Mutant survivors of the new end-mark wait counts (sign-off's function
+  group at 4293d16), which need better bench cases: in the lane, bit 1 of
+  entry 6's abandon wait count stuck at 0 (`lmu_lane_tracker.sv:628`); in
+  the top, lane 1's `slc_rel_end_late[1]` inverted in its hold table
+  (`lmu_lane_hold_table.sv:112`); in the inbound partition, entry 5's
+  count stuck below 2 (`lmu_inb_entry_table.sv:276`), which shows only
+  when a mark waits two cycles, and entry 30's count wrapping past 3
+  (`lmu_inb_entry_table.sv:277`), which shows only after a wait of four or
+  more. The bench makes marks wait on the entries its races use, with
+  every landing entry swept once for a one-cycle wait; no case makes a
+  two-cycle inbound wait (it needs three slices committing in one cycle
+  while filler landings hold the lower entries) or an abandon on every
+  lane entry.
+- Older mutant survivors. Lane (d6dda64, as at 38ee557 and 4293d16): an invalidation pick bit, the tracker's
   prescaler (two) and a `lap` term, besides the clock-gate survivor above.
   The pick bit only changes the order of invalidations that wait together,
   and the specification gives them none. One prescaler mutant ticks in the
@@ -440,14 +454,8 @@ and mutant figures are sign-off's function group on this commit's RTL.
   queue's ready reserves a place for every decision in the pipeline
   (`promised_next`), so a decision enters only with at most five entries
   queued, at slot 5 or below; the mutant looks equivalent, and no bench
-  case tells it apart. Inbound (a0-pass10 and a0-pass11, bench of d6dda64): a syndrome
-  bit in the package and a hold-slot constant.
-- The register file's model (`rtl/models/fakeregfile_64x64.sv`) still says
-  in a comment that only the lane's bench defines `LMU_BENCH_UPSETS`; the
-  top's bench defines it too since b0a2ace. The file is among the inputs
-  of both partitions' synthesis stamps, so the comment is left until the
-  RTL next changes, rather than start both partitions again from
-  synthesis for a comment.
+  case tells it apart. Inbound (a0-pass10, a0-pass11 and 4293d16): a
+  syndrome bit in the package and a hold-slot constant.
 - A BUFFER_ERROR abort cannot be provoked from the ports, so the bench does
   not test it. The inbound writer's skid holds beat 0 only when the top
   stalls beat 1, which the top never does, so those lines are not covered.
@@ -468,8 +476,9 @@ the placed out-lane, and the same check on a broken case, which must fail;
 sign-off's early constraint check on every level; and the hand-off
 collection on a broken build folder, which must fail. The flow checks run
 beside the function group, so CI takes the longer of the two. On commit
-47fc374, from a clean clone with an empty HOME, all 13 steps passed in
-about 30 minutes, beside two sign-off runs on the same machine. CI does not run the partitions' ECO stage.
+4293d16, from a clean clone with an empty HOME, all 13 steps passed in
+about 36 minutes, beside a detailed route on six threads. CI does not run
+the partitions' ECO stage.
 
 Other targets:
 
