@@ -1045,6 +1045,30 @@ macros over the core.
      - n/a
      - n/a
      - :doc:`scan-reorder`
+   * - a0-pass12
+     - 4293d16 (flow 609b4be, d07f44c)
+     - lmu_out_lane, RTL of the issue repairs
+     - synthesis to global route; detailed route stopped at its start (timing not nearly met)
+     - 37,722 (global route, taps aside)
+     - -21.5 (tree), -38.3 (global route)
+     - -215.4 (tree), -1,676.7 (global route)
+     - +7.7 (FF, global route)
+     - 0
+     - n/a
+     - 53.0% (global route)
+     - :doc:`a0-pass12`
+   * - a0-pass12
+     - 13a30f0 (flow 609b4be, d07f44c)
+     - lmu_inbound, RTL of the issue repairs
+     - synthesis to global route; detailed route in its second pass at the stop
+     - 47,560 (global route, taps aside)
+     - -1.5 (tree), -19.9 (global route)
+     - -1.5 (tree), -144.2 (global route)
+     - +3.5 (FF, global route)
+     - 0
+     - 16,548, 3,371 (first two passes)
+     - 52.5% (global route)
+     - :doc:`a0-pass12`
 
 The a0-pass2 rows are the routed partitions that the README quotes, built
 from the RTL before the freeze; the freeze-trial rows took the frozen RTL of
