@@ -1,5 +1,5 @@
-A0 pass 12: both partitions from synthesis on the RTL of issue 31's repairs
-===========================================================================
+A0 pass 12: both partitions from synthesis on the RTL of the last five repairs
+=============================================================================
 
 The five repairs since a0-pass11 change both partitions' RTL: the lane's
 answer records and abandon end marks (new output ``slc_rel_end_late``), the

@@ -1047,7 +1047,7 @@ macros over the core.
      - :doc:`scan-reorder`
    * - a0-pass12
      - 4293d16 (flow 609b4be, d07f44c)
-     - lmu_out_lane, RTL of the issue repairs
+     - lmu_out_lane, RTL of 4293d16
      - synthesis to global route; detailed route stopped at its start (timing not nearly met)
      - 37,722 (global route, taps aside)
      - -21.5 (tree), -38.3 (global route)
@@ -1059,7 +1059,7 @@ macros over the core.
      - :doc:`a0-pass12`
    * - a0-pass12
      - 13a30f0 (flow 609b4be, d07f44c)
-     - lmu_inbound, RTL of the issue repairs
+     - lmu_inbound, RTL of 4293d16
      - synthesis to global route; detailed route in its second pass at the stop
      - 47,560 (global route, taps aside)
      - -1.5 (tree), -19.9 (global route)
