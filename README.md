@@ -30,7 +30,14 @@ laid out. Every level needs the new layout pass, since the repairs change
 all three: the lane's answer records, the inbound partition's end marks and
 a new output pin (`rel_end_late`), and the top's command, response and
 transmit units. Sign-off's function group (design, bench, coverage,
-mutants) is what this RTL has been through at every level.
+mutants) is what this RTL has been through at every level. Run a0-pass12
+(`runs/a0-pass12.rst`) took both partitions from synthesis to global
+route on it: the lane reads -38.3 ps of setup there (TNS -1,676.7 ps,
+against -12.8 ps in a0-pass9), so its detailed route was stopped at its
+start, and the inbound partition reads -19.9 ps on the input paths that
+the ECO stage's port-path step mended before; its detailed route was in
+its second pass when this commit was written. The lane's floorplan on this
+RTL is 13,009 um2.
 
 The layout figures below are from runs a0-pass9 to a0-pass11 on the RTL of
 38ee557, before the last five repairs (`runs/a0-pass11.rst`):
