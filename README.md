@@ -25,8 +25,8 @@ integration notes and the design review table. Run records are in
 function faults seen at the ports of `lmu_top` were repaired in the RTL of
 both steppings, and five more faults that those repairs left or caused are
 repaired since (listed under Closed), each with a bench case that failed
-before its repair and passes after it. The RTL of this commit has not been
-laid out. Every level needs the new layout pass, since the repairs change
+before its repair and passes after it. No level of this commit's RTL has
+been routed. Every level needs the new layout pass, since the repairs change
 all three: the lane's answer records, the inbound partition's end marks and
 a new output pin (`rel_end_late`), and the top's command, response and
 transmit units. Sign-off's function group (design, bench, coverage,
