@@ -10,9 +10,11 @@
 // out when a core reset came. A recorded tag is not sent again until its
 // answer arrives or the record ages out, and the entry goes on under its
 // other generation. An answer comes within 4,096 cycles of its install or
-// never, so a record is dropped at the second wrap of the tick count after it
-// was last added to. A power-up reset records every tag, since the answers
-// to installs sent before it are unknown.
+// never, so a set of records is dropped at the second wrap of the aging count
+// after it was last added to. The count runs only out of reset and restarts
+// only at a power-up reset, so core resets neither stretch nor shorten a
+// record's life. A power-up reset records every tag, since the answers to
+// installs sent before it are unknown.
 module lmu_lane_ack
   import lmu_pkg::*;
 (
@@ -30,7 +32,6 @@ module lmu_lane_ack
   input  logic [TRACKER_DEPTH-1:0] entry_generation,
   output logic [TRACKER_DEPTH-1:0] entry_usable,
   output logic [TRACKER_DEPTH-1:0] entry_next_generation,
-  input  logic                     answer_sweep,
 
   output logic [TRACKER_DEPTH-1:0] ack_apply,
   output logic [TRACKER_DEPTH-1:0] nack_apply,
@@ -45,6 +46,9 @@ module lmu_lane_ack
   localparam int TAG_W = INDEX_W + 1;
   localparam int TAGS = 2 * DEPTH;
   localparam int EPOCHS = 1 << EPOCH_W;
+
+  logic [11:0]            age_q;
+  logic                   answer_sweep;
 
   logic [ACK_SLOTS-1:0]   valid_q;
   logic [ACK_SLOTS*8-1:0] info_q;
@@ -80,6 +84,17 @@ module lmu_lane_ack
   logic [TAGS-1:0]        in_flight;
   logic [TAGS-1:0]        waiting;
   logic                   waiting_q;
+
+  // aging count, 4,096 cycles out of reset a wrap
+  always_ff @(posedge core_clk) begin
+    if (!power_rst_n) begin
+      age_q <= '0;
+    end else if (rst_n) begin
+      age_q <= age_q + 12'd1;
+    end
+  end
+
+  assign answer_sweep = rst_n && (age_q == 12'hfff);
 
   // input flops
   always_ff @(posedge core_clk) begin

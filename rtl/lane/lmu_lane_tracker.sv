@@ -37,7 +37,6 @@ module lmu_lane_tracker
   output logic [TRACKER_DEPTH-1:0]             entry_generation,
   input  logic [TRACKER_DEPTH-1:0]             entry_usable,
   input  logic [TRACKER_DEPTH-1:0]             entry_next_generation,
-  output logic                                 answer_sweep,
 
   output logic                                 mark_valid,
   output logic [ENTRY_W-1:0]                   mark_entry,
@@ -439,9 +438,6 @@ module lmu_lane_tracker
   end
 
   assign tick = (prescale_q == 4'd15);
-
-  // The tick count wraps every 4,096 cycles, which paces the aging of the answer records.
-  assign answer_sweep = tick && (ticks_q == 8'hff);
 
   // An entry times out at the tick where the count equals its deadline, which
   // comes after the partial period of the send and ACK_TIMEOUT full periods.

@@ -188,7 +188,6 @@ module lmu_out_lane
   logic [TRACKER_DEPTH-1:0]             entry_generation;
   logic [TRACKER_DEPTH-1:0]             entry_usable;
   logic [TRACKER_DEPTH-1:0]             entry_next_generation;
-  logic                                 answer_sweep;
   logic                                 mark_valid;
   logic [ENTRY_W-1:0]                   mark_entry;
   logic                                 mark_outcome;
@@ -239,7 +238,6 @@ module lmu_out_lane
     .entry_generation(entry_generation),
     .entry_usable(entry_usable),
     .entry_next_generation(entry_next_generation),
-    .answer_sweep(answer_sweep),
     .mark_valid(mark_valid),
     .mark_entry(mark_entry),
     .mark_outcome(mark_outcome),
@@ -332,7 +330,6 @@ module lmu_out_lane
     .entry_generation(entry_generation),
     .entry_usable(entry_usable),
     .entry_next_generation(entry_next_generation),
-    .answer_sweep(answer_sweep),
     .ack_apply(ack_apply),
     .nack_apply(nack_apply),
     .stat_waiting(answer_waiting),
