@@ -2,7 +2,9 @@
 // nacks at discard) and the nack queue of installs that never got an entry
 // share the output register, taking turns when both wait. A skid register
 // beside the output register lets every choice here be made from flops, since
-// ack_tx_ready arrives late in the cycle.
+// ack_tx_ready arrives late in the cycle. The answer of a late entry is
+// dropped when its turn comes, so no answer leaves here after its entry is
+// late.
 module lmu_inb_answer
   import lmu_pkg::*;
 (
@@ -19,6 +21,7 @@ module lmu_inb_answer
   input  logic [LANDING_DEPTH-1:0]              entry_answer,
   input  logic [LANDING_DEPTH-1:0]              entry_owed,
   input  logic [LANDING_DEPTH-1:0]              entry_nack,
+  input  logic [LANDING_DEPTH-1:0]              entry_late,
   input  logic [LANDING_DEPTH-1:0][DIE_W-1:0]   entry_die,
   input  logic [LANDING_DEPTH-1:0][LANE_W-1:0]  entry_lane,
   input  logic [LANDING_DEPTH-1:0][ENTRY_W-1:0] entry_tag,
@@ -103,6 +106,7 @@ module lmu_inb_answer
   logic [DIE_W-1:0]         pick_die;
   logic [ACK_TAG_W-1:0]     pick_tag;
   logic                     pick_first;
+  logic                     pick_late;
 
   /* verilator lint_off PINCONNECTEMPTY */
   lmu_inb_priority #(.WIDTH(LANDING_DEPTH)) u_entry (
@@ -117,40 +121,41 @@ module lmu_inb_answer
     pick_die = '0;
     pick_tag = '0;
     pick_first = 1'b0;
+    pick_late = 1'b0;
     for (int k = 0; k < LANDING_DEPTH; k++) begin
       pick_die = pick_die | (entry_die[k] & {DIE_W{pick_grant[k]}});
       pick_tag = pick_tag | ({entry_nack[k], entry_epoch[k], entry_tag[k], entry_lane[k]} & {ACK_TAG_W{pick_grant[k]}});
       pick_first = pick_first | (entry_owed[k] & ~entry_nack[k] & pick_grant[k]);
+      pick_late = pick_late | (entry_late[k] & pick_grant[k]);
     end
   end
 
   // output register and skid register
   logic                 room;
   logic                 take;
+  logic                 pick_live;
   logic                 use_queue;
   logic                 queue_turn;
   logic                 output_free;
-  logic                 ack_first;
   logic [DIE_W-1:0]     answer_die;
   logic [ACK_TAG_W-1:0] answer_tag;
-  logic                 answer_first;
   logic                 skid_full;
   logic [DIE_W-1:0]     skid_die;
   logic [ACK_TAG_W-1:0] skid_tag;
-  logic                 skid_first;
 
   // An answer is taken whenever the skid register is empty. It goes to the
   // output register if that one moves on, and to the skid register if not.
+  // A late pick is let go at once, whether or not there is room.
   assign room = ~skid_full;
-  assign use_queue = queue_found & (~pick_valid | queue_turn);
+  assign pick_live = pick_valid & ~pick_late;
+  assign use_queue = queue_found & (~pick_live | queue_turn);
   assign pop = room & use_queue;
-  assign send_valid = room & pick_valid & ~use_queue;
+  assign send_valid = pick_valid & (pick_late | (room & ~use_queue));
   assign send_select = pick_grant & {LANDING_DEPTH{send_valid}};
-  assign take = room & (queue_found | pick_valid);
+  assign take = room & (queue_found | pick_live);
 
   assign answer_die = use_queue ? queue_die[head] : pick_die;
   assign answer_tag = use_queue ? queue_tag[head] : pick_tag;
-  assign answer_first = ~use_queue & pick_first;
 
   assign output_free = ~ack_tx_valid | ack_tx_ready;
 
@@ -159,7 +164,6 @@ module lmu_inb_answer
       pick_valid <= 1'b0;
       pick_grant <= '0;
       ack_tx_valid <= 1'b0;
-      ack_first <= 1'b0;
       skid_full <= 1'b0;
       queue_turn <= 1'b0;
       stat_nack <= 1'b0;
@@ -169,20 +173,21 @@ module lmu_inb_answer
         pick_valid <= candidate_found;
         pick_grant <= candidate_grant;
       end
-      if (room && queue_found && pick_valid) begin
+      if (room && queue_found && pick_live) begin
         queue_turn <= ~use_queue;
       end
       if (output_free) begin
         ack_tx_valid <= skid_full | take;
-        ack_first <= skid_full ? skid_first : answer_first;
       end
       if (skid_full) begin
         skid_full <= ~output_free;
       end else begin
         skid_full <= take & ~output_free;
       end
+      // A landing counts when its first ack is sent or dropped, so LANDED
+      // still counts every commit.
       stat_nack <= ack_tx_valid & ack_tx_ready & ack_tx_tag[ACK_TAG_W-1];
-      stat_landed <= ack_tx_valid & ack_tx_ready & ack_first;
+      stat_landed <= send_valid & pick_first;
     end
   end
 
@@ -192,7 +197,6 @@ module lmu_inb_answer
     if (take) begin
       skid_die <= answer_die;
       skid_tag <= answer_tag;
-      skid_first <= answer_first;
     end
     if (output_free && (skid_full || take)) begin
       ack_tx_die <= skid_full ? skid_die : answer_die;

@@ -3,7 +3,9 @@
 // writing and done; a done entry is freed once its answer has been handed to
 // the ack output and the hold tables have been told to release its holds. An
 // open entry whose beat 1 never came is done without an answer. Done entries
-// are marked for release one a cycle, round-robin.
+// are marked for release one a cycle, round-robin. An entry that has seen two
+// wraps of a 1,024-cycle count since its beat 1 is late, and its answer is
+// dropped rather than sent.
 // The address and tag registers load only at allocation, behind a clock gate.
 module lmu_inb_entry_table
   import lmu_pkg::*;
@@ -54,6 +56,7 @@ module lmu_inb_entry_table
   output logic [LANDING_DEPTH-1:0]                entry_answer,
   output logic [LANDING_DEPTH-1:0]                entry_owed,
   output logic [LANDING_DEPTH-1:0]                entry_nack,
+  output logic [LANDING_DEPTH-1:0]                entry_late,
   output logic [LANDING_DEPTH-1:0]                entry_match,
   output logic                                    entry_busy,
   output logic [LANDING_DEPTH-1:0][ADDR_W-1:0]    entry_addr,
@@ -152,6 +155,21 @@ module lmu_inb_entry_table
     mark_entry <= mark_index;
     mark_outcome <= |(entry_nack & mark_grant);
     mark_late <= grant_waited;
+  end
+
+  // Answer age. The count runs free, so an entry sees its second wrap
+  // between 1,025 and 2,048 cycles after its beat 1 landed.
+  logic [9:0] age_count;
+  logic       wrap;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_count <= '0;
+      wrap <= 1'b0;
+    end else begin
+      age_count <= age_count + 10'd1;
+      wrap <= &age_count;
+    end
   end
 
   logic [LANDING_DEPTH-1:0] probe_match;
@@ -290,6 +308,17 @@ module lmu_inb_entry_table
       end
     end
 
+    // wraps seen since beat 1, or since beat 0 until it comes
+    logic [1:0] wraps;
+
+    always_ff @(posedge clk) begin
+      if (allocate || land) begin
+        wraps <= 2'd0;
+      end else if (wrap && !wraps[1]) begin
+        wraps <= wraps + 2'd1;
+      end
+    end
+
     // cycles waited for the mark
     logic [4:0] waited;
 
@@ -344,6 +373,7 @@ module lmu_inb_entry_table
     assign entry_answer[k] = (state == ST_DONE) & (owed | again);
     assign entry_owed[k] = owed;
     assign entry_nack[k] = nack;
+    assign entry_late[k] = wraps[1];
     assign entry_match[k] = match;
     assign mark_pending[k] = pending;
     assign mark_waited[k] = waited;

@@ -115,6 +115,7 @@ module lmu_inbound
   logic [LANDING_DEPTH-1:0]               entry_answer;
   logic [LANDING_DEPTH-1:0]               entry_owed;
   logic [LANDING_DEPTH-1:0]               entry_nack;
+  logic [LANDING_DEPTH-1:0]               entry_late;
   logic [LANDING_DEPTH-1:0]               entry_match;
   logic                                   entry_busy;
   logic [LANDING_DEPTH-1:0][ADDR_W-1:0]   entry_addr;
@@ -236,6 +237,7 @@ module lmu_inbound
     .entry_answer(entry_answer),
     .entry_owed(entry_owed),
     .entry_nack(entry_nack),
+    .entry_late(entry_late),
     .entry_match(entry_match),
     .entry_busy(entry_busy),
     .entry_addr(entry_addr),
@@ -345,6 +347,7 @@ module lmu_inbound
     .entry_answer(entry_answer),
     .entry_owed(entry_owed),
     .entry_nack(entry_nack),
+    .entry_late(entry_late),
     .entry_die(entry_die),
     .entry_lane(entry_lane),
     .entry_tag(entry_tag),
