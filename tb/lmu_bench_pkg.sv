@@ -54,6 +54,15 @@ package lmu_bench_pkg;
   // latest arrival of an answer after its install, and the lanes' wait after a power-up reset
   localparam int ANSWER_LIFE = 4096;
 
+  // A landing whose answer is ready within ANSWER_KEPT cycles of its beat 1 at d2d_rx is answered,
+  // and one whose answer is not ready within ANSWER_DROPPED cycles is not. In between either is
+  // right. ANSWER_MARGIN covers the few cycles from the ports to the entry and back, and
+  // ANSWER_FLUSH the ack queue's wait and the adapter's credits in this bench.
+  localparam int ANSWER_KEPT = 1024;
+  localparam int ANSWER_DROPPED = 2048;
+  localparam int ANSWER_MARGIN = 16;
+  localparam int ANSWER_FLUSH = 64;
+
   // code position of every data bit: the i-th position from 3 up that is not a power of two
   function automatic logic [6:0][63:0] check_masks();
     logic [6:0][63:0] masks;

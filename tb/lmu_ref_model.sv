@@ -775,12 +775,33 @@ package lmu_ref_model;
     return landings[index].dropped || landings[index].answers > 0;
   endfunction
 
+  // no answer may leave for this landing any more
+  function automatic bit answer_void(input int index);
+    return landings[index].beat1_cycle >= 0 && now > landings[index].beat1_cycle + ANSWER_DROPPED + ANSWER_FLUSH;
+  endfunction
+
+  // An answer is dropped only when it was not ready within ANSWER_KEPT of beat 1. An ack is ready
+  // at the commit, and the second ack of a copy once the first has gone or been dropped.
+  function automatic bit drop_allowed(input int index);
+    int first;
+    if (landings[index].beat1_cycle < 0) begin
+      return 1'b0;
+    end
+    first = landings[index].duplicate_of < 0 ? index : landings[index].duplicate_of;
+    if (first != index && landings[first].answers == 0) begin
+      return 1'b1;
+    end
+    return landings[first].committed && landings[first].beat1_cycle >= 0
+      && landings[first].commit_cycle > landings[first].beat1_cycle + ANSWER_KEPT - ANSWER_MARGIN;
+  endfunction
+
   function automatic int landings_in_use();
     int count;
     count = 0;
     foreach (landings[i]) begin
       if (landings[i].beat0_cycle >= 0 && !landing_finished(i) && landings[i].duplicate_of < 0
-          && !(expires(i) && now > landings[i].beat0_cycle + BEAT1_LIMIT)) begin
+          && !(expires(i) && now > landings[i].beat0_cycle + BEAT1_LIMIT)
+          && !(answer_void(i) && landings[i].committed && now > landings[i].commit_cycle + 8)) begin
         count++;
       end
     end
@@ -840,19 +861,42 @@ package lmu_ref_model;
     bit nack;
     bit nack_expected;
     bit nack_possible;
+    int void_index;
     index = -1;
+    void_index = -1;
     nack = slot[9];
+    // A landing whose answer is void still takes an answer that matches nothing else, so that a
+    // late answer is reported as late.
     foreach (landings[i]) begin
-      if (index < 0 && !landings[i].dropped && landings[i].answers == 0 && landings[i].beat0_cycle >= 0 && !lapsed(i)
+      if (!landings[i].dropped && landings[i].answers == 0 && landings[i].beat0_cycle >= 0 && !lapsed(i)
           && landings[i].source_die == die && landings[i].lane == int'(slot[1:0])
           && landings[i].entry == int'(slot[6:2]) && landings[i].epoch == int'(slot[8:7])) begin
-        index = i;
+        if (answer_void(i)) begin
+          if (void_index < 0) begin
+            void_index = i;
+          end
+        end else if (index < 0) begin
+          index = i;
+        end
       end
+    end
+    if (index < 0) begin
+      index = void_index;
     end
     if (index < 0) begin
       fail($sformatf("%s to die %0d for lane %0d entry %0d epoch %0d matches no install", nack ? "nack" : "ack",
         die, slot[1:0], slot[6:2], slot[8:7]));
       return;
+    end
+    if (answer_void(index)) begin
+      fail($sformatf("%s of install of line %h from die %0d left %0d cycles after its beat 1, limit %0d",
+        nack ? "nack" : "ack", landings[index].addr, die, now - landings[index].beat1_cycle,
+        ANSWER_DROPPED + ANSWER_FLUSH));
+    end
+    if (!nack && landings[index].duplicate_of < 0 && landings[index].committed
+        && landings[index].commit_cycle > landings[index].beat1_cycle + ANSWER_DROPPED + ANSWER_MARGIN) begin
+      fail($sformatf("install of line %h acked although its write was taken %0d cycles after its beat 1, past %0d",
+        landings[index].addr, landings[index].commit_cycle - landings[index].beat1_cycle, ANSWER_DROPPED));
     end
     landings[index].answers++;
     trace($sformatf("landing %0d gets %s", index, nack ? "a nack" : "an ack"));
@@ -1345,7 +1389,12 @@ package lmu_ref_model;
     end
     foreach (landings[i]) begin
       if (!landings[i].dropped && landings[i].beat0_cycle >= 0 && landings[i].answers == 0 && !lapsed(i)) begin
-        fail($sformatf("install of line %h from die %0d never answered", landings[i].addr, landings[i].source_die));
+        if (!drop_allowed(i)) begin
+          fail($sformatf("install of line %h from die %0d never answered", landings[i].addr, landings[i].source_die));
+        end else if (!answer_void(i)) begin
+          fail($sformatf("install of line %h from die %0d unanswered, and its answer may still come",
+            landings[i].addr, landings[i].source_die));
+        end
       end
       if (!landings[i].dropped && landings[i].answers > 0 && landings[i].answer_status == 0
           && landings[i].duplicate_of < 0 && !landings[i].committed) begin

@@ -584,7 +584,8 @@ module lmu_tb;
     count = 0;
     foreach (lmu_ref_model::landings[i]) begin
       if (!lmu_ref_model::landings[i].dropped && lmu_ref_model::landings[i].beat0_cycle >= 0
-          && lmu_ref_model::landings[i].answers == 0 && !lmu_ref_model::lapsed(i)) begin
+          && lmu_ref_model::landings[i].answers == 0 && !lmu_ref_model::lapsed(i)
+          && !lmu_ref_model::answer_void(i)) begin
         count++;
       end
     end
@@ -1426,6 +1427,7 @@ module lmu_tb;
     end
 
     deep_landings();
+    answer_past_limit();
 
     // A full landing buffer: slice 3 takes no command while lines arrive for it. Each line comes
     // after a bad install, which takes an entry and is nacked, and is followed by a copy of itself,

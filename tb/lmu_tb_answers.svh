@@ -285,3 +285,46 @@
     end
     wait_idle(400);
   endtask
+
+  // Slice 1 takes no write beat for 900 cycles after a line lands for it, so its ack is sent late
+  // but within ANSWER_KEPT. Slice 2 takes none for 2,600 cycles after two lines land for it, so
+  // both answers are dropped, and both lines must still be written and counted in LANDED.
+  task automatic answer_past_limit();
+    remote_install_t kept;
+    remote_install_t stalled[2];
+    int index;
+    watchdog_cycles += 3000;
+    settle();
+    slice_block(1, 1'b0, 1'b1, 1'b0);
+    slice_block(2, 1'b0, 1'b1, 1'b0);
+    kept = remote.make_install(FAR_DIE, fresh_addr(), 1);
+    remote.send(kept);
+    stalled[0] = remote.make_install(OTHER_DIE, fresh_addr(), 2);
+    remote.send(stalled[0]);
+    stalled[1] = remote.make_install(FAR_DIE, fresh_addr(), 2);
+    remote.send(stalled[1]);
+    while (landing_of(stalled[1].addr) < 0 || lmu_ref_model::landings[landing_of(stalled[1].addr)].beat1_cycle < 0) begin
+      @(posedge core_clk);
+    end
+
+    at_cycle(lmu_ref_model::landings[landing_of(kept.addr)].beat1_cycle + 900);
+    slice_block(1, 1'b0, 1'b0, 1'b0);
+    at_cycle(lmu_ref_model::landings[landing_of(stalled[0].addr)].beat1_cycle + 2600);
+    slice_block(2, 1'b0, 1'b0, 1'b0);
+    wait_idle(400);
+
+    index = landing_of(kept.addr);
+    if (lmu_ref_model::landings[index].answers != 1 || lmu_ref_model::landings[index].answer_status != 0) begin
+      lmu_ref_model::fail($sformatf("line %h, written %0d cycles after its beat 1: expected one ack", kept.addr,
+        lmu_ref_model::landings[index].commit_cycle - lmu_ref_model::landings[index].beat1_cycle));
+    end
+    foreach (stalled[i]) begin
+      index = landing_of(stalled[i].addr);
+      if (!lmu_ref_model::landings[index].committed || lmu_ref_model::landings[index].answers != 0) begin
+        lmu_ref_model::fail($sformatf("line %h, held at slice 2 past the answer limit: expected it written and unanswered",
+          stalled[i].addr));
+      end
+    end
+    check_counter(REG_LANDED, lmu_ref_model::count_landed);
+    check_counter(REG_NACKS_SENT, lmu_ref_model::count_nacks_sent);
+  endtask
