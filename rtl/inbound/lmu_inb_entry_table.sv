@@ -157,9 +157,10 @@ module lmu_inb_entry_table
     mark_late <= grant_waited;
   end
 
-  // Answer age. The count runs free, so an entry sees its second wrap
+  // Answer age. The count runs free on the lane check's 32-cycle retry
+  // tick, so it wraps every 1,024 cycles, and an entry sees its second wrap
   // between 1,025 and 2,048 cycles after its beat 1 landed.
-  logic [9:0] age_count;
+  logic [4:0] age_count;
   logic       wrap;
 
   always_ff @(posedge clk) begin
@@ -167,8 +168,10 @@ module lmu_inb_entry_table
       age_count <= '0;
       wrap <= 1'b0;
     end else begin
-      age_count <= age_count + 10'd1;
-      wrap <= &age_count;
+      if (retry_tick) begin
+        age_count <= age_count + 5'd1;
+      end
+      wrap <= retry_tick & (&age_count);
     end
   end
 
