@@ -944,7 +944,8 @@ module lmu_tb;
   endtask
 
   // core reset alone in mid-traffic, a stale ack after it, and traffic in the first cycle after it;
-  // then resets with nothing, one queued answer, one landing or one timed-out entry in flight
+  // then resets with nothing, one queued answer, one landing or one timed-out entry in flight, and
+  // last core resets 2,000 cycles apart after a power-up reset
   task automatic test_core_reset();
     logic [1:0] status;
     logic [31:0] value;
@@ -1085,6 +1086,7 @@ module lmu_tb;
     answer_after_epoch_wrap();
     answered_records_cleared();
     reset_meets_ack_flit();
+    resets_after_power_up();
   endtask
 
   // STATUS read back to back across core resets. The epoch reaches the ring node through

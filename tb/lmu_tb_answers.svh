@@ -285,3 +285,50 @@
     end
     wait_idle(400);
   endtask
+
+  // A power-up reset, then five core resets alone 2,000 cycles apart, each followed by a command
+  // for every lane whose ack comes 8 cycles after beat 1. The records of the power-up age out
+  // about 4,100 cycles after it, so the commands after the first reset still wait and are dropped
+  // by the second. A core reset alone brings no wait of its own, so every later command must move
+  // before the next reset, and those after the last one at once.
+  task automatic resets_after_power_up();
+    addr_t lines[$];
+    longint up;
+    int index;
+    watchdog_cycles += 6 * 2000;
+    wait_idle(400);
+    power_up_reset(16);
+    up = lmu_ref_model::now;
+
+    for (int k = 1; k <= 5; k++) begin
+      reset_from(up + 2000 * k, $sformatf("core reset %0d after the power-up", k));
+      lines.delete();
+      for (int n = 0; n < LANES; n++) begin
+        lines.push_back(new_line(n));
+        lmu_ref_model::plans[lines[n]] = plan_trip(8);
+        dir.migrate(n, lines[n], FAR_DIE, n, 0);
+      end
+      if (k == 5) begin
+        break;
+      end
+
+      // just before the next reset
+      at_cycle(up + 2000 * (k + 1) - 8);
+      if (k == 1) begin
+        continue;
+      end
+      foreach (lines[i]) begin
+        index = migration_of(lines[i]);
+        if (index < 0 || !lmu_ref_model::migrations[index].done
+            || lmu_ref_model::migrations[index].status != int'(ST_MOVED)) begin
+          lmu_ref_model::fail($sformatf("line %h of lane %0d, commanded after core reset %0d, not moved before the next",
+            lines[i], i, k));
+        end
+      end
+    end
+
+    foreach (lines[i]) begin
+      wait_done(lines[i], 400);
+    end
+    wait_idle(400);
+  endtask
