@@ -12,9 +12,8 @@
 // other generation. An answer comes within 4,096 cycles of its install or
 // never, so a set of records is dropped at the second wrap of the aging count
 // after it was last added to. The count runs only out of reset and restarts
-// only at a power-up reset, so core resets neither stretch nor shorten a
-// record's life. A power-up reset records every tag, since the answers to
-// installs sent before it are unknown.
+// only at a power-up reset. A power-up reset records every tag, since the
+// answers to installs sent before it are unknown.
 module lmu_lane_ack
   import lmu_pkg::*;
 (
@@ -85,16 +84,28 @@ module lmu_lane_ack
   logic [TAGS-1:0]        waiting;
   logic                   waiting_q;
 
+  // The partitions see a short core reset unstretched, while the core is in
+  // reset for at least three cycles. The aging count skips the cycles that
+  // the top adds, so it counts exactly the cycles out of reset.
+  logic [2:0] reset_past_q;
+  logic       counting;
+
+  always_ff @(posedge core_clk) begin
+    reset_past_q <= {reset_past_q[1:0], !rst_n};
+  end
+
+  assign counting = rst_n && !(reset_past_q[0] && !reset_past_q[1]) && !(reset_past_q[1] && !reset_past_q[2]);
+
   // aging count, 4,096 cycles out of reset a wrap
   always_ff @(posedge core_clk) begin
     if (!power_rst_n) begin
       age_q <= '0;
-    end else if (rst_n) begin
+    end else if (counting) begin
       age_q <= age_q + 12'd1;
     end
   end
 
-  assign answer_sweep = rst_n && (age_q == 12'hfff);
+  assign answer_sweep = counting && (age_q == 12'hfff);
 
   // input flops
   always_ff @(posedge core_clk) begin
