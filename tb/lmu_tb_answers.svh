@@ -286,14 +286,14 @@
     wait_idle(400);
   endtask
 
-  // Slice 1 takes no write beat for 900 cycles after a line lands for it, so its ack is sent late
-  // but within ANSWER_KEPT. Slice 2 takes none for 2,600 cycles after two lines land for it, so
+  // Slice 1 takes no write beat for 980 cycles after a line lands for it, so its ack is sent late
+  // but within ANSWER_KEPT. Slice 2 takes none for 2,200 cycles after two lines land for it, so
   // both answers are dropped, and both lines must still be written and counted in LANDED.
   task automatic answer_past_limit();
     remote_install_t kept;
     remote_install_t stalled[2];
     int index;
-    watchdog_cycles += 3000;
+    watchdog_cycles += 2600;
     settle();
     slice_block(1, 1'b0, 1'b1, 1'b0);
     slice_block(2, 1'b0, 1'b1, 1'b0);
@@ -307,9 +307,9 @@
       @(posedge core_clk);
     end
 
-    at_cycle(lmu_ref_model::landings[landing_of(kept.addr)].beat1_cycle + 900);
+    at_cycle(lmu_ref_model::landings[landing_of(kept.addr)].beat1_cycle + 980);
     slice_block(1, 1'b0, 1'b0, 1'b0);
-    at_cycle(lmu_ref_model::landings[landing_of(stalled[0].addr)].beat1_cycle + 2600);
+    at_cycle(lmu_ref_model::landings[landing_of(stalled[0].addr)].beat1_cycle + 2200);
     slice_block(2, 1'b0, 1'b0, 1'b0);
     wait_idle(400);
 
