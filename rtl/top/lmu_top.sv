@@ -755,9 +755,19 @@ module lmu_top
   end
 
   // checks answered without a lane entry, one a cycle, and the slices
-  // whose lane command waits for such writes
-  logic [LANES-1:0] write_promised;
-  logic [LANES-1:0] checks_held;
+  // whose lane command waits for such writes in the check's line group
+  localparam int LINE_GROUP_W = 3;
+
+  logic [LANES-1:0]        write_promised;
+  logic [LINE_GROUP_W-1:0] promise_group;
+  logic [LINE_GROUP_W-1:0] check_group;
+  logic [LANES-1:0]        checks_held;
+  logic [LINE_GROUP_W-1:0] write_group;
+
+  lmu_top_line_group #(.GROUP_W(LINE_GROUP_W)) u_write_group (
+    .addr(wr_addr),
+    .group(write_group)
+  );
 
   // per slice: response merge, ordered commands, write buffer
   for (genvar n = 0; n < LANES; n++) begin : gen_slice
@@ -795,7 +805,7 @@ module lmu_top
       .pass_accepted(pass_accepted)
     );
 
-    lmu_top_command u_command (
+    lmu_top_command #(.GROUP_W(LINE_GROUP_W)) u_command (
       .clk(core_clk),
       .reset(core_reset),
       .test_mode(test_mode),
@@ -812,7 +822,10 @@ module lmu_top
       .write_room(write_room[n]),
       .write_taken(write_taken),
       .write_taken_entry(write_taken_entry),
+      .write_group(write_group),
       .write_promised(write_promised[n]),
+      .promise_group(promise_group),
+      .check_group(check_group),
       .checks_held(checks_held[n]),
       .passes_queued(passes_queued),
       .pass_accepted(pass_accepted),
@@ -846,6 +859,13 @@ module lmu_top
   logic [SLICE_W-1:0]  chk_slice_q;
   logic                chk_wait;
   logic [SLICE_W-1:0]  chk_wait_slice;
+  logic [LINE_GROUP_W-1:0] chk_group;
+  logic [LINE_GROUP_W-1:0] chk_group_q;
+
+  lmu_top_line_group #(.GROUP_W(LINE_GROUP_W)) u_check_group (
+    .addr(chk_addr),
+    .group(chk_group)
+  );
 
   // The lanes register the check at their pins (the compare behind it is
   // the lane's longest path), so the address and the decoded valid go to
@@ -855,6 +875,9 @@ module lmu_top
   always_ff @(posedge core_clk) begin
     chk_slice_q <= chk_slice;
     chk_wait_slice <= chk_slice_q;
+    chk_group_q <= chk_group;
+    check_group <= chk_group_q;
+    promise_group <= check_group;
     chk_rsp_busy <= wchk_busy[chk_wait_slice] | checks_held[chk_wait_slice];
     if (core_reset) begin
       chk_valid_q <= 1'b0;

@@ -6,7 +6,8 @@
 module lmu_top_command
   import lmu_pkg::*;
 #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter int GROUP_W = 3
 ) (
   input  logic                clk,
   input  logic                reset,
@@ -28,7 +29,10 @@ module lmu_top_command
   output logic                write_room,
   output logic                write_taken,
   output logic [ENTRY_W-1:0]  write_taken_entry,
+  input  logic [GROUP_W-1:0]  write_group,
   input  logic                write_promised,
+  input  logic [GROUP_W-1:0]  promise_group,
+  input  logic [GROUP_W-1:0]  check_group,
   output logic                checks_held,
 
   // pass accounting from the response merge
@@ -183,30 +187,95 @@ module lmu_top_command
   end
 
   // A landed line whose check found no lane entry comes some cycles later,
-  // and a lane entry taken meanwhile would not be seen by that check. Lane
-  // commands wait until every checked write has entered, so the write goes
-  // to the slice ahead of such an entry's read. While a lane command waits,
-  // the slice's checks are answered busy and retried later, because writes
-  // checked every two cycles would otherwise keep the count above zero.
+  // and a lane entry taken meanwhile would not be seen by that check. So a
+  // lane command waits until every checked write in its line group has
+  // entered, and the write goes to the slice ahead of such an entry's read.
+  localparam int GROUPS = 2 ** GROUP_W;
+
+  logic [GROUP_W-1:0] lane_group;
+
+  lmu_top_line_group #(.GROUP_W(GROUP_W)) u_lane_group (
+    .addr(lane_addr),
+    .group(lane_group)
+  );
+
+  // checked writes not yet entered, in all and by group
   logic [5:0] promised;
   logic [5:0] promised_next;
+  logic [5:0] group_promised [GROUPS];
+  logic [5:0] group_next [GROUPS];
   logic       lane_open_q;
 
   assign promised_next = promised + 6'(write_promised) - 6'(write_valid);
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      promised <= '0;
-      lane_open_q <= 1'b1;
-      checks_held <= 1'b0;
-    end else begin
-      promised <= promised_next;
-      lane_open_q <= promised_next == 6'd0;
-      checks_held <= lane_valid & !lane_fire & (promised_next != 6'd0);
+  // The group counts are taken as zero while the total is, so they need no
+  // reset, and a write that enters under another group than its check (an
+  // upset in the landing buffer's address word) holds that group only until
+  // the slice's checked writes have drained.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_next[g] = (lane_open_q ? 6'd0 : group_promised[g])
+                    + 6'(write_promised && promise_group == GROUP_W'(g))
+                    - 6'(write_valid && write_group == GROUP_W'(g));
     end
   end
 
-  assign lane_ready = room_q & lane_open_q & !reset;
+  // The lane command's own count is selected ahead of the late write_valid,
+  // which only decides between the two outcomes.
+  logic [5:0] lane_promised;
+  logic       lane_promise;
+  logic       lane_write;
+  logic       group_open_next;
+
+  assign lane_promised = lane_open_q ? 6'd0 : group_promised[lane_group];
+  assign lane_promise = write_promised && promise_group == lane_group;
+  assign lane_write = write_group == lane_group;
+  assign group_open_next = write_valid && lane_write ? lane_promised == 6'(!lane_promise)
+                                                     : lane_promised == 6'd0 && !lane_promise;
+
+  // A command is taken in its first cycle only while no checked write of the
+  // slice is out, because its group is known only from the next cycle on.
+  logic                lane_waiting_q;
+  logic                group_open_q;
+  logic [GROUP_W-1:0]  held_group;
+
+  always_ff @(posedge clk) begin
+    held_group <= lane_group;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_promised[g] <= group_next[g];
+    end
+    if (reset) begin
+      promised <= '0;
+      lane_open_q <= 1'b1;
+      lane_waiting_q <= 1'b0;
+      group_open_q <= 1'b1;
+    end else begin
+      promised <= promised_next;
+      lane_open_q <= promised_next == 6'd0;
+      lane_waiting_q <= lane_valid & !lane_fire;
+      group_open_q <= group_open_next;
+    end
+  end
+
+  // Writes checked every two cycles in one group could keep its count above
+  // zero for good. So once a write of its group is checked while a command
+  // waits, the slice's checks in that group are answered busy and tried
+  // again later, until the command is taken. Holding them from the first
+  // cycle of a wait costs inbound throughput, because a held landing waits
+  // for the inbound partition's next retry tick (up to 32 cycles).
+  logic refilled;
+
+  always_ff @(posedge clk) begin
+    if (reset || !(lane_valid & !lane_fire)) begin
+      refilled <= 1'b0;
+    end else if (lane_waiting_q & lane_promise) begin
+      refilled <= 1'b1;
+    end
+  end
+
+  assign checks_held = refilled & !group_open_q & (held_group == check_group);
+
+  assign lane_ready = room_q & (lane_waiting_q ? group_open_q : lane_open_q) & !reset;
   assign write_room = room_q;
 
 endmodule
