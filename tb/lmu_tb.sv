@@ -806,10 +806,10 @@ module lmu_tb;
     return 99.0;
   endfunction
 
-  function automatic void commit_times(output longint times[$]);
+  function automatic void commit_times(output longint times[$], input int first = 0);
     times.delete();
     foreach (lmu_ref_model::landings[i]) begin
-      if (lmu_ref_model::landings[i].committed) begin
+      if (i >= first && lmu_ref_model::landings[i].committed) begin
         times.push_back(lmu_ref_model::landings[i].commit_cycle);
       end
     end
@@ -861,6 +861,60 @@ module lmu_tb;
     end
     if (inbound_rate > 2.0) begin
       lmu_ref_model::fail($sformatf("inbound takes %0.3f cycles per line, at most 2.0 allowed", inbound_rate));
+    end
+    stream_both_ways(FAR_DIE, 2.0, "stream_inbound_cycles_per_line");
+  endtask
+
+  function automatic bit landing_answered(input int index);
+    return index < lmu_ref_model::landings.size()
+      && (lmu_ref_model::landings[index].answers > 0 || lmu_ref_model::landings[index].dropped);
+  endfunction
+
+  // Long stream both ways: 600 migrations round-robin over the lanes, each of a line of its lane's
+  // slice to the far die, and from the same cycle 600 installs from the source die for random
+  // slices, back to back. The far die acks 8 to 10 cycles after beat 1, in the beats 1 of its own
+  // installs or else in ack flits after at most 16 cycles, and the adapter returns credits at once.
+  // A landed line whose check is answered busy waits for the inbound partition's next retry tick,
+  // which shows in the middle of the stream, so the rate is taken over lines 100 to 500.
+  task automatic stream_both_ways(input int source_die, input real limit, input string figure);
+    localparam int LINES = 600;
+    longint inbound[$];
+    int first;
+    int round_trip;
+    int pack_wait;
+    int credit_delay;
+    real rate;
+    round_trip = remote.round_trip;
+    pack_wait = remote.ack_pack_wait;
+    credit_delay = remote.credit_delay;
+    remote.round_trip = 8;
+    remote.ack_pack_wait = 16;
+    remote.credit_delay = 1;
+    watchdog_cycles += 4 * LINES;
+    settle();
+    first = lmu_ref_model::landings.size();
+    for (int i = 0; i < LINES; i++) begin
+      void'(migrate_new(i % 4, FAR_DIE, $urandom_range(0, 3), 0));
+    end
+
+    // The remote die has 128 install entries and reuses one only once its install is answered.
+    // The queue is kept short, so the identity is taken when the install is about to leave.
+    for (int i = 0; i < LINES; i++) begin
+      while (remote.installs.size() > 1 || (i >= 128 && !landing_answered(first + i - 128))) begin
+        @(posedge core_clk);
+      end
+      remote.send(remote.make_install(source_die, fresh_addr(), $urandom_range(0, 3)));
+    end
+    wait_idle(4 * LINES);
+    remote.round_trip = round_trip;
+    remote.ack_pack_wait = pack_wait;
+    remote.credit_delay = credit_delay;
+    commit_times(inbound, first);
+    rate = per_line(inbound, 100, 500);
+    $display("FIGURE %s %0.3f", figure, rate);
+    if (rate > limit) begin
+      lmu_ref_model::fail($sformatf("inbound in a long stream from die %0d takes %0.3f cycles per line, at most %0.2f allowed",
+        source_die, rate, limit));
     end
   endtask
 
@@ -941,6 +995,7 @@ module lmu_tb;
     if (rate > 2.29) begin
       lmu_ref_model::fail($sformatf("outbound with mixed destinations takes %0.3f cycles per line, at most 2.29 allowed", rate));
     end
+    stream_both_ways(OTHER_DIE, 2.29, "mixed_stream_inbound_cycles_per_line");
   endtask
 
   // core reset alone in mid-traffic, a stale ack after it, and traffic in the first cycle after it;
@@ -2592,7 +2647,8 @@ module lmu_tb;
     command_over_landing();
     command_third_in_queue();
     order_lane_releases_first();
-    lane_beside_landings();
+    lane_beside_landings(-1);
+    lane_beside_landings(5);
   endtask
 
   // a random mix of everything
