@@ -71,8 +71,8 @@ below means the synchronized reset with this minimum length.
 
 A power-up reset is a core reset with ``ring_rst_n`` low at the same time,
 for as long as the integration notes require. After it the lanes take no
-directory command for 4,096 cycles (:ref:`interface-records`). A core reset
-alone or a ring reset alone has no such wait.
+directory command for 4,096 cycles out of reset (:ref:`interface-records`).
+A core reset alone or a ring reset alone has no such wait.
 ``test_mode`` and ``scan_en`` are static in function and are not further
 described here.
 
@@ -383,12 +383,17 @@ order they arrive at it. Three rules protect the data.
    not entered into the queue. So when a line moves away and comes straight
    back, its old home's invalidation always reaches the slice before the
    write of the returning line. Once a landed line has passed its check,
-   lane N enters no command into the queue until that write has entered, so
-   an entry that lane N takes for the line after the check reads the landed
-   copy. While a command of lane N waits for such writes, a landed line for
-   slice N fails its check as if lane N held its address and is checked
-   again later, so the command waits only for the writes whose lines passed
-   their checks before it.
+   lane N enters no command for a line of the same line group into the
+   queue until that write has entered, so an entry that lane N takes for
+   the line after the check reads the landed copy. The line group is the
+   XOR of the eight 3-bit fields of line address bits 23:0. In the cycle a
+   lane command is first offered it is entered only while no checked write
+   for slice N waits to enter, whatever its group. If a landed line of the
+   waiting command's group passes its check during the wait, later landed
+   lines of that group for slice N fail their checks as if lane N held
+   their address, and are checked again later, until the command has
+   entered. A stream of landed lines therefore never holds a lane command
+   for good.
 3. Retire after invalidate. A lane entry retires in the cycle the slice
    accepts its invalidation, and only then sends its releases with ``moved``.
 
@@ -524,10 +529,11 @@ Every word of both beats is checked. Single-bit errors are corrected. An
 uncorrectable word, or a beat with the poison bit, nacks the install. An
 install whose source, lane, entry and epoch equal those of a live landing
 entry is not written again, and whatever its own words and poison bits,
-it gets a second ack once the first one is sent. A good install is written
-to the new slice (rule 2 above); once the slice has taken the write command
-and both beats, the landing entry commits, releases its holds with ``stay``
-and acks the install.
+it gets a second ack once the first one is sent, and none if the first was
+dropped. A good install is written to the new slice (rule 2 above); once the
+slice has taken the write command and both beats, the landing entry commits,
+releases its holds with ``stay`` and acks the install, unless the ack is too
+late and dropped (:ref:`interface-records`).
 
 .. _interface-migration:
 
@@ -591,6 +597,15 @@ this die's core is in reset do not count. This is a rule of the integration:
 an adapter or a remote die that cannot deliver an answer in that time must
 drop it, and the install then ends as if its answer had been lost.
 
+The LMU keeps its own share of that time as the receiving die. The answer of
+a landing that is ready within 1,000 cycles after its install's beat 1
+arrived at ``d2d_rx`` is sent. One that has not been handed to the ack queue
+2,052 cycles after beat 1 arrived is dropped, and between these times either
+outcome is allowed. A dropped answer is neither an ack nor a nack. The landed
+write still goes to the slice, the landing entry is freed as usual and
+``LANDED`` counts it, so the line can end at both homes, as after a late ack.
+The adapter's share is stated in the integration notes (:doc:`integration`).
+
 A lane records the tag of every install that times out and, in the first
 cycle of a core reset, of every install being sent or waiting for its
 answer. A recorded tag is not sent again until an ack or nack with that tag
@@ -599,22 +614,23 @@ another line. A free entry is taken under generation 0 unless that tag is
 recorded in the current epoch, and then under generation 1. An entry both of
 whose tags are recorded in the current epoch is not taken.
 
-Records age with the lane's count of 16-cycle ticks, which starts from zero
-when a core reset ends and wraps every 4,096 cycles. The timeouts of the
-current epoch form one set of records, and the records of each epoch another.
-A set is cleared at the second wrap after a record was last added to it, so a
-record lasts at least 4,096 cycles out of reset. A tag whose answer never
-comes, such as one lost in a core reset of either die, is free again within
-8,192 cycles once no more records join its set, unless a core reset of this
-die comes in between and starts the count again. A lane whose tags of the
-current epoch are all recorded sends no install, so no record joins the set
-of its timeouts, and it takes commands again within that time.
+Records age on a count of the lane's own that advances in every cycle out
+of reset and wraps every 4,096 such cycles. Only a power-up reset starts it
+from zero, and a core reset alone holds it for the cycles in reset (three or
+more, as above). The timeouts of the current epoch form one set of records,
+and the records of each epoch another. A set is cleared at the second wrap
+after a record was last added to it, so a record lasts at least 4,096 cycles
+out of reset. A tag whose answer never comes, such as one lost in a core
+reset of either die, is free again within 8,192 cycles out of reset once no
+more records join its set. A lane whose tags of the current epoch are all
+recorded sends no install, so no record joins the set of its timeouts, and
+it takes commands again within that time.
 
 A power-up reset records every tag of every epoch, because the answers to
 installs sent before it are not known, and these records are cleared at the
-first wrap. A lane therefore takes no command for 4,096 cycles after a
-power-up reset ends, except into an entry one of whose tags has been answered
-in the meantime. Its commands wait in its queue, and once that is full, the
+first wrap. A lane therefore takes no command for 4,096 cycles out of reset
+after a power-up reset ends, whatever core resets come in between, except
+into an entry one of whose tags has been answered in the meantime. Its commands wait in its queue, and once that is full, the
 next command for it holds ``dir_cmd_ready`` low for every lane.
 
 .. _interface-ring:

@@ -20,8 +20,10 @@ on ``rst_n`` through one flop near the partition. Partitions use it as a
 synchronous reset. A lane also gets ``power_rst_n``, low only while the core
 and ring resets are both in reset, from one top flop behind both
 synchronizers, so it arrives in step with ``rst_n``. It sets the lane's
-records of installs whose answer may still come, which must outlive a core
-reset alone, and nothing else. The lane's ``cfg_*`` pins come from the top's
+records of installs whose answer may still come and clears the count that
+ages them, both of which must outlive a core reset alone, and nothing else.
+The partitions get ``rst_n`` unstretched, so a short core reset holds them
+in reset for fewer cycles than the top. The lane's ``cfg_*`` pins come from the top's
 register block in the core domain and change only while the core is in reset
 or a few cycles after a ring write. ``cfg_epoch`` changes only in reset.
 
@@ -133,6 +135,8 @@ and passes them to lane N's ``wchk_*`` with no flop between, the lane
 registers them at its pins and answers ``wchk_busy`` from a flop in the
 cycle after that if any live entry has that address, and the top returns it
 on ``chk_rsp_*`` through one flop. Answers come back in order, four cycles
-after the check leaves the inbound partition's output flop. A busy line is
+after the check leaves the inbound partition's output flop. The top also
+answers busy for a line of the group on which a waiting command of lane N
+holds the checks (rule 2 of :ref:`interface-command-order`). A busy line is
 checked again later; other lines go ahead. This check is what keeps rule 2
 of :ref:`interface-command-order`.

@@ -147,15 +147,19 @@ costs 2 x 8 / 7 = 2.29 cycles.
 
 The testbench's sustained runs measure these figures:
 
-==============================  =========================================  =====
-figure                          traffic                                    limit
-==============================  =========================================  =====
-``outbound_cycles_per_line``    installs out and in, same remote die       2.0
-``inbound_cycles_per_line``     installs out and in, same remote die       2.0
-``lane_cycles_per_line``        one lane alone, acks at the edge of its    2.0
-                                window
-``mixed_cycles_per_line``       installs out to one die, in from another   2.29
-==============================  =========================================  =====
+=========================================  =========================================  =====
+figure                                     traffic                                    limit
+=========================================  =========================================  =====
+``outbound_cycles_per_line``               installs out and in, same remote die       2.0
+``inbound_cycles_per_line``                installs out and in, same remote die       2.0
+``lane_cycles_per_line``                   one lane alone, acks at the edge of its    2.0
+                                           window
+``mixed_cycles_per_line``                  installs out to one die, in from another   2.29
+``stream_inbound_cycles_per_line``         600 lines each way, same remote die,       2.0
+                                           random slices for the lines coming in
+``mixed_stream_inbound_cycles_per_line``   the same, out to one die and in from       2.29
+                                           another
+=========================================  =========================================  =====
 
 The limits are cycles per line, and each figure is measured in steady state.
 
@@ -294,10 +298,11 @@ flip it back, and the ring sees neither. For example, in the bench's
 apart, a toggle counted 10 of the 12 busy resets (sign-off's bench at commit
 2d7c0b2).
 
-The answer records must outlive a core reset alone, so they take the
-power-up reset, in which ``core_rst_n`` and ``ring_rst_n`` are low together.
-It sets every record, since nothing is known then of the answers still on
-their way. The top synchronizes ``ring_rst_n`` a second time, in the core
+The answer records and the count that ages them must outlive a core reset
+alone, so they take the power-up reset, in which ``core_rst_n`` and
+``ring_rst_n`` are low together. It sets every record, since nothing is
+known then of the answers still on their way, and starts the count from
+zero. The top synchronizes ``ring_rst_n`` a second time, in the core
 domain (``u_ring_reset_core_sync``), and drives ``power_rst_n`` low from one
 flop while both synchronized resets are low. Like ``rst_n`` it reaches the
 lane's logic two flops after the synchronizers, so it acts from the first
@@ -385,9 +390,12 @@ Out-lane partition
   reused at once under its other generation, and an entry with both tags
   recorded in the current epoch is skipped. Records age in sets, one for the
   timeouts of the current epoch and one per epoch, each with an aged flag.
-  At every wrap of the tracker's tick count (4,096 cycles) an aged set is
-  cleared and a set with records is marked aged, and adding a record clears
-  the flag. The interface specification gives the answer time that this
+  They age on a 12-bit count of the ack stage, which advances only while
+  the core is out of reset and restarts only at a power-up reset. The lane
+  sees a short core reset unstretched, so the count keeps the top's
+  three-cycle history of the reset and skips the cycles that the top adds.
+  At every wrap of the count (4,096 cycles) an aged set is cleared and a
+  set with records is marked aged, and adding a record clears the flag. The interface specification gives the answer time that this
   rests on and the wait after a power-up reset (:ref:`interface-records`).
 
 Inbound partition
