@@ -946,7 +946,7 @@ module lmu_tb;
 
   // core reset alone in mid-traffic, a stale ack after it, and traffic in the first cycle after it;
   // then resets with nothing, one queued answer, one landing or one timed-out entry in flight, and
-  // last core resets 2,000 cycles apart after a power-up reset
+  // last core resets 2,000 cycles apart, then one-cycle pulses a few cycles apart, after a power-up
   task automatic test_core_reset();
     logic [1:0] status;
     logic [31:0] value;
@@ -1088,6 +1088,7 @@ module lmu_tb;
     answered_records_cleared();
     reset_meets_ack_flit();
     resets_after_power_up();
+    short_resets_after_power_up();
   endtask
 
   // STATUS read back to back across core resets. The epoch reaches the ring node through

@@ -375,3 +375,92 @@
     end
     wait_idle(400);
   endtask
+
+  // A power-up reset, then 400 one-cycle pulses on core_rst_n 4 to 7 cycles apart, with a command
+  // for every lane taken and dropped every 100 pulses, then one more command for every lane. Each
+  // pulse keeps the core in reset for three cycles, which do not count towards the 4,096 cycles
+  // out of reset after the power-up in which no slice command or install may appear. The last
+  // commands must move soon after.
+  task automatic short_resets_after_power_up();
+    localparam int PULSES = 400;
+    addr_t lines[$];
+    longint awake;
+    longint first_read;
+    longint train_end;
+    int index;
+    bit watching;
+    bit [LANES-1:0] early_read;
+    bit early_install;
+    watchdog_cycles += 3 * ANSWER_LIFE;
+    wait_idle(400);
+
+    // out-of-reset cycles from the end of the power-up reset, and the ports in each
+    awake = 0;
+    first_read = -1;
+    watching = 1'b1;
+    early_read = '0;
+    early_install = 1'b0;
+    fork
+      begin
+        bit started;
+        started = 1'b0;
+        while (watching) begin
+          @(posedge core_clk);
+          if (core_in_reset) begin
+            started = 1'b1;
+          end else if (started) begin
+            awake++;
+            for (int n = 0; n < LANES; n++) begin
+              if (slice_cmd_valid[n] === 1'b1 && first_read < 0) begin
+                first_read = awake;
+              end
+              if (slice_cmd_valid[n] === 1'b1 && awake <= ANSWER_LIFE && !early_read[n]) begin
+                lmu_ref_model::fail($sformatf("lane %0d offered a slice command %0d cycles out of reset after the power-up",
+                  n, awake));
+                early_read[n] = 1'b1;
+              end
+            end
+            if (d2d_tx_valid === 1'b1 && awake <= ANSWER_LIFE && !early_install) begin
+              lmu_ref_model::fail($sformatf("install flit sent %0d cycles out of reset after the power-up", awake));
+              early_install = 1'b1;
+            end
+          end
+        end
+      end
+    join_none
+
+    power_up_reset(16);
+
+    // pulses, with commands that the next one drops
+    for (int i = 0; i < PULSES; i++) begin
+      if (i % 100 == 0) begin
+        for (int n = 0; n < LANES; n++) begin
+          lmu_ref_model::plans[migrate_new(n, FAR_DIE, n, 0)] = plan_trip(8);
+        end
+      end
+      core_reset(1);
+      cycles(3 + i % 4);
+    end
+    cycles(8);
+    train_end = awake;
+
+    for (int n = 0; n < LANES; n++) begin
+      lines.push_back(new_line(n));
+      lmu_ref_model::plans[lines[n]] = plan_trip(8);
+      dir.migrate(n, lines[n], FAR_DIE, n, 0);
+    end
+    while (awake < ANSWER_LIFE) begin
+      @(posedge core_clk);
+    end
+    foreach (lines[i]) begin
+      wait_done(lines[i], 200);
+      index = migration_of(lines[i]);
+      if (index < 0 || lmu_ref_model::migrations[index].status != int'(ST_MOVED)) begin
+        lmu_ref_model::fail($sformatf("line %h of lane %0d, commanded after the pulses, not moved", lines[i], i));
+      end
+    end
+    watching = 1'b0;
+    $display("short_resets_after_power_up: %0d pulses within %0d cycles out of reset, first slice command at %0d",
+      PULSES, train_end, first_read);
+    wait_idle(400);
+  endtask
