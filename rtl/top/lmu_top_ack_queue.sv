@@ -1,7 +1,9 @@
 // Acks and nacks owed to each die, up to four per die. A queue is emptied
 // either into the next install beat 1 to its die or into an ack flit, which is
-// due once four are waiting or the oldest has waited 16 cycles. Acks from the
-// inbound partition pass a two-slot register stage before they are queued.
+// due once four are waiting or the oldest has waited 16 cycles. Due dies are
+// served round robin, from the die after the last one that got an ack flit.
+// Acks from the inbound partition pass a two-slot register stage before they
+// are queued.
 module lmu_top_ack_queue
   import lmu_pkg::*;
 (
@@ -15,7 +17,7 @@ module lmu_top_ack_queue
   input  logic [DIE_W-1:0]                push_die,
   input  logic [ACK_TAG_W-1:0]            push_tag,
 
-  // lowest die with an ack flit due, and whether one is due next cycle
+  // die whose ack flit goes next, and whether one is due next cycle
   output logic                            due,
   output logic [DIE_W-1:0]                due_die,
   output logic [(1 << DIE_W)-1:0]         due_unless_read,
@@ -89,15 +91,6 @@ module lmu_top_ack_queue
   // that cycle and the stage's output waits.
   assign push = stage_valid & room;
 
-  always_comb begin
-    due_die = '0;
-    for (int d = DIES - 1; d >= 0; d--) begin
-      if (due_flag[d]) begin
-        due_die = DIE_W'(d);
-      end
-    end
-  end
-
   assign due = |due_flag;
   always_comb begin
     busy = stage_valid | skid_valid;
@@ -135,6 +128,40 @@ module lmu_top_ack_queue
       logic [2:0] kept_count;
       kept_count = count[d] + 3'(pushed[d]);
       due_unless_read[d] = (kept_count == 3'(ACK_SLOTS)) | ((count[d] != 3'd0) & (age[d] + 5'(age[d] != AGE_LIMIT) == AGE_LIMIT));
+    end
+  end
+
+  // turn among due dies
+  // The turn is chosen a cycle ahead from due_next, so due_die comes straight
+  // from a flop and the arbiter's read path gets no longer.
+  logic             served;
+  logic [DIES-1:0]  after_served;
+  logic [DIES-1:0]  turn_next;
+  logic [DIES-1:0]  ahead;
+  logic [DIE_W-1:0] next_die;
+
+  assign served = read_pop & due;
+
+  always_comb begin
+    for (int d = 0; d < DIES; d++) begin
+      turn_next[d] = served ? (DIE_W'(d) > due_die) : after_served[d];
+    end
+    ahead = due_next & turn_next;
+    next_die = '0;
+    for (int d = DIES - 1; d >= 0; d--) begin
+      if (ahead != '0 ? ahead[d] : due_next[d]) begin
+        next_die = DIE_W'(d);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      after_served <= '1;
+      due_die <= '0;
+    end else begin
+      after_served <= turn_next;
+      due_die <= next_die;
     end
   end
 
