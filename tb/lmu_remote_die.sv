@@ -89,6 +89,8 @@ module lmu_remote_die
   int acks_between_beats = 0;
   int flits_received = 0;
   int ack_flits_received = 0;
+  int ack_flit_dies[$];
+  longint ack_flit_cycles[$];
   int answers_sent = 0;
   bit was_in_reset = 1'b1;
 
@@ -298,6 +300,8 @@ module lmu_remote_die
       end
       FLIT_ACKS: begin
         ack_flits_received++;
+        ack_flit_dies.push_back(int'(tx_header[4:2]));
+        ack_flit_cycles.push_back(lmu_ref_model::now);
         if (open_install) begin
           acks_between_beats++;
         end

@@ -1959,6 +1959,7 @@ module lmu_tb;
     $display("FIGURE credit_low_beats %0d", value);
     $display("FIGURE acks_between_beats %0d", remote.acks_between_beats);
     ends_completions_in_ring();
+    answer_turns_slow_credits();
   endtask
 
   // a racing write at every cycle offset around the slice read, requests in the last cycle of

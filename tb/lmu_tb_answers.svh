@@ -329,6 +329,86 @@
     check_counter(REG_NACKS_SENT, lmu_ref_model::count_nacks_sent);
   endtask
 
+  // Die 0 sends a line every 12 cycles for 2,700 cycles while the adapter returns one credit every
+  // 32 cycles, so the unit sends a flit every 32 cycles, as with two credits each back 61 cycles
+  // after its flit. Until die 7's turn, die 0 gets at most three acks between two of its ack flits,
+  // so its queue never fills and stalls no answer, and its oldest ack has waited 16 cycles whenever
+  // a credit comes. One line from die 7 lands 480 cycles into the stream, once the unit has spent
+  // the credits it held. Its ack flit is due at the latest 16 + 17 cycles after the line's write is
+  // taken, and from then on at most one ack flit to die 0 may go first. It must also leave within
+  // the answer limit.
+  task automatic answer_turns_slow_credits();
+    localparam int LOW_DIE = 0;
+    localparam int HIGH_DIE = 7;
+    localparam int CREDIT_PERIOD = 32;
+    localparam int LINE_PERIOD = 12;
+    localparam int LINES = 225;
+    remote_install_t o;
+    addr_t high_line;
+    longint start;
+    longint due;
+    longint left;
+    int index;
+    int ahead;
+    bit metering;
+    watchdog_cycles += LINE_PERIOD * LINES + 1000;
+    settle();
+    remote.hold_credits = 1'b1;
+    metering = 1'b1;
+    fork
+      while (metering) begin
+        cycles(CREDIT_PERIOD);
+        settle();
+        remote.credits_to_grant = 1;
+      end
+    join_none
+
+    start = lmu_ref_model::now + 100;
+    for (int i = 0; i < LINES; i++) begin
+      o = remote.make_install(LOW_DIE, fresh_addr(), i % 4);
+      o.not_before = start + LINE_PERIOD * i;
+      remote.send(o);
+      if (i == 40) begin
+        o = remote.make_install(HIGH_DIE, fresh_addr(), 1);
+        high_line = o.addr;
+        remote.send(o);
+      end
+    end
+    drain(LINE_PERIOD * LINES + 2600);
+
+    // past the limit the drain no longer waits for die 7's answer, but it may still come
+    index = landing_of(high_line);
+    while (lmu_ref_model::landings[index].answers == 0
+        && lmu_ref_model::now < lmu_ref_model::landings[index].beat1_cycle + ANSWER_DROPPED + ANSWER_FLUSH + 400) begin
+      @(posedge core_clk);
+    end
+    metering = 1'b0;
+    settle();
+    remote.hold_credits = 1'b0;
+    remote.credits_to_grant = 0;
+    if (lmu_ref_model::landings[index].answers != 1 || lmu_ref_model::landings[index].answer_status != 0) begin
+      lmu_ref_model::fail($sformatf("line %h from die %0d: expected one ack", high_line, HIGH_DIE));
+      return;
+    end
+
+    due = lmu_ref_model::landings[index].commit_cycle + ANSWER_MARGIN + 17;
+    left = lmu_ref_model::landings[index].answer_cycle;
+    ahead = 0;
+    foreach (remote.ack_flit_dies[i]) begin
+      if (remote.ack_flit_dies[i] == LOW_DIE && remote.ack_flit_cycles[i] > due && remote.ack_flit_cycles[i] < left) begin
+        ahead++;
+      end
+    end
+    $display("%0d: ack to die %0d left %0d cycles after its beat 1 and %0d after its write, behind %0d ack flits to die %0d once due",
+      lmu_ref_model::now, HIGH_DIE, left - lmu_ref_model::landings[index].beat1_cycle,
+      left - lmu_ref_model::landings[index].commit_cycle, ahead, LOW_DIE);
+    if (ahead > 1) begin
+      lmu_ref_model::fail($sformatf("ack flit to die %0d waited behind %0d ack flits to die %0d once due", HIGH_DIE,
+        ahead, LOW_DIE));
+    end
+    wait_idle(400);
+  endtask
+
   // A power-up reset, then five core resets alone 2,000 cycles apart, each followed by a command
   // for every lane whose ack comes 8 cycles after beat 1. The records of the power-up age out
   // about 4,100 cycles after it, so the commands after the first reset still wait and are dropped
