@@ -183,12 +183,39 @@ the two beats of an install.
 The interface specification bounds the time in which an ack or nack may
 reach ``d2d_rx`` after its install left (:ref:`interface-records`). The lanes
 reuse an install's tag once that time has passed, so the adapter and the
-other dies must drop an answer that they cannot deliver in time. For another
-die of this design the time covers its landing, its slice's acceptance of
-the write, its ack queue and both crossings of the adapter. A landing that
-waits behind that die's own lane entry for the same line can wait for that
-entry's ``ACK_TIMEOUT``, so the dies' ``ACK_TIMEOUT`` values must leave room
-for it.
+other dies must drop an answer that they cannot deliver in time. A die of
+this design keeps its own share: the inbound partition lets a landing's
+answer leave its entry table within 2,052 cycles after beat 1 reached
+``d2d_rx``, or drops it, whatever its slices or its own lanes do. For the
+rest, the adapter must deliver every flit within 256 cycles after it leaves
+``d2d_tx`` and return each ``d2d_tx`` credit within 64 cycles of the flit
+that used it.
+
+With those limits the rest of the path is bounded as follows. A credit that
+the LMU spends in cycle f carries its next flit by f + 67. While an ack
+flit is due, install beats wait and every returning credit goes to an ack
+flit. Due ack flits leave in turn, so one waits behind at most one ack flit
+to each of the six other remote dies. An answer is due at most 18 cycles
+after the inbound partition hands it over, and each of the up to three
+answers ahead of it in the register stages between the two can hold the
+queue input once while a full queue waits for its flit. The table counts
+from the answer leaving the landing entry table, or for a nack of an install
+that got no landing entry, from that install at ``d2d_rx``. The whole answer
+adds both crossings of the adapter and the inbound partition's 2,052
+cycles.
+
+=======================  =====================  ============  ===============
+credits granted          landing answer, from   whole answer  nack without
+                         entry table to                       an entry, whole
+                         ``d2d_tx``
+=======================  =====================  ============  ===============
+2                        758                    3,322         about 3,100
+3                        624                    3,188         about 2,500
+7 or more                356                    2,920         about 2,100
+=======================  =====================  ============  ===============
+
+Every bound is within the 4,096 cycles of the interface specification. The
+nack bound is a coarser count, and no bench case reaches it.
 
 Register ring
 ~~~~~~~~~~~~~

@@ -494,7 +494,10 @@ first.
 
 Acks owed to a die are queued per die, up to four. A beat 1 carries the
 acks queued for its die when it leaves. Acks that no beat 1 takes leave as
-an ack flit when four are waiting or the oldest has waited 16 cycles. An ack
+an ack flit when four are waiting or the oldest has waited 16 cycles. When
+the ack flits of several dies wait, they leave in turn in die order,
+starting after the die whose ack flit left last, so a waiting ack flit
+leaves after at most one ack flit to each other die. An ack
 is queued some cycles after its commit, and a nack some cycles after the
 beat that causes it, so which beat 1 first carries an answer is free.
 
@@ -599,9 +602,9 @@ drop it, and the install then ends as if its answer had been lost.
 
 The LMU keeps its own share of that time as the receiving die. The answer of
 a landing that is ready within 1,000 cycles after its install's beat 1
-arrived at ``d2d_rx`` is sent. One that has not been handed to the ack queue
-2,052 cycles after beat 1 arrived is dropped, and between these times either
-outcome is allowed. A dropped answer is neither an ack nor a nack. The landed
+arrived at ``d2d_rx`` is sent. One that has not left the landing entry
+table 2,052 cycles after beat 1 arrived is dropped, and between these times
+either outcome is allowed. A dropped answer is neither an ack nor a nack. The landed
 write still goes to the slice, the landing entry is freed as usual and
 ``LANDED`` counts it, so the line can end at both homes, as after a late ack.
 The adapter's share is stated in the integration notes (:doc:`integration`).
