@@ -149,22 +149,24 @@ function group on this commit's RTL.
      `errors`, `ends_completions_in_ring` in `credits`).
   2. A landed line is not entered into a slice's queue behind the read of a
      migration of the same line: each slice counts its checked writes not
-     yet entered, and lane commands for that slice wait while any is
-     (`command_over_landing` in `move_back`). While a lane command waits,
-     the slice's landing checks answer busy and are tried again later, so
-     landed writes streamed into the slice no longer hold its lane back
-     for good (`lane_beside_landings` in `move_back`: 240 installs into
-     slice 0 and 16 migrations out of it, all done by cycle 4,612).
+     yet entered in eight line groups, and a lane command waits while its
+     own group's count is above zero (`command_over_landing` in
+     `move_back`). Once another write of that group is checked during the
+     wait, the slice's checks in the group answer busy and are tried again
+     later, so landed writes streamed into the slice no longer hold its
+     lane back (`lane_beside_landings` in `move_back`, with any lines and
+     with every line in one group).
   3. An answer to an install sent before four or more core resets, or
      before a power-up reset of this die alone, matches no later install:
      each lane records every tag whose answer may still come, through core
      resets, and a recorded tag is not sent again until its answer clears
      the record or the record ages out. Every answer comes within 4,096
-     core cycles of its install or never, a rule of the integration, and a
-     power-up reset records every tag, so the lanes take no command for
-     4,096 cycles after it (`answer_after_epoch_wrap` in `core_reset`,
-     `answer_across_power_up` in `ring_reset`; interface specification,
-     Installs whose answer may still come).
+     core cycles of its install or never, a rule of the integration that a
+     die of this design keeps for its own share (item 9), and a power-up
+     reset records every tag, so the lanes take no command for 4,096
+     cycles out of reset after it (`answer_after_epoch_wrap` in
+     `core_reset`, `answer_across_power_up` in `ring_reset`; interface
+     specification, Installs whose answer may still come).
   4. Entries whose answers were lost are freed: an entry is taken under its
      other generation while one tag is recorded, and records age out after
      the answer time, so lost answers hold a lane for at most about 8,192
@@ -197,6 +199,37 @@ function group on this commit's RTL.
   8. `CORE_RESETS_BUSY` counts a reset that meets work in any stage, from
      the cycle the stage holds it, the transmit flop included
      (`busy_count_windows` and `reset_meets_ack_flit` in `core_reset`).
+  9. A die of this design keeps its share of the answer time: the inbound
+     partition hands a landing's answer on within 2,052 cycles of its
+     beat 1 at `d2d_rx`, or drops it, while the landed write still goes to
+     the slice (`answer_past_limit` in `errors`: a slice that holds its
+     write 980 cycles still gets its ack, two held 2,200 cycles are written
+     and never answered). Before, a landing's ack waited for its slice to
+     take the write, which no slice duty bounds, or behind this die's own
+     lane entry for the line, so a remote die of this design could answer
+     after the sending lane had reused the tag, and the late ack was taken
+     for the new install's. The adapter's share is a limit of the
+     integration notes (Die-to-die adapter).
+  10. The lanes' answer records age on a count of their own that runs only
+     out of reset and restarts only at a power-up reset, and skips the
+     cycles that the top adds to a short core reset. Core resets alone
+     after a power-up reset neither lengthen nor shorten the lanes' wait
+     (`resets_after_power_up` in `core_reset`: five core resets 2,000
+     cycles apart, every command after the second, third and fourth moved
+     before the next; `short_resets_after_power_up`: 400 one-cycle resets,
+     no slice command before 4,096 cycles out of reset). Before, the count
+     restarted at every core reset, so resets less than 4,096 cycles apart
+     kept every lane from taking a command.
+  11. Landing checks by line group: a lane command waits only for the
+     checked writes of its own line group, and a slice's checks of that
+     group answer busy only once another write of the group has been
+     checked during the wait. Inbound streams at 2.000 cycles a line again
+     with 600 lines each way (`workload`; 2.22 to 2.45 before) and at 2.250
+     with two dies (`mixed`), while a landed write still never enters
+     behind the read of a migration of its line (`command_over_landing`)
+     and a stream of landed lines of one group no longer holds lane 0's
+     migrations (`lane_beside_landings` in `move_back`, with any lines and
+     with all lines in one group).
 - Inbound setup on the repaired RTL: the final database of a0-pass9 missed
   by 60.3 ps on paths from `wdone_entry` and `wdone_valid` into the landing
   entries' `match` registers. Hold buffers stood between those pins and
@@ -355,18 +388,28 @@ function group on this commit's RTL.
   besides the round trip, so a 32-cycle window needs about 28 entries; the
   depth-32 trial synthesized to 40,921 cells (`runs/lane-depth.rst`),
   beyond the lane's outline, and the depth stays 16.
-- Every ack or nack must reach `d2d_rx` within 4,096 core cycles of its
-  install's last beat, or never (interface specification, Installs whose
-  answer may still come). The LMU does not enforce it: a remote die of
-  this design can break it through a slice that stalls its landed write or
-  an `ACK_TIMEOUT` that leaves no room, and no bench run breaks it. After a
-  power-up reset the lanes take no command for 4,096 cycles. During that
-  wait an answer frees its entry early, which relies on one answer a send;
-  the second ack of a repeated live landing (below) breaks that.
-- While a lane command waits for a slice's checked writes, that slice's
-  landing checks answer busy, and a landed line waits for the inbound
-  partition's next try (every 32 cycles). No bench run measures that delay;
-  throughput in every run is unchanged.
+- An answer that breaks the 4,096-cycle rule, from an adapter or a die of
+  another design, can still be taken for a later install under the same
+  tag once its record has aged out (interface specification, Installs
+  whose answer may still come). A die of this design keeps the rule for its
+  own share, and the integration notes give the adapter's limits and the
+  bound of the rest, worked out from the RTL (3,322 cycles with two
+  credits); no bench case drives a whole answer to that bound. The bound
+  for nacks of installs that got no landing entry is a coarser count, and
+  no case reaches it.
+- The inbound partition hands answers to the top lowest landing entry
+  first. While the top holds its ack input, a high entry's answer can be
+  passed over until its entry is late and the answer is dropped, though it
+  was ready early. This is by reasoning from the RTL; no run has shown it,
+  and the bench would flag it (an answer ready within 1,000 cycles must be
+  sent).
+- During the wait after a power-up reset an answer frees its entry early,
+  which relies on one answer a send; the second ack of a repeated live
+  landing (below) breaks that.
+- The bench's mirror of the top's reset stretch ends a reset one or two
+  cycles early when a `core_rst_n` pulse comes 2 or 3 cycles after the last
+  one. Every bench case keeps pulses at least 4 cycles apart, so the new
+  short-reset case does not test closer ones.
 - The end-mark bounds (15 cycles in a lane, 31 in the inbound partition)
   rest on reasoning from the round-robin marking: no bench case reaches
   either, and the counts do not saturate, so a change that broke the bound
@@ -380,9 +423,9 @@ function group on this commit's RTL.
   configuration crossing's waiver in `signoff/lmu_top.toml`). The bench
   does not provoke it.
 - A repeat of a live landing whose words carry an uncorrectable error or
-  poison gets a second ack once the first one is sent (interface
-  specification, Receiving); the bench sends no such repeat, so this is
-  not tested.
+  poison gets a second ack once the first one is sent, and none once the
+  first is dropped (interface specification, Receiving); the bench sends
+  no such repeat, so this is not tested.
 - The bench's runs took 251 s (lane), 239 s (inbound) and 275 s (top) in
   all in sign-off's function group at 2ae2493, on a machine also running
   two detailed routes, and each run waits 4,096 cycles after its power-up
