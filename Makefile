@@ -160,6 +160,10 @@ B0_LEFS_lmu_top := $(B0_ROOT)/abstracts/lmu_out_lane.lef $(B0_TOP_ROOT)/abstract
 B0_LIBS_lmu_top := $(B0_ROOT)/abstracts/lmu_out_lane_SS.lib $(B0_TOP_ROOT)/abstracts/lmu_inbound_SS.lib
 B0_GDS_lmu_top := $(B0_ROOT)/abstracts/lmu_out_lane.gds $(B0_TOP_ROOT)/abstracts/lmu_inbound.gds
 B0_THREADS ?= 3
+# Each routing round keeps out the spots of the last splice's markers. On
+# a0-pass14's lane the tie net's M2 and M3 corners met new A0 shapes in
+# each of three rounds.
+B0_ROUNDS ?= 6
 # The lane's final stage reads its threshold-voltage round (flow/flow.mk,
 # ECO_VT), so its B0 starts there.
 B0_START_lmu_out_lane := $(B0_A0_lmu_out_lane)/5_vt.odb
@@ -177,14 +181,14 @@ b0-eco:
 	$(B0_ENV) openroad -no_init -exit flow/eco_b0.tcl > $(B0_BUILD)/logs/5_eco.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco.log; exit 1; }
 	if [ "$(B0_ROUTE)" != 0 ]; then \
 	  rm -f $(B0_BUILD)/5_eco.keepouts $(B0_BUILD)/5_eco.stubs $(B0_BUILD)/5_eco.odb; \
-	  for round in 1 2 3; do \
+	  for round in $$(seq $(B0_ROUNDS)); do \
 	    $(B0_ENV) openroad -no_init -exit flow/eco_b0_route.tcl > $(B0_BUILD)/logs/5_eco_route_$$round.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco_route_$$round.log; exit 1; }; \
 	    grep "stubbed in the next round" $(B0_BUILD)/logs/5_eco_route_$$round.log && continue; \
 	    $(B0_ENV) openroad -no_init -exit flow/eco_b0_splice.tcl > $(B0_BUILD)/logs/5_eco_splice_$$round.log 2>&1 || { tail -20 $(B0_BUILD)/logs/5_eco_splice_$$round.log; exit 1; }; \
 	    grep "^eco_b0_splice" $(B0_BUILD)/logs/5_eco_splice_$$round.log; \
 	    test -f $(B0_BUILD)/5_eco.odb && break; \
 	  done; \
-	  test -f $(B0_BUILD)/5_eco.odb || { echo "eco_b0: markers on the rewired nets after 3 routing rounds"; exit 1; }; \
+	  test -f $(B0_BUILD)/5_eco.odb || { echo "eco_b0: markers on the rewired nets after $(B0_ROUNDS) routing rounds"; exit 1; }; \
 	fi
 	@cat $(B0_BUILD)/5_eco.rpt
 	$(B0_ENV) openroad -no_init -exit flow/final.tcl > $(B0_BUILD)/logs/6_final.log 2>&1 || { tail -20 $(B0_BUILD)/logs/6_final.log; exit 1; }
