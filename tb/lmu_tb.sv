@@ -1486,6 +1486,7 @@ module lmu_tb;
 
     deep_landings();
     answer_past_limit();
+    answers_past_four_wraps();
 
     // A full landing buffer: slice 3 takes no command while lines arrive for it. Each line comes
     // after a bad install, which takes an entry and is nacked, and is followed by a copy of itself,

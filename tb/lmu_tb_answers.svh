@@ -329,6 +329,91 @@
     check_counter(REG_NACKS_SENT, lmu_ref_model::count_nacks_sent);
   endtask
 
+  // Thirty-two good lines, one in every landing entry, wait while no slice takes a write beat,
+  // and the slices let go 4,100 cycles after the last beat 1. Each entry has then seen four or
+  // five wraps of the answer age, so a count that wrapped back past late would send its answer.
+  // Every answer must stay dropped, and every line must still be written and counted in LANDED.
+  task automatic answers_past_four_wraps();
+    localparam int HOLD = 4100;
+    remote_install_t lines[$];
+    longint first;
+    longint last;
+    longint soonest;
+    longint latest;
+    int index;
+    watchdog_cycles += HOLD + 600;
+    settle();
+    for (int n = 0; n < 4; n++) begin
+      slice_block(n, 1'b0, 1'b1, 1'b0);
+    end
+    for (int i = 0; i < LANDING_DEPTH; i++) begin
+      lines.push_back(remote.make_install(i % 2 ? FAR_DIE : OTHER_DIE, fresh_addr(), i % 4));
+      remote.send(lines[i]);
+    end
+
+    // all beat 1s in
+    first = -1;
+    last = -1;
+    foreach (lines[i]) begin
+      while (landing_of(lines[i].addr) < 0 || lmu_ref_model::landings[landing_of(lines[i].addr)].beat1_cycle < 0) begin
+        @(posedge core_clk);
+      end
+      index = landing_of(lines[i].addr);
+      if (first < 0 || lmu_ref_model::landings[index].beat1_cycle < first) begin
+        first = lmu_ref_model::landings[index].beat1_cycle;
+      end
+      if (lmu_ref_model::landings[index].beat1_cycle > last) begin
+        last = lmu_ref_model::landings[index].beat1_cycle;
+      end
+    end
+
+    // The first lines must be written before a sixth wrap, when a count that runs on is late
+    // again. That needs the beat 1s within about 900 cycles, and we allow 512.
+    if (last - first > 512) begin
+      lmu_ref_model::fail($sformatf("beat 1s of the %0d lines spread over %0d cycles, expected at most 512",
+        LANDING_DEPTH, last - first));
+    end
+
+    at_cycle(last + HOLD);
+    for (int n = 0; n < 4; n++) begin
+      slice_block(n, 1'b0, 1'b0, 1'b0);
+    end
+
+    // The drain does not wait for writes whose answers are void, so we wait for them here.
+    foreach (lines[i]) begin
+      index = landing_of(lines[i].addr);
+      while (!lmu_ref_model::landings[index].committed && lmu_ref_model::now < last + HOLD + 400) begin
+        @(posedge core_clk);
+      end
+    end
+    wait_idle(600);
+
+    soonest = -1;
+    latest = -1;
+    foreach (lines[i]) begin
+      longint waited;
+      index = landing_of(lines[i].addr);
+      waited = lmu_ref_model::landings[index].commit_cycle - lmu_ref_model::landings[index].beat1_cycle;
+      if (!lmu_ref_model::landings[index].committed) begin
+        lmu_ref_model::fail($sformatf("line %h, held at its slice past four answer age wraps: not written",
+          lines[i].addr));
+      end else if (lmu_ref_model::landings[index].answers != 0) begin
+        lmu_ref_model::fail($sformatf("line %h, written %0d cycles after its beat 1: expected no answer",
+          lines[i].addr, waited));
+      end
+      if (soonest < 0 || waited < soonest) begin
+        soonest = waited;
+      end
+      if (waited > latest) begin
+        latest = waited;
+      end
+    end
+    $display("answers_past_four_wraps: beat 1s over %0d cycles, writes %0d to %0d cycles after them", last - first,
+      soonest, latest);
+    check_counter(REG_LANDED, lmu_ref_model::count_landed);
+    check_counter(REG_NACKS_SENT, lmu_ref_model::count_nacks_sent);
+  endtask
+
   // Die 0 sends a line every 12 cycles for 2,700 cycles while the adapter returns one credit every
   // 32 cycles, so the unit sends a flit every 32 cycles, as with two credits each back 61 cycles
   // after its flit. Until die 7's turn, die 0 gets at most three acks between two of its ack flits,
