@@ -459,6 +459,14 @@ package lmu_ref_model;
         end
       end else if (migrations[index].poisoned) begin
         expected = int'(ST_BUFFER_ERROR);
+      end else if (migrations[index].acked && !migrations[index].late_acked && status == int'(ST_TIMEOUT)
+          && migrations[index].ack_cycle - migrations[index].tx1_cycle[$] > migrations[index].timeout_cycles - 4) begin
+        // An ack that arrives more than ACK_TIMEOUT x 16 - 4 cycles after beat 1 may find the
+        // migration timed out (interface specification, Migration in a lane). It is then late.
+        expected = int'(ST_TIMEOUT);
+        migrations[index].late_acked = 1'b1;
+        migrations[index].late_cycle = migrations[index].ack_cycle;
+        count_late++;
       end else if (migrations[index].acked && !migrations[index].late_acked) begin
         expected = int'(ST_MOVED);
         if (migrations[index].inval_cycle < 0) begin
