@@ -255,7 +255,7 @@ if {$level eq "lmu_out_lane"} {
   }
 } elseif {$level eq "lmu_top"} {
   set anchors {
-    grant {scope u_transmit flops {tx_valid_q}}
+    grant {scope u_transmit flops {tx_valid_q|busy}}
   }
 } else {
   set anchors {}

@@ -234,7 +234,7 @@ if {$level eq "lmu_out_lane"} {
 # credits_ge1 is one that never occurs.
 } elseif {$level eq "lmu_top"} {
   set change grant
-  set valid_flop [find_flop u_transmit {tx_valid_q}]
+  set valid_flop [find_flop u_transmit {tx_valid_q|busy}]
   set anchor [centre $valid_flop]
   set ge1_n [flop_complement [find_flop u_transmit credits_ge1]]
   set ge2_n [flop_complement [find_flop u_transmit credits_ge2]]

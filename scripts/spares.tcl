@@ -147,7 +147,7 @@ if {[string match lmu_out_lane* $name]} {
   }
 } elseif {[string match lmu_top* $name]} {
   set changes {
-    grant {scope u_transmit flops {tx_valid_q}}
+    grant {scope u_transmit flops {tx_valid_q|busy}}
   }
 } else {
   set changes {}

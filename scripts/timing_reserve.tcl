@@ -39,7 +39,7 @@ if {[string match lmu_out_lane* $level]} {
   }
 } elseif {[string match lmu_top* $level]} {
   set groups {
-    install_grant {scope u_transmit flops {tx_valid_q|locked|locked_pair|last_pair|credit_low|credits|credits_ge1|credits_ge2} gates 1}
+    install_grant {scope u_transmit flops {tx_valid_q|busy|locked|locked_pair|last_pair|credit_low|credits|credits_ge1|credits_ge2} gates 1}
   }
 } else {
   fail "$level keeps no B0 reserve (lmu_out_lane and lmu_top do)"
