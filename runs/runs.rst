@@ -1096,7 +1096,7 @@ macros over the core.
    * - a0-pass13
      - b004cfa (flow 08d43e0, floorplan growth 1.11)
      - lmu_inbound
-     - synthesis to detailed route and ECO stage
+     - synthesis to detailed route and ECO stage (its second router round cut off; superseded by a0-pass14)
      - n/a
      - -0.8 (tree), +0.5 (global route), -8.4 (routed)
      - -1.2 (tree), 0 (global route), -17.3 (routed)
@@ -1105,6 +1105,54 @@ macros over the core.
      - 0 (route)
      - 50.0% (placed)
      - :doc:`a0-pass13`
+   * - a0-pass14
+     - 05feb02 (flow 08d43e0; threshold-voltage round)
+     - lmu_out_lane
+     - synthesis to final stage, GDS and views; whole sign-off LANE_ROW
+     - 36,922 (final)
+     - -2.5 (tree), -13.3 (global route), -13.3 (routed), -3.6 (ECO), +3.0 (final), +2.7 (sign-off)
+     - -2.5 (tree), -40.4 (global route), -140.2 (routed), -3.6 (ECO), 0 (final)
+     - +4.3 (FF, final), +3.9 (FF, sign-off)
+     - 0
+     - 0 (route), 0 (ECO round 2, after DRT-1231 in round 1)
+     - 52.6% (final)
+     - :doc:`a0-pass14`
+   * - a0-pass14
+     - 6806601 (flow 08d43e0, floorplan growth 1.11)
+     - lmu_inbound
+     - synthesis to final stage, GDS and views; whole sign-off INB_ROW
+     - 49,764 (final)
+     - -1.8 (tree), +7.5 (global route), -16.1 (routed), +1.0 (ECO), +0.3 (final)
+     - -4.7 (tree), 0 (global route), -85.9 (routed), 0 (final)
+     - +2.0 (FF, final)
+     - 0
+     - 0 (route), 0 (ECO rounds 1 and 2)
+     - 54.0% (final)
+     - :doc:`a0-pass14`
+   * - b0-lane-6
+     - B0 scripts of 1a033d7 on a0-pass14's lane
+     - lmu_out_lane-b0
+     - spare rewiring (six rounds, clean in the fourth), final database, GDS, views; GDS XOR; whole sign-off B0_ROW
+     - 36,922
+     - +3.0 (final, flow, as A0)
+     - 0
+     - +4.3 (FF, final)
+     - 0
+     - 0 markers on the rewired nets; frozen open (tool row, 3 V1 cuts); GDS XOR 23 layers equal
+     - 52.6%
+     - :doc:`a0-pass14`
+   * - top-26
+     - f7f4f83 (the top's RTL unchanged since), on a0-pass14's partitions
+     - lmu_top
+     - placement; scan stage stopped on the B0 anchor's register name
+     - 65,221 (placed)
+     - -435.6 (placed)
+     - -171,888 (placed)
+     - n/a
+     - n/a
+     - n/a
+     - 58.7% (placed)
+     - :doc:`a0-pass14`
 
 The a0-pass2 rows are the routed partitions that the README quotes, built
 from the RTL before the freeze; the freeze-trial rows took the frozen RTL of

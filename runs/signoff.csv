@@ -30,19 +30,21 @@ lmu_out_lane,bench_inbound_cycles_per_line,2
 lmu_out_lane,bench_lane_cycles_per_line,2
 lmu_out_lane,bench_mixed_cycles_per_line,2.257
 lmu_out_lane,bench_mixed_inbound_cycles_per_line,2.257
+lmu_out_lane,bench_mixed_stream_inbound_cycles_per_line,2.25
 lmu_out_lane,bench_outbound_cycles_per_line,2
-lmu_out_lane,cell_area_um2,5313.48
-lmu_out_lane,core_area_um2,12369.4
-lmu_out_lane,die_area_um2,12863
+lmu_out_lane,bench_stream_inbound_cycles_per_line,2
+lmu_out_lane,cell_area_um2,5297.29
+lmu_out_lane,core_area_um2,12387
+lmu_out_lane,die_area_um2,12881.1
 lmu_out_lane,excepted_endpoints,0
 lmu_out_lane,exceptions,4
-lmu_out_lane,hold_slack_ns,0.003955
+lmu_out_lane,hold_slack_ns,0.003922
 lmu_out_lane,period_ns,0.943
-lmu_out_lane,power_mw,42.7431
-lmu_out_lane,setup_slack_ns,0.003579
-lmu_out_lane,synth_cells,29877
-lmu_out_lane,timed_endpoints,24358
-lmu_out_lane,wire_length_um,286068
+lmu_out_lane,power_mw,43.7179
+lmu_out_lane,setup_slack_ns,0.00266
+lmu_out_lane,synth_cells,29825
+lmu_out_lane,timed_endpoints,24418
+lmu_out_lane,wire_length_um,283884
 lmu_out_lane-b0,bench_acks_between_beats,3
 lmu_out_lane-b0,bench_credit_deadlocks,0
 lmu_out_lane-b0,bench_credit_low_beats,0
@@ -50,21 +52,22 @@ lmu_out_lane-b0,bench_error_nacks,60
 lmu_out_lane-b0,bench_flits_during_credit_hold,0
 lmu_out_lane-b0,bench_inbound_cycles_per_line,2
 lmu_out_lane-b0,bench_lane_cycles_per_line,2
-lmu_out_lane-b0,bench_mixed_cycles_per_line,2.243
+lmu_out_lane-b0,bench_mixed_cycles_per_line,2.257
 lmu_out_lane-b0,bench_mixed_inbound_cycles_per_line,2.257
+lmu_out_lane-b0,bench_mixed_stream_inbound_cycles_per_line,2.25
 lmu_out_lane-b0,bench_outbound_cycles_per_line,2
-lmu_out_lane-b0,cell_area_um2,4839.48
-lmu_out_lane-b0,core_area_um2,11279.2
-lmu_out_lane-b0,die_area_um2,11750.3
+lmu_out_lane-b0,bench_stream_inbound_cycles_per_line,2
+lmu_out_lane-b0,cell_area_um2,5297.29
+lmu_out_lane-b0,core_area_um2,12387
+lmu_out_lane-b0,die_area_um2,12881.1
 lmu_out_lane-b0,excepted_endpoints,0
 lmu_out_lane-b0,exceptions,4
-lmu_out_lane-b0,hold_slack_ns,0.005208
+lmu_out_lane-b0,hold_slack_ns,0.00395
 lmu_out_lane-b0,period_ns,0.943
-lmu_out_lane-b0,power_mw,43.128
-lmu_out_lane-b0,setup_slack_ns,0.00201
-lmu_out_lane-b0,synth_cells,26425
-lmu_out_lane-b0,timed_endpoints,22330
-lmu_out_lane-b0,wire_length_um,256130
+lmu_out_lane-b0,power_mw,43.7179
+lmu_out_lane-b0,setup_slack_ns,0.00266
+lmu_out_lane-b0,timed_endpoints,24418
+lmu_out_lane-b0,wire_length_um,283887
 lmu_top,bench_acks_between_beats,3
 lmu_top,bench_credit_deadlocks,1
 lmu_top,bench_credit_low_beats,106

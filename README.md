@@ -21,105 +21,89 @@ integration notes and the design review table. Run records are in
 
 ## Status
 
-**The design is not signed off, and release 1.0 is not declared.** Eight
-function faults seen at the ports of `lmu_top` were repaired in the RTL of
-both steppings, and five more faults that those repairs left or caused are
-repaired since (listed under Closed), each with a bench case that failed
-before its repair and passes after it. The last of them (b41d82c) makes
-each partition mark its ended entries round-robin and send the whole wait
-with each end mask, so a request held by both sides gets the later
-outcome however long a mark waits.
+**The design is not signed off, and release 1.0 is not declared.** Three
+faults seen at the ports of `lmu_top` are mended in the RTL of both
+steppings since the last layout, each with a bench case that failed before
+its mend and passes after it (Closed, items 9 to 11):
 
-Run a0-pass13 (`runs/a0-pass13.rst`) lays out both partitions on this RTL.
-Both met setup and hold at global route, for the first time on the
-repaired RTL, after two flow changes: the lane's clock gates drive their
-leaf buffers themselves (`flow/cts_gate_roots.tcl`), and the global-route
-stage repairs setup again after its hold rounds (08d43e0). The lane is
-routed clean and through its ECO stage (one router round), its
-threshold-voltage round and final stage: +3.6 ps of setup at SS and
-+4.0 ps of hold at FF. Its whole sign-off run ends `SIGNOFF OPEN` with
-28 checks passed and only its die area open (a `signoff/pending` row). The
-inbound partition is routed clean and was in its ECO stage when this
-commit was written; its die is 15,756 um2 against 16,100 (plan, Sizes and
-margins). The top has not been laid out on this RTL, and neither has B0.
+- A die of this design now keeps its share of the answer time: a landing's
+  answer leaves the inbound partition within 2,052 cycles of its beat 1 or
+  is dropped, and the top's ack flits leave in turn among the waiting dies.
+  Before, a remote die of this design could answer an install after the
+  sending lane had reused its tag, and the late ack was taken as the
+  answer to the new install. The integration notes give the adapter's
+  limits and the bound of the whole answer (3,322 cycles with two credits,
+  against 4,096).
+- The lanes' answer records age on a count that runs only out of reset
+  and restarts only at a power-up reset, so core resets alone no longer
+  hold the lanes after a power-up reset, nor shorten their wait.
+- Landing checks by line group: a lane command waits only for the checked
+  writes of its own group, and inbound streams at 2.000 cycles a line again
+  (2.250 with two dies) while rule 2 and the starved-lane case still hold.
 
-The layout figures below are from runs a0-pass9 to a0-pass11 on the RTL of
-38ee557, before the last five repairs (`runs/a0-pass11.rst`):
+An answer that breaks the 4,096-cycle rule, from an adapter or a die of
+another design, can still be taken for a later install under the same tag
+(Open).
 
-- The inbound partition was signed off on that RTL: its whole sign-off run
-  on a0-pass11's final database ends `SIGNOFF PASS` with 28 checks passed
-  (commit 763d68a). Setup passes at +0.06 ps (SS), hold at +4.9 ps (FF),
-  clock slew at 54.4 ps (TT) and port skew at 25.5 ps; DRC, LVS, IR drop,
-  equivalence, gate-level simulation, coverage and mutants pass.
-- The out-lane's whole sign-off run on its final database, after the ECO
-  stage and a threshold-voltage round (`flow/eco_vt.tcl`, 346 cells to
-  SLVT), ends `SIGNOFF FAIL` with 28 checks passed and only `goals`
-  failed: setup +1.6 ps at SS and hold +2.4 ps at FF pass, and the die
-  area (12,808 um2 against 11,900 um2) fails. That miss is a row of
-  `signoff/pending`, so a run now ends `SIGNOFF OPEN`. Before the round,
-  the ECO stage had taken setup from -17.4 ps routed to -31.4 ps, since
-  its setup repair split a decode net and judged it on wire-load models;
-  the stage's setup repair now only sizes and swaps cells (d07f44c).
-- The partitions' tree stage now reorders the scan chains by clock arrival
-  before hold repair (609b4be). On a0-pass11's placed databases it cut the
-  tree stage's hold buffers from 4,621 to 3,627 in the lane and from 4,393
-  to 2,993 in the inbound partition, and the lane's cell area at global
-  route from 5,484 to 5,377 um2 (`runs/scan-reorder.rst`). Even so, no
-  lane outline within its utilization target meets the die-area limit on
-  the repaired RTL (plan, Sizes and margins).
+Run a0-pass14 (`runs/a0-pass14.rst`) lays out both partitions from
+synthesis on this RTL (the lane of 05feb02, the inbound partition of
+6806601; the top's RTL changes are outside them), with the flow of
+a0-pass13 on eight and six threads. The lane is routed, repaired and final at +3.0 ps of setup at SS
+and +4.3 ps of hold at FF (flow). Its first whole sign-off run failed only
+the gate-level check's `random` run, besides its listed die area; a fault
+of the bench's reference model caused it (cb84f9f, and the run record).
+Its second whole run, on the mended bench, was running when this
+commit was written. The inbound partition is final at +0.3 ps and +2.0 ps, on a
+die of 15,906 um2 against 16,100 um2. Its whole sign-off run was running when this commit was written.
+The lane's B0 was rebuilt on a0-pass14's lane (run b0-lane-6):
+its rewiring spliced clean in the fourth of six routing rounds, and the
+GDS XOR finds all 23 layers through M1 equal to A0's. Its whole sign-off run was running when this commit was written. The top was placed on these partitions and this RTL (run
+top-26: -435.6 ps of setup at placement, 58.7% of its L). Its scan stage
+stopped on a renamed register, which 3d4c9db mends, and it was not run
+further, so neither the top nor its B0 is laid out on the repaired RTL.
 
-The top has not been laid out on the repaired RTL. Its figures in the table
-below are those of run top-25, on the partitions of run a0-pass8 and the RTL
-before the repairs (commit cb4c69e); they show where the top stood, not what
-the repaired design gives. Stepping B0's patches apply to this RTL and
-`make b0-bench` passes on both B0 levels. The lane's B0 was rebuilt on
-a0-pass11's lane (run b0-lane-5) for the `frozen` check alone, which still
-counts V1 cuts as M1 changes (its `tool:` row in `signoff/pending`, tried
-again as b0-lane-5r); its whole sign-off was not run, since that A0 lane
-misses its die area.
+Level by level, the last finished layouts are:
 
-Figures name their runs. Run a0-pass13 is on this commit's RTL (b41d82c)
-with the flow of 08d43e0 and b004cfa, the lane on eight threads and the
-inbound partition on six, as the flow pins them. Runs a0-pass9 to a0-pass11
-are on the RTL of 38ee557; a0-pass11's inbound partition has the flow of 47fc374 and its
-lane that of c733f56 with the threshold-voltage round of 190100f, with the
-bench of d6dda64 at sign-off. The lane's ECO stage ran on eight threads and
-the inbound partition's on six, while the flow pins six for a partition.
-The function figures in the table (bench, coverage, mutants) are from
-sign-off's function group on this commit's RTL. Top-25 is at the flow of
-cb4c69e on a0-pass8's partitions (a0-pass8 at commits dcfc71f to c40be39),
-and the B0 records b0-lane-3, b0-lane-4, b0-top-2 and b0-top-3 are on the
-RTL before the repairs. `runs/runs.rst` lists every run, and
+| level | last finished layout | RTL | whole sign-off |
+|---|---|---|---|
+| `lmu_out_lane` | a0-pass14 (final, GDS, views) | 05feb02, this commit's | FAIL, 27 passed (gatesim: the bench fault of cb84f9f); die area open |
+| `lmu_inbound` | a0-pass14 (final, GDS, views) | 6806601, this commit's | running |
+| `lmu_top` | top-25 | cb4c69e, before the repairs | FAIL, 25 passed (top-25) |
+| `lmu_out_lane-b0` | b0-lane-6 on a0-pass14's lane | this commit's patches | running |
+| `lmu_top-b0` | none | | not run |
+
+Figures name their runs. The function figures in the table (bench,
+coverage, mutants) are from sign-off's function group at commit b087cc4,
+run by CI's script on a clean clone. Runs a0-pass9 to a0-pass13 and top-25
+are older layouts, kept in `runs/`; `runs/runs.rst` lists every run, and
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
 ## Targets and results
 
 Setup is at SS (0.63 V, 100 C) with 5% OCV and 28 ps uncertainty, hold at
 FF. The register file has a typical-only timing view, so every figure
-through it is an estimate. Each cell names its run where the row's run
-column gives more than one. The lane's figures are from run a0-pass13 on
-this RTL where a row names it, and from a0-pass9 to a0-pass11 (the RTL of
-38ee557) otherwise. The inbound partition's sign-off figures are from
-a0-pass11 on the RTL of 38ee557, and its flow figures up to routing from
-a0-pass13. The top's column is run top-25 and earlier, all on the RTL
-before the repairs. Bench, coverage and mutant figures are sign-off's
-function group on this commit's RTL.
+through it is an estimate. The partitions' columns are run a0-pass14 on
+this RTL (sign-off figures from its whole runs, flow figures from its
+stages); the top's column is run top-25 and earlier, on the RTL before the
+repairs, except where a cell names top-26. Bench, coverage and mutant
+figures are sign-off's function group at b087cc4 (CI's script on a clean
+clone), with the inbound partition's mutants at f7f4f83.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | OPEN, 28 passed, only the die area open (listed) | **SIGNOFF PASS**, 28 passed (a0-pass11, RTL 38ee557); not run on this RTL | not run on the repaired RTL (top-25: FAIL, 25 passed) | a0-pass13, a0-pass11, top-25 |
-| setup WNS | not negative | +3.6 ps at SS (sign-off, a0-pass13) | +0.06 ps at SS (sign-off, a0-pass11) | -55.5 ps at SS, 478 endpoints (top-25) | a0-pass13, a0-pass11, top-25 |
-| hold WNS | not negative | +4.0 ps FF, +17.4 ps SS (sign-off, a0-pass13) | +4.9 ps FF, +12.5 ps SS (sign-off, a0-pass11) | pass at SS, TT and FF (top-25, sign-off) | a0-pass13, a0-pass11, top-25 |
-| setup / hold after the tree | (flow) | -2.8 / +7.9 ps | -0.8 / +6.5 ps | -38.7 / +8.3 ps (top-25) | a0-pass13, top-25 |
-| setup at global route | (flow) | +0.1 ps (TNS 0) | +0.5 ps (TNS 0) | -53.7 ps (top-25) | a0-pass13, top-25 |
-| global-route overflow, router violations | none | 0, 0 (routed; ECO stage's first router round) | 0, 0 (routed, a0-pass13; both ECO rounds, a0-pass11) | 0, 0 after the ECO stage (top-25) | a0-pass13, a0-pass11, top-25 |
-| DRC, LVS | no class beyond a stock block's; clean | pass, pass (a0-pass13) | pass, pass (a0-pass11) | pass, pass (top-25) | a0-pass13, a0-pass11, top-25 |
-| slew, capacitance | sign-off electrical | pass (worst 297.1 ps at SS against 320) | pass (worst 307.7 ps at SS against 320) | 461 slews over at SS (top-25) | a0-pass13, a0-pass11, top-25 |
-| clock slew / port skew | 60 ps / 47.15 ps | 50.5 ps / 21.3 ps (a0-pass13) | 54.4 ps at TT / 25.5 ps (a0-pass11) | pass / 48.6 ps (fail, top-25) | a0-pass13, a0-pass11, top-25 |
-| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.69% (a0-pass13) | 0.67% VDD, 0.68% VSS (a0-pass11) | 2.30% VDD (fail, top-25); sum 2.97% / 2.84% (top-21) | a0-pass13, a0-pass11, top-21, top-25 |
-| die area | 11,900 / 16,100 um2; top box 168,500 um2 | **12,863 um2 (fail, listed)**: the outline follows the synthesized area, which the repairs grew (a0-pass8: 11,750 um2) | 15,756 um2 | 164,900 um2 (top-25) | a0-pass13 floorplans, top-25 |
-| placed utilization | 47.2% / 48.6% within 3 points (floorplan check) | 47.9% | 50.0% | n/a | a0-pass13 |
-| SLVT share | at most 25% | 1.6% (final database, flow) | 0.41% (`scripts/slvt_share.tcl`, a0-pass11) | 3.2% (top-25) | a0-pass13, a0-pass11, top-25 |
+| whole sign-off | SIGNOFF PASS | FAIL, 27 passed: gate-level `random` run (a bench fault, mended in cb84f9f); die area open (listed) | running at this commit | not run on the repaired RTL (top-25: FAIL, 25 passed) | a0-pass14, top-25 |
+| setup WNS | not negative | +2.7 ps at SS (sign-off) | +0.3 ps at SS (final, flow) | -55.5 ps at SS, 478 endpoints (top-25); -435.6 ps placed (top-26) | a0-pass14, top-25, top-26 |
+| hold WNS | not negative | +3.9 ps FF, +19.0 ps SS (sign-off) | +2.0 ps FF (final, flow) | pass at SS, TT and FF (top-25, sign-off) | a0-pass14, top-25 |
+| setup / hold after the tree | (flow) | -2.5 / +7.1 ps | -1.8 / +7.3 ps | -38.7 / +8.3 ps (top-25) | a0-pass14, top-25 |
+| setup at global route | (flow) | -13.3 ps (TNS -40.4) | +7.5 ps (TNS 0) | -53.7 ps (top-25) | a0-pass14, top-25 |
+| global-route overflow, router violations | none | 0, 0 (routed; ECO stage's second router round) | 0, 0 (routed; both ECO rounds) | 0, 0 after the ECO stage (top-25) | a0-pass14, top-25 |
+| DRC, LVS | no class beyond a stock block's; clean | pass, pass | not yet read | pass, pass (top-25) | a0-pass14, top-25 |
+| slew, capacitance | sign-off electrical | pass | not yet read | 461 slews over at SS (top-25) | a0-pass14, top-25 |
+| clock slew / port skew | 60 ps / 47.15 ps | 45.7 ps / 34.4 ps | not yet read | pass / 48.6 ps (fail, top-25) | a0-pass14, top-25 |
+| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.69% | not yet read | 2.30% VDD (fail, top-25); sum 2.97% / 2.84% (top-21) | a0-pass14, top-21, top-25 |
+| die area | 11,900 / 16,100 um2; top box 168,500 um2 | **12,881 um2 (fail, listed)**: the outline follows the synthesized area, which the repairs grew (a0-pass8: 11,750 um2) | 15,906 um2 | 164,900 um2 (top-25) | a0-pass14 floorplans, top-25 |
+| placed utilization | 47.2% / 48.6% within 3 points (floorplan check) | 47.9% | 50.1% | n/a | a0-pass14 |
+| SLVT share | at most 25% | 1.9% (final database, flow) | 0.4% (final database, flow) | 3.2% (top-25) | a0-pass14, top-25 |
 | spare cells | 2 to 3%, every cell within 30 um | 2.70%, 14.2 um | 2.71%, 17.0 um | 2.69%, 25.4 um (top-21) | a0-pass9's scan databases, read at a0-pass11; top-21 |
 | B0 slack reserve | at least 120 ps | 282.7 / 272.8 ps (final database of the ECO stage) | n/a | 369.5 ps routed (top-21) | a0-pass11, top-21 |
 | scan chains | at most about 1,000 flops | 6 x 935 to 936 | 8 x 910 to 911 | 9 core chains and a ring chain | a0-pass9, top-21 |
@@ -127,11 +111,12 @@ function group on this commit's RTL.
 | shift hold, scan_en 1, test_mode free | no miss | not run on the repaired RTL | not run on the repaired RTL | -24.3 ps SS, -9.8 ps FF (fail, top-21) | top-21 |
 | flat timing | no negative slack | | | setup -155.5 ps, hold -22.1 ps SS (fail, top-21) | top-21 |
 | four-state simulation | no unknown control output after reset | | | pass (RTL, 117,698 samples, traffic after the lanes' wait after power-up) | commit 4837f96 |
-| line / branch coverage | 90% | 98.9 / 98.5% | 99.6 / 98.4% | 99.4 / 98.6% | function group, commit 2ae2493 (the inbound partition's coverage in a run of its own) |
-| mutants, all / control | 85% / 70% | 27 of 30 / 17 of 20 | 27 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | function group, commit 2ae2493 |
+| line / branch coverage | 90% | 98.9 / 98.5% | 99.6 / 98.4% | 99.4 / 98.6% | function group, b087cc4 |
+| mutants, all / control | 85% / 70% | 27 of 30 / 17 of 20 | 27 of 30 / 20 of 20 (f7f4f83) | 29 of 30 / 20 of 20 | function group, b087cc4 and f7f4f83 |
 | outbound / inbound, one line every | 2.0 cycles | | | 2.0 / 2.0 | bench `workload` |
+| inbound, 600 lines each way, same die | 2.0 cycles | | | 2.000 | bench `workload` |
 | one lane, acks back within 32 cycles of beat 1 | 2.0 cycles (64-cycle window; 32 at depth 16) | | | **miss**: 2.0 only up to a 4-cycle round trip; 2.083 at 5, 3.750 at 32, 5.750 at 64 | bench `lane_window`, commit 216cb8c |
-| mixed destinations | 2.29 cycles | | | 2.257 outbound, 2.257 inbound | bench `mixed` |
+| mixed destinations | 2.29 cycles | | | 2.257 outbound, 2.257 inbound; 2.250 inbound with 600 lines each way | bench `mixed` |
 
 ## Closed
 
@@ -204,7 +189,12 @@ function group on this commit's RTL.
      beat 1 at `d2d_rx`, or drops it, while the landed write still goes to
      the slice (`answer_past_limit` in `errors`: a slice that holds its
      write 980 cycles still gets its ack, two held 2,200 cycles are written
-     and never answered). Before, a landing's ack waited for its slice to
+     and never answered; `answers_past_four_wraps` in `errors`: 32 lines,
+     one in every landing entry, held about 4,160 cycles past their beat 1,
+     are written and never answered). The top's ack flits leave in turn
+     among the dies that wait (`answer_turns_slow_credits` in `credits`: a
+     die's ack no longer waits behind a stream of ack flits to a
+     lower-numbered die). Before, a landing's ack waited for its slice to
      take the write, which no slice duty bounds, or behind this die's own
      lane entry for the line, so a remote die of this design could answer
      after the sending lane had reused the tag, and the late ack was taken
@@ -354,27 +344,24 @@ function group on this commit's RTL.
 
 ## Open
 
-- No level is laid out or signed off on this commit's RTL. Both
-  partitions and the top need the new layout pass, then B0 on the new A0
-  databases and a whole sign-off run at every level (Status). On the RTL
-  of 38ee557 the inbound partition was signed off, the out-lane's whole
-  run ended with only its die area failing, and the top was not laid out.
-  The last repairs take the top's own synthesized cells from 5,484 to
-  7,074 um2, most of it the age flops and ordering logic of the response
-  merges, whose paths held the top's worst setup in top-25; their timing
-  has not been read. The lane's synthesized area goes from 5,318 to
-  5,335 um2 and the inbound partition's from 6,822 to 6,966 um2 (flow
-  synthesis).
-- Out-lane die area (a0-pass13, `signoff/pending`): 12,863 um2 against
+- No level is signed off on this commit's RTL. The partitions are laid
+  out on it (a0-pass14, Status), the top is only placed (top-26: -435.6 ps
+  of setup at placement, TNS -171.9 ns, with slews up to 685 ps in slice
+  1's command unit, where the line-group counts are new), and its B0 has
+  no database. The top's own synthesized cells grew with the end-mark ages
+  of the response merges (5,484 to 7,074 um2) and again with the line
+  groups (about +250 um2 for the four slices, by a synthesis of the
+  command unit alone); their paths have not been read.
+- Out-lane die area (a0-pass14, `signoff/pending`): 12,881 um2 against
   11,900 um2. The lane's floorplan sizes its core from the synthesized cell
   area (54% after 20% growth; plan, Sizes and margins), and the repaired
   RTL's answer records grew it from a0-pass8's 11,750 um2. A die of
   11,900 um2 holds at most 5,000 um2 of routed cells at 54% and 5,342 um2
-  at 57%, the floorplan check's tolerance. The routed lane of a0-pass13
-  has 5,361 um2 (a0-pass11: 5,487 um2), with the scan chains reordered by
+  at 57%, the floorplan check's tolerance. The routed lane of a0-pass14
+  has 5,345 um2 (a0-pass13: 5,361 um2), with the scan chains reordered by
   clock arrival and the clock gates driving their leaf buffers, so it
-  would sit at 57.2% in that die; no outline within the utilization target
-  meets the limit on this RTL.
+  would sit just beyond 57% in that die; no outline within the utilization
+  target meets the limit on this RTL.
   The top's outline follows the lane's width: four such lanes give a box of
   419.04 um square (175,594 um2) against the top's 168,500 um2 (plan, Sizes
   and margins), so the top cannot be laid out within its limit on this
