@@ -113,7 +113,27 @@ routed cells (fill aside)          7,127 um2
 die                                126.14 x 126.09 um (15,906 um2)
 =================================  ==================
 
-Its whole sign-off run (``signoff run signoff/lmu_inbound.toml -j 3 --record`` at f7f4f83) was running when this record was written.
+Its whole sign-off run (``signoff run signoff/lmu_inbound.toml -j 3 --record``,
+started at f7f4f83) ends ``SIGNOFF PASS`` with 28 checks passed::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        1 of 1 items passed
+    SIGNOFF PASS lmu_inbound: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================================  ==================
+sign-off figure                    lmu_inbound
+=================================  ==================
+setup WNS at SS                    +0.8 ps
+hold WNS at FF / SS                +2.0 / +16.4 ps
+clock slew / port skew             49.3 ps / 37.4 ps
+static IR drop, VDD / VSS          0.64% / 0.69%
+worst slew                         298 ps at SS (320)
+coverage, lines / branches         99.6% / 98.4%
+mutants, all / control             27 of 30 / 20 of 20
+=================================  ==================
 
 .. figure:: ../doc/images/lmu_inbound_a0pass14_final.png
    :width: 50%

@@ -1120,11 +1120,11 @@ macros over the core.
    * - a0-pass14
      - 6806601 (flow 08d43e0, floorplan growth 1.11)
      - lmu_inbound
-     - synthesis to final stage, GDS and views; whole sign-off INB_ROW
+     - synthesis to final stage, GDS and views; whole sign-off: SIGNOFF PASS, 28 passed
      - 49,764 (final)
-     - -1.8 (tree), +7.5 (global route), -16.1 (routed), +1.0 (ECO), +0.3 (final)
+     - -1.8 (tree), +7.5 (global route), -16.1 (routed), +1.0 (ECO), +0.3 (final), +0.8 (sign-off)
      - -4.7 (tree), 0 (global route), -85.9 (routed), 0 (final)
-     - +2.0 (FF, final)
+     - +2.0 (FF, final and sign-off)
      - 0
      - 0 (route), 0 (ECO rounds 1 and 2)
      - 54.0% (final)

@@ -1,26 +1,28 @@
 name,figure,value
-lmu_inbound,bench_acks_between_beats,3
+lmu_inbound,bench_acks_between_beats,4
 lmu_inbound,bench_credit_deadlocks,1
-lmu_inbound,bench_credit_low_beats,106
+lmu_inbound,bench_credit_low_beats,104
 lmu_inbound,bench_error_nacks,60
 lmu_inbound,bench_flits_during_credit_hold,0
 lmu_inbound,bench_inbound_cycles_per_line,2
 lmu_inbound,bench_lane_cycles_per_line,2
-lmu_inbound,bench_mixed_cycles_per_line,2.243
+lmu_inbound,bench_mixed_cycles_per_line,2.257
 lmu_inbound,bench_mixed_inbound_cycles_per_line,2.257
+lmu_inbound,bench_mixed_stream_inbound_cycles_per_line,2.25
 lmu_inbound,bench_outbound_cycles_per_line,2
-lmu_inbound,cell_area_um2,6970.51
-lmu_inbound,core_area_um2,15231.8
-lmu_inbound,die_area_um2,15769.6
+lmu_inbound,bench_stream_inbound_cycles_per_line,2
+lmu_inbound,cell_area_um2,7058.7
+lmu_inbound,core_area_um2,15365.3
+lmu_inbound,die_area_um2,15905.5
 lmu_inbound,excepted_endpoints,0
 lmu_inbound,exceptions,4
-lmu_inbound,hold_slack_ns,0.004947
+lmu_inbound,hold_slack_ns,0.002012
 lmu_inbound,period_ns,0.943
-lmu_inbound,power_mw,52.1217
-lmu_inbound,setup_slack_ns,6.2e-05
-lmu_inbound,synth_cells,41614
-lmu_inbound,timed_endpoints,30924
-lmu_inbound,wire_length_um,399592
+lmu_inbound,power_mw,50.6759
+lmu_inbound,setup_slack_ns,0.000756
+lmu_inbound,synth_cells,43529
+lmu_inbound,timed_endpoints,32026
+lmu_inbound,wire_length_um,399004
 lmu_out_lane,bench_acks_between_beats,4
 lmu_out_lane,bench_credit_deadlocks,1
 lmu_out_lane,bench_credit_low_beats,104

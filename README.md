@@ -48,26 +48,33 @@ another design, can still be taken for a later install under the same tag
 Run a0-pass14 (`runs/a0-pass14.rst`) lays out both partitions from
 synthesis on this RTL (the lane of 05feb02, the inbound partition of
 6806601; the top's RTL changes are outside them), with the flow of
-a0-pass13 on eight and six threads. The lane is routed, repaired and final at +3.0 ps of setup at SS
-and +4.3 ps of hold at FF (flow). Its first whole sign-off run failed only
-the gate-level check's `random` run, besides its listed die area; a fault
-of the bench's reference model caused it (cb84f9f, and the run record).
-Its second whole run, on the mended bench, was running when this
-commit was written. The inbound partition is final at +0.3 ps and +2.0 ps, on a
-die of 15,906 um2 against 16,100 um2. Its whole sign-off run was running when this commit was written.
-The lane's B0 was rebuilt on a0-pass14's lane (run b0-lane-6):
-its rewiring spliced clean in the fourth of six routing rounds, and the
-GDS XOR finds all 23 layers through M1 equal to A0's. Its whole sign-off run was running when this commit was written. The top was placed on these partitions and this RTL (run
-top-26: -435.6 ps of setup at placement, 58.7% of its L). Its scan stage
-stopped on a renamed register, which 3d4c9db mends, and it was not run
-further, so neither the top nor its B0 is laid out on the repaired RTL.
+a0-pass13 on eight and six threads. The lane is routed, repaired and final
+at +3.0 ps of setup at SS and +4.3 ps of hold at FF (flow). Its first whole
+sign-off run failed only the gate-level check's `random` run, besides its
+listed die area; a fault of the bench's reference model caused it (cb84f9f,
+and the run record). Its second whole run, on the mended bench, was running
+when this commit was written.
+
+The inbound partition is final at +0.3 ps and +2.0 ps, on a die of 15,906
+um2 against 16,100 um2. Its whole sign-off run ends `SIGNOFF PASS` with 28
+checks passed.
+
+The lane's B0 was rebuilt on a0-pass14's lane (run b0-lane-6): its rewiring
+spliced clean in the fourth of six routing rounds, and the GDS XOR finds
+all 23 layers through M1 equal to A0's. Its whole sign-off run, on the
+mended bench, was running when this commit was written.
+
+The top was placed on these partitions and this RTL (run top-26: -435.6 ps
+of setup at placement, 58.7% of its L). Its scan stage stopped on a renamed
+register, which 3d4c9db mends, and it was not run further, so neither the
+top nor its B0 is laid out on the repaired RTL.
 
 Level by level, the last finished layouts are:
 
 | level | last finished layout | RTL | whole sign-off |
 |---|---|---|---|
 | `lmu_out_lane` | a0-pass14 (final, GDS, views) | 05feb02, this commit's | FAIL, 27 passed (gatesim: the bench fault of cb84f9f); die area open |
-| `lmu_inbound` | a0-pass14 (final, GDS, views) | 6806601, this commit's | running |
+| `lmu_inbound` | a0-pass14 (final, GDS, views) | 6806601, this commit's | **SIGNOFF PASS**, 28 passed |
 | `lmu_top` | top-25 | cb4c69e, before the repairs | FAIL, 25 passed (top-25) |
 | `lmu_out_lane-b0` | b0-lane-6 on a0-pass14's lane | this commit's patches | running |
 | `lmu_top-b0` | none | | not run |
@@ -91,16 +98,16 @@ clone), with the inbound partition's mutants at f7f4f83.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | FAIL, 27 passed: gate-level `random` run (a bench fault, mended in cb84f9f); die area open (listed) | running at this commit | not run on the repaired RTL (top-25: FAIL, 25 passed) | a0-pass14, top-25 |
-| setup WNS | not negative | +2.7 ps at SS (sign-off) | +0.3 ps at SS (final, flow) | -55.5 ps at SS, 478 endpoints (top-25); -435.6 ps placed (top-26) | a0-pass14, top-25, top-26 |
-| hold WNS | not negative | +3.9 ps FF, +19.0 ps SS (sign-off) | +2.0 ps FF (final, flow) | pass at SS, TT and FF (top-25, sign-off) | a0-pass14, top-25 |
+| whole sign-off | SIGNOFF PASS | FAIL, 27 passed: gate-level `random` run (a bench fault, mended in cb84f9f); die area open (listed) | **SIGNOFF PASS**, 28 passed | not run on the repaired RTL (top-25: FAIL, 25 passed) | a0-pass14, top-25 |
+| setup WNS | not negative | +2.7 ps at SS (sign-off) | +0.8 ps at SS (sign-off) | -55.5 ps at SS, 478 endpoints (top-25); -435.6 ps placed (top-26) | a0-pass14, top-25, top-26 |
+| hold WNS | not negative | +3.9 ps FF, +19.0 ps SS (sign-off) | +2.0 ps FF, +16.4 ps SS (sign-off) | pass at SS, TT and FF (top-25, sign-off) | a0-pass14, top-25 |
 | setup / hold after the tree | (flow) | -2.5 / +7.1 ps | -1.8 / +7.3 ps | -38.7 / +8.3 ps (top-25) | a0-pass14, top-25 |
 | setup at global route | (flow) | -13.3 ps (TNS -40.4) | +7.5 ps (TNS 0) | -53.7 ps (top-25) | a0-pass14, top-25 |
 | global-route overflow, router violations | none | 0, 0 (routed; ECO stage's second router round) | 0, 0 (routed; both ECO rounds) | 0, 0 after the ECO stage (top-25) | a0-pass14, top-25 |
-| DRC, LVS | no class beyond a stock block's; clean | pass, pass | not yet read | pass, pass (top-25) | a0-pass14, top-25 |
-| slew, capacitance | sign-off electrical | pass | not yet read | 461 slews over at SS (top-25) | a0-pass14, top-25 |
-| clock slew / port skew | 60 ps / 47.15 ps | 45.7 ps / 34.4 ps | not yet read | pass / 48.6 ps (fail, top-25) | a0-pass14, top-25 |
-| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.69% | not yet read | 2.30% VDD (fail, top-25); sum 2.97% / 2.84% (top-21) | a0-pass14, top-21, top-25 |
+| DRC, LVS | no class beyond a stock block's; clean | pass, pass | pass, pass | pass, pass (top-25) | a0-pass14, top-25 |
+| slew, capacitance | sign-off electrical | pass | pass (worst 298 ps at SS against 320) | 461 slews over at SS (top-25) | a0-pass14, top-25 |
+| clock slew / port skew | 60 ps / 47.15 ps | 45.7 ps / 34.4 ps | 49.3 ps / 37.4 ps | pass / 48.6 ps (fail, top-25) | a0-pass14, top-25 |
+| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.69% | 0.64% VDD, 0.69% VSS | 2.30% VDD (fail, top-25); sum 2.97% / 2.84% (top-21) | a0-pass14, top-21, top-25 |
 | die area | 11,900 / 16,100 um2; top box 168,500 um2 | **12,881 um2 (fail, listed)**: the outline follows the synthesized area, which the repairs grew (a0-pass8: 11,750 um2) | 15,906 um2 | 164,900 um2 (top-25) | a0-pass14 floorplans, top-25 |
 | placed utilization | 47.2% / 48.6% within 3 points (floorplan check) | 47.9% | 50.1% | n/a | a0-pass14 |
 | SLVT share | at most 25% | 1.9% (final database, flow) | 0.4% (final database, flow) | 3.2% (top-25) | a0-pass14, top-25 |
@@ -120,6 +127,9 @@ clone), with the inbound partition's mutants at f7f4f83.
 
 ## Closed
 
+- On this RTL the inbound partition is signed off: `SIGNOFF PASS`, 28
+  checks passed, on run a0-pass14's final database (+0.8 ps of setup at SS,
+  +2.0 ps of hold at FF, clock slew 49.3 ps, port skew 37.4 ps, IR 0.69%).
 - On the RTL of 38ee557 the inbound partition was signed off:
   `SIGNOFF PASS`, 28 checks passed, on run a0-pass11's final database
   (commit 763d68a).
