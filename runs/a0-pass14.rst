@@ -156,7 +156,19 @@ stage stopped after its third. With six rounds (``B0_ROUNDS``, 1a033d7) the
 fourth spliced clean. The final stage reads +3.0 ps at SS and +4.3 ps at
 FF, as A0, and ``scripts/gds_xor.py`` finds all 23 layers through M1 equal
 to A0's. The frozen check counts the same three kinds of V1 cut as in
-b0-lane-5 (its ``tool:`` row in ``signoff/pending``). A first whole sign-off run failed its gate-level check for want of the B0 synthesized netlist (``make b0-synth`` had not been run) and on the bench fault above; a second, after ``make b0-synth`` on the bench of cb84f9f, was running when this record was written.
+b0-lane-5 (its ``tool:`` row in ``signoff/pending``). A first whole sign-off run failed its gate-level check for want of the B0
+synthesized netlist (``make b0-synth`` had not been run) and on the bench
+fault above. The second, after ``make b0-synth`` and on the bench of
+cb84f9f, ends ``SIGNOFF FAIL`` with 27 checks passed: setup, hold, the
+bench, the gate-level runs (24 of 24) and the mutants pass, ``frozen`` is
+open on its ``tool:`` row, and ``goals`` fails on the die area alone::
+
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail die_area_um2: 12881 (at most 11900)
+
+B0 keeps A0's die, so this is the A0 lane's listed miss; the B0 level had
+no row for it in ``signoff/pending`` until after this run, and the run was
+not repeated with the row.
 
 The top on this RTL (run top-26)
 --------------------------------
@@ -171,5 +183,8 @@ scan stage then stopped::
 
 since synthesis now names that register ``busy_reg`` (the transmit unit
 drives its ``busy`` output from it). Commit 3d4c9db takes either name. The
-top was not run further in this pass; its paths at placement were not
-read.
+run was started again from the scan stage with it; meant to be stopped for
+time, it went on through the tree stage (-367.1 ps of setup at SS after repair, TNS -118.2 ns, and -135.6 ps
+even at FF; hold repaired), into global route, where it was still running
+extra iterations against overflow when it was stopped for the end of this
+pass. Its worst paths were not read.

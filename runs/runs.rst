@@ -1108,7 +1108,7 @@ macros over the core.
    * - a0-pass14
      - 05feb02 (flow 08d43e0; threshold-voltage round)
      - lmu_out_lane
-     - synthesis to final stage, GDS and views; whole sign-off LANE_ROW
+     - synthesis to final stage, GDS and views; whole sign-off: SIGNOFF FAIL, 27 passed (gatesim, a bench fault mended in cb84f9f), die area open; LANE_R2ROW
      - 36,922 (final)
      - -2.5 (tree), -13.3 (global route), -13.3 (routed), -3.6 (ECO), +3.0 (final), +2.7 (sign-off)
      - -2.5 (tree), -40.4 (global route), -140.2 (routed), -3.6 (ECO), 0 (final)
@@ -1132,7 +1132,7 @@ macros over the core.
    * - b0-lane-6
      - B0 scripts of 1a033d7 on a0-pass14's lane
      - lmu_out_lane-b0
-     - spare rewiring (six rounds, clean in the fourth), final database, GDS, views; GDS XOR; whole sign-off B0_ROW
+     - spare rewiring (six rounds, clean in the fourth), final database, GDS, views; GDS XOR; whole sign-off on cb84f9f's bench: SIGNOFF FAIL, 27 passed, goals failed on the die area alone (A0's die), frozen open
      - 36,922
      - +3.0 (final, flow, as A0)
      - 0
@@ -1144,10 +1144,10 @@ macros over the core.
    * - top-26
      - f7f4f83 (the top's RTL unchanged since), on a0-pass14's partitions
      - lmu_top
-     - placement; scan stage stopped on the B0 anchor's register name
+     - placement; scan stage stopped on the B0 anchor's register name, then (3d4c9db) scan, tree, and global route stopped in its overflow iterations
      - 65,221 (placed)
-     - -435.6 (placed)
-     - -171,888 (placed)
+     - -435.6 (placed), -367.1 (tree)
+     - -171,888 (placed), -118,153 (tree)
      - n/a
      - n/a
      - n/a

@@ -68,6 +68,7 @@ lmu_out_lane-b0,hold_slack_ns,0.00395
 lmu_out_lane-b0,period_ns,0.943
 lmu_out_lane-b0,power_mw,43.7179
 lmu_out_lane-b0,setup_slack_ns,0.00266
+lmu_out_lane-b0,synth_cells,29858
 lmu_out_lane-b0,timed_endpoints,24418
 lmu_out_lane-b0,wire_length_um,283887
 lmu_top,bench_acks_between_beats,3

@@ -61,13 +61,16 @@ checks passed.
 
 The lane's B0 was rebuilt on a0-pass14's lane (run b0-lane-6): its rewiring
 spliced clean in the fourth of six routing rounds, and the GDS XOR finds
-all 23 layers through M1 equal to A0's. Its whole sign-off run, on the
-mended bench, was running when this commit was written.
+all 23 layers through M1 equal to A0's. Its whole sign-off run ends
+`SIGNOFF FAIL` with 27 checks passed, failing only on the die area that B0
+keeps from A0 (listed for B0 after the run), with `frozen` open on its
+`tool:` row.
 
 The top was placed on these partitions and this RTL (run top-26: -435.6 ps
 of setup at placement, 58.7% of its L). Its scan stage stopped on a renamed
-register, which 3d4c9db mends, and it was not run further, so neither the
-top nor its B0 is laid out on the repaired RTL.
+register, which 3d4c9db mends; started again, it read -367.1 ps after its
+tree stage and was stopped in global route's overflow iterations, so
+neither the top nor its B0 is laid out on the repaired RTL.
 
 Level by level, the last finished layouts are:
 
@@ -76,7 +79,7 @@ Level by level, the last finished layouts are:
 | `lmu_out_lane` | a0-pass14 (final, GDS, views) | 05feb02, this commit's | FAIL, 27 passed (gatesim: the bench fault of cb84f9f); die area open |
 | `lmu_inbound` | a0-pass14 (final, GDS, views) | 6806601, this commit's | **SIGNOFF PASS**, 28 passed |
 | `lmu_top` | top-25 | cb4c69e, before the repairs | FAIL, 25 passed (top-25) |
-| `lmu_out_lane-b0` | b0-lane-6 on a0-pass14's lane | this commit's patches | running |
+| `lmu_out_lane-b0` | b0-lane-6 on a0-pass14's lane | this commit's patches | FAIL, 27 passed: only the die area (A0's, now listed); `frozen` open (tool row) |
 | `lmu_top-b0` | none | | not run |
 
 Figures name their runs. The function figures in the table (bench,
@@ -355,10 +358,12 @@ clone), with the inbound partition's mutants at f7f4f83.
 ## Open
 
 - No level is signed off on this commit's RTL. The partitions are laid
-  out on it (a0-pass14, Status), the top is only placed (top-26: -435.6 ps
-  of setup at placement, TNS -171.9 ns, with slews up to 685 ps in slice
-  1's command unit, where the line-group counts are new), and its B0 has
-  no database. The top's own synthesized cells grew with the end-mark ages
+  out on it (a0-pass14, Status), the top is only placed and through its
+  tree stage (top-26: -435.6 ps of setup at placement, TNS -171.9 ns, with
+  slews up to 685 ps in slice 1's command unit, where the line-group counts
+  are new; -367.1 ps and TNS -118.2 ns after the tree stage, and -135.6 ps
+  even at FF), its global route did not converge before it was stopped,
+  and its B0 has no database. The top's own synthesized cells grew with the end-mark ages
   of the response merges (5,484 to 7,074 um2) and again with the line
   groups (about +250 um2 for the four slices, by a synthesis of the
   command unit alone); their paths have not been read.
@@ -460,7 +465,12 @@ clone), with the inbound partition's mutants at f7f4f83.
 - The top's B0 route did not converge in three attempts (runs b0-top-1,
   b0-top-2, b0-top-3). The V1 cut shorts at the spare clusters' pins stay.
   No B0 top database exists.
-- Stepping B0 on the lane (run b0-lane-3) ends `SIGNOFF OPEN`, 29 passed:
+- Stepping B0 on the lane of a0-pass14 (run b0-lane-6) ends `SIGNOFF
+  FAIL`, 27 passed: only `goals` fails, on the die area that B0 keeps from
+  A0 (12,881 um2; its B0 row was added to `signoff/pending` after the run,
+  which was not repeated), and `frozen` is open on its `tool:` row.
+  Setup, hold, the bench, the gate-level runs and the mutants pass.
+- Stepping B0 on the lane (run b0-lane-3) ended `SIGNOFF OPEN`, 29 passed:
   only the rewired nets are routed, with every other net held, and the GDS
   XOR finds all 23 layers through M1 equal to A0. Sign-off's `frozen`
   check still counts the spare output's one new V1 cut as an M1 change,
