@@ -270,7 +270,7 @@ clone), with the inbound partition's mutants at f7f4f83.
 - The Murphi models follow the repaired design (answer records that age
   out, and a power-up reset that records every tag): `make model` gives
   every run its expected result (commit 37e7f3c; 17 runs, the longest
-  287 s).
+  287 s; again at 0713495, with the records aging out of reset only, the longest 298 s).
 - Partition outlines sized for 54% after routing from the growth that
   a0-pass4 measured, with the lane's aspect taken from the top's L (plan,
   Sizes and margins). On the RTL before the repairs both partitions were
@@ -428,11 +428,13 @@ clone), with the inbound partition's mutants at f7f4f83.
   poison gets a second ack once the first one is sent, and none once the
   first is dropped (interface specification, Receiving); the bench sends
   no such repeat, so this is not tested.
-- The bench's runs took 251 s (lane), 239 s (inbound) and 275 s (top) in
-  all in sign-off's function group at 2ae2493, on a machine also running
-  two detailed routes, and each run waits 4,096 cycles after its power-up
-  reset (sign-off's note: over 40 s makes gatesim and mutants slow); no
-  run was shortened.
+- The bench's runs took 196 s (lane), 188 s (inbound) and 209 s (top) in
+  all in sign-off's function group at b087cc4 (CI's script on a clean
+  clone, beside both partitions' layout runs), against sign-off's
+  note of 40 s, over which gatesim and mutants get slow. Each run waits
+  4,096 cycles after its power-up reset, and the new cases add about
+  10,000 cycles to `core_reset` and 4,400 to `errors`; no run was
+  shortened.
 - The lane's mutant check (38ee557, again at d6dda64) has a survivor, a clock
   gate's test enable stuck at 0 in the send queue (`lmu_clock_gate.sv:9`).
   `test_mode` is 0 in function and 1 only in scan; the RTL has no scan
