@@ -84,7 +84,17 @@ taken up to ``ACK_TIMEOUT`` x 16 - 4 cycles after beat 1 and may find the
 migration timed out after that). The bench's reference model expected
 ``MOVED``; the RTL bench failed the same way with ``+seed=4``. Commit
 cb84f9f makes the model take such an ack as late, and the ``random`` run
-passes on the RTL with seeds 1 to 6. A second whole run, on the bench of cb84f9f, was running when this record was written.
+passes on the RTL with seeds 1 to 6. A second whole run, on the bench of cb84f9f (``--out
+build/signoff/lmu_out_lane.r2``), ends::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       2 of 2 items passed
+    SIGNOFF OPEN lmu_out_lane (not signed off): 28 passed; open: goals
+
+with setup +2.7 ps at SS, hold +3.9 ps at FF and +19.0 ps at SS, clock
+slew 45.7 ps, port skew 34.4 ps, IR 0.69%, DRC and LVS passing, and only
+the die area open (12,881 um2, its ``signoff/pending`` row).
 
 
 Inbound partition

@@ -1108,7 +1108,7 @@ macros over the core.
    * - a0-pass14
      - 05feb02 (flow 08d43e0; threshold-voltage round)
      - lmu_out_lane
-     - synthesis to final stage, GDS and views; whole sign-off: SIGNOFF FAIL, 27 passed (gatesim, a bench fault mended in cb84f9f), die area open; LANE_R2ROW
+     - synthesis to final stage, GDS and views; whole sign-off: SIGNOFF FAIL, 27 passed (gatesim, a bench fault mended in cb84f9f), die area open; again on cb84f9f's bench: SIGNOFF OPEN, 28 passed, die area open
      - 36,922 (final)
      - -2.5 (tree), -13.3 (global route), -13.3 (routed), -3.6 (ECO), +3.0 (final), +2.7 (sign-off)
      - -2.5 (tree), -40.4 (global route), -140.2 (routed), -3.6 (ECO), 0 (final)

@@ -52,8 +52,10 @@ a0-pass13 on eight and six threads. The lane is routed, repaired and final
 at +3.0 ps of setup at SS and +4.3 ps of hold at FF (flow). Its first whole
 sign-off run failed only the gate-level check's `random` run, besides its
 listed die area; a fault of the bench's reference model caused it (cb84f9f,
-and the run record). Its second whole run, on the mended bench, was running
-when this commit was written.
+and the run record). Its second whole run, on the mended bench (cb84f9f),
+ends `SIGNOFF OPEN` with 28 checks passed and only the die area open (its
+`signoff/pending` row): gate-level runs 24 of 24, setup +2.7 ps at SS, hold
++3.9 ps at FF.
 
 The inbound partition is final at +0.3 ps and +2.0 ps, on a die of 15,906
 um2 against 16,100 um2. Its whole sign-off run ends `SIGNOFF PASS` with 28
@@ -76,7 +78,7 @@ Level by level, the last finished layouts are:
 
 | level | last finished layout | RTL | whole sign-off |
 |---|---|---|---|
-| `lmu_out_lane` | a0-pass14 (final, GDS, views) | 05feb02, this commit's | FAIL, 27 passed (gatesim: the bench fault of cb84f9f); die area open |
+| `lmu_out_lane` | a0-pass14 (final, GDS, views) | 05feb02, this commit's | OPEN, 28 passed, only the die area open (listed; on cb84f9f's bench) |
 | `lmu_inbound` | a0-pass14 (final, GDS, views) | 6806601, this commit's | **SIGNOFF PASS**, 28 passed |
 | `lmu_top` | top-25 | cb4c69e, before the repairs | FAIL, 25 passed (top-25) |
 | `lmu_out_lane-b0` | b0-lane-6 on a0-pass14's lane | this commit's patches | FAIL, 27 passed: only the die area (A0's, now listed); `frozen` open (tool row) |
@@ -101,7 +103,7 @@ clone), with the inbound partition's mutants at f7f4f83.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | FAIL, 27 passed: gate-level `random` run (a bench fault, mended in cb84f9f); die area open (listed) | **SIGNOFF PASS**, 28 passed | not run on the repaired RTL (top-25: FAIL, 25 passed) | a0-pass14, top-25 |
+| whole sign-off | SIGNOFF PASS | OPEN, 28 passed, only the die area open (listed) | **SIGNOFF PASS**, 28 passed | not run on the repaired RTL (top-25: FAIL, 25 passed) | a0-pass14, top-25 |
 | setup WNS | not negative | +2.7 ps at SS (sign-off) | +0.8 ps at SS (sign-off) | -55.5 ps at SS, 478 endpoints (top-25); -435.6 ps placed (top-26) | a0-pass14, top-25, top-26 |
 | hold WNS | not negative | +3.9 ps FF, +19.0 ps SS (sign-off) | +2.0 ps FF, +16.4 ps SS (sign-off) | pass at SS, TT and FF (top-25, sign-off) | a0-pass14, top-25 |
 | setup / hold after the tree | (flow) | -2.5 / +7.1 ps | -1.8 / +7.3 ps | -38.7 / +8.3 ps (top-25) | a0-pass14, top-25 |
@@ -343,6 +345,11 @@ clone), with the inbound partition's mutants at f7f4f83.
 - Stepping B0's patches, bench and models: both A0 errata pass on B0, every
   other run still passes, and the A0 bench still shows them as errata.
 
+- On this RTL the out-lane's whole sign-off run on a0-pass14's final
+  database ends `SIGNOFF OPEN`, 28 checks passed, with only its die area
+  open (its `signoff/pending` row): setup +2.7 ps at SS, hold +3.9 ps at
+  FF, clock slew 45.7 ps, port skew 34.4 ps, IR 0.69%, gate-level runs 24
+  of 24.
 - Out-lane setup on the RTL of b41d82c (a0-pass13): the lane's clock gates
   drive their leaf buffers (`flow/cts_gate_roots.tcl`), and the
   global-route stage repairs setup again after its hold rounds (08d43e0),
