@@ -141,3 +141,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/busy_resets_merged.patch"
 fails = "bench"
+
+# The nack_timeout run must catch a STALE_ACKS sum that drops or negates one
+# lane's stale answers: it sends answers of another epoch to every lane.
+[[fault]]
+patch = "tests/cases/stale_sum_lane2_subtracted.patch"
+fails = "bench"

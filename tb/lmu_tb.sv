@@ -1960,6 +1960,7 @@ module lmu_tb;
     ends_nack_limit_five();
     lost_answers_free_entries();
     lost_answers_age_out();
+    stale_answers_every_lane();
   endtask
 
   // the remote holds its credit return low while installs and inbound lines flow

@@ -629,3 +629,42 @@
       PULSES, train_end, first_read);
     wait_idle(400);
   endtask
+
+  // Answers of another epoch match nothing and count in STALE_ACKS, whichever lane they name. Four
+  // ack flits put one stale answer in every lane in one cycle, four in lane 2 in one cycle, three
+  // in lane 3 beside one in lane 1, and two in lane 0 beside one in lane 2. The counter must rise
+  // by the fifteen answers sent, and the run's final read compares it with the model's count.
+  task automatic stale_answers_every_lane();
+    logic [ACK_TAG_W-1:0] slots[$];
+    logic [31:0] stale_before;
+    logic [31:0] stale_after;
+    int other_epoch;
+    int lanes[4][$];
+    int sent;
+    lanes[0] = '{0, 1, 2, 3};
+    lanes[1] = '{2, 2, 2, 2};
+    lanes[2] = '{3, 3, 3, 1};
+    lanes[3] = '{0, 0, 2};
+    if (lmu_ref_model::epoch < 0) begin
+      lmu_ref_model::fail("stale answers: the epoch is unknown, so no other epoch can be named");
+      return;
+    end
+    wait_idle(500);
+    other_epoch = (lmu_ref_model::epoch + 2) % 4;
+    reg_read(REG_STALE_ACKS, stale_before);
+    sent = 0;
+    foreach (lanes[f]) begin
+      slots.delete();
+      foreach (lanes[f][k]) begin
+        slots.push_back(ack_slot(k % 2 == 1, other_epoch, (3 * f + 5 * k) % (2 * TRACKER_DEPTH), lanes[f][k]));
+        sent++;
+      end
+      remote.send_acks(FAR_DIE, slots);
+    end
+    wait_idle(500);
+    reg_read(REG_STALE_ACKS, stale_after);
+    if (int'(stale_after) - int'(stale_before) != sent) begin
+      lmu_ref_model::fail($sformatf("STALE_ACKS rose from %0d to %0d after %0d answers of another epoch, expected %0d",
+        stale_before, stale_after, sent, int'(stale_before) + sent));
+    end
+  endtask
