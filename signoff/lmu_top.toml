@@ -147,3 +147,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/stale_sum_lane2_subtracted.patch"
 fails = "bench"
+
+# The errors run with +upsets must catch a CORRECTED sum that negates one
+# lane's corrections: it upsets words in every lane's buffer.
+[[fault]]
+patch = "tests/cases/corrected_sum_lane1_subtracted.patch"
+fails = "bench"

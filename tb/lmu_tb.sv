@@ -1567,6 +1567,7 @@ module lmu_tb;
     int beat;
     bit uncorrectable;
     bit done;
+    int lane;
   } upset_plan_t;
 
   // Upsets in lane 0's migration buffer between an install and its replay. Each line's first install
@@ -1587,7 +1588,24 @@ module lmu_tb;
       u.beat = -1;
       u.uncorrectable = 1'b0;
       u.done = 1'b0;
+      u.lane = 0;
       planned.push_back(u);
+    end
+
+    // single upsets in the other lanes' buffers, lane n taking n lines, so that CORRECTED counts
+    // every lane's corrections
+    for (int n = 1; n < LANES; n++) begin
+      for (int i = 0; i < n; i++) begin
+        upset_plan_t u;
+        u.addr = complement_line(n);
+        u.bit_index = (11 * n + 23 * i) % 64;
+        u.word = -1;
+        u.beat = -1;
+        u.uncorrectable = 1'b0;
+        u.done = 1'b0;
+        u.lane = n;
+        planned.push_back(u);
+      end
     end
 
     // a double upset in one word of one beat
@@ -1600,6 +1618,7 @@ module lmu_tb;
         u.beat = b;
         u.uncorrectable = 1'b1;
         u.done = 1'b0;
+        u.lane = 0;
         planned.push_back(u);
       end
     end
@@ -1610,7 +1629,7 @@ module lmu_tb;
       plan = plan_trip(24);
       plan.nacks = 1;
       lmu_ref_model::plans[planned[i].addr] = plan;
-      dir.migrate(0, planned[i].addr, FAR_DIE, i % 4, 0);
+      dir.migrate(planned[i].lane, planned[i].addr, FAR_DIE, i % 4, 0);
     end
 
     // upset each line once its first install has left
@@ -1626,14 +1645,14 @@ module lmu_tb;
           int entry;
           entry = lmu_ref_model::migrations[index].entry;
           if (planned[i].uncorrectable) begin
-            upset_word(0, planned[i].word, 2 * entry + planned[i].beat,
+            upset_word(planned[i].lane, planned[i].word, 2 * entry + planned[i].beat,
               (64'd1 << planned[i].bit_index) | (64'd1 << ((planned[i].bit_index + 17) % 64)));
             lmu_ref_model::note_buffer_upset(index, 0, 2'(1 << planned[i].beat));
             slice_issue(0, int'(REQ_READ), planned[i].addr, 0);
           end else begin
             for (int b = 0; b < 2; b++) begin
               for (int w = 0; w < WORDS; w++) begin
-                upset_word(0, w, 2 * entry + b, 64'd1 << planned[i].bit_index);
+                upset_word(planned[i].lane, w, 2 * entry + b, 64'd1 << planned[i].bit_index);
               end
             end
             lmu_ref_model::note_buffer_upset(index, 2 * WORDS, 2'b00);
