@@ -28,17 +28,16 @@ its mend and passes after it (Closed, items 9 to 11):
 
 - A die of this design now keeps its share of the answer time: a landing's
   answer leaves the inbound partition within 2,052 cycles of its beat 1 or
-  is dropped, and the top's ack flits leave in turn among the waiting dies.
-  Before, a remote die of this design could answer an install after the
-  sending lane had reused its tag, and the late ack was taken as the
-  answer to the new install. The integration notes give the adapter's
+  is dropped, and the top's ack flits leave in turn among the waiting dies,
+  so no answer of a remote die of this design arrives after the sending
+  lane could have reused its tag. The integration notes give the adapter's
   limits and the bound of the whole answer (3,322 cycles with two credits,
   against 4,096).
 - The lanes' answer records age on a count that runs only out of reset
-  and restarts only at a power-up reset, so core resets alone no longer
-  hold the lanes after a power-up reset, nor shorten their wait.
+  and restarts only at a power-up reset, so core resets alone neither
+  hold the lanes after a power-up reset nor shorten their wait.
 - Landing checks by line group: a lane command waits only for the checked
-  writes of its own group, and inbound streams at 2.000 cycles a line again
+  writes of its own group, and inbound streams at 2.000 cycles a line
   (2.250 with two dies) while rule 2 and the starved-lane case still hold.
 
 An answer that breaks the 4,096-cycle rule, from an adapter or a die of
@@ -85,8 +84,10 @@ Level by level, the last finished layouts are:
 | `lmu_top-b0` | none | | not run |
 
 Figures name their runs. The function figures in the table (bench,
-coverage, mutants) are from sign-off's function group at commit b087cc4,
-run by CI's script on a clean clone. Runs a0-pass9 to a0-pass13 and top-25
+coverage, mutants) are from sign-off's function group at commit fd700a2,
+run by CI's script on a clean clone. The whole sign-off runs in the table were made
+before the counter cases of 07599c7 and fd700a2 (Closed), so their
+gate-level runs did not take those cases. Runs a0-pass9 to a0-pass13 and top-25
 are older layouts, kept in `runs/`; `runs/runs.rst` lists every run, and
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
 
@@ -98,8 +99,8 @@ through it is an estimate. The partitions' columns are run a0-pass14 on
 this RTL (sign-off figures from its whole runs, flow figures from its
 stages); the top's column is run top-25 and earlier, on the RTL before the
 repairs, except where a cell names top-26. Bench, coverage and mutant
-figures are sign-off's function group at b087cc4 (CI's script on a clean
-clone), with the inbound partition's mutants at f7f4f83.
+figures are sign-off's function group at fd700a2 (CI's script on a clean
+clone).
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
@@ -123,8 +124,8 @@ clone), with the inbound partition's mutants at f7f4f83.
 | shift hold, scan_en 1, test_mode free | no miss | not run on the repaired RTL | not run on the repaired RTL | -24.3 ps SS, -9.8 ps FF (fail, top-21) | top-21 |
 | flat timing | no negative slack | | | setup -155.5 ps, hold -22.1 ps SS (fail, top-21) | top-21 |
 | four-state simulation | no unknown control output after reset | | | pass (RTL, 117,698 samples, traffic after the lanes' wait after power-up) | commit 4837f96 |
-| line / branch coverage | 90% | 98.9 / 98.5% | 99.6 / 98.4% | 99.4 / 98.6% | function group, b087cc4 |
-| mutants, all / control | 85% / 70% | 27 of 30 / 17 of 20 | 27 of 30 / 20 of 20 (f7f4f83) | 29 of 30 / 20 of 20 | function group, b087cc4 and f7f4f83 |
+| line / branch coverage | 90% | 98.9 / 98.5% | 99.6 / 98.4% | 99.4 / 98.6% | function group, fd700a2 |
+| mutants, all / control | 85% / 70% | 27 of 30 / 17 of 20 | 27 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | function group, fd700a2 |
 | outbound / inbound, one line every | 2.0 cycles | | | 2.0 / 2.0 | bench `workload` |
 | inbound, 600 lines each way, same die | 2.0 cycles | | | 2.000 | bench `workload` |
 | one lane, acks back within 32 cycles of beat 1 | 2.0 cycles (64-cycle window; 32 at depth 16) | | | **miss**: 2.0 only up to a 4-cycle round trip; 2.083 at 5, 3.750 at 32, 5.750 at 64 | bench `lane_window`, commit 216cb8c |
@@ -208,12 +209,8 @@ clone), with the inbound partition's mutants at f7f4f83.
      one in every landing entry, held about 4,160 cycles past their beat 1,
      are written and never answered). The top's ack flits leave in turn
      among the dies that wait (`answer_turns_slow_credits` in `credits`: a
-     die's ack no longer waits behind a stream of ack flits to a
-     lower-numbered die). Before, a landing's ack waited for its slice to
-     take the write, which no slice duty bounds, or behind this die's own
-     lane entry for the line, so a remote die of this design could answer
-     after the sending lane had reused the tag, and the late ack was taken
-     for the new install's. The adapter's share is a limit of the
+     die's ack does not wait behind a stream of ack flits to a
+     lower-numbered die). The adapter's share is a limit of the
      integration notes (Die-to-die adapter).
   10. The lanes' answer records age on a count of their own that runs only
      out of reset and restarts only at a power-up reset, and skips the
@@ -222,17 +219,15 @@ clone), with the inbound partition's mutants at f7f4f83.
      (`resets_after_power_up` in `core_reset`: five core resets 2,000
      cycles apart, every command after the second, third and fourth moved
      before the next; `short_resets_after_power_up`: 400 one-cycle resets,
-     no slice command before 4,096 cycles out of reset). Before, the count
-     restarted at every core reset, so resets less than 4,096 cycles apart
-     kept every lane from taking a command.
+     no slice command before 4,096 cycles out of reset).
   11. Landing checks by line group: a lane command waits only for the
      checked writes of its own line group, and a slice's checks of that
      group answer busy only once another write of the group has been
-     checked during the wait. Inbound streams at 2.000 cycles a line again
-     with 600 lines each way (`workload`; 2.22 to 2.45 before) and at 2.250
+     checked during the wait. Inbound streams at 2.000 cycles a line
+     with 600 lines each way (`workload`) and at 2.250
      with two dies (`mixed`), while a landed write still never enters
      behind the read of a migration of its line (`command_over_landing`)
-     and a stream of landed lines of one group no longer holds lane 0's
+     and a stream of landed lines of one group does not hold lane 0's
      migrations (`lane_beside_landings` in `move_back`, with any lines and
      with all lines in one group).
 - Inbound setup on the repaired RTL: the final database of a0-pass9 missed
@@ -290,6 +285,23 @@ clone), with the inbound partition's mutants at f7f4f83.
   from before a reset is taken after it (bench run `epoch_reads`, 29 core
   resets; plan, Resets).
 - Every slice response is checked against the t+3 bound in every bench run.
+- Every lane's term of the register block's per-cycle counter sums is
+  driven by bench traffic whose counter the bench reads. `nack_timeout` ends with 15 answers of another epoch in four ack
+  flits: one in every lane in one cycle, four in lane 2 in one cycle, three
+  in lane 3 beside one in lane 1, and two in lane 0 beside one in lane 2.
+  `STALE_ACKS` must rise by 15 (`stale_answers_every_lane`), and the run's
+  final read compares it with the model's count. The buffer upset run
+  (`buffer_upsets` on the out-lane, `errors` with `+upsets` on the top)
+  corrects words in every lane's buffer, lane n taking n lines beside lane
+  0's 72, and compares `CORRECTED` with the model's count. Two faults of
+  the top's sign-off configuration plant a sum that subtracts lane 2's
+  stale answers (`nack_timeout` fails: 36 read, 16 expected) or lane 1's
+  corrected words (`errors` fails: 1,136 read, 1,152 expected). Sign-off's
+  faults check on the top at fd700a2 (`--only lock,faults`) passes 5 of
+  5, these two among them. Each of the 17 lane and inbound terms of `CORRECTED`,
+  `RACE_SENT_WRITE`, `STALE_ACKS` and `LATE_ACKS`, negated in turn, fails
+  the top's bench at 07599c7, except lane 1's term of `CORRECTED`, which
+  fails it at fd700a2; the other 16 were not run again at fd700a2.
 - The lane's landing check is tried at every address bit, in both values and
   in both groups of tracker entries that compare it (bench run `move_back`).
   Lines one bit away from a line in flight must land at once, and the line
@@ -435,9 +447,9 @@ clone), with the inbound partition's mutants at f7f4f83.
   poison gets a second ack once the first one is sent, and none once the
   first is dropped (interface specification, Receiving); the bench sends
   no such repeat, so this is not tested.
-- The bench's runs took 196 s (lane), 188 s (inbound) and 209 s (top) in
-  all in sign-off's function group at b087cc4 (CI's script on a clean
-  clone, beside both partitions' layout runs), against sign-off's
+- The bench's runs took 225 s (lane), 208 s (inbound) and 213 s (top) in
+  all in sign-off's function group at fd700a2 (CI's script on a clean
+  clone), against sign-off's
   note of 40 s, over which gatesim and mutants get slow. Each run waits
   4,096 cycles after its power-up reset, and the new cases add about
   10,000 cycles to `core_reset` and 4,400 to `errors`; no run was
@@ -544,8 +556,8 @@ the placed out-lane, and the same check on a broken case, which must fail;
 sign-off's early constraint check on every level; and the hand-off
 collection on a broken build folder, which must fail. The flow checks run
 beside the function group, so CI takes the longer of the two. On commit
-4293d16, from a clean clone with an empty HOME, all 13 steps passed in
-about 36 minutes, beside a detailed route on six threads. CI does not run
+fd700a2, from a clean clone with an empty HOME, all 13 steps passed in
+about 30 minutes. CI does not run
 the partitions' ECO stage.
 
 Other targets:
