@@ -410,6 +410,10 @@ taken the command and both beats, the landing entry commits, releases its
 holds with ``stay`` and acks. Requests from all four slices are matched
 against the 32 landing entries on four request ports. A second copy of an
 install that is already landing is acked again and not written twice.
+Beat 0 takes the lowest free landing entry, so the writer and the answer
+output serve the entries in turn, from the entry above the last one served.
+A stream that keeps refilling the low entries then cannot hold back a line
+or an answer in a high one.
 
 Top
 ~~~

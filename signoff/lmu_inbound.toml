@@ -50,3 +50,15 @@ load_ff = 4.0
 [[timing.port]]
 name = ["rx_*", "ack_tx_*", "wr_*", "wdone_*", "chk_*", "req_*", "rel_*", "test_mode", "scan_*"]
 input_pct = [0.0, 60.0]
+
+# Landing entries are served in turn. The credits run must catch an answer
+# pick that takes the lowest waiting entry (an answer passed over until its
+# entry is late), and the mixed run a writer that takes the lowest ready one
+# (a line written more than 1,000 cycles after its beat 1).
+[[fault]]
+patch = "tests/cases/answer_pick_lowest_first.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/writer_pick_lowest_first.patch"
+fails = "bench"

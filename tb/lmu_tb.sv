@@ -997,6 +997,61 @@ module lmu_tb;
       lmu_ref_model::fail($sformatf("outbound with mixed destinations takes %0.3f cycles per line, at most 2.29 allowed", rate));
     end
     stream_both_ways(OTHER_DIE, 2.29, "mixed_stream_inbound_cycles_per_line");
+    writes_turn_after_stall();
+  endtask
+
+  // The seven other dies stream installs in turn at full rate while slice 0 holds its writes for
+  // the first 200 cycles, so checked lines pile up in the landing entries. Beat 0 takes the lowest
+  // free entry, and the stream keeps refilling the low entries as their writes go. Once the slices
+  // take every write, every landed line must be written within 1,000 cycles of its beat 1, so that
+  // its answer falls under the rule that it is sent.
+  task automatic writes_turn_after_stall();
+    int per_die = 120;
+    int dies[$];
+    int first;
+    int slowest;
+    int waited;
+    int late;
+    remote_install_t o;
+    void'($value$plusargs("stall_per_die=%d", per_die));
+    watchdog_cycles += 7 * per_die * 4 + 4000;
+    wait_idle(400);
+    for (int d = 0; d < 8; d++) begin
+      if (d != OWN_DIE) begin
+        dies.push_back(d);
+      end
+    end
+    first = lmu_ref_model::landings.size();
+    slice_block(0, 1'b0, 1'b1, 1'b0);
+    for (int i = 0; i < per_die * dies.size(); i++) begin
+      o = remote.make_install(dies[i % dies.size()], fresh_addr(), (i / dies.size()) % 4);
+      remote.send(o);
+    end
+    cycles(200);
+    slice_block(0, 1'b0, 1'b0, 1'b0);
+    drain(7 * per_die * 4 + 2600);
+
+    slowest = 0;
+    late = 0;
+    for (int i = first; i < lmu_ref_model::landings.size(); i++) begin
+      if (!lmu_ref_model::landings[i].committed || lmu_ref_model::landings[i].beat1_cycle < 0) begin
+        continue;
+      end
+      waited = int'(lmu_ref_model::landings[i].commit_cycle - lmu_ref_model::landings[i].beat1_cycle);
+      if (waited > slowest) begin
+        slowest = waited;
+      end
+      if (waited > ANSWER_KEPT - ANSWER_MARGIN) begin
+        late++;
+        if (late <= 4) begin
+          lmu_ref_model::fail($sformatf("line %h from die %0d written %0d cycles after its beat 1, at most %0d allowed",
+            lmu_ref_model::landings[i].addr, lmu_ref_model::landings[i].source_die, waited,
+            ANSWER_KEPT - ANSWER_MARGIN));
+        end
+      end
+    end
+    $display("writes_turn_after_stall: %0d lines, the slowest written %0d cycles after its beat 1, %0d past the limit",
+      lmu_ref_model::landings.size() - first, slowest, late);
   endtask
 
   // core reset alone in mid-traffic, a stale ack after it, and traffic in the first cycle after it;
@@ -2037,6 +2092,7 @@ module lmu_tb;
     $display("FIGURE acks_between_beats %0d", remote.acks_between_beats);
     ends_completions_in_ring();
     answer_turns_slow_credits();
+    answers_turn_slow_ack_output();
   endtask
 
   // a racing write at every cycle offset around the slice read, requests in the last cycle of

@@ -494,6 +494,70 @@
     wait_idle(400);
   endtask
 
+  // After a core reset the adapter grants two transmit credits and returns each one 60 cycles
+  // after the flit that used it, so the ack output moves far slower than lines land. The seven
+  // other dies send installs in turn as fast as the receive credits allow, every slice takes
+  // its writes at once, and this die sends nothing. Landing entries are refilled from the lowest
+  // while their answers wait, so an answer ready at its commit must still leave, whatever entry
+  // it landed in.
+  task automatic answers_turn_slow_ack_output();
+    int per_die = 50;
+    int dies[$];
+    int first;
+    int sent;
+    int slowest;
+    int unanswered;
+    remote_install_t o;
+    void'($value$plusargs("turn_per_die=%d", per_die));
+    watchdog_cycles += 7 * per_die * 10 + 4000;
+    wait_idle(400);
+    remote.tx_depth = 2;
+    remote.credit_delay = 60;
+    core_reset(4);
+    cycles(16);
+
+    for (int d = 0; d < 8; d++) begin
+      if (d != OWN_DIE) begin
+        dies.push_back(d);
+      end
+    end
+    first = lmu_ref_model::landings.size();
+    for (int i = 0; i < per_die * dies.size(); i++) begin
+      o = remote.make_install(dies[i % dies.size()], fresh_addr(), (i / dies.size()) % 4);
+      remote.send(o);
+    end
+    drain(7 * per_die * 10 + 2600);
+
+    sent = 0;
+    slowest = 0;
+    unanswered = 0;
+    for (int i = first; i < lmu_ref_model::landings.size(); i++) begin
+      if (lmu_ref_model::landings[i].beat1_cycle < 0 || lmu_ref_model::landings[i].duplicate_of >= 0) begin
+        continue;
+      end
+      if (lmu_ref_model::landings[i].answers > 0) begin
+        sent++;
+        if (lmu_ref_model::landings[i].answer_cycle - lmu_ref_model::landings[i].beat1_cycle > slowest) begin
+          slowest = int'(lmu_ref_model::landings[i].answer_cycle - lmu_ref_model::landings[i].beat1_cycle);
+        end
+      end else if (!lmu_ref_model::drop_allowed(i)) begin
+        unanswered++;
+        if (unanswered <= 4) begin
+          lmu_ref_model::fail($sformatf("line %h from die %0d, written %0d cycles after its beat 1, never answered",
+            lmu_ref_model::landings[i].addr, lmu_ref_model::landings[i].source_die,
+            lmu_ref_model::landings[i].commit_cycle - lmu_ref_model::landings[i].beat1_cycle));
+        end
+      end
+    end
+    $display("answers_turn_slow_ack_output: %0d answers sent, the slowest %0d cycles after its beat 1, %0d ready and never sent",
+      sent, slowest, unanswered);
+
+    remote.tx_depth = 8;
+    remote.credit_delay = 2;
+    core_reset(4);
+    cycles(16);
+  endtask
+
   // A power-up reset, then five core resets alone 2,000 cycles apart, each followed by a command
   // for every lane whose ack comes 8 cycles after beat 1. The records of the power-up age out
   // about 4,100 cycles after it, so the commands after the first reset still wait and are dropped

@@ -98,24 +98,46 @@ module lmu_inb_answer
   // Entry answers are picked a cycle ahead into a pick register, so the
   // output register only selects between registered sources. The next pick
   // leaves out the entry being picked now, which is still marked as waiting.
+  // Entries take turns: the lowest waiting entry above the last pick goes
+  // first. Beat 0 takes the lowest free entry, so with a lowest-first pick
+  // and a slow ack output the low entries would be answered, freed and
+  // refilled while a high entry's answer waited until it was late.
   logic                     pick_valid;
   logic                     send_valid;
   logic [LANDING_DEPTH-1:0] pick_grant;
+  logic [LANDING_DEPTH-1:0] pick_above;
+  logic [LANDING_DEPTH-1:0] waiting;
+  logic                     upper_found;
+  logic [ENTRY_W-1:0]       upper_index;
+  logic [LANDING_DEPTH-1:0] upper_grant;
+  logic [ENTRY_W-1:0]       lower_index;
+  logic [LANDING_DEPTH-1:0] lower_grant;
   logic                     candidate_found;
+  logic [ENTRY_W-1:0]       candidate_index;
   logic [LANDING_DEPTH-1:0] candidate_grant;
   logic [DIE_W-1:0]         pick_die;
   logic [ACK_TAG_W-1:0]     pick_tag;
   logic                     pick_first;
   logic                     pick_late;
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  lmu_inb_priority #(.WIDTH(LANDING_DEPTH)) u_entry (
-    .request(entry_answer & ~pick_grant),
-    .found(candidate_found),
-    .index(),
-    .grant(candidate_grant)
+  assign waiting = entry_answer & ~pick_grant;
+
+  lmu_inb_priority #(.WIDTH(LANDING_DEPTH)) u_upper (
+    .request(waiting & pick_above),
+    .found(upper_found),
+    .index(upper_index),
+    .grant(upper_grant)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
+
+  lmu_inb_priority #(.WIDTH(LANDING_DEPTH)) u_lower (
+    .request(waiting),
+    .found(candidate_found),
+    .index(lower_index),
+    .grant(lower_grant)
+  );
+
+  assign candidate_index = upper_found ? upper_index : lower_index;
+  assign candidate_grant = upper_found ? upper_grant : lower_grant;
 
   always_comb begin
     pick_die = '0;
@@ -163,6 +185,7 @@ module lmu_inb_answer
     if (!rst_n) begin
       pick_valid <= 1'b0;
       pick_grant <= '0;
+      pick_above <= '0;
       ack_tx_valid <= 1'b0;
       skid_full <= 1'b0;
       queue_turn <= 1'b0;
@@ -172,6 +195,11 @@ module lmu_inb_answer
       if (send_valid || !pick_valid) begin
         pick_valid <= candidate_found;
         pick_grant <= candidate_grant;
+        if (candidate_found) begin
+          for (int k = 0; k < LANDING_DEPTH; k++) begin
+            pick_above[k] <= (ENTRY_W'(k) > candidate_index);
+          end
+        end
       end
       if (room && queue_found && pick_live) begin
         queue_turn <= ~use_queue;

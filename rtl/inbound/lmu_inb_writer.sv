@@ -37,17 +37,35 @@ module lmu_inb_writer
 
   localparam int HIGH_W = ADDR_W - 32;
 
-  // next line, picked ahead
+  // Next line, picked ahead. Entries take turns from the one above the last
+  // pick, since beat 0 takes the lowest free entry and a lowest-first pick
+  // would pass over a high entry while the stream refills the low ones.
   logic                     ready_found;
   logic [ENTRY_W-1:0]       ready_index;
   logic [LANDING_DEPTH-1:0] ready_grant;
+  logic [LANDING_DEPTH-1:0] turn_above;
+  logic                     upper_found;
+  logic [ENTRY_W-1:0]       upper_index;
+  logic [LANDING_DEPTH-1:0] upper_grant;
+  logic [ENTRY_W-1:0]       lower_index;
+  logic [LANDING_DEPTH-1:0] lower_grant;
 
-  lmu_inb_priority #(.WIDTH(LANDING_DEPTH)) u_ready (
+  lmu_inb_priority #(.WIDTH(LANDING_DEPTH)) u_upper (
+    .request(entry_ready & turn_above),
+    .found(upper_found),
+    .index(upper_index),
+    .grant(upper_grant)
+  );
+
+  lmu_inb_priority #(.WIDTH(LANDING_DEPTH)) u_lower (
     .request(entry_ready),
     .found(ready_found),
-    .index(ready_index),
-    .grant(ready_grant)
+    .index(lower_index),
+    .grant(lower_grant)
   );
+
+  assign ready_index = upper_found ? upper_index : lower_index;
+  assign ready_grant = upper_found ? upper_grant : lower_grant;
 
   logic                     next_valid;
   logic                     next_fresh;
@@ -125,6 +143,7 @@ module lmu_inb_writer
   // line selection
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      turn_above <= '0;
       next_valid <= 1'b0;
       next_fresh <= 1'b0;
       current_valid <= 1'b0;
@@ -133,6 +152,11 @@ module lmu_inb_writer
       wr_valid <= 1'b0;
     end else begin
       next_fresh <= write_take;
+      if (write_take) begin
+        for (int k = 0; k < LANDING_DEPTH; k++) begin
+          turn_above[k] <= (ENTRY_W'(k) > ready_index);
+        end
+      end
       if (next_load) begin
         next_valid <= ready_found;
       end else if (promote) begin
