@@ -584,7 +584,12 @@ outlines (6,896 against 6,254 um2), and the ECO stage adds under 1%, so
 its floorplan script takes a growth of 1.11. On the RTL whose end-mark
 counts carry the whole wait (6,348 um2 by outlines) the old factor of 1.14
 would give a die of 16,110 um2, over the limit, and 1.11 gives 125.50 x
-125.55 um (15,756 um2).
+125.55 um (15,756 um2). The landing entries served in turn add about
+100 um2 of synthesized cells (7,139 um2 in run a0-pass15), and the rule
+then asks for a die of 127.01 x 127.17 um (16,152 um2). The floorplan
+script cuts the core's height so that the die stays within 16,100 um2,
+which gives 127.01 x 126.63 um (16,083 um2) and 50.2% placed, within the
+floorplan check's 3 points.
 The top has not been laid out on the wider lane, whose south edge would
 need 4 x 94.12 + 40 = 416.5 um; rounded as below, that is a box of
 419.04 um square (175,594 um2), over the top's limit of 168,500 um2.

@@ -30,6 +30,16 @@ set core_width [expr {max(sqrt($core_area), [llength $north_row] * ($macro_width
 set core_width [snap $core_width 0.054]
 set core_height [snap [expr {$core_area / $core_width}] 0.27]
 set margin 1.08
+
+# The die may not exceed the partition's limit of 16,100 um2. Where the
+# sizing above asks for more, the core is cut to fit, which raises the
+# utilization a little above 54%.
+set die_area_limit 16100.0
+set height_limit [expr {floor(($die_area_limit / ($core_width + 2 * $margin) - 2 * $margin) / 0.27) * 0.27}]
+if {$core_height > $height_limit} {
+  puts [format "inbound core: height %.2f um cut to %.2f um for the die-area limit" $core_height $height_limit]
+  set core_height $height_limit
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
