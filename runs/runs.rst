@@ -1153,6 +1153,54 @@ macros over the core.
      - n/a
      - 58.7% (placed)
      - :doc:`a0-pass14`
+   * - a0-pass15
+     - 05feb02 (flow of a0-pass14)
+     - lmu_out_lane
+     - synthesis to final stage, GDS and views (a0-pass14's database again, figure for figure); whole sign-off on 1ab28e7's bench: SIGNOFF OPEN, 28 passed, die area open
+     - 36,922 (final)
+     - -2.5 (tree), -13.3 (global route), +3.0 (final), +2.7 (sign-off)
+     - -2.5 (tree), -40.4 (global route), 0 (final)
+     - +4.3 (FF, final), +3.9 (FF, sign-off)
+     - 0
+     - 0 (ECO round 2)
+     - 52.6% (final)
+     - :doc:`a0-pass15`
+   * - a0-pass15
+     - 64671db (flow of a0-pass14, core cut to the die-area limit in 1ab28e7)
+     - lmu_inbound
+     - synthesis to detailed route; ECO stage: router rounds 1 and 2 lost a pin's access point, round 3 unfinished
+     - not read
+     - +2.3 (placed), +1.0 (tree), -0.9 (global route), +4.4 (routed)
+     - 0 (tree), -0.9 (global route), 0 (routed)
+     - +5.6 (FF, tree), +0.1 (FF, global route), -3.6 (FF, routed)
+     - 0
+     - 0 (route)
+     - 50.2% (placed)
+     - :doc:`a0-pass15`
+   * - b0-lane-7
+     - B0 scripts of 1a033d7 on a0-pass15's lane
+     - lmu_out_lane-b0
+     - spare rewiring (six rounds, clean in the fourth), final database, GDS, views; GDS XOR; whole sign-off: SIGNOFF OPEN, 27 passed, frozen (tool row) and die area (A0's) open
+     - 36,922
+     - +3.0 (final, flow, as A0), +2.7 (sign-off)
+     - 0
+     - +4.3 (FF, final), +4.0 (FF, sign-off)
+     - 0
+     - 0 markers on the rewired nets; frozen open (tool row, 3 V1 cuts); GDS XOR 23 layers equal
+     - 52.6%
+     - :doc:`a0-pass15`
+   * - top-27
+     - 1ab28e7 (the top's RTL as in top-26), on a0-pass15's global-routed partitions
+     - lmu_top, probe, four threads
+     - synthesis and placement; worst paths read (flow/top_path_groups.tcl)
+     - 65,486 (placed)
+     - -436.6 (placed)
+     - -398,141 (placed)
+     - +11.8 (placed, ideal clocks)
+     - n/a
+     - n/a
+     - 58.8% (placed)
+     - :doc:`a0-pass15`
 
 The a0-pass2 rows are the routed partitions that the README quotes, built
 from the RTL before the freeze; the freeze-trial rows took the frozen RTL of

@@ -21,102 +21,117 @@ integration notes and the design review table. Run records are in
 
 ## Status
 
-**The design is not signed off, and release 1.0 is not declared.** Three
-faults seen at the ports of `lmu_top` are mended in the RTL of both
-steppings since the last layout, each with a bench case that failed before
-its mend and passes after it (Closed, items 9 to 11):
+**The design is not signed off, and release 1.0 is not declared.** The
+lane is laid out again on this commit's RTL (run a0-pass15) and the
+inbound partition is routed on it, with its ECO stage unfinished. The top
+is not laid out on it: its own RTL misses setup by 436.6 ps at placement,
+on paths read in this pass (probe top-27, below and Open), so neither the
+top nor the top's B0 has a layout on the repaired RTL.
 
-- A die of this design now keeps its share of the answer time: a landing's
+The faults seen at the ports of `lmu_top` are mended in the RTL of both
+steppings, each with a bench case that failed before its mend and passes
+after it (Closed, items 1 to 12). The latest:
+
+- Landing entries are written and answered in turn. The inbound partition's
+  writer and answer output used to take the lowest waiting entry while
+  beat 0 takes the lowest free one, so a stream that refilled the low
+  entries held back a high entry's answer until it was late and dropped.
+  Both now start from the entry above the last one they took.
+- A die of this design keeps its share of the answer time: a landing's
   answer leaves the inbound partition within 2,052 cycles of its beat 1 or
-  is dropped, and the top's ack flits leave in turn among the waiting dies,
-  so no answer of a remote die of this design arrives after the sending
-  lane could have reused its tag. The integration notes give the adapter's
-  limits and the bound of the whole answer (3,322 cycles with two credits,
-  against 4,096).
+  is dropped, and the top's ack flits leave in turn among the waiting dies.
+  The integration notes give the adapter's limits and the bound of the
+  whole answer (3,322 cycles with two credits, against 4,096).
 - The lanes' answer records age on a count that runs only out of reset
-  and restarts only at a power-up reset, so core resets alone neither
-  hold the lanes after a power-up reset nor shorten their wait.
+  and restarts only at a power-up reset.
 - Landing checks by line group: a lane command waits only for the checked
   writes of its own group, and inbound streams at 2.000 cycles a line
-  (2.250 with two dies) while rule 2 and the starved-lane case still hold.
+  (2.250 with two dies).
 
 An answer that breaks the 4,096-cycle rule, from an adapter or a die of
 another design, can still be taken for a later install under the same tag
 (Open).
 
-Run a0-pass14 (`runs/a0-pass14.rst`) lays out both partitions from
-synthesis on this RTL (the lane of 05feb02, the inbound partition of
-6806601; the top's RTL changes are outside them), with the flow of
-a0-pass13 on eight and six threads. The lane is routed, repaired and final
-at +3.0 ps of setup at SS and +4.3 ps of hold at FF (flow). Its first whole
-sign-off run failed only the gate-level check's `random` run, besides its
-listed die area; a fault of the bench's reference model caused it (cb84f9f,
-and the run record). Its second whole run, on the mended bench (cb84f9f),
-ends `SIGNOFF OPEN` with 28 checks passed and only the die area open (its
-`signoff/pending` row): gate-level runs 24 of 24, setup +2.7 ps at SS, hold
-+3.9 ps at FF.
+Run a0-pass15 (`runs/a0-pass15.rst`) rebuilds the lane from synthesis on
+its RTL (that of 05feb02, unchanged since a0-pass14) and gets a0-pass14's
+database figure for figure: final at +3.0 ps of setup at SS and +4.3 ps of
+hold at FF. Its whole sign-off run on this commit's bench ends `SIGNOFF
+OPEN` with 28 checks passed and only the die area open (its
+`signoff/pending` row): gate-level runs 24 of 24, setup +2.7 ps at SS,
+hold +3.9 ps at FF.
 
-The inbound partition is final at +0.3 ps and +2.0 ps, on a die of 15,906
-um2 against 16,100 um2. Its whole sign-off run ends `SIGNOFF PASS` with 28
-checks passed.
+The inbound partition was run again from synthesis on this RTL
+(a0-pass15). Its die is cut to 16,083 um2 to stay within the limit (plan,
+Sizes and margins), and it met setup at the tree stage (+1.0 ps) and
+nearly at global route (-0.9 ps). Routed with no violation, it reads
++4.4 ps of setup at SS and -3.6 ps of hold at FF. The ECO stage's router
+lost a pin's access point in its first two rounds (`DRT-1231` on a scan
+pin each time) and was routing again from the unrouted database when
+this commit was made, so the inbound partition has no final database on
+this RTL. Its last finished layout is a0-pass14, on the RTL of 6806601,
+before the in-turn picks, and that run's `SIGNOFF PASS` is of that RTL.
 
-The lane's B0 was rebuilt on a0-pass14's lane (run b0-lane-6): its rewiring
-spliced clean in the fourth of six routing rounds, and the GDS XOR finds
-all 23 layers through M1 equal to A0's. Its whole sign-off run ends
-`SIGNOFF FAIL` with 27 checks passed, failing only on the die area that B0
-keeps from A0 (listed for B0 after the run), with `frozen` open on its
-`tool:` row.
+The lane's B0 was rebuilt on a0-pass15's lane (run b0-lane-7): its rewiring
+spliced clean in the fourth of six routing rounds, as in b0-lane-6, and the
+GDS XOR finds all 23 layers through M1 equal to A0's. Its whole sign-off
+run ends `SIGNOFF OPEN` with 27 checks passed, open only on its listed die
+area (A0's) and on `frozen`, whose `tool:` row was tried again with the
+same three V1 cuts.
 
-The top was placed on these partitions and this RTL (run top-26: -435.6 ps
-of setup at placement, 58.7% of its L). Its scan stage stopped on a renamed
-register, which 3d4c9db mends; started again, it read -367.1 ps after its
-tree stage and was stopped in global route's overflow iterations, so
-neither the top nor its B0 is laid out on the repaired RTL.
+The top was placed on the partitions' global-routed views (probe top-27,
+four threads, a build folder of its own): -436.6 ps of setup at SS over
+2,535 endpoints, against -63.8 ps at placement in top-25 on the RTL before
+the repairs. The worst paths are the slice command units' line-group
+checks, which fold a lane command's or a landed write's address into its
+group and compare that group's count in the cycle the address arrives
+from the partition, then the command units' write room and the core reset
+into every queue entry and the response merges' ready flops. These are
+paths of the top's RTL that need a register stage each; none was changed
+in this pass, so the top was not taken past placement.
 
 Level by level, the last finished layouts are:
 
 | level | last finished layout | RTL | whole sign-off |
 |---|---|---|---|
-| `lmu_out_lane` | a0-pass14 (final, GDS, views) | 05feb02, this commit's | OPEN, 28 passed, only the die area open (listed; on cb84f9f's bench) |
-| `lmu_inbound` | a0-pass14 (final, GDS, views) | 6806601, this commit's | **SIGNOFF PASS**, 28 passed |
+| `lmu_out_lane` | a0-pass15 (final, GDS, views) | 05feb02, this commit's | OPEN, 28 passed, only the die area open (listed) |
+| `lmu_inbound` | a0-pass14 (final, GDS, views); a0-pass15 routed, its ECO stage unfinished | 6806601, before the in-turn picks | PASS, 28 passed, on 6806601 (a0-pass14); not run on this RTL |
 | `lmu_top` | top-25 | cb4c69e, before the repairs | FAIL, 25 passed (top-25) |
-| `lmu_out_lane-b0` | b0-lane-6 on a0-pass14's lane | this commit's patches | FAIL, 27 passed: only the die area (A0's, now listed); `frozen` open (tool row) |
+| `lmu_out_lane-b0` | b0-lane-7 on a0-pass15's lane | this commit's patches | OPEN, 27 passed: only the die area (A0's, listed) and `frozen` (tool row) |
 | `lmu_top-b0` | none | | not run |
 
-Figures name their runs. The function figures in the table (bench,
-coverage, mutants) are from sign-off's function group at commit fd700a2,
-run by CI's script on a clean clone. The whole sign-off runs in the table were made
-before the counter cases of 07599c7 and fd700a2 (Closed), so their
-gate-level runs did not take those cases. Runs a0-pass9 to a0-pass13 and top-25
-are older layouts, kept in `runs/`; `runs/runs.rst` lists every run, and
-`runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+Figures name their runs. The function figures in the tables (bench,
+coverage, mutants) are from sign-off's function group at commit 1ab28e7,
+run by CI's script on a clean clone; that commit's RTL and bench are this
+commit's. Runs a0-pass9 to a0-pass14 and top-25 are older layouts, kept in
+`runs/`; `runs/runs.rst` lists every run, and `runs/signoff.csv` holds the
+figures that `signoff run --record` wrote.
 
 ## Targets and results
 
 Setup is at SS (0.63 V, 100 C) with 5% OCV and 28 ps uncertainty, hold at
 FF. The register file has a typical-only timing view, so every figure
-through it is an estimate. The partitions' columns are run a0-pass14 on
+through it is an estimate. The partitions' columns are run a0-pass15 on
 this RTL (sign-off figures from its whole runs, flow figures from its
 stages); the top's column is run top-25 and earlier, on the RTL before the
-repairs, except where a cell names top-26. Bench, coverage and mutant
-figures are sign-off's function group at fd700a2 (CI's script on a clean
-clone).
+repairs, except where a cell names top-27. Bench, coverage and mutant
+figures are sign-off's function group at 1ab28e7 (CI's script on a clean
+clone). Rows of own checks that name older runs were not run on a0-pass15.
 
 | target | limit | lmu_out_lane | lmu_inbound | lmu_top | run |
 |---|---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | OPEN, 28 passed, only the die area open (listed) | **SIGNOFF PASS**, 28 passed | not run on the repaired RTL (top-25: FAIL, 25 passed) | a0-pass14, top-25 |
-| setup WNS | not negative | +2.7 ps at SS (sign-off) | +0.8 ps at SS (sign-off) | -55.5 ps at SS, 478 endpoints (top-25); -435.6 ps placed (top-26) | a0-pass14, top-25, top-26 |
-| hold WNS | not negative | +3.9 ps FF, +19.0 ps SS (sign-off) | +2.0 ps FF, +16.4 ps SS (sign-off) | pass at SS, TT and FF (top-25, sign-off) | a0-pass14, top-25 |
-| setup / hold after the tree | (flow) | -2.5 / +7.1 ps | -1.8 / +7.3 ps | -38.7 / +8.3 ps (top-25) | a0-pass14, top-25 |
-| setup at global route | (flow) | -13.3 ps (TNS -40.4) | +7.5 ps (TNS 0) | -53.7 ps (top-25) | a0-pass14, top-25 |
-| global-route overflow, router violations | none | 0, 0 (routed; ECO stage's second router round) | 0, 0 (routed; both ECO rounds) | 0, 0 after the ECO stage (top-25) | a0-pass14, top-25 |
-| DRC, LVS | no class beyond a stock block's; clean | pass, pass | pass, pass | pass, pass (top-25) | a0-pass14, top-25 |
-| slew, capacitance | sign-off electrical | pass | pass (worst 298 ps at SS against 320) | 461 slews over at SS (top-25) | a0-pass14, top-25 |
-| clock slew / port skew | 60 ps / 47.15 ps | 45.7 ps / 34.4 ps | 49.3 ps / 37.4 ps | pass / 48.6 ps (fail, top-25) | a0-pass14, top-25 |
-| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.69% | 0.64% VDD, 0.69% VSS | 2.30% VDD (fail, top-25); sum 2.97% / 2.84% (top-21) | a0-pass14, top-21, top-25 |
-| die area | 11,900 / 16,100 um2; top box 168,500 um2 | **12,881 um2 (fail, listed)**: the outline follows the synthesized area, which the repairs grew (a0-pass8: 11,750 um2) | 15,906 um2 | 164,900 um2 (top-25) | a0-pass14 floorplans, top-25 |
-| placed utilization | 47.2% / 48.6% within 3 points (floorplan check) | 47.9% | 50.1% | n/a | a0-pass14 |
-| SLVT share | at most 25% | 1.9% (final database, flow) | 0.4% (final database, flow) | 3.2% (top-25) | a0-pass14, top-25 |
+| whole sign-off | SIGNOFF PASS | OPEN, 28 passed, only the die area open (listed) | not run on this RTL (a0-pass14 on 6806601: **SIGNOFF PASS**) | not run on the repaired RTL (top-25: FAIL, 25 passed) | a0-pass15, top-25 |
+| setup WNS | not negative | +2.7 ps at SS (sign-off) | +4.4 ps at SS (routed, flow) | -55.5 ps at SS, 478 endpoints (top-25); -436.6 ps placed, 2,535 endpoints (top-27) | a0-pass15, top-25, top-27 |
+| hold WNS | not negative | +3.9 ps FF, +19.0 ps SS (sign-off) | -3.6 ps FF (routed, before the ECO stage) | pass at SS, TT and FF (top-25, sign-off) | a0-pass15, top-25 |
+| setup / hold after the tree | (flow) | -2.5 / +7.1 ps | +1.0 / +5.6 ps | -38.7 / +8.3 ps (top-25) | a0-pass15, top-25 |
+| setup at global route | (flow) | -13.3 ps (TNS -40.4) | -0.9 ps (TNS -0.9) | -53.7 ps (top-25) | a0-pass15, top-25 |
+| global-route overflow, router violations | none | 0, 0 (routed; ECO stage's second router round) | 0, 0 (routed); ECO router rounds 1 and 2 lost a pin access point | 0, 0 after the ECO stage (top-25) | a0-pass15, top-25 |
+| DRC, LVS | no class beyond a stock block's; clean | pass, pass | not run on a0-pass15 (a0-pass14: pass, pass) | pass, pass (top-25) | a0-pass15, top-25 |
+| slew, capacitance | sign-off electrical | pass | not run on a0-pass15 | 461 slews over at SS (top-25) | a0-pass15, top-25 |
+| clock slew / port skew | 60 ps / 47.15 ps | 45.7 ps / 34.4 ps | not run on a0-pass15 (a0-pass14: 49.3 ps / 37.4 ps) | pass / 48.6 ps (fail, top-25) | a0-pass15, top-25 |
+| static IR drop | 0.75% per partition, 2.25% top, 3% in all | 0.69% | not run on a0-pass15 (a0-pass14: 0.64% VDD, 0.69% VSS) | 2.30% VDD (fail, top-25); sum 2.97% / 2.84% (top-21) | a0-pass15, top-21, top-25 |
+| die area | 11,900 / 16,100 um2; top box 168,500 um2 | **12,881 um2 (fail, listed)**: the outline follows the synthesized area, which the repairs grew (a0-pass8: 11,750 um2) | 16,083 um2 (core cut to the limit) | 164,900 um2 (top-25) | a0-pass15 floorplans, top-25 |
+| placed utilization | 47.2% / 48.6% within 3 points (floorplan check) | 47.9% | 50.2% | n/a | a0-pass15 |
+| SLVT share | at most 25% | 1.9% (final database, flow) | not read on a0-pass15 | 3.2% (top-25) | a0-pass15, top-25 |
 | spare cells | 2 to 3%, every cell within 30 um | 2.70%, 14.2 um | 2.71%, 17.0 um | 2.69%, 25.4 um (top-21) | a0-pass9's scan databases, read at a0-pass11; top-21 |
 | B0 slack reserve | at least 120 ps | 282.7 / 272.8 ps (final database of the ECO stage) | n/a | 369.5 ps routed (top-21) | a0-pass11, top-21 |
 | scan chains | at most about 1,000 flops | 6 x 935 to 936 | 8 x 910 to 911 | 9 core chains and a ring chain | a0-pass9, top-21 |
@@ -124,8 +139,8 @@ clone).
 | shift hold, scan_en 1, test_mode free | no miss | not run on the repaired RTL | not run on the repaired RTL | -24.3 ps SS, -9.8 ps FF (fail, top-21) | top-21 |
 | flat timing | no negative slack | | | setup -155.5 ps, hold -22.1 ps SS (fail, top-21) | top-21 |
 | four-state simulation | no unknown control output after reset | | | pass (RTL, 117,698 samples, traffic after the lanes' wait after power-up) | commit 4837f96 |
-| line / branch coverage | 90% | 98.9 / 98.5% | 99.6 / 98.4% | 99.4 / 98.6% | function group, fd700a2 |
-| mutants, all / control | 85% / 70% | 27 of 30 / 17 of 20 | 27 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | function group, fd700a2 |
+| line / branch coverage | 90% | 99.0 / 98.5% | 99.6 / 98.5% | 99.4 / 98.7% | function group, 1ab28e7 |
+| mutants, all / control | 85% / 70% | 27 of 30 / 17 of 20 | 27 of 30 / 20 of 20 | 29 of 30 / 20 of 20 | function group, 1ab28e7 |
 | outbound / inbound, one line every | 2.0 cycles | | | 2.0 / 2.0 | bench `workload` |
 | inbound, 600 lines each way, same die | 2.0 cycles | | | 2.000 | bench `workload` |
 | one lane, acks back within 32 cycles of beat 1 | 2.0 cycles (64-cycle window; 32 at depth 16) | | | **miss**: 2.0 only up to a 4-cycle round trip; 2.083 at 5, 3.750 at 32, 5.750 at 64 | bench `lane_window`, commit 216cb8c |
@@ -133,8 +148,8 @@ clone).
 
 ## Closed
 
-- On this RTL the inbound partition is signed off: `SIGNOFF PASS`, 28
-  checks passed, on run a0-pass14's final database (+0.8 ps of setup at SS,
+- On the RTL of 6806601 the inbound partition was signed off: `SIGNOFF
+  PASS`, 28 checks passed, on run a0-pass14's final database (+0.8 ps of setup at SS,
   +2.0 ps of hold at FF, clock slew 49.3 ps, port skew 37.4 ps, IR 0.69%).
 - On the RTL of 38ee557 the inbound partition was signed off:
   `SIGNOFF PASS`, 28 checks passed, on run a0-pass11's final database
@@ -230,6 +245,20 @@ clone).
      and a stream of landed lines of one group does not hold lane 0's
      migrations (`lane_beside_landings` in `move_back`, with any lines and
      with all lines in one group).
+  12. Landing entries are written and answered in turn: the inbound
+     partition's writer and answer output each take the lowest waiting
+     entry above the one they took last, or else the lowest, so a stream
+     that refills the low entries no longer holds back a line or an answer
+     in a high one (`answers_turn_slow_ack_output` in `credits`: two
+     transmit credits, each back 60 cycles after its flit, while the seven
+     other dies send 50 installs each in turn, and every answer ready at
+     its commit is sent, the slowest 995 cycles after its beat 1;
+     `writes_turn_after_stall` in `mixed`: the seven dies stream 120
+     installs each while slice 0 holds its writes for 200 cycles, and every
+     line is written within 1,008 cycles of its beat 1, the slowest after
+     200). The lowest-first picks are kept as two faults of the inbound
+     partition's sign-off configuration, and its faults check (at 64671db)
+     catches both.
 - Inbound setup on the repaired RTL: the final database of a0-pass9 missed
   by 60.3 ps on paths from `wdone_entry` and `wdone_valid` into the landing
   entries' `match` registers. Hold buffers stood between those pins and
@@ -357,11 +386,11 @@ clone).
 - Stepping B0's patches, bench and models: both A0 errata pass on B0, every
   other run still passes, and the A0 bench still shows them as errata.
 
-- On this RTL the out-lane's whole sign-off run on a0-pass14's final
-  database ends `SIGNOFF OPEN`, 28 checks passed, with only its die area
-  open (its `signoff/pending` row): setup +2.7 ps at SS, hold +3.9 ps at
-  FF, clock slew 45.7 ps, port skew 34.4 ps, IR 0.69%, gate-level runs 24
-  of 24.
+- On this RTL and bench the out-lane's whole sign-off run on a0-pass15's
+  final database ends `SIGNOFF OPEN`, 28 checks passed, with only its die
+  area open (its `signoff/pending` row): setup +2.7 ps at SS, hold +3.9 ps
+  at FF, clock slew 45.7 ps, port skew 34.4 ps, IR 0.69%, gate-level runs
+  24 of 24, faults 2 of 2.
 - Out-lane setup on the RTL of b41d82c (a0-pass13): the lane's clock gates
   drive their leaf buffers (`flow/cts_gate_roots.tcl`), and the
   global-route stage repairs setup again after its hold rounds (08d43e0),
@@ -376,17 +405,36 @@ clone).
 
 ## Open
 
-- No level is signed off on this commit's RTL. The partitions are laid
-  out on it (a0-pass14, Status), the top is only placed and through its
-  tree stage (top-26: -435.6 ps of setup at placement, TNS -171.9 ns, with
-  slews up to 685 ps in slice 1's command unit, where the line-group counts
-  are new; -367.1 ps and TNS -118.2 ns after the tree stage, and -135.6 ps
-  even at FF), its global route did not converge before it was stopped,
-  and its B0 has no database. The top's own synthesized cells grew with the end-mark ages
-  of the response merges (5,484 to 7,074 um2) and again with the line
-  groups (about +250 um2 for the four slices, by a synthesis of the
-  command unit alone); their paths have not been read.
-- Out-lane die area (a0-pass14, `signoff/pending`): 12,881 um2 against
+- No level is signed off on this commit's RTL, and the top is not laid out
+  on it. Placed on the partitions' global-routed views (probe top-27,
+  `runs/a0-pass15.rst`), the top misses setup by 436.6 ps at SS (TNS
+  -398.1 ns, 2,535 endpoints), against -63.8 ps at placement in top-25 on
+  the RTL before the repairs. By the paths read with
+  `flow/top_path_groups.tcl`:
+  - The slice command units' line-group checks (-436.6 ps from a lane's
+    command address, -428.8 ps from the inbound partition's write
+    address): the address leaves its partition at about 240 ps, is folded
+    into its group and selects and compares that group's count in the same
+    cycle, after wires of 100 to 300 um.
+  - The command units' write room flop and the inbound partition's
+    `wr_valid` through the top's glue into every queue entry and the group
+    counts (-328.1 to -252.8 ps).
+  - The core reset synchronizer into the response merges' ready flops and
+    the queue entries (-344.4 to -229.4 ps).
+  - `slice0_wr_ready` into the write units' data flops (-199.7 ps) and the
+    lanes' release tags into the response merges (-196.0 ps).
+  Each needs its group, room or reset term registered a cycle earlier,
+  which changes when a lane command or a landed write may enter a slice's
+  queue and has to pass the bench's ordering cases again. None was changed
+  in this pass. Before it, top-26 (on final views, eight threads) read
+  -435.6 ps placed and -367.1 ps after its tree stage, and its global route
+  did not converge. The top's B0 has no database.
+- The hold table's release pick in the inbound partition is still lowest
+  tag first. The interface specification gives a held request's release no
+  time bound, so it was left as it is; while the top holds `rel_ready`, a
+  high tag can wait behind lower ones that are refilled (by reasoning from
+  the RTL; no run has shown it).
+- Out-lane die area (a0-pass14 and a0-pass15, `signoff/pending`): 12,881 um2 against
   11,900 um2. The lane's floorplan sizes its core from the synthesized cell
   area (54% after 20% growth; plan, Sizes and margins), and the repaired
   RTL's answer records grew it from a0-pass8's 11,750 um2. A die of
@@ -418,12 +466,6 @@ clone).
   credits); no bench case drives a whole answer to that bound. The bound
   for nacks of installs that got no landing entry is a coarser count, and
   no case reaches it.
-- The inbound partition hands answers to the top lowest landing entry
-  first. While the top holds its ack input, a high entry's answer can be
-  passed over until its entry is late and the answer is dropped, though it
-  was ready early. This is by reasoning from the RTL; no run has shown it,
-  and the bench would flag it (an answer ready within 1,000 cycles must be
-  sent).
 - During the wait after a power-up reset an answer frees its entry early,
   which relies on one answer a send; the second ack of a repeated live
   landing (below) breaks that.
@@ -447,12 +489,12 @@ clone).
   poison gets a second ack once the first one is sent, and none once the
   first is dropped (interface specification, Receiving); the bench sends
   no such repeat, so this is not tested.
-- The bench's runs took 225 s (lane), 208 s (inbound) and 213 s (top) in
-  all in sign-off's function group at fd700a2 (CI's script on a clean
-  clone), against sign-off's
-  note of 40 s, over which gatesim and mutants get slow. Each run waits
-  4,096 cycles after its power-up reset, and the new cases add about
-  10,000 cycles to `core_reset` and 4,400 to `errors`; no run was
+- The bench's runs took 241 s (lane), 238 s (inbound) and 253 s (top) in
+  all in sign-off's function group at 1ab28e7 (CI's script on a clean
+  clone, with layout runs beside it), against sign-off's note of 40 s,
+  over which gatesim and mutants get slow. Each run waits 4,096 cycles
+  after its power-up reset. The cases of the in-turn picks add 350
+  installs from seven dies to `credits` and 840 to `mixed`; no run was
   shortened.
 - The lane's mutant check (38ee557, again at d6dda64) has a survivor, a clock
   gate's test enable stuck at 0 in the send queue (`lmu_clock_gate.sv:9`).
@@ -486,11 +528,12 @@ clone).
 - The top's B0 route did not converge in three attempts (runs b0-top-1,
   b0-top-2, b0-top-3). The V1 cut shorts at the spare clusters' pins stay.
   No B0 top database exists.
-- Stepping B0 on the lane of a0-pass14 (run b0-lane-6) ends `SIGNOFF
-  FAIL`, 27 passed: only `goals` fails, on the die area that B0 keeps from
-  A0 (12,881 um2; its B0 row was added to `signoff/pending` after the run,
-  which was not repeated), and `frozen` is open on its `tool:` row.
-  Setup, hold, the bench, the gate-level runs and the mutants pass.
+- Stepping B0 on the lane of a0-pass15 (run b0-lane-7) ends `SIGNOFF
+  OPEN`, 27 passed: `goals` is open on the die area that B0 keeps from A0
+  (12,881 um2, its `signoff/pending` row) and `frozen` on its `tool:` row
+  (the same three V1 cuts as in b0-lane-6). Setup (+2.7 ps at SS), hold
+  (+4.0 ps at FF), the bench, the gate-level runs (24 of 24) and the
+  mutants pass.
 - Stepping B0 on the lane (run b0-lane-3) ended `SIGNOFF OPEN`, 29 passed:
   only the rewired nets are routed, with every other net held, and the GDS
   XOR finds all 23 layers through M1 equal to A0. Sign-off's `frozen`
@@ -556,8 +599,8 @@ the placed out-lane, and the same check on a broken case, which must fail;
 sign-off's early constraint check on every level; and the hand-off
 collection on a broken build folder, which must fail. The flow checks run
 beside the function group, so CI takes the longer of the two. On commit
-fd700a2, from a clean clone with an empty HOME, all 13 steps passed in
-about 30 minutes. CI does not run
+1ab28e7, from a clean clone with an empty HOME, all 13 steps passed in
+about 36 minutes, with layout runs on the same machine. CI does not run
 the partitions' ECO stage.
 
 Other targets:
