@@ -79,6 +79,13 @@ slew 45.7 ps, port skew 34.4 ps and IR 0.69%, as in a0-pass14, and the
 gate-level runs take the counter cases of 07599c7 and fd700a2 and the
 in-turn cases of 64671db, which a0-pass14's did not.
 
+The project's own checks on this lane all pass: ``scripts/slvt_share.tcl``
+1.90% SLVT, ``scripts/spares.tcl`` 2.69% spare area with every cell within
+13.4 um of a spare, ``scripts/timing_reserve.tcl`` 270.7 ps (hold) and
+252.0 ps (race) of reserve at the B0 endpoints, and
+``scripts/scan_flush.sh`` 6 chains of 949 to 950 flops, 5,696 flops
+checked one by one.
+
 Stepping B0 on this lane (run b0-lane-7)
 -----------------------------------------
 
