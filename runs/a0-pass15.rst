@@ -25,7 +25,10 @@ the limit (1ab28e7)::
     [INFO IFP-0100] Die BBox:  (  0.000  0.000 ) ( 127.008 126.630 ) um
 
 That is 16,083 um2 and 50.2% placed, inside the floorplan check's 48.6%
-+-3 (``make -f flow/flow.mk LEVEL=lmu_inbound check`` passes).
++-3 (``make -f flow/flow.mk LEVEL=lmu_inbound check`` passes). On the scan
+database ``scripts/spares.tcl`` passes (2.71% spare area, every cell within
+14.0 um of a spare), and the scan stage stitched 8 chains of 953 to 954
+flops.
 
 =================================  ==================
 figure                             lmu_inbound

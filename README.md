@@ -132,9 +132,9 @@ clone). Rows of own checks that name older runs were not run on a0-pass15.
 | die area | 11,900 / 16,100 um2; top box 168,500 um2 | **12,881 um2 (fail, listed)**: the outline follows the synthesized area, which the repairs grew (a0-pass8: 11,750 um2) | 16,083 um2 (core cut to the limit) | 164,900 um2 (top-25) | a0-pass15 floorplans, top-25 |
 | placed utilization | 47.2% / 48.6% within 3 points (floorplan check) | 47.9% | 50.2% | n/a | a0-pass15 |
 | SLVT share | at most 25% | 1.9% (final database, flow) | not read on a0-pass15 | 3.2% (top-25) | a0-pass15, top-25 |
-| spare cells | 2 to 3%, every cell within 30 um | 2.69%, 13.4 um (a0-pass15) | 2.71%, 17.0 um (a0-pass9) | 2.69%, 25.4 um (top-21) | a0-pass15 and a0-pass9's scan databases; top-21 |
+| spare cells | 2 to 3%, every cell within 30 um | 2.69%, 13.4 um | 2.71%, 14.0 um | 2.69%, 25.4 um (top-21) | a0-pass15 (scan databases), top-21 |
 | B0 slack reserve | at least 120 ps | 270.7 / 252.0 ps (final database) | n/a | 369.5 ps routed (top-21) | a0-pass15, top-21 |
-| scan chains | at most about 1,000 flops | 6 x 949 to 950 (a0-pass15) | 8 x 910 to 911 (a0-pass9) | 9 core chains and a ring chain | a0-pass15, a0-pass9, top-21 |
+| scan chains | at most about 1,000 flops | 6 x 949 to 950 | 8 x 953 to 954 | 9 core chains and a ring chain | a0-pass15, top-21 |
 | scan shift simulation | no miscompare | pass (5,696 flops, a0-pass15) | pass (7,286 flops, a0-pass11) | pass (top-21) | a0-pass15, a0-pass11, top-21 |
 | shift hold, scan_en 1, test_mode free | no miss | not run on the repaired RTL | not run on the repaired RTL | -24.3 ps SS, -9.8 ps FF (fail, top-21) | top-21 |
 | flat timing | no negative slack | | | setup -155.5 ps, hold -22.1 ps SS (fail, top-21) | top-21 |
