@@ -53,10 +53,18 @@ and its second, with that cell's nets routed again, on another::
 
     eco: round 2: u_check/picked_grant\[19\]_reg/SI had no access point
 
-so its third round routes the whole partition again from the unrouted
-database. That round was still running when this record was written, so
-the inbound partition has no final database and no whole sign-off run on
-this RTL.
+and its third on a third::
+
+    eco: round 3: u_entries/entry_addr\[79\]_reg/SI had no access point
+
+Each round starts again from the unrouted database with the named cells'
+nets taken up. The three rounds took 14, 43 and 39 minutes, and the fourth
+and last had run 51 minutes (423 violations after its second pass) when
+this record was written, so the inbound partition has no final database and no whole
+sign-off run on this RTL. In a0-pass14 the same stage routed clean in its
+first round on a die of 15,906 um2. Whether the denser core (16,083 um2
+for 100 um2 more cells) or the new cells' places cost the access points
+was not found.
 
 Lane
 ----
