@@ -59,9 +59,17 @@ and its third on a third::
 
 Each round starts again from the unrouted database with the named cells'
 nets taken up. The three rounds took 14, 43 and 39 minutes, and the fourth
-and last had run 51 minutes (423 violations after its second pass) when
-this record was written, so the inbound partition has no final database and no whole
-sign-off run on this RTL. In a0-pass14 the same stage routed clean in its
+and last routed clean in 83 minutes::
+
+    eco: routed in round 4, 3 pins without access point before it
+    after eco: slow max: worst slack 4.4 ps, tns 0.0 ps
+    after eco: fast min: worst slack -21.6 ps, tns -130.0 ps
+
+The hold misses are on scan inputs behind the moved clock pins, as in
+a0-pass14 (-14.2 ps there), which the stage's second round, hold only,
+mends. That round was running when this record was written, so the
+inbound partition has no final database and no whole sign-off run on this
+RTL. In a0-pass14 the same stage routed clean in its
 first round on a die of 15,906 um2. Whether the denser core (16,083 um2
 for 100 um2 more cells) or the new cells' places cost the access points
 was not found.

@@ -1168,7 +1168,7 @@ macros over the core.
    * - a0-pass15
      - 64671db (flow of a0-pass14, core cut to the die-area limit in 1ab28e7)
      - lmu_inbound
-     - synthesis to detailed route; ECO stage: router rounds 1 to 3 each lost a pin's access point, round 4 unfinished
+     - synthesis to detailed route; ECO stage: router rounds 1 to 3 each lost a pin's access point, round 4 clean (+4.4 ps, -21.6 ps FF), hold-only round unfinished
      - not read
      - +2.3 (placed), +1.0 (tree), -0.9 (global route), +4.4 (routed)
      - 0 (tree), -0.9 (global route), 0 (routed)

@@ -66,8 +66,10 @@ Sizes and margins), and it met setup at the tree stage (+1.0 ps) and
 nearly at global route (-0.9 ps). Routed with no violation, it reads
 +4.4 ps of setup at SS and -3.6 ps of hold at FF. The ECO stage's router
 lost a pin's access point in each of its first three rounds (`DRT-1231`
-on a scan pin each time, a different one each round), and its fourth and
-last round was still routing when this commit was made, so the inbound partition has no final database on
+on a scan pin each time, a different one each round) and routed clean in
+its fourth and last (+4.4 ps of setup at SS, -21.6 ps of hold at FF after
+that round, on scan inputs behind moved clock pins). Its second round,
+hold only, was running when this commit was made, so the inbound partition has no final database on
 this RTL. Its last finished layout is a0-pass14, on the RTL of 6806601,
 before the in-turn picks, and that run's `SIGNOFF PASS` is of that RTL.
 
@@ -94,7 +96,7 @@ Level by level, the last finished layouts are:
 | level | last finished layout | RTL | whole sign-off |
 |---|---|---|---|
 | `lmu_out_lane` | a0-pass15 (final, GDS, views) | 05feb02, this commit's | OPEN, 28 passed, only the die area open (listed) |
-| `lmu_inbound` | a0-pass14 (final, GDS, views); a0-pass15 routed, its ECO stage unfinished | 6806601, before the in-turn picks | PASS, 28 passed, on 6806601 (a0-pass14); not run on this RTL |
+| `lmu_inbound` | a0-pass14 (final, GDS, views); a0-pass15 routed and through its first ECO round, its hold-only round unfinished | 6806601, before the in-turn picks | PASS, 28 passed, on 6806601 (a0-pass14); not run on this RTL |
 | `lmu_top` | top-25 | cb4c69e, before the repairs | FAIL, 25 passed (top-25) |
 | `lmu_out_lane-b0` | b0-lane-7 on a0-pass15's lane | this commit's patches | OPEN, 27 passed: only the die area (A0's, listed) and `frozen` (tool row) |
 | `lmu_top-b0` | none | | not run |
@@ -124,7 +126,7 @@ clone). Rows of own checks that name older runs were not run on a0-pass15.
 | hold WNS | not negative | +3.9 ps FF, +19.0 ps SS (sign-off) | -3.6 ps FF (routed, before the ECO stage) | pass at SS, TT and FF (top-25, sign-off) | a0-pass15, top-25 |
 | setup / hold after the tree | (flow) | -2.5 / +7.1 ps | +1.0 / +5.6 ps | -38.7 / +8.3 ps (top-25) | a0-pass15, top-25 |
 | setup at global route | (flow) | -13.3 ps (TNS -40.4) | -0.9 ps (TNS -0.9) | -53.7 ps (top-25) | a0-pass15, top-25 |
-| global-route overflow, router violations | none | 0, 0 (routed; ECO stage's second router round) | 0, 0 (routed); ECO router rounds 1 to 3 each lost a pin's access point | 0, 0 after the ECO stage (top-25) | a0-pass15, top-25 |
+| global-route overflow, router violations | none | 0, 0 (routed; ECO stage's second router round) | 0, 0 (routed); ECO router rounds 1 to 3 each lost a pin's access point, round 4 clean | 0, 0 after the ECO stage (top-25) | a0-pass15, top-25 |
 | DRC, LVS | no class beyond a stock block's; clean | pass, pass | not run on a0-pass15 (a0-pass14: pass, pass) | pass, pass (top-25) | a0-pass15, top-25 |
 | slew, capacitance | sign-off electrical | pass | not run on a0-pass15 | 461 slews over at SS (top-25) | a0-pass15, top-25 |
 | clock slew / port skew | 60 ps / 47.15 ps | 45.7 ps / 34.4 ps | not run on a0-pass15 (a0-pass14: 49.3 ps / 37.4 ps) | pass / 48.6 ps (fail, top-25) | a0-pass15, top-25 |
@@ -407,8 +409,9 @@ clone). Rows of own checks that name older runs were not run on a0-pass15.
 
 - No level is signed off on this commit's RTL. The inbound partition's ECO
   stage on it did not finish (a0-pass15: a pin lost its access point in
-  each of the router's first three rounds), so it has no final database
-  or whole sign-off run on this RTL, and the top is not laid out on it. Placed on the partitions' global-routed views (probe top-27,
+  each of the router's first three rounds, the fourth routed clean, and
+  the hold-only round was running), so it has no final database or whole
+  sign-off run on this RTL, and the top is not laid out on it. Placed on the partitions' global-routed views (probe top-27,
   `runs/a0-pass15.rst`), the top misses setup by 436.6 ps at SS (TNS
   -398.1 ns, 2,535 endpoints), against -63.8 ps at placement in top-25 on
   the RTL before the repairs. By the paths read with
